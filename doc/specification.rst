@@ -1,0 +1,427 @@
+=========================
+Bongo-TRG specification
+=========================
+
+Bongo-TRG decodes the flits of a x8 PCIe 6.0 link at 64 GT/s (PAM4) and raises
+protocol trigger events for the acquisition memory controller of an
+8-channel oscilloscope. It observes the link and never drives it. Eight lane
+partitions (``trg_lane``) recover each lane's bytes and move them into the
+core clock. The top (``bongo_trg``) stores each flit in eight two-port banks,
+corrects one byte per FEC codeword on the read path, checks the CRC, extracts
+TLP and DLLP fields and runs the trigger sequencer.
+
+This document is the specification. The ports and registers are tabulated in
+the interface description (Bongo-TRG interface), and the plan review in the
+design review table.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Normal operation
+================
+
+Each lane delivers 32 PAM4 symbols per lane clock on ``lane<i>_sym``. The
+partition removes polarity inversion and precoding, demaps the Gray code,
+aligns the bit stream to 64-bit blocks on the ordered sets, strips the
+ordered sets, descrambles the flit data and writes one 64-bit word per lane
+clock into its elastic buffer, with flags for the first word of each flit
+and for the first flit after an ordered set.
+
+The top deskews the eight buffers on the first flit after an ordered set and
+then reads all eight lanes in the same core cycle. Each read gives 64 flit
+bytes, so a flit takes four core cycles. While a flit is read, each partition
+accumulates its lane's share of the FEC syndromes and of the CRC. The top
+writes the words into the flit store, combines the partial sums, locates at
+most one byte error per codeword, and then reads the flit back. The read path
+corrects the located bytes, the extractor forms a field vector for each TLP
+header and for the DLLP, four masked patterns are compared against them and a
+four-state sequencer raises trigger events on the event bus.
+
+The configuration (lane options, patterns, sequencer) is written over a
+byte-wide ring that passes all nine nodes.
+
+Symbols to bits
+===============
+
+Symbol ``s`` of a lane word (``s`` = 0 to 31, symbol 0 first in time) is the
+PAM4 level ``lane_sym[2s+1:2s]`` (0 to 3). Per lane, in this order:
+
+1. Polarity: with ``invert`` set, level ``v`` becomes ``3 - v``.
+2. Precoding removal: with ``precode`` set, ``g[n] = (v[n] + v[n-1]) mod 4``,
+   where ``v[n-1]`` is the previous symbol in time, across word boundaries.
+   It is 0 for the first symbol after a lane reset. The transmitter's
+   precoder is ``v[n] = (g[n] - v[n-1]) mod 4``. Without ``precode``,
+   ``g = v``.
+3. Gray demapping: ``g`` = 0, 1, 2, 3 gives the bit pair ``b1 b0`` = 00, 01,
+   11, 10 (``b1 = g[1]``, ``b0 = g[1] ^ g[0]``).
+4. Symbol ``s`` gives bit ``2s+1`` (``b1``) and bit ``2s`` (``b0``) of the
+   decoded word ``d``. Byte ``n`` of a word is ``d[8n+7:8n]`` and byte 0 is
+   first in time.
+
+Alignment and ordered sets
+==========================
+
+The decoded bits form one continuous stream. The aligner cuts it into 64-bit
+blocks at one of 32 symbol offsets. With ``d[t-1]`` and ``d[t]`` two
+consecutive decoded words, the aligned block at symbol offset ``o`` is
+``{d[t], d[t-1]}[2o+63:2o]``.
+
+An ordered set is two consecutive blocks, ``OS_WORD0`` then ``OS_WORD1``
+(package ``trg_pkg``). They are sent unscrambled, in all lanes in the same
+block, always between two flits. The aligner states are:
+
+========= =================================================================
+State     Behaviour
+========= =================================================================
+HUNT      ``OS_WORD0`` is searched at all 32 offsets. A hit at offset ``o``
+          locks the aligner at ``o`` with that block taken as the ordered
+          set's first word.
+LOCKED    Blocks are taken at offset ``o``. ``OS_WORD0`` found at another
+          offset and not at ``o`` relocks at the new offset. No ordered set
+          for ``OS_TIMEOUT`` = 4096 blocks returns to HUNT.
+========= =================================================================
+
+``OS_WORD0`` overlaps neither itself nor ``OS_WORD1`` at any other offset, so
+a correct stream cannot relock. A relock or a return to HUNT clears
+``aligned`` for at least the rest of that ordered set, so the top sees the
+lane drop and deskews again.
+
+After ``OS_WORD1``, the next block is word 0 of a flit. It carries the
+deskew marker (``mark``), and every fourth block after it up to the next
+ordered set carries the flit start (``sof``); the marked block carries both.
+Ordered-set blocks are never written to the elastic buffer. Blocks seen in
+HUNT are never written either.
+
+Descrambling
+============
+
+Flit data is scrambled per lane by a 23-bit LFSR, polynomial
+``x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1``, state ``S[22:0]``. The LFSR is
+loaded with the lane's seed (``SCRAMBLE_SEED[lane_index]``) for the first
+bit after each ordered set, and steps once for every flit bit in stream
+order (bit 0 of byte 0 first, that is ``d[0]`` to ``d[63]`` of each block).
+For each bit, the key bit is ``S[22]``, the data bit is XORed with it, and
+the next state is ``{S[21:0], S[22]^S[20]^S[15]^S[7]^S[4]^S[1]}``. Ordered
+sets do not step the LFSR. With ``descramble`` cleared the data passes
+unchanged and the LFSR still runs.
+
+Flit layout and striping
+========================
+
+A flit has 256 bytes ``B[0]`` to ``B[255]``:
+
+============ ========= =====================================================
+Bytes        Field     Content
+============ ========= =====================================================
+0 to 235     TLP       59 DW of TLP bytes, ``DW d`` = bytes ``4d`` to
+                       ``4d+3``, byte ``4d`` most significant
+236 to 241   DLP       byte 236: ``flit_type[7:6]``, ``seq[9:8]`` in
+                       ``[1:0]``; byte 237: ``seq[7:0]``; bytes 238 to 241:
+                       DLLP bytes 0 to 3
+242 to 249   CRC       ``CRC[63:56]`` first
+250 to 255   ECC       check bytes of the three FEC codewords
+============ ========= =====================================================
+
+Lane ``i`` carries bytes ``B[8j+i]``, ``j`` = 0 to 31, in order, eight per
+word: byte ``n`` of lane word ``w`` (``w`` = 0 to 3) is ``B[64w+8n+i]``. So
+the eight lane words read in one core cycle hold flit bytes ``64w`` to
+``64w+63``, and bank ``i`` stores lane ``i``'s word ``w`` at address
+``{slot[4:0], w[1:0]}``.
+
+``flit_type``: 0 idle flit (no TLP content), 1 payload flit, 2 payload flit
+whose DW 0 starts a TLP (no TLP continues from the previous flit), 3 reserved
+and taken as idle. ``seq`` counts payload flits modulo 1024.
+
+FEC
+===
+
+Codeword ``c`` (0, 1, 2) holds the bytes ``B[k]`` with ``k mod 3 = c`` at
+position ``p = k div 3``. Codeword 0 has positions 0 to 85, codewords 1 and 2
+positions 0 to 84. Each codeword's two highest positions are its check bytes
+(``B[250]`` to ``B[255]``). Over GF(2^8) with polynomial ``0x11D`` and
+``alpha = 2``:
+
+* ``S0[c] = XOR of B[k]``, ``S1[c] = XOR of B[k] * alpha^p``.
+* The transmitter sets the check bytes so that ``S0 = S1 = 0``.
+* ``S0 = S1 = 0``: no error. Both non-zero: the error is at
+  ``p = log_alpha(S1 / S0)`` with value ``S0``; if ``p`` is beyond the
+  codeword's last position, the codeword is uncorrectable. Exactly one of
+  them zero: uncorrectable.
+* A located byte is corrected by XOR with ``S0``, in every field, check bytes
+  included.
+
+Lane share. For lane ``i`` write ``j = 3m + r`` (``r`` = 0, 1, 2). The lane
+accumulates, for each residue ``r``, ``T0[r] = XOR of B[8j+i]`` and
+``T1[r] = XOR of B[8j+i] * alpha^(8m)``. Byte ``B[8j+i]`` belongs to codeword
+``c = (2r + i) mod 3`` at position ``8m + floor((8r + i) / 3)``. The lane
+outputs its sums in codeword order (``synd_s0`` and ``synd_s1``, byte ``c`` =
+codeword ``c``), which is a rotation by ``lane_index mod 3``, and the top
+multiplies lane ``i``'s ``T1`` by ``alpha^floor((8r+i)/3)`` before the XOR
+over the lanes.
+
+CRC
+===
+
+``G`` is ``CRC_POLY`` with the ``x^64`` term implicit, ``I = CRC_INIT``. With
+``M(x) = sum over k = 0 to 241 of B[k] x^(8(241-k))`` (bit 7 of a byte is its
+highest coefficient), the transmitter sends
+``CRC = (I x^(8*242) + M(x)) x^64 mod G``.
+
+The receiver's check value is
+``V = sum over k = 0 to 249 of B[k] x^(8(249-k)) mod G``, which equals the
+constant ``K0 = I x^(8*250) mod G`` for a correct flit.
+
+Lane share. Lane ``i`` accumulates ``L = sum over j of B[8j+i] x^(64(31-j))
+mod G`` over its bytes with ``8j+i <= 249`` (its bytes beyond 249 are left
+out), one word per cycle (``L <= L x^512 + word terms mod G``). The top forms
+``V = sum over i of L[i] x^(8(1-i)) mod G``. A negative power is a power of
+``x^-1 mod G``.
+
+Correction fold. A correction of value ``e`` at byte ``k <= 249`` changes
+``V`` by ``e x^(8(249-k)) mod G``. The flit passes when ``V`` with the
+folds of its located corrections equals ``K0``. A flit fails when any
+codeword is uncorrectable or the CRC does not pass.
+
+The generator values, the byte order and the FEC interleave above are the
+ones that this design uses. They were chosen without the link
+specification's own tables and must be confirmed against it before tape-out
+(see `Open items`_).
+
+Elastic buffer and deskew
+=========================
+
+Each partition's elastic buffer holds ``EB_DEPTH`` entries (24) of
+``{mark, sof, data[63:0]}``. It is written in the lane clock and read in the
+core clock. Its pointers count modulo ``2 x EB_DEPTH`` and cross as Gray codes
+taken from the middle of the reflected code (codes 8 to 55 for a depth of 24),
+so every step, the wrap included, changes exactly one bit.
+
+A word that arrives while the buffer is full is dropped and sets the lane's
+overflow flag, which holds ``stat_ready`` low until the top flushes.
+
+Either reset clears both pointers: each side's reset synchronizer takes the
+AND of ``lane_rst_n`` and ``core_rst_n``.
+
+The top controls all lanes with one mode (``dsk_mode``):
+
+========= ==================================================================
+Mode      Lane behaviour
+========= ==================================================================
+FLUSH     pop every readable word; clear the overflow flag
+SEEK      pop the head unless it carries ``mark``; hold a marked head
+RUN       pop on ``dsk_read``, which the top raises in one cycle for all
+          lanes when all eight ``dsk_readable`` flags are set
+========= ==================================================================
+
+The top's deskew controller (``flit_ctrl``):
+
+1. FLUSH while any lane's ``stat_ready`` is low.
+2. SEEK once all are ready. When all eight ``dsk_mark`` flags are set, go to
+   RUN. If some but not all are set for more than ``DESKEW_WINDOW`` core
+   cycles, FLUSH and SEEK again.
+3. RUN until a lane's ``stat_ready`` falls, or the eight lanes disagree on
+   ``sof`` in a read. Then FLUSH, count a resync, and start again.
+
+All lanes take their ordered sets in the same block, so the eight marks are
+the same flit, and a lane that was late to the previous mark holds at the
+next one. Deskew range: a lane that shows its mark first holds it while the
+others arrive. Its buffer fills at one word per lane clock, and it must not
+fill before the last lane's mark is at its head. With the pointer
+synchronizer (3 core cycles), the flag registers (2) and the rate difference
+(12.5%), the usable range is ``EB_DEPTH - 6`` words, 18 words (18 ns, 576
+symbols) at a depth of 24. ``DESKEW_WINDOW`` is ``EB_DEPTH - 6`` core cycles.
+
+Flit store and read
+===================
+
+The top writes the eight lane words of each core read into bank ``i`` at
+``{slot, w}``. ``slot`` advances by one for each flit (a word with ``sof``
+starts a new slot). A flit is complete when its word 3 is written and the
+eight partial sums have arrived. Locate then takes two cycles, after which
+the flit is read, word 0 to word 3 in four consecutive cycles, with the
+located bytes corrected on the read path. Reads keep write order. A slot is
+never read in the cycle in which it is written. The store cannot overflow:
+a flit is read at the rate at which it is written, and 32 slots cover the
+pipeline many times.
+
+A flush discards the flit being written. Complete flits are still read.
+
+TLP and DLLP extraction
+=======================
+
+The extractor sees the TLP area of accepted flits (see `Flit acceptance`_)
+as one stream of DWs, 16 per word in words 0 to 2 and 11 in word 3.
+
+A TLP starts with header DW 0, ``Type[7:0]`` in its first byte, then
+``{TC[2:0], OHC[4:0]}``, ``{TS[2:0], Attr[2:0], Length[9:8]}`` and
+``Length[7:0]``.
+
+* ``Type = 0x00``: NOP, one DW, no header.
+* Header size: ``3 + Type[5] + popcount(OHC[2:0])`` DW (3 to 7).
+* Payload: ``Length`` DW when ``Type[6]`` is set (``Length = 0`` means 1024),
+  none otherwise.
+* The next TLP starts at the DW after the payload. TLPs continue across
+  flits.
+
+The field vector of a header is its DW 0, DW 1 and DW 2, ``fv[95:64]`` =
+DW 0. A header belongs to the word that holds its DW 2 (so a header can span
+two words or two flits). The first four headers of a word take slots 0 to 3
+in link order; further headers (at most two) are not matched, and are counted
+in the event's ``hdr_over`` field and in the header overflow counter.
+
+The DLLP field vector is ``{DLP bytes 2 to 5, DLP bytes 0 to 1, 48'h0}``,
+formed for every flit that passes FEC and CRC, and matched after the word-3
+headers.
+
+Flit acceptance
+===============
+
+The extractor keeps ``synced`` and ``expected`` (the next ``seq``).
+
+* A flit that fails FEC or CRC is not parsed. It raises an event with
+  ``flit_fail``. ``expected`` stays, and ``synced`` stays.
+* A good payload flit is accepted when ``synced`` and ``seq = expected``, or
+  when not ``synced`` and ``flit_type = 2``. It sets ``synced`` and
+  ``expected = seq + 1``. A flit of type 2 starts the parse at DW 0; a flit
+  of type 1 continues the parse from the end of the previously accepted
+  flit.
+* Any other good payload flit is skipped (a replay of a flit already seen, or
+  a flit sent after a failed one and before its replay). After 64 skipped
+  flits in a row, ``synced`` is cleared.
+* Idle flits change neither.
+* A resync (deskew restart) clears ``synced``.
+
+So after a failed flit the parse resumes where it stood before that flit, at
+the failed flit's replay, and after a deskew the first match comes from a
+flit that starts at a TLP boundary.
+
+Matching and sequencer
+======================
+
+Pattern ``p`` (0 to 3) has ``value[95:0]``, ``mask[95:0]`` (1 = compare),
+``enable`` and ``kind`` (0 TLP, 1 DLLP). It hits a field vector of its kind
+when ``((fv ^ value) & mask) == 0``.
+
+The sequencer has states 0 to 3 and a flit counter. Per state ``s``:
+``advance[s][3:0]`` (the patterns that advance it), ``fire[s]`` and
+``timeout[s][15:0]`` (flits; 0 for none). The headers of a word and then,
+in word 3, the DLLP are taken one at a time in link order. For each:
+
+* if any pattern in ``advance[state]`` hits it: with ``fire[state]`` set, or
+  in state 3, a trigger is raised and the state becomes 0; otherwise the
+  state becomes ``state + 1``. The counter clears.
+
+After each flit (accepted, skipped, failed or idle), the counter advances by
+one (saturating at 2^18 - 1); then, if the state is not 0, ``timeout[state]``
+is not 0 and the counter has reached it, the state becomes 0 and the counter
+clears. A resync and a core reset return the sequencer to state 0 with the
+counter clear.
+
+The implementation combines the hits of a word into one next-state map
+before the state register, so each header still takes exactly one step.
+
+Event bus
+=========
+
+``trig_strobe`` marks a valid ``trig_event`` for one cycle. There is no
+backpressure. One event covers one flit word at the match stage:
+
+========= ============== ==================================================
+Bits      Field          Meaning
+========= ============== ==================================================
+0         trigger        at least one trigger in this word
+1         flit_fail      the flit failed FEC or CRC (word 3 only)
+2         corrected      the flit had at least one corrected byte
+3         resync         first word read after a deskew
+5:4       hdr_over       headers of this word beyond the fourth
+9:6       hits           patterns that hit any field vector of this word
+12:10     first_slot     slot of the first trigger (4 for the DLLP)
+15:13     trig_count     triggers in this word (0 to 5)
+17:16     state          sequencer state after this word
+19:18     word           word index in the flit
+29:20     seq            the flit's ``seq``
+47:30     flit_count     the sequencer's counter after this word
+========= ============== ==================================================
+
+The strobe is raised for a word with a trigger, ``flit_fail``,
+``hdr_over`` not 0, or ``resync``. ``hits``, ``corrected``, ``state`` and
+``flit_count`` are informational fields of such an event. Fields without
+meaning in a word (``first_slot`` without a trigger) are 0.
+
+Configuration ring
+==================
+
+The ring runs on ``ring_clk``. Nodes 0 to 3 are lanes 0 to 3, node 8 is the
+top, and nodes 4 to 7 follow. Each node registers the ring twice, so data
+takes two ring cycles a node.
+
+A frame is three consecutive bytes with ``frame`` high: the command
+(``[7]`` write, ``[3:0]`` node, 15 for a write to every node), the register
+address and the data. A node forwards every byte. For a read addressed to
+it, it replaces the data byte with the register's value, so the host finds
+the value in the frame's third byte at ``ring_out``. Bytes after the third
+are forwarded unchanged. A frame shorter than three bytes is ignored.
+Frames need at least one idle cycle between them.
+
+The ring reset travels with the ring. Each node takes ``ring_in_rst_n`` from
+its predecessor through a two-stage reset synchronizer and passes the
+synchronized reset on as ``ring_out_rst_n``. Node ``n`` so leaves reset two
+cycles after node ``n-1``, in step with the data, and parses only from a
+frame start seen after its own release. The host may start the first frame
+three ring cycles after it releases ``ring_rst_n``.
+
+Commit. Each node keeps its registers in the ring domain (staging) and
+copies them into shadows in the destination domain (lane domain for a lane
+node, core domain for node 8). A write to COMMIT toggles a request that
+crosses through ``trg_sync``. The destination loads its shadows from the
+staging registers and returns an acknowledge toggle. From the commit until
+the acknowledge arrives, the node is busy: writes to its staging registers
+and further commits are dropped and set ``write_dropped``.
+
+When the destination loads:
+
+* node 8: in the first core cycle in which the match stage is not inside a
+  flit (at once when no flit is read);
+* a lane node: at once while the lane is not aligned, else with the next
+  ordered set's first block.
+
+After a reset of the destination domain the destination loads once more from
+the staging registers, whatever the toggles' levels. After a ring reset the
+staging registers take their reset values and the node commits them once by
+itself, so the shadows match the ring registers after every reset.
+
+Resets
+======
+
+Every domain has its own active-low asynchronous reset, synchronized in every
+instance that uses it (asynchronous assertion, synchronous release).
+
+============== ==============================================================
+Reset          Effect
+============== ==============================================================
+``lane<i>``    lane ``i``'s decode, alignment, descrambler and buffer write
+               side restart; both buffer pointers clear; lane ``i`` is not
+               ready until it has realigned, and the top flushes and
+               deskews again; its lane shadows reload; symbols during reset
+               are ignored
+``core``       all core logic of the lanes and the top restarts; buffer
+               pointers clear; the event bus stays idle in reset; node 8's
+               shadows reload; the first event after it has ``resync``
+``ring``       every node's staging registers take their reset values; each
+               node commits them once, so patterns are disabled and lane
+               options are at reset values; frames during reset are ignored
+============== ==============================================================
+
+A lane reset in mid-traffic costs a realignment and a new deskew, never a
+wrong flit. The partitions and the top may leave the core reset one cycle
+apart. Every core-side interface between them is a flag or strobe that is
+idle in reset, so the order does not matter.
+
+Open items
+==========
+
+* The CRC polynomial and initial value, the FEC field polynomial and
+  interleave, the DLP byte layout, the ordered-set words and the scrambler
+  seeds are this design's choices and must be confirmed against the PCIe
+  6.0 base specification before tape-out.
