@@ -6,7 +6,7 @@ package trg_pkg;
   localparam int LANES             = 8;
   localparam int SLOTS             = 32;   // flits held in the store
   localparam int LANE_SCAN_CHAINS  = 10;   // per partition: 7 lane, 2 core, 1 ring
-  localparam int TOP_SCAN_CHAINS   = 16;   // top: 13 core, 3 ring
+  localparam int TOP_SCAN_CHAINS   = 20;   // top: 16 core, 4 ring
   localparam int SCAN_CHAINS       = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
 
   // FLIT LAYOUT (byte offsets in a 256-byte flit)
@@ -32,6 +32,7 @@ package trg_pkg;
   // ORDERED SET: two words, decoded and unscrambled
   localparam logic [63:0] OS_WORD0 = 64'hF2A7_4DE4_52E6_B438;
   localparam logic [63:0] OS_WORD1 = 64'h6513_270E_269E_0D37;
+  localparam int          OS_TIMEOUT = 4096;  // blocks without an ordered set before HUNT
 
   // DESKEW MODES (dsk_mode)
   localparam logic [1:0] DSK_RUN   = 2'd0;  // pop on dsk_read
