@@ -1,0 +1,52 @@
+# TOP LAYOUT
+TOP_OUT := $(BUILD)/$(TOP)
+ABSTRACT_OUT := $(BUILD)/abstract
+TOP_THREADS := 3
+OPENROAD ?= openroad
+
+top_env = DESIGN_NAME=$(TOP) NETLIST=$(SYNTH_TOP)/$(TOP).v SDC_FILE=constraints/$(TOP).func.sdc \
+	RESULTS_DIR=$(TOP_OUT) REPORTS_DIR=$(TOP_OUT)/reports ABSTRACT_DIR=$(ABSTRACT_OUT) LANE_DIR=$(LANE_OUT) \
+	BANK_LEF=$(BANK_LEF) LIB_FILES="$(SLOW_LIBS) $(BANK_LIB) $(wildcard $(ABSTRACT_OUT)/$(LANE)_ss.lib)"
+
+.PHONY: abstract-lane floorplan-top pdn-top place-top image-top
+
+$(ABSTRACT_OUT)/% $(TOP_OUT)/%: THREADS := $(TOP_THREADS)
+
+# The partition's abstract follows its furthest stage, or its planned outline
+# while it has none.
+abstract-lane: $(ABSTRACT_OUT)/$(LANE).lef
+$(ABSTRACT_OUT)/$(LANE).lef: flow/top/abstract.tcl constraints/$(LANE).func.sdc $(wildcard $(LANE_OUT)/*.def)
+	mkdir -p $(ABSTRACT_OUT)
+	$(top_env) LANE_LIB_FILES="$(SLOW_LIBS)" LANE_SDC=constraints/$(LANE).func.sdc \
+	  $(call layout,flow/top/abstract.tcl,$(ABSTRACT_OUT)/abstract.log)
+	cat $(ABSTRACT_OUT)/$(LANE).source
+
+# Without the top's netlist the floorplan holds the partitions and banks alone.
+floorplan-top: $(TOP_OUT)/1_floorplan.odb
+$(TOP_OUT)/1_floorplan.odb: $(ABSTRACT_OUT)/$(LANE).lef flow/top/floorplan.tcl flow/top/settings.tcl flow/common.tcl \
+		flow/settings.mk $(wildcard $(SYNTH_TOP)/$(TOP).v)
+	mkdir -p $(TOP_OUT)
+	$(top_env) $(call layout,flow/top/floorplan.tcl,$(TOP_OUT)/1_floorplan.log)
+	grep -h "^die\|^utilization" $(TOP_OUT)/1_floorplan.log
+
+pdn-top: $(TOP_OUT)/2_pdn.odb
+$(TOP_OUT)/2_pdn.odb: $(TOP_OUT)/1_floorplan.odb flow/top/pdn.tcl
+	$(top_env) $(call layout,flow/top/pdn.tcl,$(TOP_OUT)/2_pdn.log)
+	grep -h "^bumps" $(TOP_OUT)/2_pdn.log
+
+place-top: $(TOP_OUT)/3_place.odb
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_pdn.odb $(SYNTH_TOP)/$(TOP).v flow/top/place.tcl
+	$(top_env) $(call layout,flow/top/place.tcl,$(TOP_OUT)/3_place.log)
+	grep -h "^utilization" $(TOP_OUT)/3_place.log
+
+# PICTURES
+# One picture of the cells and blocks alone and one of the grid above M4, of
+# the furthest stage there is.
+image_stage = $(basename $(notdir $(lastword $(sort $(wildcard $(TOP_OUT)/[0-9]_*.def)))))
+image-top:
+	for view in cells:"" grid:"M5 M6 M7 M8 M9"; do \
+	  $(top_env) IMAGE_DEF=$(TOP_OUT)/$(image_stage).def IMAGE_PNG=$(TOP_OUT)/$(image_stage)_$${view%%:*}.png \
+	  IMAGE_LAYERS="$${view#*:}" QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/top/image.tcl \
+	    > $(TOP_OUT)/image.log 2>&1 || { tail -20 $(TOP_OUT)/image.log; exit 1; }; \
+	done
+	ls $(TOP_OUT)/$(image_stage)_*.png

@@ -1,0 +1,248 @@
+source [file dirname [info script]]/settings.tcl
+source flow/scan.tcl
+
+read_top_lefs
+
+# DESIGN
+# Without the top's netlist the floorplan is built from its blocks alone: the
+# eight partitions and the eight banks, so that outline and grid can be checked.
+set db [ord::get_db]
+set netlist_read [file exists $::env(NETLIST)]
+if {$netlist_read} {
+  read_libraries
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN_NAME)
+  read_constraints
+} else {
+  puts "no netlist at $::env(NETLIST): floorplan of the blocks alone"
+  set block [odb::dbBlock_create [odb::dbChip_create $db] bongo_trg]
+  for {set index 0} {$index < $lane_count} {incr index} {
+    odb::dbInst_create $block [$db findMaster $lane_cell] u_lane$index
+    odb::dbInst_create $block [$db findMaster $bank_cell] u_bank$index
+  }
+}
+set block [ord::get_db_block]
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# Instances of one master, ordered by the first number in their names.
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      if {![regexp {(\d+)} [$inst getName] -> index]} {
+        error "no index in the name of [$inst getName]"
+      }
+      lappend found [list [scan $index %d] $inst]
+    }
+  }
+  set found [lsort -integer -index 0 $found]
+  if {[llength $found] != $::lane_count || [lsort -unique -integer [lmap entry $found {lindex $entry 0}]] ne [lmap entry $found {lindex $entry 0}]} {
+    error "expected $::lane_count instances of $master_name with distinct indices, found [llength $found]"
+  }
+  return $found
+}
+
+# DIE
+set lane_master [$db findMaster $lane_cell]
+set lane_width [um [$lane_master getWidth]]
+set lane_height [um [$lane_master getHeight]]
+foreach lib [$db getLibs] {
+  if {[set site [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
+    set row_height [um [$site getHeight]]
+  }
+}
+set lower_band [expr {$lower_band_rows * $row_height}]
+set upper_band [expr {$upper_band_rows * $row_height}]
+set die_width [expr {$lane_count * $lane_width + $centre_width}]
+set core_height [expr {$lower_band + $lane_height + $upper_band}]
+set edge_margin [expr {$edge_margin_rows * $row_height}]
+set die_height [expr {$core_height + 2 * $edge_margin}]
+set core_bottom $edge_margin
+set core_top [expr {$edge_margin + $core_height}]
+set centre_left [expr {$lane_count / 2 * $lane_width}]
+set centre_right [expr {$centre_left + $centre_width}]
+puts [format "die %.3f x %.3f um, core %.3f um high, partitions %.3f x %.3f um" $die_width $die_height $core_height $lane_width $lane_height]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $core_bottom $die_width $core_top]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# SCAN FLOPS
+if {$netlist_read} {
+  swap_scan_flops
+}
+
+# PARTITIONS
+# Lanes 0-3 left of the central region, 4-7 right of it, abutted, all R0.
+proc lane_left {index} {
+  expr {$index * $::lane_width + ($index >= $::lane_count / 2 ? $::centre_width : 0)}
+}
+
+foreach entry [instances_of $lane_cell] {
+  lassign $entry index inst
+  place_macro -macro_name [$inst getName] -location [list [lane_left $index] [expr {$core_bottom + $lower_band}]] -orientation R0 -exact
+}
+
+# BANKS
+# Each group is a pair of rows. In a row the MY bank turns its pins right and
+# the R0 bank keeps them left, so both face the channel between them. Banks 0-3
+# take the left group, 4-7 the right, and the trigger logic lies between.
+set bank_master [$db findMaster $bank_cell]
+set bank_width [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+set group_width [expr {2 * $bank_width + $bank_channel}]
+
+# The pins are put on M5 tracks and M4 tracks, so a bank moves by up to one
+# track pitch towards the channel, and by up to half an M4 pitch upright.
+set m5_grid [$block findTrackGrid [[$db getTech] findLayer M5]]
+set m5_origin [um [lindex [$m5_grid getGridX] 0]]
+set m5_pitch [um [expr {[lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]}]]
+set m4_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
+set m4_origin [um [lindex [$m4_grid getGridY] 0]]
+set m4_pitch [um [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]]
+set pin_box [[lindex [[lindex [$bank_master getMTerms] 0] getMPins] 0] getBBox]
+set pin_offset [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_offset_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+
+proc on_row_track {y} {
+  global m4_origin m4_pitch pin_offset_y
+  set steps [expr {round(($y + $pin_offset_y - $m4_origin) / $m4_pitch)}]
+  return [expr {$m4_origin + $steps * $m4_pitch - $pin_offset_y}]
+}
+
+set row_y [list \
+  [on_row_track [expr {$core_bottom + $lower_band + $bank_gap_y}]] \
+  [on_row_track [expr {$core_top - $upper_band - $bank_gap_y - $bank_height}]]]
+
+proc on_track {x orient direction} {
+  global m5_origin m5_pitch pin_offset bank_width
+  set pin_x [expr {$orient eq "MY" ? $x + $bank_width - $pin_offset : $x + $pin_offset}]
+  set steps [expr {($pin_x - $m5_origin) / $m5_pitch}]
+  set steps [expr {$direction > 0 ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {$x + $m5_origin + $steps * $m5_pitch - $pin_x}]
+}
+
+foreach entry [instances_of $bank_cell] {
+  lassign $entry index inst
+  set group_left [expr {$index < $lane_count / 2 ? $centre_left : $centre_right - $group_width}]
+  set y [lindex $row_y [expr {($index % 4) / 2}]]
+  if {$index % 2 == 0} {
+    set x [on_track $group_left MY 1]
+    set orient MY
+  } else {
+    set x [on_track [expr {$group_left + $bank_width + $bank_channel}] R0 [expr {$index < $lane_count / 2 ? 1 : -1}]]
+    set orient R0
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+# BLOCK CHECKS
+# Every bank stands in the central region in R0 or MY with its pins towards
+# its pair's channel, and no channel between banks is wider than 10 um.
+set failures {}
+foreach entry [instances_of $bank_cell] {
+  lassign $entry index inst
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    lappend failures "[$inst getName] in $orient"
+  }
+  if {[um [$box xMin]] < $centre_left - 1e-3 || [um [$box xMax]] > $centre_right + 1e-3} {
+    lappend failures "[$inst getName] outside the central region"
+  }
+  set pins_x [expr {$orient eq "MY" ? [um [$box xMax]] : [um [$box xMin]]}]
+  set bank_box($index) [list [um [$box xMin]] [um [$box xMax]] $pins_x]
+}
+for {set index 0} {$index < $lane_count} {incr index 2} {
+  lassign $bank_box($index) left_min left_max left_pins
+  lassign $bank_box([expr {$index + 1}]) right_min right_max right_pins
+  set channel [expr {$right_min - $left_max}]
+  puts [format "channel of banks %d and %d: %.3f um" $index [expr {$index + 1}] $channel]
+  if {$left_pins != $left_max || $right_pins != $right_min} {
+    lappend failures "banks $index and [expr {$index + 1}] do not face their channel"
+  }
+  if {$channel > 10} {
+    lappend failures "channel of banks $index and [expr {$index + 1}] is [format %.3f $channel] um"
+  }
+}
+foreach entry [instances_of $lane_cell] {
+  lassign $entry index inst
+  if {[$inst getOrient] ne "R0"} {
+    lappend failures "[$inst getName] in [$inst getOrient]"
+  }
+}
+if {[llength $failures] > 0} {
+  error "floorplan: [join $failures {, }]"
+}
+
+# ROWS AND TAPS
+tapcell -distance $::env(TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $row_halo -halo_width_y $row_height
+
+# PINS
+# The pins of each interface lie over the logic that takes them: a lane's over
+# its partition, the trigger and core clock at the lower edge centre, the ring
+# at the ends, and each partition's scan chains below it.
+proc constrain_pins {pattern region} {
+  set names [lmap port [get_ports -quiet $pattern] {get_full_name $port}]
+  if {[llength $names] > 0} {
+    set_io_pin_constraint -pin_names $names -region $region
+  }
+  return [llength $names]
+}
+
+set ports [$block getBTerms]
+if {[llength $ports] > 0} {
+  set middle [expr {$die_width / 2}]
+  for {set index 0} {$index < $lane_count} {incr index} {
+    set left [lane_left $index]
+    constrain_pins lane${index}_* [format "top:%.3f-%.3f" [expr {$left + 1}] [expr {$left + $lane_width - 1}]]
+  }
+  constrain_pins {trig_* core_clk core_rst_n} [format "bottom:%.3f-%.3f" [expr {$middle - 16}] [expr {$middle + 16}]]
+  set band_pins [format "%.3f-%.3f" [expr {$core_bottom + 0.5}] [expr {$core_bottom + $lower_band - 0.5}]]
+  constrain_pins {ring_in_* ring_clk ring_rst_n} left:$band_pins
+  constrain_pins {ring_out_*} right:$band_pins
+
+  # Chains 0-15 are the top's own, then ten for each lane.
+  set top_scan {scan_en}
+  foreach port [get_ports -quiet {scan_in* scan_out*}] {
+    set name [get_full_name $port]
+    regexp {\[(\d+)\]} $name -> chain
+    if {$chain < 16} {
+      lappend top_scan $name
+    } else {
+      lappend lane_scan([expr {($chain - 16) / 10}]) $name
+    }
+  }
+  set_io_pin_constraint -pin_names $top_scan -region [format "bottom:%.3f-%.3f" $centre_left [expr {$middle - 20}]]
+  foreach index [array names lane_scan] {
+    set left [lane_left $index]
+    set_io_pin_constraint -pin_names $lane_scan($index) -region [format "bottom:%.3f-%.3f" [expr {$left + 1}] [expr {$left + $lane_width - 1}]]
+  }
+
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0.5 -min_distance 0.096
+}
+
+# UTILIZATION
+# Top cells and banks over the core less the partition footprints; taps and
+# end caps are left out.
+set free_area [expr {$die_width * $core_height - $lane_count * $lane_width * $lane_height}]
+set bank_area [expr {$lane_count * $bank_width * $bank_height}]
+set cell_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr cell_count
+  }
+}
+puts [format "utilization %.1f%%: %d cells %.0f um2, banks %.0f um2, over %.0f um2 outside the partitions" \
+  [expr {100 * ($cell_area + $bank_area) / $free_area}] $cell_count $cell_area $bank_area $free_area]
+
+$block setDefUnits 1000
+save_stage 1_floorplan

@@ -1,0 +1,130 @@
+source [file dirname [info script]]/settings.tcl
+
+read_top_lefs
+read_db $results/1_floorplan.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.492
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 3.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# BANKS
+# Their supply pins run along M4, so M5 straps cross them.
+define_pdn_grid -name bank -macro -cells $bank_cell -voltage_domains CORE -halo 0
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.492
+add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
+
+# PARTITIONS
+# Via stacks from the M8 straps to the partitions' M5 supply pins. A block's
+# grid also clears the core straps below M8 over it, which leaves M6 and M7
+# above the partitions to the top's signals.
+define_pdn_grid -name lane -macro -cells $lane_cell -voltage_domains CORE -halo 0
+add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+# CHECKS
+# Over the partitions M6 and M7 may hold via landings, never straps.
+check_power_grid -net VDD
+check_power_grid -net VSS
+set lane_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $lane_cell} {
+    lappend lane_boxes [$inst getBBox]
+  }
+}
+set straps_over 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni {M6 M7}} continue
+      if {max([$box getDX], [$box getDY]) < [ord::microns_to_dbu 2.0]} continue
+      foreach lane_box $lane_boxes {
+        if {[$box xMax] > [$lane_box xMin] && [$box xMin] < [$lane_box xMax] && [$box yMax] > [$lane_box yMin] && [$box yMin] < [$lane_box yMax]} {
+          incr straps_over
+        }
+      }
+    }
+  }
+}
+if {$straps_over > 0} {
+  error "$straps_over supply straps on M6 or M7 over the partitions"
+}
+
+# BUMPS
+# Two rows, 50 um apart about the die's centre line. Along a row the sites
+# alternate VDD and VSS every 25 um, and the second row starts with the other
+# rail, so each rail sits on a staggered 50 um grid. A bump feeds every strap
+# of its rail on M9 that lies under its pad.
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set step [expr {$bump_pitch / 2}]
+set columns [expr {int(($die_width - $bump_pad) / $step) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $step) / 2}]
+set row_y [list [expr {$die_height / 2 - $step}] [expr {$die_height / 2 + $step}]]
+
+foreach net {VDD VSS} {
+  set straps($net) {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps($net) [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+      }
+    }
+  }
+  set feeds($net) {}
+}
+
+set sites [open $results/bumps.csv w]
+puts $sites "net,x_um,y_um"
+foreach y $row_y row {0 1} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set x [expr {$first_x + $column * $step}]
+    puts $sites [format "%s,%.3f,%.3f" $net $x $y]
+    set fed 0
+    foreach strap $straps($net) {
+      lassign $strap x_min y_min x_max y_max
+      set centre [expr {($x_min + $x_max) / 2}]
+      if {abs($centre - $x) <= $bump_pad / 2 && $y >= $y_min && $y <= $y_max} {
+        lappend feeds($net) [format {["M9", %.3f, %.3f]} $centre $y]
+        incr fed
+      }
+    }
+    if {$fed == 0} {
+      error [format "no %s strap under the bump at %.3f %.3f" $net $x $y]
+    }
+  }
+}
+close $sites
+
+set sources [open $results/power_sources.toml w]
+foreach net {VDD VSS} {
+  puts $sources "sources.$net = \[[join $feeds($net) ", "]\]"
+}
+close $sources
+puts "bumps: [expr {2 * $columns}] sites, feed points VDD [llength $feeds(VDD)], VSS [llength $feeds(VSS)]"
+
+$block setDefUnits 1000
+save_stage 2_pdn
