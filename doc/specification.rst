@@ -191,10 +191,11 @@ specification's own tables and must be confirmed against it before tape-out
 Elastic buffer and deskew
 =========================
 
-Each partition's elastic buffer holds ``EB_DEPTH`` entries (24) of
+Each partition's elastic buffer holds ``EB_DEPTH`` entries (32) of
 ``{mark, sof, data[63:0]}``. It is written in the lane clock and read in the
 core clock. Its pointers count modulo ``2 x EB_DEPTH`` and cross as Gray codes
-taken from the middle of the reflected code (codes 8 to 55 for a depth of 24),
+taken from the middle of the reflected code (codes 0 to 63 at a depth of 32,
+codes 8 to 55 at 24),
 so every step, the wrap included, changes exactly one bit.
 
 A word that arrives while the buffer is full is dropped and sets the lane's
@@ -225,12 +226,19 @@ The top's deskew controller (``flit_ctrl``):
 
 All lanes take their ordered sets in the same block, so the eight marks are
 the same flit, and a lane that was late to the previous mark holds at the
-next one. Deskew range: a lane that shows its mark first holds it while the
-others arrive. Its buffer fills at one word per lane clock, and it must not
-fill before the last lane's mark is at its head. With the pointer
-synchronizer (3 core cycles), the flag registers (2) and the rate difference
-(12.5%), the usable range is ``EB_DEPTH - 6`` words, 18 words (18 ns, 576
-symbols) at a depth of 24. ``DESKEW_WINDOW`` is ``EB_DEPTH - 6`` core cycles.
+next one. A lane reports ``stat_aligned`` from the first flit word after its
+first ordered set, so the mark of that set is normally flushed and the first
+deskew after a reset takes place at the second ordered set.
+
+Deskew range. A lane that shows its mark first holds it while the others
+arrive. Its buffer fills at one word per lane clock, and it must not fill
+before the last lane's mark is at its head. The write side sees the read
+pointer one synchronizer (two lane cycles) late and the read side sees the
+write pointer late by the same amount, so one more entry is lost than the
+read side alone suggests. The usable range is ``EB_DEPTH - 7`` words,
+measured as 9, 17 and 25 words at depths 16, 24 and 32 at every clock phase.
+``DESKEW_WINDOW`` must cover that range in core cycles, so it is
+``ceil(1.125 x (EB_DEPTH - 7))`` core cycles, 29 at the chosen depth of 32.
 
 Flit store and read
 ===================
@@ -386,10 +394,17 @@ When the destination loads:
 * a lane node: at once while the lane is not aligned, else with the next
   ordered set's first block.
 
-After a reset of the destination domain the destination loads once more from
-the staging registers, whatever the toggles' levels. After a ring reset the
-staging registers take their reset values and the node commits them once by
-itself, so the shadows match the ring registers after every reset.
+After a reset of the destination domain the destination loads once more
+from the staging registers, whatever the toggles' levels; the node holds
+staging writes for the few ring cycles this takes. A ring reset returns the
+staging registers to their reset values, and the destination loads those
+values by itself (node 8 at once, a lane node under the same rule as a
+commit). The node is not busy after a ring reset, so a frame in the first
+legal cycle is taken. After every reset the shadows so match the staging
+registers.
+
+A commit to an aligned lane stays busy until the lane's next ordered set
+(about 130 ns at an interval of 32 flits).
 
 Resets
 ======
@@ -408,8 +423,8 @@ Reset          Effect
 ``core``       all core logic of the lanes and the top restarts; buffer
                pointers clear; the event bus stays idle in reset; node 8's
                shadows reload; the first event after it has ``resync``
-``ring``       every node's staging registers take their reset values; each
-               node commits them once, so patterns are disabled and lane
+``ring``       every node's staging registers take their reset values and
+               the shadows load them, so patterns are disabled and lane
                options are at reset values; frames during reset are ignored
 ============== ==============================================================
 

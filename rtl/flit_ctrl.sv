@@ -58,7 +58,6 @@ module flit_ctrl
   endfunction
 
   localparam int SLOT_BITS      = bit_width(SLOTS - 1);
-  localparam int DESKEW_WINDOW  = EB_DEPTH - 6;
   localparam int SUMS_TIMEOUT   = 7;
   localparam int TYPE_LANE      = FLIT_DLP_BYTE % 8;
   localparam int TYPE_OFFSET    = 8 * ((FLIT_DLP_BYTE % 64) / 8);

@@ -2,12 +2,16 @@
 package trg_pkg;
 
   // SIZES
-  localparam int EB_DEPTH          = 24;   // elastic buffer entries, even, 16 to 32
+  localparam int EB_DEPTH          = 32;   // elastic buffer entries, even, 16 to 32
   localparam int LANES             = 8;
   localparam int SLOTS             = 32;   // flits held in the store
   localparam int LANE_SCAN_CHAINS  = 10;   // per partition: 7 lane, 2 core, 1 ring
   localparam int TOP_SCAN_CHAINS   = 20;   // top: 16 core, 4 ring
   localparam int SCAN_CHAINS       = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
+
+  // DESKEW: the range is EB_DEPTH - 7 lane words, the window covers it in core cycles
+  localparam int DESKEW_RANGE      = EB_DEPTH - 7;
+  localparam int DESKEW_WINDOW     = (9 * DESKEW_RANGE + 7) / 8;
 
   // FLIT LAYOUT (byte offsets in a 256-byte flit)
   localparam int FLIT_TLP_BYTES    = 236;
