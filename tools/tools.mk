@@ -1,0 +1,69 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+THREADS ?= 5
+
+# SYNTHESIS
+# $(call synthesize,TOP,FILES,BLACK BOXES,SDC,OUT FOLDER,MACRO LIBERTY)
+define synthesize
+	@echo "synthesis: $(1) in $(5)"
+	@rm -rf $(5) && mkdir -p $(5)
+	@SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_BLACKBOX="$(3)" SYNTH_SDC=$(4) SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
+	SYNTH_OUT=$(5) SYNTH_LIBS="$(SLOW_LIBS) $(6)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	$(SYNTH) tools/synth.tcl > $(5)/synth.log 2>&1 || { tail -40 $(5)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(5)/synth.log
+endef
+
+# LAYOUT
+# $(call layout,SCRIPT,LOG,ENVIRONMENT)
+# A constraint that names nothing is only a warning of the timer, so the log is searched for it.
+define layout
+	@echo "layout: $(1), log $(2)"
+	@$(3) $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
+	@! grep -h "WARNING STA-[0-9]*\] .* not found" $(2)
+	@grep -h "^Timing\|^Port\|^  [a-z_]*_clk \|^  inputs \|^  outputs " $(2) || true
+endef
+
+# SIMULATION
+# $(call simulate,FILE LIST,TOP,PLUSARGS,LOG)
+define simulate
+	$(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(3) > $(4) 2>&1; \
+	status=$$?; tail -1 $(4); [ $$status -eq 0 ] && [ "$$(tail -1 $(4))" = "BENCH PASS" ]
+endef
+
+# EQUIVALENCE
+# $(call prove,TOP,RTL FILES,NETLIST,SYNTHESIS STAGES,WORK FOLDER,CLOCKS)
+# The checker refuses inputs reached through a link or lying in its working folder, so it runs in the real folder
+# with every input copied one level below.
+define prove
+	@echo "equivalence: $(3) against the RTL, in $(5)"
+	@rm -rf $(5) && mkdir -p $(5)/in
+	@$(SYNTH) ref --top $(1) --names verilog $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  -o $(5)/in/reference.v $(2) > $(5)/reference.log 2>&1 || { tail -20 $(5)/reference.log; exit 1; }
+	@cp $(3) $(5)/in/netlist.v
+	@cp -r $(4) $(5)/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: $(1)"; \
+	  echo "verilog_design2_top: $(1)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(6)))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1500"; \
+	  echo "report_json: report.json"; } > $(5)/job.yaml
+	@dir=$$(realpath $(5)); cd $$dir && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	status=$$?; tail -5 $$dir/equiv.log; exit $$status
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
