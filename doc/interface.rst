@@ -69,8 +69,11 @@ Port                     Dir   Domain   Description
 ======================== ===== ======== ================================================
 
 Every core-domain output of the partition is driven by a register. Every
-core-domain input of the partition, except ``dsk_read``, is registered at
-the pin. ``dsk_read`` is used in the same cycle (the read strobe loop).
+core-domain input of the partition is registered at the pin, with two
+exceptions. ``dsk_read`` is used in the same cycle (the read strobe loop).
+``dsk_mode`` is registered at the pin and also gates the next value of the
+mark flag in the same cycle, through one gate, within its 600 ps input
+budget.
 
 Event bus
 =========

@@ -74,8 +74,8 @@ module lane_eb
   index_t                write_code_core;
   index_t                read_index_q;
   index_t                read_code_q;
-  index_t                read_index_next;
-  index_t                read_code_next;
+  (* keep *) index_t     read_index_next;  // ends the increment ahead of the read strobe
+  (* keep *) index_t     read_code_next;
   slot_t                 read_slot;
   slot_t                 read_next_slot;
   logic [1:0]            mode_q;

@@ -1,0 +1,175 @@
+# The clock port behind a clock pin, through buffers, inverters and clock gates.
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# The flip-flops in the logic cone of a data pin, up to a few dozen gates deep; "many" where the cone is larger.
+proc cone_flops {iterm} {
+    set flops {}
+    set seen {}
+    set pending [list $iterm]
+    while {[llength $pending]} {
+        set pending [lassign $pending iterm]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} continue
+            set inst [$other getInst]
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            if {[dict size $seen] > 40} { return many }
+            if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+                lappend flops $inst
+            } else {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} { lappend pending $input }
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+# A synchronizer's first stage loads from flip-flops of another clock alone, beside its own domain's reset
+# synchronizer, which gates every register's data. It stays a plain flip-flop, off the chains, so that no shift path starts or ends in it.
+proc first_sync_stage {inst} {
+    set sources [cone_flops [$inst findITerm D]]
+    if {$sources eq "many"} { return 0 }
+    set own [clock_root [$inst findITerm CLK]]
+    set foreign 0
+    foreach source $sources {
+        if {[clock_root [$source findITerm CLK]] ne $own} {
+            incr foreign
+        } elseif {![string match DFFASR* [[$source getMaster] getName]]} {
+            return 0
+        }
+    }
+    expr {$foreign > 0}
+}
+
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set swapped 0
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive flavour]} continue
+        if {[first_sync_stage $inst]} {
+            lappend kept [$inst getName]
+            continue
+        }
+        set name [$inst getName]
+        set nets {}
+        foreach pin {CLK D QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+        }
+        incr swapped
+    }
+    puts "Scan swap: $swapped flip-flops swapped, [llength $kept] synchronizer first stages kept plain"
+    foreach name [lsort $kept] {
+        puts "  kept $name"
+    }
+}
+
+# A net on the output of a scan flop, made if the output is unread.
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Point a scan output at a new net. The tie cell that held it low in the RTL goes with its old net.
+proc drive_port {bterm net} {
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    if {$old eq "NULL" || [llength [$old getBTerms]] > 0} return
+    set loads 0
+    set ties {}
+    foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            lappend ties [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        foreach tie $ties { odb::dbInst_destroy $tie }
+        odb::dbNet_destroy $old
+    }
+}
+
+# Chains by clock: plan is a list of clock port and chain numbers. Each domain's flops are ordered on a serpentine of
+# bands 8 rows high and cut into equal runs, one a chain. SDFH has only QN, so a chain inverts at every stage.
+proc stitch_scan_chains {plan max_length} {
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm scan_en] getNet]
+    set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        dict lappend flops [clock_root [$inst findITerm CLK]] $inst
+    }
+    foreach {clock chains} $plan {
+        if {![dict exists $flops $clock]} { error "scan: no flip-flop on $clock" }
+        set keyed {}
+        foreach inst [dict get $flops $clock] {
+            lassign [$inst getLocation] x y
+            set row [expr {$y / $band}]
+            set along [expr {$row % 2 ? -$x : $x}]
+            lappend keyed [list $row $along $inst]
+        }
+        set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+        set total [llength $ordered]
+        set count [llength $chains]
+        set length [expr {($total + $count - 1) / $count}]
+        if {$length > $max_length} { error "scan: $total flops on $clock need chains of $length, over $max_length" }
+        set start 0
+        foreach chain $chains {
+            set members [lrange $ordered $start [expr {$start + $length - 1}]]
+            incr start $length
+            set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            foreach inst $members {
+                [$inst findITerm SI] connect $net
+                [$inst findITerm SE] connect $enable
+                set net [output_net $inst]
+            }
+            drive_port [$block findBTerm "scan_out\[$chain\]"] $net
+            puts "Scan chain $chain: $clock, [llength $members] flops"
+        }
+        dict unset flops $clock
+    }
+    dict for {clock rest} $flops {
+        error "scan: [llength $rest] scan flops on '$clock' have no chain"
+    }
+}

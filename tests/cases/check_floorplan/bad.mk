@@ -1,0 +1,7 @@
+# FLOORPLAN
+export LANE_WIDTH := 25.9
+export LANE_HEIGHT := 10.8
+
+# ROUTING
+export MIN_ROUTING_LAYER := M1
+export MAX_ROUTING_LAYER := M6

@@ -1,0 +1,3 @@
+# FLOORPLAN
+export LANE_WIDTH := 25.92
+export LANE_HEIGHT 10.8
