@@ -131,7 +131,9 @@ the eight lane words read in one core cycle hold flit bytes ``64w`` to
 
 ``flit_type``: 0 idle flit (no TLP content), 1 payload flit, 2 payload flit
 whose DW 0 starts a TLP (no TLP continues from the previous flit), 3 reserved
-and taken as idle. ``seq`` counts payload flits modulo 1024.
+and taken as idle. ``seq`` counts payload flits modulo 1024. An idle flit
+carries the ``seq`` of the last payload flit before it, and an event of an
+idle flit (a failure) shows that value.
 
 FEC
 ===
@@ -217,8 +219,10 @@ RUN       pop on ``dsk_read``, which the top raises in one cycle for all
 
 The top's deskew controller (``flit_ctrl``):
 
-1. FLUSH while any lane's ``stat_ready`` is low.
-2. SEEK once all are ready. When all eight ``dsk_mark`` flags are set, go to
+1. FLUSH while any lane's ``stat_ready`` is low, and after all are ready
+   until every lane has shown ``dsk_readable`` low at least once, so every
+   buffer has been empty since the last lane became ready.
+2. SEEK once all are ready and empty. When all eight ``dsk_mark`` flags are set, go to
    RUN. If some but not all are set for more than ``DESKEW_WINDOW`` core
    cycles, FLUSH and SEEK again.
 3. RUN until a lane's ``stat_ready`` falls, or the eight lanes disagree on
@@ -253,7 +257,10 @@ never read in the cycle in which it is written. The store cannot overflow:
 a flit is read at the rate at which it is written, and 32 slots cover the
 pipeline many times.
 
-A flush discards the flit being written. Complete flits are still read.
+A flush discards the flit being written and every flit whose eight
+partial sums have not all arrived when the flush starts, because a lane
+whose ``stat_ready`` fell may have lost its share. Such a flit raises no
+event. Complete flits are still read.
 
 TLP and DLLP extraction
 =======================
@@ -296,8 +303,9 @@ The extractor keeps ``synced`` and ``expected`` (the next ``seq``).
   flit.
 * Any other good payload flit is skipped (a replay of a flit already seen, or
   a flit sent after a failed one and before its replay). After 64 skipped
-  flits in a row, ``synced`` is cleared.
-* Idle flits change neither.
+  flits in a row, ``synced`` is cleared. Only an accepted flit or a resync
+  restarts that count.
+* Idle flits and failed flits change neither the count nor ``synced``.
 * A resync (deskew restart) clears ``synced``.
 
 So after a failed flit the parse resumes where it stood before that flit, at
@@ -376,8 +384,9 @@ The ring reset travels with the ring. Each node takes ``ring_in_rst_n`` from
 its predecessor through a two-stage reset synchronizer and passes the
 synchronized reset on as ``ring_out_rst_n``. Node ``n`` so leaves reset two
 cycles after node ``n-1``, in step with the data, and parses only from a
-frame start seen after its own release. The host may start the first frame
-three ring cycles after it releases ``ring_rst_n``.
+frame start seen after its own release. The host may drive the first byte of
+a frame from the third rising edge of ``ring_clk`` after it releases
+``ring_rst_n``, and node 0 samples it at the next edge.
 
 Commit. Each node keeps its registers in the ring domain (staging) and
 copies them into shadows in the destination domain (lane domain for a lane
@@ -418,10 +427,13 @@ Reset          Effect
 ``lane<i>``    lane ``i``'s decode, alignment, descrambler and buffer write
                side restart; both buffer pointers clear; lane ``i`` is not
                ready until it has realigned, and the top flushes and
-               deskews again; its lane shadows reload; symbols during reset
-               are ignored
+               deskews again; a flit whose share the lane lost is
+               discarded without an event; its lane shadows reload;
+               symbols during reset are ignored
 ``core``       all core logic of the lanes and the top restarts; buffer
-               pointers clear; the event bus stays idle in reset; node 8's
+               pointers clear; ``trig_strobe`` is low from the first
+               core edge after ``core_rst_n`` falls (an event launched
+               before that edge is still valid); node 8's
                shadows reload; the first event after it has ``resync``
 ``ring``       every node's staging registers take their reset values and
                the shadows load them, so patterns are disabled and lane

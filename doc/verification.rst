@@ -11,13 +11,36 @@ Vectors
 =======
 
 ``make vectors`` runs the model and writes one folder per run under
-``tests/cases/`` (generated files, committed with their generator):
+``tests/cases/`` (generated files, committed with their generator). A second
+call writes the same bytes. Every file starts with a comment line that names
+the generator (``//`` in the hex files, ``#`` in the others). All times are in
+ns from the start of the run, when the testbench starts every clock and
+asserts every reset. It releases all resets at 20 ns.
+
+The model builds each run from TLPs up. It packs them into flits with
+sequence numbers, DLP, CRC and check bytes, keeps a replay buffer, stripes the
+flits over the lanes and adds ordered sets, scrambling, precoding, inversion
+and skew as each lane is set up. Its scrambler runs the output recurrence of
+the specification's polynomial, and the unit tests compare it with the
+state-register form that the receive side of the model uses. Before any file
+is written, every lane is decoded again by that receive side (alignment,
+ordered sets, descrambling), and generation stops if a flit word does not
+come back.
+
+Where the specification leaves the timing open (the ordered set a deskew
+lands on, the flits still read around a reset, the flit from which a new
+configuration applies), the model plays every case and merges the results
+into the flags of ``events.txt``. If an event would differ between these
+cases other than by being absent, generation stops, so the traffic near such
+points carries no pattern hits. The model's unit tests run with
+``python3 -m pytest model/``.
 
 ``lane0.hex`` to ``lane7.hex``
    One 64-bit symbol word per line (hex, ``$readmemh``), driven on
    ``lane<i>_sym`` from the lane's first clock edge of the run, one word per
    lane clock. Lane skew, precoding, polarity, scrambling and ordered sets are
-   already in the words.
+   already in the words. All eight files have the same length and cover the
+   run up to its end action.
 
 ``actions.txt``
    Timed actions, one per line, decimal fields:
@@ -33,44 +56,143 @@ Vectors
    4    lane clock period            a lane, b period in ps (from this time on)
    5    core clock period            b period in ps
    6    end of run                   --
+   7    ring read, masked compare    a node, b address, c = 256 x mask + expected
+                                     (only the bits set in the mask are compared)
    ==== ============================ ===============================================
+
+   The lines are in time order. A ring action starts its frame at the first
+   ``ring_clk`` edge at or after its time, and never before the third edge
+   after the ring reset is released. Ring actions are at least 16 ns
+   (one frame and one idle cycle) apart. The reply frames of reads come back
+   in the order of the reads. A reset pulse asserts the reset at its time and
+   releases it after the length. Code 4 at time 0 sets the period from the
+   lane's first clock edge on.
 
 ``events.txt``
    Expected events in order, one per line: ``<flag> <event hex>``. Flag 0:
-   must appear in this order. Flag 1: may be missing (flits around a reset or
-   a lane loss). Flag 2: a restart point, where the first event after a
-   resync may start.
+   must appear in this order. Flag 1: may be missing (flits around a reset, a
+   lane loss or a configuration load whose timing the model does not fix).
+   Flag 2: a restart point, the resync event of a deskew that can land on
+   more than one ordered set. Each candidate is listed, the design shows at
+   most one of them, and a skipped flag-2 line is not an error.
+
+   The checker keeps a position in the list. For each strobe it moves forward
+   over lines with flag 1 or 2 until it finds a line equal to the event, and
+   fails if it has to pass a flag-0 line. At the end of the run no flag-0
+   line may be left. Comment lines (``#``) come before the first event. A
+   comment line of the form ``# ignore <field>`` names an event field (as in
+   the specification's event table) that is not compared in that run. The
+   model lists restart candidates rather than ignore fields wherever it can.
 
 ``run.txt``
-   Figures for the testbench: ``latency_ref`` lines that give, for each flit
-   that carries a trigger, its sequence number and the time in ns at which
-   its first symbol reaches the latest lane's pins.
+   Figures for the testbench, one item per line:
+
+   ``latency_ref <seq> <time_ns>``
+      for each flit that carries a trigger, its sequence number and the time
+      at which its first symbol reaches the latest lane's pins. The time is
+      the lane word index times the lane period, without the lane clock's
+      start phase.
+   ``flit_start <seq> <w0> ... <w7>``
+      follows each ``latency_ref`` line and gives the index of the lane word
+      that holds the flit's first symbol, for lanes 0 to 7, so that the
+      testbench can add each lane's own clock phase.
+   ``throughput_window <first_seq> <last_seq>``
+      (peak run) the 64 back-to-back flits of the measurement, in link order,
+      with no ordered set between them. Each of them raises one trigger event
+      in its word 3.
+
+   A sequence number appears in at most one ``latency_ref`` line. Flits that
+   share a sequence number and carry a trigger each (a replay, or an idle
+   flit after a payload flit) are left out.
 
 Runs
 ====
 
-Every run resets all domains, writes the configuration over the ring and
-then plays the vectors. The testbench prints ``BENCH PASS`` or ``BENCH FAIL``
-last, and has a watchdog.
+Every run releases all resets at 20 ns, writes its configuration over the
+ring from 64 ns and then plays the vectors. Unless a run says otherwise, the
+lanes run at 1 ns with an ordered set after every 32 flits. The background
+traffic is random TLPs of four DWs or more that hit no enabled pattern, so
+every trigger comes from a TLP or DLLP placed on purpose and no background
+word holds more than four headers. Every run ends within 2.3 us of simulated
+time. The testbench prints ``BENCH PASS`` or ``BENCH FAIL`` last, and has a
+watchdog.
 
-================== ===========================================================
-Run                Content
-================== ===========================================================
-workload           line rate, maximum skew, ordered sets, a three-stage
-                   sequence, headers across words and flits; prints
-                   ``FIGURE latency_cycles``
-peak               lanes at the core period, 64 back-to-back flits without
-                   ordered sets; prints ``FIGURE cycles_per_flit``
-fec_crc            one corrected byte in each codeword, an uncorrectable
-                   codeword, a CRC failure, and the replay after each
-reset_lane         lane 5 reset in mid-traffic with the other lanes ahead
-reset_core         core reset in mid-traffic, then a ring read in the first
-                   cycle after it
-reset_ring         ring reset in mid-traffic, then a ring access in the first
-                   legal cycle after it
-lane_loss          one lane loses alignment and recovers
-pattern_rewrite    pattern rewrite and commit in mid-traffic, writes while
-                   busy, a commit before the link is up
-headers            five and six headers in one word, several hits in one word
-precode            precoding and polarity inversion
-================== ===========================================================
+``workload``
+   Line rate, lane skew across the whole deskew range (25 words, 800 symbols
+   between lanes 0 and 1), and a three-stage sequence with timeouts of 24 and
+   40 flits whose last stage takes a TLP or a DLLP. The triggers come from
+   stages in one word and in three flits, a last header across words 1 and 2,
+   across words 2 and 3 and across two flits, a DLLP after word-3 headers,
+   nine triggered flits back to back, both timeouts and a 1024 DW payload.
+   Every trigger has a latency reference, and the run prints
+   ``FIGURE latency_cycles``.
+``peak``
+   Lanes at the core period (889 ps) and a burst of 68 payload flits without
+   ordered sets, each firing on its DLLP in word 3. The run prints
+   ``FIGURE cycles_per_flit`` over 64 of them.
+``fec_crc``
+   One byte error in each codeword (TLP, DLP, CRC and check bytes among
+   them), an uncorrectable codeword, errors that leave every syndrome at zero
+   so that only the CRC fails, and two errors located as one. Each failing
+   flit holds DW 2 of a header that starts in the flit before it, and is
+   followed by two more flits and a go-back-N replay. Checked are the
+   ``corrected`` and ``flit_fail`` flags, the trigger of that header at the
+   replay, and the fail, corrected and skip counters.
+``reset_lane``
+   A 12 ns reset of lane 5, the latest lane, while every flit continues a
+   TLP until six flits after the second ordered set, then a 10 ns reset of
+   lane 7 while lane 0 runs ten words ahead. No flit may fail, the matches
+   resume only from a flit that starts at a TLP boundary, both lanes report
+   ``aligned`` again, and the resync counter reads 2.
+``reset_core``
+   A failed flit and a second commit (request toggle back at its reset
+   level), then a 40 ns core reset in mid-traffic. The counters read 0 from
+   the first ring cycle after the release, the first event has ``resync``,
+   and both patterns of the staging registers match again.
+``reset_ring``
+   Second commits of node 8 and lane 2, then a 40 ns ring reset in
+   mid-traffic. A pattern write in the first legal ring cycle after the
+   release is taken and read back, CplD no longer triggers, lane 2 reads its
+   reset value, and a new configuration then works.
+``lane_loss``
+   Lane 3 takes 11 extra symbols before an ordered set, relocks on it and
+   recovers. The flits around the loss may be missing, the deskew restarts
+   once and no flit fails.
+``pattern_rewrite``
+   A commit of node 8 while the core is in reset, before the link is up,
+   with writes after it. Then two patterns are rewritten byte by byte in
+   mid-traffic and committed, and lane 2 is committed while aligned. Checked
+   are ``busy`` and ``write_dropped``, the dropped writes, the old pattern
+   set up to the load and the new one after it, and lane 2 busy until its
+   next ordered set.
+``headers``
+   Five and six headers in one word (the first of six starting in the word or
+   flit before, or six starts of which the sixth belongs to the next word),
+   hits in the wrong order, two triggers in one word, five triggers in word 3
+   from four headers and the DLLP, and a DLLP trigger on an idle flit.
+   Checked are ``hdr_over``, its counter, ``trig_count``, ``first_slot`` and
+   one sequencer step per header in link order.
+``precode``
+   Precoding on lanes 1, 3, 4 and 6, inversion on lanes 2, 3, 5 and 7, and
+   lane 0 unscrambled with ``descramble`` cleared, set by a broadcast write
+   and per-lane writes. Every lane aligns (``LANE_READY`` reads 0xFF) and
+   CplD triggers.
+
+The review cases of the descrambler plan (Design review) are covered as
+follows.
+
+====== ======================= ==================================================
+Case   Runs                    Stimulus
+====== ======================= ==================================================
+S1     every run, ``precode``  lane data scrambled by the model's own
+                               transmitter; lane 0 of ``precode`` unscrambled
+S2     ``reset_lane``,         lane 7 reset with lane 0 ten words ahead; every
+       ``workload``            deskew of ``workload`` across 25 words of skew
+S3     ``fec_crc``,            replay after each failed flit; flits that
+       ``reset_lane``          continue a TLP after the deskew of lane 5
+S4     ``headers``             several hits in one word, in and out of order
+S5     ``reset_core``,         core reset after two commits; ring reset after
+       ``reset_ring``          two commits of node 8 and lane 2
+S6     ``pattern_rewrite``     commit before link-up, writes and commits while
+                               busy, commit to an aligned lane
+====== ======================= ==================================================

@@ -1,0 +1,252 @@
+=============================
+Clocking, latency and power
+=============================
+
+Bongo-TRG has ten functional clocks: the core clock, one forwarded clock for each of the eight lanes and the ring
+clock. All of them are asynchronous to each other. Each crossing is controlled by a Gray pointer, a toggle or a level
+that passes through ``trg_sync``, and no clock is divided or multiplexed on the chip.
+
+Clocks
+======
+
+================ ================ ======== ============ ================ ========================================
+SDC clock        Port             Period   Setup / hold Source           Logic
+================ ================ ======== ============ ================ ========================================
+``core_clk``     ``core_clk``     888.9 ps 26.7 / 8 ps  chip PLL         top, read side of every partition
+``lane<i>_clk``  ``lane<i>_clk``  1000 ps  30 / 8 ps    forwarded with   symbol capture to buffer write of lane
+                                                        the lane data    ``i`` (``lane_clk`` in ``trg_lane``)
+``ring_clk``     ``ring_clk``     4000 ps  120 / 8 ps   host             configuration ring
+================ ================ ======== ============ ================ ========================================
+
+The table gives the functional mode (``func``). In the shift mode (``shift``) the tester drives every clock port at
+10 ns under the same SDC names, with 300 ps of setup and 8 ps of hold uncertainty, and ``scan_en`` is held at 1 by
+case analysis. The periods and uncertainties are the locked limits of both levels, and their constraints repeat them.
+
+Crossings
+---------
+
+============ ============ ======================================== ==================================================
+Crossing     Unit         Signals                                  Synchronization
+============ ============ ======================================== ==================================================
+lane to core ``lane_eb``  write pointer                            Gray code over ``2 x EB_DEPTH`` codes,
+                                                                   ``trg_sync``
+lane to core ``lane_eb``  buffer entries                           none, see below
+lane to core ``lane_eb``  overflow                                 toggle through ``trg_sync``, edge detect
+lane to core ``trg_lane`` ``aligned``                              level through ``trg_sync``
+core to lane ``lane_eb``  read pointer, for the full check         Gray code, ``trg_sync``
+ring to lane ``lane_cfg`` commit request, reload hold, ring reset  toggle and levels through ``trg_sync``
+lane to ring ``lane_cfg`` acknowledge, not loaded, ``aligned``     toggle and levels through ``trg_sync``
+ring to core ``trig_cfg`` commit request, ring reset               toggle and level through ``trg_sync``
+core to ring ``trig_cfg`` acknowledge, five 16-bit counters, lane  toggle, counters in Gray code stepping by one,
+                          ready, running                           levels, all through ``trg_sync``
+============ ============ ======================================== ==================================================
+
+An entry of the elastic buffer is written at the lane edge that moves the write pointer past it. The read side
+selects it only after that pointer has passed both synchronizer stages, at least two core cycles later, so the data
+bits need no synchronizer of their own. The staging registers of a ring node cross in the same way: the destination
+loads its shadows only after the request toggle has arrived, and the node drops writes until the acknowledge returns.
+
+Each reset port enters a ``trg_reset_sync`` in every instance and domain that uses it. In a partition both sides of
+the elastic buffer take the AND of the lane and core resets, so either reset clears both pointers. The ring reset
+travels with the ring through one reset synchronizer per node.
+
+Every crossing is bounded by ``set_max_delay 800 -ignore_clock_latency`` between the two clocks, together with
+``set_false_path -hold``. We use no clock groups, so the crossing wires are still timed. The bound is shorter than
+the core period, so all bits of a Gray pointer arrive within one destination cycle. The partition constraints carry
+lane to core, core to lane, ring to lane and lane to ring. The top constraints carry ring to core and core to ring for
+node 8. Both modes keep the same bounds. The reset ports have an 800 ps bound and no hold check, because their
+release is synchronized, and the tied ``lane_index`` has a 2 ns bound.
+
+Latency
+=======
+
+Latency runs from the first symbol of a flit at the pins of the latest lane to the core cycle in which
+``trig_strobe`` carries its trigger event. The reference is the lane clock edge that puts the word holding that
+symbol on the pins. We count register stages at the clock ports, so the insertion of both trees stays inside the
+cycles. The table follows a trigger in word 3 of its flit (a header whose DW 2 lies in word 3, or the DLLP).
+
+==== ================================================ ====================================================== ==== ======
+Step Stage                                            Registers                                              Lane Core
+==== ================================================ ====================================================== ==== ======
+1    capture at the pin                               ``lane_decode`` ``symbol_q``                           1
+2    polarity, precoding, Gray demap                  ``lane_decode`` ``decoded_q``                          1
+3    word history                                     ``lane_align`` ``word1_q``                             1
+4    word history, ordered-set search                 ``lane_align`` ``word2_q``, ``hit_q``                  1
+5    shift at the lock offset                         ``lane_align`` ``block_q``                             1
+6    descramble, ordered-set strip, flit flags        ``lane_descramble`` ``data_q``, ``lane_os_strip``      1
+                                                      flags
+7    buffer write of word 0                           ``lane_eb`` entry, ``write_code_q``                    1
+8    words 1 to 3                                     ``lane_eb`` entries                                    3
+9    wait for the first core edge                     ``trg_sync`` ``meta_q``                                     0 to 1
+10   lost first edge (late arrival or metastability)  ``trg_sync`` ``meta_q``                                     0 or 1
+11   synchronizer second stage                        ``trg_sync`` ``q``                                          1
+12   readable flag                                    ``lane_eb`` ``readable_q``                                  1
+13   read strobe and read of word 3                   ``lane_eb`` ``flit_data``                                   1
+14   word terms                                       ``lane_accum`` ``crc_terms_q``, ``fec_t*_q``                1
+15   last accumulate, partition output                ``lane_accum`` ``crc_rem``, ``synd_*``                      1
+16   centre registers                                 ``flit_ctrl`` ``synd_valid_q``, ``fec_locate``              1
+                                                      ``s*_q``
+17   locate, logarithms                               ``fec_locate`` ``log*_q``, ``flit_ctrl``                    1
+                                                      ``locating_q``
+18   locate, position check, read address of word 0   ``fec_locate`` ``error_*``, ``flit_ctrl``                   1
+                                                      ``reading_q``
+19   bank read, correction mask                       macro output, ``trg_bank`` ``mask_q``                       1
+20   corrected read register                          ``trg_bank`` ``read_data``                                  1
+21   flit acceptance, where the CRC verdict joins     ``tlp_extract`` stage 1                                     1
+22   start chains over the word                       ``tlp_extract`` stage 2                                     1
+23   header slots, field vectors                      ``tlp_extract`` ``match_*``, ``slot_*``                     1
+24   pattern compare, one step per header             ``trig_match`` ``step_*``                                   1
+25   word map of the sequencer                        ``trig_seq`` ``map_*_q``                                    1
+26   event register, word 0 of the flit               ``trig_seq`` ``trig_strobe``, ``trig_event``                1
+27   word 3, read three cycles after word 0                                                                       3
+==== ================================================ ====================================================== ==== ======
+
+The lane part is 10 lane cycles, 11.25 core cycles. Step 5 always takes its block from ``word2_q``, so a flit that
+starts in the last symbol of a word costs no extra cycle. After the wait of step 9 the core part is 19 cycles, or 16
+for a trigger in word 0. Step 10 never occurs in simulation. In silicon it covers a pointer code that reaches the
+first stage after the edge (within the 800 ps bound) or resolves to the old code, and the next edge then takes it
+cleanly. In the next table the core column leaves out the wait of step 9, which adds up to one cycle.
+
+==================================================== =========== ============== ==========
+Case                                                 Lane + core Core cycles    Rounded up
+==================================================== =========== ============== ==========
+trigger in word 0, simulation                        10 + 16     27.25 to 28.25 29
+trigger in word 3, simulation                        10 + 19     30.25 to 31.25 32
+trigger in word 3, lost synchronizer edge            10 + 20     up to 32.25    33
+straddling header, from the earlier flit, lost edge  14 + 17     up to 33.75    34
+the same, ordered set between, if it were counted    16 + 17     up to 36.0     36
+==================================================== =========== ============== ==========
+
+A straddling header starts in word 3 of one flit and ends in word 0 of the next. The specification gives a header
+to the word that holds its DW 2 (Bongo-TRG specification, section TLP and DLLP extraction), and the event carries the
+``seq`` of that later flit. Its latency is still counted from the first symbol of the earlier flit, where the header
+starts, as the design review does in row R4. Ordered-set blocks that the link sends between the two flits are not
+counted: they delay the header's end by link time, which no design can recover. So counted, the header takes four
+lane cycles more and three core cycles less than a word-3 trigger, and reaches 34 cycles with the lost edge, the
+limit with no margin. Without the rule on ordered sets it would reach 36 when an ordered set falls between the two
+flits. The model writes the latency reference of such an event accordingly (Bongo-TRG verification, section
+Vectors), so the testbench's figure includes the straddling header.
+
+The CRC check starts with locate and presents ``checked`` and ``crc_pass`` in exactly the cycle in which word 0
+enters the acceptance stage (step 21), where an assertion in ``tlp_extract`` requires them. It has no spare cycle. A
+further stage in the CRC check would have to start the bank read one cycle later, which adds one cycle to every row
+above.
+
+Measured figures
+----------------
+
+The testbench's ``workload`` run (Bongo-TRG verification, section Runs, seed 1, core period 0.8889 ns) prints
+``FIGURE latency_cycles 32``, the worst of six trigger events, at ``seq`` 1023 (a header whose DW 2 lies in word 3).
+To confirm the stage counts we traced the same run with a probe outside the testbench, which follows one flit
+through the registers of its latest lane (lane 1). For ``seq`` 1023 the first symbol is in lane word 741, driven at
+741.425 ns:
+
+==================================== ============== ===========
+Point                                Edge           Core cycles
+==================================== ============== ===========
+buffer write of word 3               lane edge 10   11.250
+first synchronizer stage             core edge 1    12.132
+read of word 3 from the buffer       core edge 4    15.132
+centre registers                     core edge 7    18.133
+read address of word 0               core edge 9    20.133
+corrected word 0                     core edge 11   22.132
+acceptance of word 0, CRC verdict    core edge 12   23.132
+event of word 3                      core edge 20   31.133
+==================================== ============== ===========
+
+The six trigger events of the run, in words 0, 3, 0, 3, 2 and 0 of ``seq`` 1015, 1023, 9, 14, 67 and 123, took
+28.13, 31.13, 28.13, 30.63, 29.64 and 27.64 cycles. In simulation a trigger in word ``k`` takes more than
+``27.25 + k`` and at most ``28.25 + k`` cycles, and all six fall in that range. The event of ``seq`` 9 comes from a
+header that starts in DW 57 of flit 8. Counted from the first symbol of flit 8 it takes 32.63 cycles, 33 rounded up.
+None of these figures includes step 10.
+
+Deskew range
+============
+
+The usable deskew range is ``EB_DEPTH - 7`` lane words, 25 at the depth of 32, and ``DESKEW_WINDOW`` covers it in
+core cycles, 29. Both are derived in the Bongo-TRG specification, section Elastic buffer and deskew, and set in
+``trg_pkg``.
+
+Clock trees and skew schedule
+=============================
+
+No clock tree has been built yet. This section is the plan for the clock-tree stage, and none of its offsets has been
+applied or measured.
+
+================ ============================ ================================================== ========= ======
+Clock            Entry                        Tree                                               Insertion Skew
+================ ============================ ================================================== ========= ======
+``core_clk``     lower edge, centre           balanced trunk in the lower band to each           at most   100 ps
+                                              partition's ``core_clk`` pin, the banks and the    595 ps
+                                              top's flops
+``lane<i>_clk``  upper edge over partition i  one top buffer in the upper band, then the         350 ps    80 ps
+                                              partition's own tree
+``ring_clk``     left end, with the ring data along the lower band, node by node                 none set  none
+================ ============================ ================================================== ========= ======
+
+The core insertion includes the partition's own tree below its pin. The skew target leaves out the scheduled
+offsets below, and each of them stays within 100 ps of the balanced arrival.
+
+================ ====================== ======== ========================== ==========================================
+Group            Registers              Offset   Path served                Reason
+================ ====================== ======== ========================== ==========================================
+bank clock pins  ``wclk`` and ``rclk``  early    registers into the macro   50 ps of input hold at every corner from a
+                 of the eight                    (hold), macro output into  typical-only model (10% derate); hold
+                 ``fakeregfile_128x64``          ``read_data`` (setup)      buffers on 8 x 144 inputs would near the
+                                                                            buffer limit, and the corrected word must
+                                                                            be registered in one cycle
+lane capture     ``lane_decode``        early    ``lane_sym`` into          the 30 ps minimum input delay counts from
+                 ``symbol_q``, 64 a              ``symbol_q`` (hold)        the clock pin while the flop sees the
+                 lane                                                       tree; about 90 ps a bit stays to fix at FF
+                                                                            (design review, row B2)
+``lane_accum``   ``crc_q``,             early as ``crc_q`` through the      the exit path is as deep as the loop, the
+                 ``sum_t0_q``,          needed   x^512 fold into            entry from the term registers is one XOR
+                 ``sum_t1_q``                    ``crc_rem``
+``trig_seq``     ``state_q``,           early as loop into ``trig_event``   the event register takes the next state
+                 ``counter_q``          needed   and ``trig_strobe``        and counter, one level beyond the loop
+================ ====================== ======== ========================== ==========================================
+
+A loop gains nothing from an offset of its own registers, and skew among its bits shortens it. Each loop group is
+therefore balanced within itself and moves as a whole, only as far as the placed timing of its exit paths asks. Every
+offset costs setup on the paths into its group: the bank inputs from their neighbouring registers, the precoding and
+demap after capture, and the term and map registers before the loops, all of which are shallow. The clock-tree stage
+will list each group with its path and reason, and report its arrival against the balanced arrival.
+
+Power
+=====
+
+The static IR drop is at most 3% of the supply on each rail. The levels share it, because their drops add:
+
+============== ====== ========= ========================================================================
+Level          Share  At 0.7 V  Grid
+============== ====== ========= ========================================================================
+``bongo_trg``  2.0%   14 mV     M8 and M9 mesh over the die, M5 to M7 in the central region and bands
+``trg_lane``   1.0%   7 mV      M1 and M2 rails, M3 and M5 straps, supply pins on M5
+============== ====== ========= ========================================================================
+
+The shares and a power of 3.5 mW for each bank (``fakeregfile_128x64``) are the locked limits of the two levels.
+Supply enters from flip-chip bumps on M9, VDD and VSS each on a 50 um pitch, staggered between two rows. The sites
+and feed points are derived in the Bongo-TRG top floorplan, section Bumps, and they are the top's power sources for
+sign-off. No IR drop analysis has been run at either level yet. The only figure so far is the hand estimate in the
+Partition floorplan, section Power grid.
+
+Scan
+====
+
+Every chain stays within one clock domain, so no lockup latch is needed.
+
+============== ========= ======= ==============================
+Level          Chains    Domain  Top ports
+============== ========= ======= ==============================
+``trg_lane``   0 to 6    lane    ``20 + 10i`` to ``26 + 10i``
+``trg_lane``   7, 8      core    ``27 + 10i``, ``28 + 10i``
+``trg_lane``   9         ring    ``29 + 10i``
+``bongo_trg``  0 to 15   core    0 to 15
+``bongo_trg``  16 to 19  ring    16 to 19
+============== ========= ======= ==============================
+
+The counts are ``LANE_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``trg_pkg``, 100 chains at the top in all. No chain
+may hold more than 400 flops. The first stages of the synchronizers and the reset synchronizers stay plain and off
+the chains. The scan flops (SDFHx1 to x3) have only a QN output, so every chain inverts at each stage. The clock gates
+take ``scan_en`` as their test enable, so the buffer entries shift. The partition's chain lengths from its first run
+are in the Partition floorplan, section Scan. The top's chains have not been measured.

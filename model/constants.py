@@ -1,0 +1,54 @@
+import pathlib
+import re
+
+PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "trg_pkg.sv"
+
+NUMBER = re.compile(r"(?:(\d+)?'([hdb]))?([0-9A-Fa-f_]+)")
+
+
+def parse_number(text):
+    match = NUMBER.fullmatch(text.strip())
+    if not match:
+        raise ValueError(f"not a number: {text!r}")
+    base = {"h": 16, "d": 10, "b": 2, None: 10}[match.group(2)]
+    return int(match.group(3).replace("_", ""), base)
+
+
+def parse_package(path=PACKAGE):
+    source = re.sub(r"//[^\n]*", "", pathlib.Path(path).read_text())
+    values = {}
+    for match in re.finditer(r"localparam\s+[^=;]*?(\w+)\s*(\[[^\]]*\])?\s*=\s*([^;]+);", source):
+        name, array, value = match.group(1), match.group(2), match.group(3).strip()
+        if value.startswith("'{"):
+            values[name] = [parse_number(item) for item in value[2:-1].split(",")]
+        else:
+            try:
+                values[name] = parse_number(value)
+            except ValueError:
+                values[name] = value
+    return values
+
+
+PKG = parse_package()
+
+LANES = PKG["LANES"]
+EB_DEPTH = PKG["EB_DEPTH"]
+GF_POLY = PKG["GF_POLY"]
+CRC_POLY = PKG["CRC_POLY"]
+CRC_INIT = PKG["CRC_INIT"]
+SCRAMBLE_SEED = PKG["SCRAMBLE_SEED"]
+OS_WORD0 = PKG["OS_WORD0"]
+OS_WORD1 = PKG["OS_WORD1"]
+FLIT_TLP_DWORDS = PKG["FLIT_TLP_DWORDS"]
+FLIT_DLP_BYTE = PKG["FLIT_DLP_BYTE"]
+FLIT_CRC_BYTE = PKG["FLIT_CRC_BYTE"]
+FLIT_ECC_BYTE = PKG["FLIT_ECC_BYTE"]
+RING_NODE_TOP = PKG["RING_NODE_TOP"]
+RING_NODE_BROADCAST = PKG["RING_NODE_BROADCAST"]
+OS_TIMEOUT = PKG["OS_TIMEOUT"]
+
+# Values that the specification gives in its text
+FLIT_BYTES = 256
+DESKEW_RANGE_WORDS = EB_DEPTH - 7
+COUNTER_MAX = (1 << 18) - 1
+SKIP_LIMIT = 64
