@@ -78,8 +78,8 @@ budget.
 Event bus
 =========
 
-See the specification's event table. The strobe is low in core reset and
-for four cycles after it.
+See the specification's event table. The strobe is low from the first core
+edge after ``core_rst_n`` falls, and for four cycles after the release.
 
 Ring registers
 ==============

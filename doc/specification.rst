@@ -220,9 +220,9 @@ RUN       pop on ``dsk_read``, which the top raises in one cycle for all
 The top's deskew controller (``flit_ctrl``):
 
 1. FLUSH while any lane's ``stat_ready`` is low, and after all are ready
-   until every lane has shown ``dsk_readable`` low at least once, so every
-   buffer has been empty since the last lane became ready.
-2. SEEK once all are ready and empty. When all eight ``dsk_mark`` flags are set, go to
+   until every lane has shown ``dsk_readable`` low at least once since it
+   became ready, so every buffer has been empty once.
+2. SEEK once all are ready and have been empty. When all eight ``dsk_mark`` flags are set, go to
    RUN. If some but not all are set for more than ``DESKEW_WINDOW`` core
    cycles, FLUSH and SEEK again.
 3. RUN until a lane's ``stat_ready`` falls, or the eight lanes disagree on
@@ -232,7 +232,14 @@ All lanes take their ordered sets in the same block, so the eight marks are
 the same flit, and a lane that was late to the previous mark holds at the
 next one. A lane reports ``stat_aligned`` from the first flit word after its
 first ordered set, so the mark of that set is normally flushed and the first
-deskew after a reset takes place at the second ordered set.
+deskew after a reset takes place at the second ordered set, or at the third
+after a lane reset at full skew, because draining 25 words takes about
+200 ns.
+
+With the lanes as fast as the core (the throughput measurement), the read
+side has no spare rate, so a backlog left by a held mark never drains. A
+deskew that times out in that condition does not recover until the lane
+clocks slow to their nominal period.
 
 Deskew range. A lane that shows its mark first holds it while the others
 arrive. Its buffer fills at one word per lane clock, and it must not fill
@@ -258,8 +265,10 @@ a flit is read at the rate at which it is written, and 32 slots cover the
 pipeline many times.
 
 A flush discards the flit being written and every flit whose eight
-partial sums have not all arrived when the flush starts, because a lane
-whose ``stat_ready`` fell may have lost its share. Such a flit raises no
+partial sums have not all arrived (all eight ``synd_valid`` registered at
+the top) in the cycle in which the controller leaves RUN, because a lane
+whose ``stat_ready`` fell may have lost its share. A lane holds its sums
+through its own reset, so sums that had arrived stay good. Such a flit raises no
 event. Complete flits are still read.
 
 TLP and DLLP extraction

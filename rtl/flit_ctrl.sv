@@ -68,26 +68,35 @@ module flit_ctrl
   logic [1:0] mode_q;
   logic       lane_run_q;                    // the lanes' registered view of RUN
   logic [4:0] window_q;
+  logic [7:0] drained_q;                     // lanes seen empty while ready
   logic       sof_mismatch;
 
-  wire all_ready = &stat_ready;
-  wire all_mark  = &dsk_mark;
-  wire some_mark = |dsk_mark;
+  wire all_ready   = &stat_ready;
+  wire all_mark    = &dsk_mark;
+  wire some_mark   = |dsk_mark;
+  wire all_drained = &(drained_q | ~dsk_readable);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode_q     <= DSK_FLUSH;
       lane_run_q <= 1'b0;
       window_q   <= '0;
+      drained_q  <= '0;
       resync     <= 1'b0;
     end else begin
       lane_run_q <= mode_q == DSK_RUN;
       resync     <= 1'b0;
       case (mode_q)
+        // Flush until every ready lane has shown an empty buffer, so that no skew or old mark is
+        // left. A lane counts from its own ready cycle, because with lanes as fast as the core a
+        // buffer is empty only across an ordered set.
         DSK_FLUSH: begin
           window_q <= '0;
-          if (all_ready) begin
-            mode_q <= DSK_SEEK;
+          if (all_ready && all_drained) begin
+            mode_q    <= DSK_SEEK;
+            drained_q <= '0;
+          end else begin
+            drained_q <= (drained_q | ~dsk_readable) & stat_ready;
           end
         end
         DSK_SEEK: begin
@@ -178,7 +187,7 @@ module flit_ctrl
 
   // WAITING FOR THE PARTIAL SUMS
   // A flit whose sums never arrive complete (a lane reset in between) is
-  // dropped after a few cycles; its restart mark passes to the next flit.
+  // dropped; its restart mark passes to the next flit.
   logic [7:0]  synd_valid_q;
   logic        waiting_q;
   logic [2:0]  waiting_age_q;
@@ -195,9 +204,13 @@ module flit_ctrl
     end
   end
 
+  // A flush discards every flit whose sums are not all in when it starts, since a lane that
+  // dropped out may have lost its share.
+  wire flush_start     = mode_q == DSK_RUN && (!all_ready || sof_mismatch);
+  wire waiting_load    = complete & ~flush_start;
   wire sums_all        = &synd_valid_q;
   wire sums_any        = |synd_valid_q;
-  wire sums_lost       = waiting_q & ((sums_any & ~sums_all) | (waiting_age_q == 3'(SUMS_TIMEOUT)));
+  wire sums_lost       = waiting_q & ((sums_any & ~sums_all) | (waiting_age_q == 3'(SUMS_TIMEOUT)) | flush_start);
   wire waiting_dropped = waiting_q & ~locate_start & (complete | sums_lost);
 
   assign locate_start = waiting_q & sums_all;
@@ -208,7 +221,7 @@ module flit_ctrl
       waiting_age_q     <= '0;
       waiting_restart_q <= 1'b0;
       restart_carry_q   <= 1'b0;
-    end else if (complete) begin
+    end else if (waiting_load) begin
       waiting_q         <= 1'b1;
       waiting_age_q     <= '0;
       waiting_restart_q <= flit_restart_q | restart_carry_q | (waiting_dropped & waiting_restart_q);

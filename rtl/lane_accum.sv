@@ -194,28 +194,30 @@ module lane_accum
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       synd_valid <= 1'b0;
-      synd_s0    <= '0;
-      synd_s1    <= '0;
-      crc_rem    <= '0;
     end else begin
       synd_valid <= term_valid_q && term_last_q;
-      if (term_valid_q && term_last_q) begin
-        crc_rem <= crc_next;
-        case (rotation)
-          2'd1: begin
-            synd_s0 <= {sum_t0_next[2], sum_t0_next[0], sum_t0_next[1]};
-            synd_s1 <= {sum_t1_next[2], sum_t1_next[0], sum_t1_next[1]};
-          end
-          2'd2: begin
-            synd_s0 <= {sum_t0_next[0], sum_t0_next[1], sum_t0_next[2]};
-            synd_s1 <= {sum_t1_next[0], sum_t1_next[1], sum_t1_next[2]};
-          end
-          default: begin
-            synd_s0 <= {sum_t0_next[1], sum_t0_next[2], sum_t0_next[0]};
-            synd_s1 <= {sum_t1_next[1], sum_t1_next[2], sum_t1_next[0]};
-          end
-        endcase
-      end
+    end
+  end
+
+  // The sums have no reset. The top takes them in the cycles after synd_valid, and a lane reset
+  // in that time must not clear the shares of a flit whose sums have all arrived.
+  always_ff @(posedge core_clk) begin
+    if (term_valid_q && term_last_q) begin
+      crc_rem <= crc_next;
+      case (rotation)
+        2'd1: begin
+          synd_s0 <= {sum_t0_next[2], sum_t0_next[0], sum_t0_next[1]};
+          synd_s1 <= {sum_t1_next[2], sum_t1_next[0], sum_t1_next[1]};
+        end
+        2'd2: begin
+          synd_s0 <= {sum_t0_next[0], sum_t0_next[1], sum_t0_next[2]};
+          synd_s1 <= {sum_t1_next[0], sum_t1_next[1], sum_t1_next[2]};
+        end
+        default: begin
+          synd_s0 <= {sum_t0_next[1], sum_t0_next[2], sum_t0_next[0]};
+          synd_s1 <= {sum_t1_next[1], sum_t1_next[2], sum_t1_next[0]};
+        end
+      endcase
     end
   end
 
