@@ -30,11 +30,11 @@ set_input_delay -clock lane_clk -max 460 $lane_inputs
 set_input_delay -clock lane_clk -min 30 $lane_inputs
 
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 550 [get_ports dsk_read]
+set_input_delay {*}$core -max 600 [get_ports dsk_read]
 set_input_delay {*}$core -min 30 [get_ports dsk_read]
 set_input_delay {*}$core -max 600 [get_ports {dsk_mode[*]}]
 set_input_delay {*}$core -min 30 [get_ports {dsk_mode[*]}]
-set_output_delay {*}$core -max 650 [get_ports {dsk_readable dsk_mark}]
+set_output_delay {*}$core -max 740 [get_ports {dsk_readable dsk_mark}]
 set_output_delay {*}$core -min 0 [get_ports {dsk_readable dsk_mark}]
 set core_outputs [get_ports {flit_* synd_* crc_* stat_*}]
 set_output_delay {*}$core -max 600 $core_outputs

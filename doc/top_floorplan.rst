@@ -8,82 +8,143 @@ trigger core. A lower band runs under the whole strip and an upper band over
 it. All sizes below are in microns on the ASAP7 grid (site 0.054 x 0.27, M5
 track pitch 0.048).
 
+Sizing
+======
+
+The plan sized both levels from estimates (19,000 cells a partition and 20,000
+at the top). Trial synthesis and placement gave far less in the partitions and
+more at the top, so the plan's die (546.048 x 91.53 with a 96.768 central
+region) left the partitions 38% to 43% full and the top 72% full. We re-derive
+the die from placed areas, with scan flops swapped in, taps and end caps,
+port buffers and the placement's repair:
+
+=============================== ================= ================= ==================================
+Figure                          Partition          Top               Source
+=============================== ================= ================= ==================================
+Cells after synthesis           9,384              33,046            synthesis, banks and blocks apart
+Cells at placement              10,187             40,460            placement runs below
+Cell area at placement          2,026 (taps in)    6,055 (no taps)   as each level counts it
+Banks                           --                 2,247             8 x 8.36 x 33.6
+Target                          54%                52%               specification
+Area asked for                  3,752              15,965            placed area over the target
+=============================== ================= ================= ==================================
+
+The die is ``h + 7.29`` high for a partition height ``h`` (bands of 4.32 and
+2.43, an edge row of 0.27 at each side), its core ``h + 6.75``, and at 6:1
+its width is six times its height. The core less the eight partitions must
+hold the top's share, so
+
+``6 (h + 7.29) (h + 6.75) = 8 x 3,752 + 15,965``
+
+gives ``h`` = 80.5, which is 298 rows (80.46), and a partition width of
+3,752 / 80.46 = 46.6, which is 46.656 in steps of 0.432. The partition then
+reads 54.0% and the top 52.2%. The central region is what the aspect ratio leaves beside the
+partitions, in the same steps. The floorplan script computes it from the
+partition's abstract and the aspect ratio, so only the partition outline in
+the flow settings changes the die. The partition's own derivation is in the
+partition floorplan notes.
+
+The top's figures are from the placement described below, which already
+carries the outline it sizes. Earlier placements on re-derived dies gave top
+areas from 6,045 to 6,260 as the RTL and the repair changed, which moves ``h``
+by less than one row pair (0.54).
+
 Die and bands
 =============
-
-The partition outline is read from its abstract, 56.16 x 84.24 (1040 sites by
-312 rows). The die follows from it:
 
 =================== ============ ==================================================
 Item                Size         Derivation
 =================== ============ ==================================================
-Edge margin         0.144        below and above the core, 3 M4 pitches
+Edge margin         0.27         below and above the core, one row
 Lower band          4.32         16 rows
-Partitions          84.24        312 rows, placed at y = 4.464, all R0, abutted
+Partitions          80.46        298 rows, placed at y = 4.59, all R0, abutted
 Upper band          2.43         9 rows
-Core height         90.99        337 rows
-Die height          91.278       core and both margins
-Central region      96.768       224 x 0.432, the least common step of site and
-                                 M5 track, so lanes 4 to 7 keep both grids
-Die width           546.048      8 x 56.16 + 96.768, no margin at the ends
-Core area           49,685
-Partition area      37,848       8 x 4,731
-Outside partitions  11,838       bands and central region
+Core height         87.21        323 rows
+Die height          87.75        core and both margins
+Partition width     46.656       108 x 0.432
+Central region      153.36       355 x 0.432, from the 6:1 aspect ratio
+Die width           526.608      8 x 46.656 + 153.36, no margin at the ends
+Aspect ratio        6.0012       526.608 / 87.75
+Core area           45,925.5
+Partition area      30,031.5     8 x 3,753.9
+Outside partitions  15,894.0     bands and central region
 =================== ============ ==================================================
 
 The edge margin keeps the outermost rails, and the via stacks on them, inside
 the die.
 
-Lanes 0 to 3 stand left of the central region and lanes 4 to 7 right of it,
-with no gap between neighbours. The row next to each partition edge is removed
-in both bands, because its rail would lie on the partition's outline. Under
-the partitions the bands therefore hold 15 and 8 rows (4.05 and 2.16).
+Lanes 0 to 3 stand left of the central region (0 to 186.624) and lanes 4 to 7
+right of it (339.984 to 526.608), with no gap between neighbours. The row next
+to each partition edge is removed in both bands, because its rail would lie on
+the partition's outline. Under the partitions the bands therefore hold 15 and
+8 rows (4.05 and 2.16).
 
 Banks
 =====
 
 Each side of the central region holds one group of four banks in two rows. In
 a row the left bank is mirrored (MY), so its pins face right, and the right bank
-stays in R0 with its pins on the left. Both face a channel of 6 between them
-that holds the bank registers. The left group (banks 0 to 3) stands against
-partition 3 and the right group (banks 4 to 7) against partition 4.
+stays in R0 with its pins on the left. Both face a channel of 6 between them.
+The left group (banks 0 to 3) stands against partition 3 and the right group
+(banks 4 to 7) against partition 4.
 
 ============ ======= =========================== ============================
 Bank         Orient  Lower left corner           Note
 ============ ======= =========================== ============================
-0, 2         MY      224.656, 10.224 and 49.344  pins at x = 233.016
-1, 3         R0      239.040, 10.224 and 49.344  pins at x = 239.040
-4, 6         MY      298.720, 10.224 and 49.344  pins at x = 307.080
-5, 7         R0      313.008, 10.224 and 49.344  pins at x = 313.008
+0, 2         MY      186.640, 9.024 and 47.040   pins at x = 195.000
+1, 3         R0      201.024, 9.024 and 47.040   pins at x = 201.024
+4, 6         MY      317.296, 9.024 and 47.040   pins at x = 325.656
+5, 7         R0      331.584, 9.024 and 47.040   pins at x = 331.584
 ============ ======= =========================== ============================
 
 Every bank is moved by less than one track pitch so that its pins lie on M5
 tracks, and its y origin is a multiple of the M4 pitch. The channels are then
-6.024 wide on the left and 5.928 on the right. The rows of banks leave 5.76
-below, 5.52 between and 5.76 above, so no plain channel is wider than 10. The
-trigger logic takes the 51.3 between the two groups, over the trigger pins.
-The floorplan step stops with an error where a bank stands outside the central
-region, in another orientation, with its pins away from its channel, or where a
-channel is wider than 10.
+6.024 wide on the left and 5.928 on the right. The two rows split the
+partition height into three equal gaps (4.43 below, 4.42 between and 4.41
+above), so the bands stay free for trunks and repeaters and no plain channel
+is wider than 10. The trigger logic takes the 107.9 between the two groups,
+over the trigger pins. The floorplan step stops with an error where a bank
+stands outside the central region, in another orientation, with its pins away
+from its channel, or where a channel is wider than 10.
+
+Keep-outs and placement groups
+==============================
+
+* The tap step cuts the rows 0.27 to the side of each bank and one row above
+  and below it.
+* The upper band over each partition is a soft placement blockage. Before it
+  was added, gates of the syndrome combine that join two partitions' lower
+  pins were placed there, two partition heights of wire away from both pins.
+  Port buffers and repair may still use the band.
+* The CRC combine runs in the lower band, one hop a partition (Horner form, see
+  the CRC check in the specification). Each hop's 64 registers and the gates
+  in front of them are held to the band under the partition where its share
+  joins: left hops under partitions 1, 2 and 3, right hops under 6, 5 and 4.
+  Left free, the placer drew the hop registers into the central region, and
+  held alone, their XOR gates went to the upper band.
+* The AND of the eight ``dsk_readable`` flags stands in a region 16 wide in
+  the lower band at the middle of the die, where the way out to the outer
+  partitions and back is shortest.
 
 Utilization
 ===========
 
 We count top cells and banks over the core less the partition footprints, with
-taps and end caps left out. The banks take 2,247 (8 x 8.36 x 33.6), so the
-target of 52% leaves 3,909 for the top's own cells. The plan's estimate of
-4,000 gives 52.8%.
+taps and end caps left out. Sign-off's own utilisation figure counts cells,
+taps and all macros (the partitions too) over the core, so it reads about 84%
+for the same layout.
 
-Sizing against trial synthesis
-------------------------------
+=========================== ================ ================ ================
+Stage                       Top cells        With banks       Utilization
+=========================== ================ ================ ================
+Floorplan (scan swapped)    33,044, 5,359    7,606            47.9%
+Placement                   40,460, 6,055    8,302            52.2%
+=========================== ================ ================ ================
 
-Trial synthesis of the top gave 32,281 cells and 7,324 registers. With
-scan flops in, the top's own cells take 5,253 at the floorplan and 6,312 after
-placement with port buffers and repair, so the plan's die reaches 72% at
-placement, against the target of 52%. The central region is the one setting
-that changes the die. At 146.016 (338 x 0.432, die 595.296 wide) the area
-outside the partitions is 16,319 and placement reaches 51%. The sizes above
-stay the plan's until that choice is made.
+Both rows are from the floorplan and placement runs on this die (``make
+floorplan-top place-top``, with the partition placed on its outline). The
+placement adds 629 input buffers at the lane ports, 78 output buffers and the
+repair's buffers.
 
 Pins
 ====
@@ -97,9 +158,15 @@ Ports                                           Place
 ``trig_*``, ``core_clk``, ``core_rst_n``        lower edge, 16 either side of the die centre
 ``ring_in_*``, ``ring_clk``, ``ring_rst_n``     left end, within the lower band
 ``ring_out_*``                                  right end, within the lower band
-``scan_in``, ``scan_out``, chains 16 to 95      lower edge under the chain's partition
-``scan_en``, ``scan_in``, ``scan_out``, 0 to 15 lower edge, left half of the central region
+``scan_in``, ``scan_out``, chains 20 to 99      lower edge under the chain's partition
+``scan_en``, ``scan_in``, ``scan_out``, 0 to 19 lower edge, left half of the central region
 =============================================== ================================================
+
+Chains 0 to 15 are the top's core domain and 16 to 19 its ring domain. Lane i
+has chains 20 + 10i to 29 + 10i. The top's chains also run through the lower
+band, because the CRC hops stand there, so after stitching each of their
+ports is moved to the lower edge under the flop it meets, on the nearest free
+M5 track at least two tracks from any other pin.
 
 Ports are found by name pattern and instances by master, so the scripts hold
 no list of names.
@@ -136,15 +203,87 @@ their cuts within the kit's spacing rules.
 Bumps
 =====
 
-Supply enters from flip-chip bumps on M9. There are two rows, at 20.639 and
-70.639 (the die's centre line less and plus 25). Along a row the sites lie 25
-apart from 10.524 and alternate VDD and VSS, and the second row starts with
-the other rail. Each rail then has 22 bumps on a staggered 50 grid.
+Supply enters from flip-chip bumps on M9. There are two rows, at 18.875 and
+68.875 (the die's centre line less and plus 25). Along a row the sites lie 25
+apart from 13.304 to 513.304 and alternate VDD and VSS, and the second row
+starts with the other rail. Each rail then has 21 bumps on a staggered 50 grid.
 
 A bump feeds every strap of its rail on M9 under its 16 wide pad, which gives
-33 feed points for each rail. The pdn step writes the sites to
+31 feed points for VDD and 32 for VSS. The pdn step writes the sites to
 ``build/bongo_trg/bumps.csv`` and the feed points as the ``sources`` lines of
 the sign-off ``[power]`` table to ``build/bongo_trg/power_sources.toml``.
+
+Timing at placement
+===================
+
+Placement is timed at the slow corner with ideal clocks, 5% derates, the
+locked uncertainties and wires estimated from the placement. The repair step
+holds every path across a partition edge to the top's share of its budget
+(partition floorplan notes) while it repairs, the read strobe loop at its
+read pin only, and the flat paths are then reported with the partition's real
+timing view. The partition was placed on
+its outline first, and its abstract was written from that placement.
+
+============ ================= ================= ================= =================
+Clock        WNS, first run    TNS, first run    WNS, this layout  TNS, this layout
+============ ================= ================= ================= =================
+core_clk     -916.3            -66,248.7         +33.3             0
+lane0..7_clk -315.7            -624 each         +270.2 or more    0
+ring_clk     +381.7            0                 +562.8            0
+============ ================= ================= ================= =================
+
+The first run is the placement as it stood before this derivation: the CRC
+combine with its dense hops, the plan's partition outline with a central
+region of 146.016, and a repair of slew and capacitance only. Its worst path
+ran from partition 6's CRC share through a 64-term XOR network in the central
+region, about 900 ps over. The fixes were, in order of effect:
+
+* The CRC hops in Horner form with a balanced XOR per bit, and the hop
+  registers held to the band under their partitions.
+* Full adders left out of the top's synthesis. Their sum output drove a hop's
+  wire in 590 ps.
+* Setup repair in the placement step, against the budgets as above.
+* The syndrome combine written as one balanced XOR per bit, and the upper band
+  kept free of logic.
+* The read strobe AND held to the middle of the die.
+
+The budget report after placement (top's share in ps):
+
+=============================== ========== ========== ==========
+Partition pins                  Top share  Budget     Margin
+=============================== ========== ========== ==========
+``crc_rem``                     504.1      600        95.9
+``dsk_mark``                    568.3      650        81.7
+``dsk_readable``                657.1      650        -7.1
+``flit_data``                   429.9      600        170.1
+``flit_sof``                    535.3      600        64.7
+``flit_valid``                  520.0      600        80.0
+``stat_ready``                  575.5      600        24.5
+``synd_s0``                     476.0      600        124.0
+``synd_s1``                     541.0      600        59.0
+``synd_valid``                  391.1      600        208.9
+``dsk_mode`` (input)            462.3      600        137.7
+``dsk_read`` from RUN register  353.5      550        196.5
+``dsk_read`` from partitions    667.2      550        -117.2
+=============================== ========== ========== ==========
+
+An output's share runs from the partition pin to the capturing register,
+setup included. For ``dsk_read`` from the partitions, the ``dsk_readable``
+pin is taken at its own budget (212.2 ps after the edge), so the row reads
+the top's 455 ps from pin to pin plus 212.2. The ``dsk_readable`` row is the
+same loop seen from its start, with the partition's real setup time at
+``dsk_read`` in place of its budget. The read strobe loop is the one crossing
+over its budget. It meets flat with 104 ps, because the partition
+uses less of the loop than its budget gives it, as the partition floorplan
+notes show.
+
+Timed on the global routes instead of the placement's estimate, core_clk
+reads -138 ps WNS and -4,423 ps TNS, and 5.1% of the die is over its routing
+capacity, the tightest spot at the foot of the right bank group (333, 7) in
+the lower band, where the partitions' lower pins, the CRC hops and the bank
+channels meet. That is the next stage's first work and was not repaired
+here. In shift mode (10 ns) the placement has +486 ps on core_clk and
++4,170 ps or more on the lane clocks.
 
 Partition abstract
 ==================

@@ -24,48 +24,11 @@ proc clock_root {iterm} {
     return ""
 }
 
-# The flip-flops in the logic cone of a data pin, up to a few dozen gates deep; "many" where the cone is larger.
-proc cone_flops {iterm} {
-    set flops {}
-    set seen {}
-    set pending [list $iterm]
-    while {[llength $pending]} {
-        set pending [lassign $pending iterm]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach other [$net getITerms] {
-            if {![$other isOutputSignal]} continue
-            set inst [$other getInst]
-            if {[dict exists $seen [$inst getName]]} continue
-            dict set seen [$inst getName] 1
-            if {[dict size $seen] > 40} { return many }
-            if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-                lappend flops $inst
-            } else {
-                foreach input [$inst getITerms] {
-                    if {[$input isInputSignal]} { lappend pending $input }
-                }
-            }
-        }
-    }
-    return $flops
-}
-
-# A synchronizer's first stage loads from flip-flops of another clock alone, beside its own domain's reset
-# synchronizer, which gates every register's data. It stays a plain flip-flop, off the chains, so that no shift path starts or ends in it.
+# A synchronizer's first stage is the meta_q register of a trg_sync instance, the only wrapper that crosses clocks.
+# It stays a plain flip-flop, off the chains, so that no shift path starts or ends in it. Shadow registers that load
+# from another domain's staging registers are qualified by a synchronized request and stay on the chains.
 proc first_sync_stage {inst} {
-    set sources [cone_flops [$inst findITerm D]]
-    if {$sources eq "many"} { return 0 }
-    set own [clock_root [$inst findITerm CLK]]
-    set foreign 0
-    foreach source $sources {
-        if {[clock_root [$source findITerm CLK]] ne $own} {
-            incr foreign
-        } elseif {![string match DFFASR* [[$source getMaster] getName]]} {
-            return 0
-        }
-    }
-    expr {$foreign > 0}
+    string match {*.meta_q*} [$inst getName]
 }
 
 proc swap_scan_flops {} {

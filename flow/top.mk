@@ -1,12 +1,20 @@
 # TOP LAYOUT
 TOP_OUT := $(BUILD)/$(TOP)
 ABSTRACT_OUT := $(BUILD)/abstract
-TOP_THREADS := 3
+TOP_THREADS := 8
 OPENROAD ?= openroad
+
+# The top's wide XOR networks (CRC hops, syndrome combine, correction masks)
+# were mapped to full adders, whose sum output took 590 ps to drive a hop's
+# wire at placement. The top is synthesized without them.
+$(SYNTH_TOP)/$(TOP).v: DONT_USE += FAx1_*
+$(SYNTH_TOP)/$(TOP).v: flow/top.mk
 
 top_env = DESIGN_NAME=$(TOP) NETLIST=$(SYNTH_TOP)/$(TOP).v SDC_FILE=constraints/$(TOP).func.sdc \
 	RESULTS_DIR=$(TOP_OUT) REPORTS_DIR=$(TOP_OUT)/reports ABSTRACT_DIR=$(ABSTRACT_OUT) LANE_DIR=$(LANE_OUT) \
 	BANK_LEF=$(BANK_LEF) LIB_FILES="$(SLOW_LIBS) $(BANK_LIB) $(wildcard $(ABSTRACT_OUT)/$(LANE)_ss.lib)"
+
+lane_view_env = $(top_env) LANE_LIB_FILES="$(SLOW_LIBS)" LANE_SDC=constraints/$(LANE).func.sdc
 
 .PHONY: abstract-lane floorplan-top pdn-top place-top image-top
 
@@ -17,8 +25,7 @@ $(ABSTRACT_OUT)/% $(TOP_OUT)/%: THREADS := $(TOP_THREADS)
 abstract-lane: $(ABSTRACT_OUT)/$(LANE).lef
 $(ABSTRACT_OUT)/$(LANE).lef: flow/top/abstract.tcl constraints/$(LANE).func.sdc $(wildcard $(LANE_OUT)/*.def)
 	mkdir -p $(ABSTRACT_OUT)
-	$(top_env) LANE_LIB_FILES="$(SLOW_LIBS)" LANE_SDC=constraints/$(LANE).func.sdc \
-	  $(call layout,flow/top/abstract.tcl,$(ABSTRACT_OUT)/abstract.log)
+	$(call layout,flow/top/abstract.tcl,$(ABSTRACT_OUT)/abstract.log,$(lane_view_env))
 	cat $(ABSTRACT_OUT)/$(LANE).source
 
 # Without the top's netlist the floorplan holds the partitions and banks alone.
@@ -26,17 +33,17 @@ floorplan-top: $(TOP_OUT)/1_floorplan.odb
 $(TOP_OUT)/1_floorplan.odb: $(ABSTRACT_OUT)/$(LANE).lef flow/top/floorplan.tcl flow/top/settings.tcl flow/common.tcl \
 		flow/settings.mk $(wildcard $(SYNTH_TOP)/$(TOP).v)
 	mkdir -p $(TOP_OUT)
-	$(top_env) $(call layout,flow/top/floorplan.tcl,$(TOP_OUT)/1_floorplan.log)
+	$(call layout,flow/top/floorplan.tcl,$(TOP_OUT)/1_floorplan.log,$(top_env))
 	grep -h "^die\|^utilization" $(TOP_OUT)/1_floorplan.log
 
 pdn-top: $(TOP_OUT)/2_pdn.odb
 $(TOP_OUT)/2_pdn.odb: $(TOP_OUT)/1_floorplan.odb flow/top/pdn.tcl
-	$(top_env) $(call layout,flow/top/pdn.tcl,$(TOP_OUT)/2_pdn.log)
+	$(call layout,flow/top/pdn.tcl,$(TOP_OUT)/2_pdn.log,$(top_env))
 	grep -h "^bumps" $(TOP_OUT)/2_pdn.log
 
 place-top: $(TOP_OUT)/3_place.odb
-$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_pdn.odb $(SYNTH_TOP)/$(TOP).v flow/top/place.tcl
-	$(top_env) $(call layout,flow/top/place.tcl,$(TOP_OUT)/3_place.log)
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_pdn.odb $(SYNTH_TOP)/$(TOP).v flow/top/place.tcl flow/top/budgets.tcl
+	$(call layout,flow/top/place.tcl,$(TOP_OUT)/3_place.log,$(top_env))
 	grep -h "^utilization" $(TOP_OUT)/3_place.log
 
 # PICTURES

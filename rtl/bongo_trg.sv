@@ -41,8 +41,8 @@ module bongo_trg
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  // Chains are stitched in the layout.
-  assign scan_out = '0;
+  // The top's own chains are stitched in the layout.
+  assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
   // CORE RESET
   logic core_reset_n;
@@ -108,7 +108,7 @@ module bongo_trg
     .ring_out_rst_n(ring_reset_n[1]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[TOP_SCAN_CHAINS + 0 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .scan_out      ()
+    .scan_out      (scan_out[TOP_SCAN_CHAINS + 0 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   trg_lane u_lane1 (
@@ -141,7 +141,7 @@ module bongo_trg
     .ring_out_rst_n(ring_reset_n[2]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[TOP_SCAN_CHAINS + 1 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .scan_out      ()
+    .scan_out      (scan_out[TOP_SCAN_CHAINS + 1 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   trg_lane u_lane2 (
@@ -174,7 +174,7 @@ module bongo_trg
     .ring_out_rst_n(ring_reset_n[3]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[TOP_SCAN_CHAINS + 2 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .scan_out      ()
+    .scan_out      (scan_out[TOP_SCAN_CHAINS + 2 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   trg_lane u_lane3 (
@@ -207,7 +207,7 @@ module bongo_trg
     .ring_out_rst_n(ring_reset_n[4]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[TOP_SCAN_CHAINS + 3 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .scan_out      ()
+    .scan_out      (scan_out[TOP_SCAN_CHAINS + 3 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   // NODE 8
@@ -264,7 +264,7 @@ module bongo_trg
     .ring_out_rst_n(ring_reset_n[6]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[TOP_SCAN_CHAINS + 4 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .scan_out      ()
+    .scan_out      (scan_out[TOP_SCAN_CHAINS + 4 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   trg_lane u_lane5 (
@@ -297,7 +297,7 @@ module bongo_trg
     .ring_out_rst_n(ring_reset_n[7]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[TOP_SCAN_CHAINS + 5 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .scan_out      ()
+    .scan_out      (scan_out[TOP_SCAN_CHAINS + 5 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   trg_lane u_lane6 (
@@ -330,7 +330,7 @@ module bongo_trg
     .ring_out_rst_n(ring_reset_n[8]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[TOP_SCAN_CHAINS + 6 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .scan_out      ()
+    .scan_out      (scan_out[TOP_SCAN_CHAINS + 6 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   trg_lane u_lane7 (
@@ -363,7 +363,7 @@ module bongo_trg
     .ring_out_rst_n(),
     .scan_en       (scan_en),
     .scan_in       (scan_in[TOP_SCAN_CHAINS + 7 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
-    .scan_out      ()
+    .scan_out      (scan_out[TOP_SCAN_CHAINS + 7 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   // DESKEW, STORE WRITE AND READ SCHEDULING

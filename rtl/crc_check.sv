@@ -70,12 +70,13 @@ module crc_check
     return result;
   endfunction
 
-  // x^(8(249 - k)) mod G for byte k = 3p + c of codeword c, zero past byte 249.
+  // x^(8(249 - k) + 16) mod G for byte k = 3p + c of codeword c, zero past byte 249. The combine works on V x^16, so
+  // the corrections and the check constant carry the same factor.
   function automatic logic [85:0][63:0] fold_table(input int codeword);
     logic [85:0][63:0] table_out;
     logic [63:0] power;
     table_out = '0;
-    power = 64'h1;
+    power = times_x8(times_x8(64'h1));
     for (int byte_index = FLIT_ECC_BYTE - 1; byte_index >= 0; byte_index--) begin
       if (byte_index % 3 == codeword) begin
         table_out[byte_index / 3] = power;
@@ -85,18 +86,52 @@ module crc_check
     return table_out;
   endfunction
 
-  localparam logic [63:0]       CHECK_CONSTANT = check_constant();
+  // Row i holds the input bits whose sum is bit i of the product by x^(8 steps), or by x^(-8 steps) for steps < 0.
+  function automatic logic [63:0][63:0] step_matrix(input int steps);
+    logic [63:0][63:0] rows;
+    logic [63:0] column;
+    rows = '0;
+    for (int input_bit = 0; input_bit < 64; input_bit++) begin
+      column = 64'h1 << input_bit;
+      for (int step = 0; step < (steps < 0 ? -steps : steps); step++) begin
+        column = steps < 0 ? times_inverse_x8(column) : times_x8(column);
+      end
+      for (int output_bit = 0; output_bit < 64; output_bit++) begin
+        rows[output_bit][input_bit] = column[output_bit];
+      end
+    end
+    return rows;
+  endfunction
+
+  // Each bit is an XOR reduction of the selected bits, so synthesis builds a balanced tree rather than the chain of
+  // the step-by-step functions above.
+  function automatic logic [63:0] matrix_product(input logic [63:0][63:0] rows, input logic [63:0] value);
+    logic [63:0] result;
+    for (int output_bit = 0; output_bit < 64; output_bit++) begin
+      result[output_bit] = ^(rows[output_bit] & value);
+    end
+    return result;
+  endfunction
+
+  localparam logic [63:0]       CHECK_CONSTANT = times_x8(times_x8(check_constant()));
   localparam logic [85:0][63:0] FOLD_TABLE0    = fold_table(0);
   localparam logic [85:0][63:0] FOLD_TABLE1    = fold_table(1);
   localparam logic [85:0][63:0] FOLD_TABLE2    = fold_table(2);
+  localparam logic [63:0][63:0] TIMES_X8       = step_matrix(1);
+  localparam logic [63:0][63:0] TIMES_INVERSE8 = step_matrix(-1);
+  localparam logic [63:0][63:0] TIMES_INVERSE16 = step_matrix(-2);
 
-  // COMBINE, V = sum of L[i] x^(8(1-i))
-  // Each half is combined on its way to the centre. The lanes hold their
-  // shares until the next flit, so the centre registers need no load enable.
+  // COMBINE, V x^16 = sum of L[i] x^(8(3-i))
+  // Each half is folded in lane by lane on its way to the centre, one partition per cycle, in Horner form:
+  //   left:  ((L0 x^8 + L1) x^8 + L2) x^8 + L3
+  //   right: ((L7 x^-8 + L6) x^-8 + L5) x^-16 + L4 x^-8
+  // A step by x^8 or x^-8 takes at most nine terms a bit, so a hop that carries a partition's width of wire has a
+  // shallow XOR network. Only the last right hop, next to the centre, takes a wider one. The lanes hold their shares
+  // until the next flit, at least four cycles, so a share that joins up to two cycles after start still belongs to
+  // the same flit. Both halves are complete in the cycle in which the corrections are folded in.
   logic [7:0][63:0] share;
-  logic [63:0]      left_q;
-  logic [63:0]      right_q;
-  logic [63:0]      combined_q;
+  logic [2:0][63:0] left_q;                  // hop n holds lanes 0 to n + 1
+  logic [2:0][63:0] right_q;                 // hop n holds lanes 6 - n to 7
   logic             combine_valid_q;
   logic             combined_valid_q;
   logic             located_valid_q;
@@ -104,9 +139,12 @@ module crc_check
   assign share = crc_rem;
 
   always_ff @(posedge clk) begin
-    left_q     <= times_x8(share[0]) ^ share[1] ^ times_inverse_x8(share[2] ^ times_inverse_x8(share[3]));
-    right_q    <= share[4] ^ times_inverse_x8(share[5] ^ times_inverse_x8(share[6] ^ times_inverse_x8(share[7])));
-    combined_q <= left_q ^ times_inverse_x8(times_inverse_x8(times_inverse_x8(right_q)));
+    left_q[0]  <= matrix_product(TIMES_X8, share[0]) ^ share[1];
+    left_q[1]  <= matrix_product(TIMES_X8, left_q[0]) ^ share[2];
+    left_q[2]  <= matrix_product(TIMES_X8, left_q[1]) ^ share[3];
+    right_q[0] <= matrix_product(TIMES_INVERSE8, share[7]) ^ share[6];
+    right_q[1] <= matrix_product(TIMES_INVERSE8, right_q[0]) ^ share[5];
+    right_q[2] <= matrix_product(TIMES_INVERSE16, right_q[1]) ^ matrix_product(TIMES_INVERSE8, share[4]);
   end
 
   always_ff @(posedge clk) begin
@@ -149,7 +187,7 @@ module crc_check
   end
 
   always_ff @(posedge clk) begin
-    folded_q <= combined_q
+    folded_q <= left_q[2] ^ right_q[2]
               ^ byte_product(fold_value_q[0], fold_power_q[0])
               ^ byte_product(fold_value_q[1], fold_power_q[1])
               ^ byte_product(fold_value_q[2], fold_power_q[2]);

@@ -77,18 +77,53 @@ module fec_locate
 
   // COMBINE
   // The lanes hold their sums until the next flit, so the centre register
-  // needs no load enable.
+  // needs no load enable. Each bit is one XOR reduction over all lanes, so
+  // synthesis builds a balanced tree rather than a chain in lane order. Row k
+  // of a factor's matrix holds the bits of a whose sum is bit k of a x factor.
+  function automatic logic [7:0][7:0] gf_matrix(input logic [7:0] factor);
+    logic [7:0][7:0] rows;
+    logic [7:0] column;
+    for (int input_bit = 0; input_bit < 8; input_bit++) begin
+      column = gf_multiply(8'h01 << input_bit, factor);
+      for (int output_bit = 0; output_bit < 8; output_bit++) begin
+        rows[output_bit][input_bit] = column[output_bit];
+      end
+    end
+    return rows;
+  endfunction
+
+  // Bit k of codeword c's S1 takes these bits of the eight lanes' sums, lane i at [8i +: 8].
+  function automatic logic [2:0][7:0][63:0] s1_select();
+    logic [2:0][7:0][63:0] select;
+    logic [7:0][7:0] rows;
+    select = '0;
+    for (int codeword = 0; codeword < 3; codeword++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        rows = gf_matrix(LANE_FACTOR[lane][codeword]);
+        for (int output_bit = 0; output_bit < 8; output_bit++) begin
+          select[codeword][output_bit][8 * lane +: 8] = rows[output_bit];
+        end
+      end
+    end
+    return select;
+  endfunction
+
+  localparam logic [2:0][7:0][63:0] S1_SELECT = s1_select();
+
   logic [2:0][7:0] s0_sum;
   logic [2:0][7:0] s1_sum;
+  logic [2:0][63:0] s0_lanes;
+  logic [2:0][63:0] s1_lanes;
 
   always_comb begin
     for (int codeword = 0; codeword < 3; codeword++) begin
-      s0_sum[codeword] = 8'h00;
-      s1_sum[codeword] = 8'h00;
       for (int lane = 0; lane < LANES; lane++) begin
-        s0_sum[codeword] = s0_sum[codeword] ^ synd_s0[24 * lane + 8 * codeword +: 8];
-        s1_sum[codeword] = s1_sum[codeword]
-                         ^ gf_multiply(synd_s1[24 * lane + 8 * codeword +: 8], LANE_FACTOR[lane][codeword]);
+        s0_lanes[codeword][8 * lane +: 8] = synd_s0[24 * lane + 8 * codeword +: 8];
+        s1_lanes[codeword][8 * lane +: 8] = synd_s1[24 * lane + 8 * codeword +: 8];
+      end
+      for (int output_bit = 0; output_bit < 8; output_bit++) begin
+        s0_sum[codeword][output_bit] = ^(s0_lanes[codeword] & {LANES{8'h01 << output_bit}});
+        s1_sum[codeword][output_bit] = ^(s1_lanes[codeword] & S1_SELECT[codeword][output_bit]);
       end
     end
   end

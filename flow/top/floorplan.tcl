@@ -56,15 +56,20 @@ foreach lib [$db getLibs] {
 }
 set lower_band [expr {$lower_band_rows * $row_height}]
 set upper_band [expr {$upper_band_rows * $row_height}]
-set die_width [expr {$lane_count * $lane_width + $centre_width}]
 set core_height [expr {$lower_band + $lane_height + $upper_band}]
 set edge_margin [expr {$edge_margin_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $edge_margin}]
+
+# The central region takes what the aspect ratio leaves beside the partitions,
+# in whole steps.
+set centre_width [expr {round(($die_aspect * $die_height - $lane_count * $lane_width) / $centre_step) * $centre_step}]
+set die_width [expr {$lane_count * $lane_width + $centre_width}]
 set core_bottom $edge_margin
 set core_top [expr {$edge_margin + $core_height}]
 set centre_left [expr {$lane_count / 2 * $lane_width}]
 set centre_right [expr {$centre_left + $centre_width}]
-puts [format "die %.3f x %.3f um, core %.3f um high, partitions %.3f x %.3f um" $die_width $die_height $core_height $lane_width $lane_height]
+puts [format "die %.3f x %.3f um (aspect %.4f), core %.3f um high, partitions %.3f x %.3f um, central region %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $core_height $lane_width $lane_height $centre_width]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
@@ -114,6 +119,9 @@ proc on_row_track {y} {
   return [expr {$m4_origin + $steps * $m4_pitch - $pin_offset_y}]
 }
 
+# The two rows of banks split the partition height into three equal gaps, so
+# the bands stay free for the trunks and repeaters that run along the strip.
+set bank_gap_y [expr {($lane_height - 2 * $bank_height) / 3}]
 set row_y [list \
   [on_row_track [expr {$core_bottom + $lower_band + $bank_gap_y}]] \
   [on_row_track [expr {$core_top - $upper_band - $bank_gap_y - $bank_height}]]]
@@ -183,6 +191,130 @@ if {[llength $failures] > 0} {
 tapcell -distance $::env(TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $row_halo -halo_width_y $row_height
 
+# KEEP-OUTS
+# The upper band over the partitions is left to the lane port buffers. Logic
+# that joins the partitions' lower pins was placed there when the lower band
+# looked full to the placer, two partition heights of wire away, so global
+# placement may not use it. The blockages are soft: port buffers and repair
+# may still be legalized into it.
+foreach entry [instances_of $lane_cell] {
+  set box [[lindex $entry 1] getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [ord::microns_to_dbu $core_top]]
+  $blockage setSoft
+}
+
+# COMBINE CHAIN
+# The CRC shares are combined in the lower band on their way to the centre,
+# one partition a cycle. Each hop's registers and the logic in front of them
+# are held to the band under the partition where their shares join. Left free,
+# the placer drew the registers into the centre, so that half the strip's wire
+# landed in one cycle, and held alone they had their XOR gates placed in the
+# upper band. The database keeps the escapes of the netlist's names, so they
+# are dropped before matching.
+set hop_bands {
+  1 u_crc_check.left_q  0
+  2 u_crc_check.left_q  1
+  3 u_crc_check.left_q  2
+  4 u_crc_check.right_q 2
+  5 u_crc_check.right_q 1
+  6 u_crc_check.right_q 0
+}
+set hop_width 64
+
+# The logic in front of some input pins, up to registers, blocks and ports.
+proc fanin_cone {iterms} {
+  set cone {}
+  set seen [dict create]
+  set pending $iterms
+  while {[llength $pending]} {
+    set pending [lassign $pending iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set driver [$other getInst]
+      set master [$driver getMaster]
+      if {[dict exists $seen [$driver getName]] || [$master isSequential] || [$master getType] ne "CORE"} continue
+      dict set seen [$driver getName] 1
+      lappend cone $driver
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} { lappend pending $input }
+      }
+    }
+  }
+  return $cone
+}
+
+if {$netlist_read} {
+  foreach {index register hop} $hop_bands {
+    set region [odb::dbRegion_create $block band_lane$index]
+    $region setRegionType INCLUSIVE
+    set left [lane_left $index]
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $core_bottom] \
+      [ord::microns_to_dbu [expr {$left + $lane_width}]] [ord::microns_to_dbu [expr {$core_bottom + $lower_band}]]
+    set group [odb::dbGroup_create $region band_lane$index]
+    set count 0
+    set gates 0
+    set prefix "$register\["
+    foreach inst [$block getInsts] {
+      set name [string map {\\ ""} [$inst getName]]
+      if {[string first $prefix $name] != 0 || [scan [string range $name [string length $prefix] end] %d bit] != 1 \
+          || $bit / $hop_width != $hop} continue
+      $group addInst $inst
+      incr count
+      foreach gate [fanin_cone [list [$inst findITerm D]]] {
+        if {[$gate getGroup] eq "NULL"} {
+          $group addInst $gate
+          incr gates
+        }
+      }
+    }
+    if {$count != $hop_width} {
+      error "band group under lane $index: $count registers of $register hop $hop, expected $hop_width"
+    }
+    puts "band group under lane $index: $count registers, $gates gates"
+  }
+}
+
+# READ STROBE
+# The AND of the eight readable flags returns to every partition in the same
+# cycle, so it stands in the lower band at the middle of the die, where the
+# way out to the furthest partition and back is shortest.
+set strobe_half_width 8.0
+if {$netlist_read} {
+  set middle [expr {$die_width / 2}]
+  set region [odb::dbRegion_create $block read_strobe]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu [expr {$middle - $strobe_half_width}]] [ord::microns_to_dbu $core_bottom] \
+    [ord::microns_to_dbu [expr {$middle + $strobe_half_width}]] [ord::microns_to_dbu [expr {$core_bottom + $lower_band}]]
+  set group [odb::dbGroup_create $region read_strobe]
+  set read_pins {}
+  foreach entry [instances_of $lane_cell] {
+    lappend read_pins [[lindex $entry 1] findITerm dsk_read]
+  }
+  set strobe_gates [fanin_cone $read_pins]
+  if {[llength $strobe_gates] == 0} { error "read strobe: no logic in front of the partitions' dsk_read" }
+  # The top's own registers in front of the AND (the registered RUN mode) join it.
+  set strobe_registers {}
+  foreach gate $strobe_gates {
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach other [[$iterm getNet] getITerms] {
+        set driver [$other getInst]
+        if {[$other isOutputSignal] && [[$driver getMaster] getType] eq "CORE" && [[$driver getMaster] isSequential] \
+            && [$driver getGroup] eq "NULL" \
+            && [lsearch -exact $strobe_registers $driver] < 0} {
+          lappend strobe_registers $driver
+        }
+      }
+    }
+  }
+  foreach inst [concat $strobe_gates $strobe_registers] {
+    $group addInst $inst
+  }
+  puts "read strobe group: [llength $strobe_gates] gates, [llength $strobe_registers] registers"
+}
+
 # PINS
 # The pins of each interface lie over the logic that takes them: a lane's over
 # its partition, the trigger and core clock at the lower edge centre, the ring
@@ -207,15 +339,15 @@ if {[llength $ports] > 0} {
   constrain_pins {ring_in_* ring_clk ring_rst_n} left:$band_pins
   constrain_pins {ring_out_*} right:$band_pins
 
-  # Chains 0-15 are the top's own, then ten for each lane.
+  # The top's own chains come first, then ten for each lane.
   set top_scan {scan_en}
   foreach port [get_ports -quiet {scan_in* scan_out*}] {
     set name [get_full_name $port]
     regexp {\[(\d+)\]} $name -> chain
-    if {$chain < 16} {
+    if {$chain < $top_scan_chains} {
       lappend top_scan $name
     } else {
-      lappend lane_scan([expr {($chain - 16) / 10}]) $name
+      lappend lane_scan([expr {($chain - $top_scan_chains) / $lane_scan_chains}]) $name
     }
   }
   set_io_pin_constraint -pin_names $top_scan -region [format "bottom:%.3f-%.3f" $centre_left [expr {$middle - 20}]]

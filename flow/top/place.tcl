@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/budgets.tcl
 source flow/scan.tcl
 
 read_top_lefs
@@ -17,16 +18,75 @@ set density [expr {[info exists ::env(TOP_PLACE_DENSITY)] ? $::env(TOP_PLACE_DEN
 global_placement -density $density
 
 # SCAN CHAINS
-# Chains 0-12 take the top's core domain, 13-15 its ring domain. A limit above
-# 400 flops serves a trial placement only.
+# The top's core domain takes the first chains and its ring domain the rest of
+# its own. A limit above 400 flops serves a trial placement only.
 set chain_limit [expr {[info exists ::env(TOP_CHAIN_LIMIT)] ? $::env(TOP_CHAIN_LIMIT) : 400}]
-stitch_scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12} ring_clk {13 14 15}} $chain_limit
+set core_chains {}
+set ring_chains {}
+for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
+  lappend [expr {$chain < $top_core_chains ? "core_chains" : "ring_chains"}] $chain
+}
+stitch_scan_chains [list core_clk $core_chains ring_clk $ring_chains] $chain_limit
+
+# SCAN PINS
+# The top's chains also run through the lower band under the partitions, so
+# each of their ports moves to the lower edge under the flop that it meets,
+# onto the nearest M5 track at least two tracks from any other pin.
+set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+set m5_tracks [$m5_grid getGridX]
+set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
+set taken {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box yMin] == [[$block getDieArea] yMin]} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2}] }
+  }
+}
+
+proc free_track {x} {
+  global m5_tracks m5_pitch taken
+  set first [lindex $m5_tracks 0]
+  set index [expr {round(($x - $first) / double($m5_pitch))}]
+  for {set step 0} {$step < 2000} {incr step} {
+    foreach candidate [list [expr {$index + $step}] [expr {$index - $step}]] {
+      set track [expr {$first + $candidate * $m5_pitch}]
+      if {$candidate < 0 || $candidate >= [llength $m5_tracks]} continue
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $track) < 2 * $m5_pitch} { set clear 0; break }
+      }
+      if {$clear} { return $track }
+    }
+  }
+  error "scan pins: no free M5 track near [ord::dbu_to_microns $x] um"
+}
+
+for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $port]
+    set flop ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isSequential]} { set flop [$iterm getInst] }
+    }
+    if {$flop eq ""} { error "scan pins: $port meets no flip-flop" }
+    set old [[lindex [$bterm getBPins] 0] getBBox]
+    set taken [lsearch -all -inline -not -exact $taken [expr {([$old xMin] + [$old xMax]) / 2}]]
+    lassign [$flop getLocation] x y
+    set track [free_track $x]
+    lappend taken $track
+    place_pin -pin_name $port -layer M5 -location [list [ord::dbu_to_microns $track] [ord::dbu_to_microns [expr {([$old yMin] + [$old yMax]) / 2}]]] \
+      -pin_size [list [ord::dbu_to_microns [$old dx]] [ord::dbu_to_microns [$old dy]]]
+  }
+}
 
 # PLACEMENT
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 buffer_ports
 repair_design
+hold_lane_budgets
+repair_timing -setup
+release_lane_budgets
 global_connect
 detailed_placement
 check_placement -verbose
@@ -70,6 +130,7 @@ global_route -allow_congestion -verbose -congestion_report_file $reports/3_place
 # TIMING
 estimate_parasitics -placement
 report_clock_slack
+report_lane_budgets
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/3_place_paths.txt
 report_checks -path_delay max -group_path_count 50 -format end -digits 1 > $reports/3_place_ends.txt
 report_design_area

@@ -14,21 +14,24 @@ proc read_top_lefs {} {
 
 # FLOORPLAN
 # Sizes in microns. The die follows from the partition outline, read from its
-# abstract, so only the bands and the central region are set here.
+# abstract, and the central region from the aspect ratio, so only the bands
+# and steps are set here.
 set lane_count 8
 set lower_band_rows 16                  ;# 4.32 um
 set upper_band_rows 9                   ;# 2.43 um
-set centre_width 96.768                 ;# 224 x 0.432, keeps lanes 4-7 on the site and M5 grids
+set die_aspect 6.0                      ;# width over height
+set centre_step 0.432                   ;# common step of site and M5 track, keeps lanes 4-7 on both grids
 set bank_channel 6.0                    ;# between the pins of a bank pair
-set bank_gap_y 5.76                     ;# above, between and below the bank pairs
 set row_halo 0.27
 set edge_margin_rows 1                  ;# keeps the outer rails and their vias inside the die
 
-# A wider central region can be tried without an edit. Keep it a multiple of
-# 0.432 um.
-if {[info exists ::env(TOP_CENTRE_WIDTH)]} {
-  set centre_width $::env(TOP_CENTRE_WIDTH)
-}
+# SCAN
+# Chain numbers as the scan ports count them: the top's own first, then each
+# lane's in lane order.
+set top_core_chains 16
+set top_ring_chains 4
+set top_scan_chains [expr {$top_core_chains + $top_ring_chains}]
+set lane_scan_chains 10
 
 # BUMPS
 set bump_pitch 50.0                     ;# each rail

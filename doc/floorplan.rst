@@ -1,0 +1,182 @@
+=====================
+Partition floorplan
+=====================
+
+The lane partition ``trg_lane`` is laid out once and placed eight times in a row along the strip, all copies in
+orientation R0 and abutted. These notes derive its outline, pin plan, power grid and utilization, and record the
+port drivers, loads and budgets that its constraints use. The top's own floorplan is described in the top floorplan
+notes.
+
+Outline
+=======
+
+The outline follows from the placed area of the partition and from the top's die, because the eight copies, the two
+bands and the central region must together make the 6:1 die at 54% in the partitions and 52% at the top. We size
+from placement, not from synthesis, because the scan swap, the taps and end caps, the port buffers and the repair
+add a fifth to the synthesized area.
+
+The plan assumed 19,000 cells a partition. The netlist at an elastic buffer depth of 32 has 9,384 cells and 1,692 um2
+after synthesis, so the planned 56.16 x 84.24 outline was 38% to 43% full at placement. The placement on the outline
+below gives:
+
+================================== ============= ===================== ============================
+Figure                             Plan          Synthesis             Placement (scan, port
+                                                                       buffers, repair, taps)
+================================== ============= ===================== ============================
+Cells                              19,000        9,384                 10,187 (and 746 taps)
+Registers                          3,000         3,157                 3,129 scan, 28 plain
+Cell area                          2,500 um2     1,692 um2             2,004 um2
+Cell area with taps and end caps   --            --                    2,026 um2
+Utilization                        54%           (45%)                 54.0%
+================================== ============= ===================== ============================
+
+Placement figures are from ``make place-lane`` on the 46.656 x 80.46 outline with the synthesized netlist at depth 32.
+The 28 plain flops are the synchronizer first stages and the reset synchronizers.
+
+At 54% the placed area asks for 3,752 um2. The top's share of the die is derived in the top floorplan notes (16,181 um2
+for its cells and banks at 52%). With a partition height ``h`` the die is ``h + 7.29`` high (bands of 4.32 and 2.43 um
+and two edge rows) and its core ``h + 6.75``, so the 6:1 aspect ratio asks for
+
+``6 (h + 7.29) (h + 6.75) = 8 x 3,752 + 16,181``
+
+which gives ``h`` = 80.7 um, halfway between two even row counts. We snap the outline to grids that the top must share:
+
+* Height 80.46 um, 298 rows of 0.27 um, the lower of the two, which keeps the partition on its target. An even row
+  count keeps the rail order the same at both edges, so a copy can stand on any even row of the top without flipping.
+* Width 46.656 um, 864 sites of 0.054 um and 108 steps of 0.432 um. The step is a multiple of the site and of the M5
+  pitch (0.048 um), so every copy sees its straps and pins at the same offsets from the top's grid. The exact width
+  at 54% is 46.63 um.
+
+Core and die are the same box, 3,753.9 um2. The partition has no ring of its own, and its edges abut its neighbours
+and the two bands. The outline stands in the flow settings (``LANE_WIDTH``, ``LANE_HEIGHT``), where the top reads it
+through the partition's abstract.
+
+Utilization
+===========
+
+We count utilization as all placed cells, taps and end caps included, over the core. The floorplan target is 54% for
+the cells of the scan netlist, and the check script allows 45% to 60% at placement. The placement above gives
+2,026 um2 over 3,753.9 um2, 54.0%. A change of 50 um2 in placed area moves the figure by 1.3 points, which the
+check's range absorbs. The clock tree and hold repair of the later stages add to it.
+
+Pin plan
+========
+
+Pins stand on M5 (vertical) on the upper and lower edges, at least two M5 tracks (0.096 um) apart. They are
+placed by interface, with ports found by name pattern:
+
+================================== ============ ===============================================================
+Ports                              Edge         Region
+================================== ============ ===============================================================
+``lane_sym``, ``lane_clk``,        upper        the whole edge, over the top's upper band and lane port buffers
+``lane_rst_n``
+``ring_in_*``                      lower        0.5 to 6.5 um, the lower left corner
+``ring_out_*``                     lower        40.156 to 46.156 um, the lower right corner
+``core_*``, ``ring_clk``,          lower        8 to 38.656 um, facing the lower band's trunks and repeaters
+``lane_index``, ``flit_*``,
+``synd_*``, ``crc_*``, ``dsk_*``,
+``stat_*``, ``scan_*``
+================================== ============ ===============================================================
+
+The lower edge carries 214 pins in 30.656 um, against 319 slots at two tracks. The ring runs from one copy's lower
+right corner to the next copy's lower left corner, 1 to 13 um apart along the lower band.
+
+Power grid
+==========
+
+============ ============ ============= ================= ===========================================
+Layer        Direction    Width (um)    Pitch (um)        Role
+============ ============ ============= ================= ===========================================
+M1, M2       rails        0.018         0.54              follow the rows
+M3           vertical     0.09          8.64              straps, VDD and VSS 0.18 um apart
+M5           vertical     0.12          4.32              straps and supply pins, 0.192 um apart
+============ ============ ============= ================= ===========================================
+
+M2 connects to M3 and, through via stacks, to M5. M4 and M6 carry no supply in the partition. The M5 straps run the
+full height and are the partition's supply pins. The top reaches them with via stacks from its M8 mesh, which gives
+feed points along each strap at the M8 pitch.
+
+The partition's share of the static drop is 1.0% of 0.7 V, 7 mV. As an estimate we take 10 mW per partition until
+the workload's power is measured, 3.8 uA/um2 at 0.7 V over the 3,754 um2 outline. A VDD strap then serves a 4.32 um
+column, 16 uA per um of strap. The 0.12 um M5 strap has about 3.9 ohm/um, so with feed points 10.8 um apart the drop
+along it is 16 uA/um x (10.8 um)2 / 8 x 3.9 ohm/um, about 0.9 mV. Along an M2 rail (46 ohm/um) a cell is at most
+2.16 um from a strap, and a rail segment carries about 2.3 uA, which adds under 0.1 mV. The estimate stays well inside the share,
+and sign-off's drop check replaces it.
+
+Scan
+====
+
+Every flip-flop with a scan twin (DFFHQNx1 to x3) is swapped for SDFHx1 to x3 after the floorplan. The
+synchronizers' first stages stay plain and off the chains, as do the reset synchronizers (DFFASRHQNx1, which have no
+scan twin). Chains follow the interface's numbering, and each stays in one clock domain:
+
+=============== ========== =========== ===================== ==================
+Chains          Domain     Ports       Flops (depth 32)      Limit
+=============== ========== =========== ===================== ==================
+0 to 6          lane       scan_in     379 each (6: 374)     400
+7, 8            core       scan_in     219 each              400
+9               ring       scan_in     43                    400
+=============== ========== =========== ===================== ==================
+
+After a first global placement each domain's flops are ordered along a serpentine of bands eight rows high and cut
+into equal runs, one a chain. SDFH has only QN, so each chain inverts at every stage. The shift enable reaches 3,129
+SE pins and is buffered into a tree by the repair step. The lane chains are within 6% of the limit, so a deeper
+elastic buffer needs an eighth lane chain.
+
+Ports
+=====
+
+Drivers and loads
+-----------------
+
+================================== ===================== =========================================
+Ports                              Driver                Load
+================================== ===================== =========================================
+Clock inputs, both levels          BUFx8_ASAP7_75t_R     --
+Other inputs, both levels          BUFx4_ASAP7_75t_R     --
+Partition outputs                  --                    4 fF
+Top outputs                        --                    5 fF
+================================== ===================== =========================================
+
+A partition input is driven by a port buffer or a repeater of the top, and a partition output sees one top buffer
+and its wire up to the next repeater in the lower band.
+
+Partition budgets
+-----------------
+
+The partition's budgets are its share of the flat paths through the top. Times are in ps at the slow corner, with
+5% derates and the core clock's 26.7 ps of setup uncertainty.
+
+* The read strobe loop runs from the ``dsk_readable`` register in every lane, through the top's AND of the eight
+  flags in the centre, back to every lane's read pointer within one core cycle (888.9 ps). The plan gave the
+  partition about 210 ps from its register to the pin and about 310 ps from the pin to its registers. The first top
+  placement (table below) showed the top's part at about 455 ps for up to 470 um of wire and the AND tree, against
+  the 338 ps that split left it, while the partition used about 100 ps and 210 ps. We moved the split to the
+  measured parts with margin on both sides: ``dsk_readable`` and ``dsk_mark`` have an output delay of 740 ps and
+  ``dsk_read`` an input delay of 600 ps, so the partition has 122 ps and 262 ps and the top 478 ps.
+* The other core outputs are registered at the pin and cross the strip once to registers in the centre, so they
+  have an output delay of 600 ps. ``dsk_mode``, registered at the pin, has an input delay of 600 ps.
+* The lane symbols keep the top's budget counted at the lane clock pin (450 ps), plus 10 ps for the difference
+  between the top's data and clock buffers, so 460 ps maximum and 30 ps minimum.
+* The ring runs at 4 ns between registers in neighbouring nodes, so its inputs and outputs keep the top's 2.0 ns.
+* The scan ports have 300 ps at the functional clocks and 3.0 ns in shift.
+
+Core and ring budgets count from the mean clock arrival at the registers. The resets are bounded at 800 ps and
+``lane_index``, which is tied, at 2 ns. Each clock crossing is bounded at 800 ps, shorter than the faster clock's
+period, so the bits of a Gray pointer arrive within one destination cycle of each other.
+
+At the top's placement on the outlines above (top floorplan notes, estimated wires, ideal clocks), every crossing
+keeps its budget except the read strobe loop. Its worst path runs from partition 1 to partition 7:
+
+=========================== =============== =============== ================================================
+Part of the loop            Budget (ps)     Placement (ps)  Note
+=========================== =============== =============== ================================================
+Partition, register to pin  122 (was 212)   101             ``dsk_readable``, from the partition's view
+Top, pin to pin             478 (was 338)   451             about 470 um of wire, two AND levels
+Partition, pin to registers 262 (was 312)   206             ``dsk_read``, setup in the partition's view
+Flat slack                  --              +104
+=========================== =============== =============== ================================================
+
+The loop met flat because the partition used 307 ps of its 524 ps, while the top's part was 113 ps over its old
+share. The top cannot shorten the wire: the worst pair of partitions is the outer two, and the AND already stands at
+the middle of the die. So the split moved, and each part now has margin against its own share.
