@@ -12,7 +12,10 @@ TLP and DLLP fields and runs the trigger sequencer.
 
 This document is the specification. The ports and registers are tabulated in
 the interface description (Bongo-TRG interface), and the plan review in the
-design review table.
+design review table. The clocks, the worst-case latency table, the skew
+schedule, the IR split and the scan chains are in the clocking notes
+(Clocking, latency and power), and the outlines, pins, bands and power
+grids in the Partition floorplan and Top floorplan notes.
 
 .. contents::
    :local:
@@ -453,6 +456,38 @@ A lane reset in mid-traffic costs a realignment and a new deskew, never a
 wrong flit. The partitions and the top may leave the core reset one cycle
 apart. Every core-side interface between them is a flag or strobe that is
 idle in reset, so the order does not matter.
+
+Size and floorplan
+==================
+
+The plan estimated 19,000 cells a partition and 20,000 of the top's own.
+The RTL as built is smaller in the partitions and larger at the top, so we
+corrected the planned sizes to the placed figures and derived both outlines
+from them (Partition floorplan and Top floorplan notes):
+
+================== ============ ===================== ==========================
+Level              Planned      Placed (first pass)   Outline
+================== ============ ===================== ==========================
+``trg_lane``       19,000 cells 10,187 cells,         46.656 x 80.46 um, 54.0%
+                                2,026 um2
+``bongo_trg`` own  20,000 cells 40,460 cells,         die 526.608 x 87.75 um
+                                6,055 um2 and         (6.0:1), 52.2% outside
+                                2,247 um2 of banks    the partitions
+================== ============ ===================== ==========================
+
+``EB_DEPTH`` is 32, the largest depth allowed, which comes nearest the
+planned partition size. The block so holds about 122,000 placed cells
+against the 172,000 of the plan, with no function cut or added. Top
+utilization counts the top's cells and banks over the core less the
+partition footprints.
+
+The eight partitions stand in lane order, abutted, in orientation R0,
+lanes 0 to 3 left of the central region (153.36 um) and 4 to 7 right of it.
+A 2.43 um upper band holds the lane port and clock buffers, and a 4.32 um
+lower band holds the CRC combine hops under their partitions, repeaters
+and the clock trunks. The banks stand in back-to-back MY and R0 pairs
+facing 6 um pin channels. The read strobe AND stands at the middle of the
+die.
 
 Open items
 ==========
