@@ -135,11 +135,15 @@ above.
 Measured figures
 ----------------
 
-The testbench's ``workload`` run (Bongo-TRG verification, section Runs, seed 1, core period 0.8889 ns) prints
-``FIGURE latency_cycles 32``, the worst of six trigger events, at ``seq`` 1023 (a header whose DW 2 lies in word 3).
-To confirm the stage counts we traced the same run with a probe outside the testbench, which follows one flit
-through the registers of its latest lane (lane 1). For ``seq`` 1023 the first symbol is in lane word 741, driven at
-741.425 ns:
+The testbench's ``workload`` run (Bongo-TRG verification, section Runs, seed 1, core period 0.8889 ns, vectors and
+RTL at the commit that added the elastic buffer unit test) prints ``FIGURE latency_cycles 33``, the worst of 18
+trigger events, at ``seq`` 141, a header that starts in DW 57 of flit 140 and is counted from that flit. The
+``headers`` run gives 33 for the same kind of header, and every other run 30 to 31. The other events of the workload
+run take 28 to 32 cycles.
+
+To confirm the stage counts we traced an earlier version of the workload vectors (six trigger events) with a probe
+outside the testbench, which follows one flit through the registers of its latest lane (lane 1). For that run's
+``seq`` 1023 the first symbol is in lane word 741, driven at 741.425 ns:
 
 ==================================== ============== ===========
 Point                                Edge           Core cycles
@@ -154,11 +158,10 @@ acceptance of word 0, CRC verdict    core edge 12   23.132
 event of word 3                      core edge 20   31.133
 ==================================== ============== ===========
 
-The six trigger events of the run, in words 0, 3, 0, 3, 2 and 0 of ``seq`` 1015, 1023, 9, 14, 67 and 123, took
-28.13, 31.13, 28.13, 30.63, 29.64 and 27.64 cycles. In simulation a trigger in word ``k`` takes more than
-``27.25 + k`` and at most ``28.25 + k`` cycles, and all six fall in that range. The event of ``seq`` 9 comes from a
-header that starts in DW 57 of flit 8. Counted from the first symbol of flit 8 it takes 32.63 cycles, 33 rounded up.
-None of these figures includes step 10.
+In that run the six trigger events, in words 0, 3, 0, 3, 2 and 0 of their flits, took 28.13, 31.13, 28.13, 30.63,
+29.64 and 27.64 cycles. In simulation a trigger in word ``k`` takes more than ``27.25 + k`` and at most
+``28.25 + k`` cycles, and all six fall in that range. The probe was not rerun on the current vectors. None of these
+figures includes step 10, which simulation never produces, so the worst case of 34 is derived and not measured.
 
 Deskew range
 ============

@@ -38,9 +38,9 @@ B1      Top area underestimated; plan at 52.6%       high     Top budget 4,000 u
         before tree and repair cells                          partitions abutted                              check script
 B2      Lane input hold at FF short by about 92 ps   high     Short lane tree, capture group early, about     hold at FF in sign-off; hold buffer
         on 512 inputs                                         90 ps of added delay per bit                    share script
-S1      No unit descrambled the lane data, so no     high     Descrambler per lane, seeded by
-        flit from a real link decodes                         ``lane_index``, reseeded after every ordered    every run (stimulus scrambled by
-                                                              set                                             the model's own transmitter)
+S1      No unit descrambled the lane data, so no     high     Descrambler per lane, seeded by                every run (stimulus scrambled by
+        flit from a real link decodes                         ``lane_index``, reseeded after every ordered    the model's own transmitter);
+                                                              set                                             ``precode`` (lane 0 unscrambled)
 S2      Deskew on ordinary flit markers can join     high     Deskew on the first flit after an ordered set  ``reset_lane`` (lane 7 reset with
         lanes one flit apart for good                         (``mark``); flush and retry when the marks do   lane 0 two or more words ahead)
                                                               not all arrive within the deskew window

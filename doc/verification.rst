@@ -101,6 +101,18 @@ points carries no pattern hits. The model's unit tests run with
       with no ordered set between them. Each of them raises one trigger event
       in its word 3.
 
+   A straddling header starts in the flit sent just before the one that
+   holds its DW 2. When such a header is the first to fire in its event, the
+   latency is counted from the earlier flit (Clocking, latency and power,
+   section Latency). The two lines then keep the later flit's sequence number
+   but give the first symbol of the earlier flit. Ordered sets between the two
+   flits are not counted, so every word index moves later by their words (two
+   for each ordered set) and the time moves with them. A header that a
+   replayed flit completes keeps the replayed flit's own reference, because
+   the flits between the two are not ordered sets. Generation stops if a flit
+   carries a straddling trigger and a trigger in a later word, which would
+   need two references.
+
    A sequence number appears in at most one ``latency_ref`` line. Flits that
    share a sequence number and carry a trigger each (a replay, or an idle
    flit after a payload flit) are left out.

@@ -270,20 +270,37 @@ class Run:
         (folder / "actions.txt").write_text("\n".join(text) + "\n")
         text = [HEADER] + [f"{flag} {event.encode():012x}" for _, flag, event in merged]
         (folder / "events.txt").write_text("\n".join(text) + "\n")
-        text = [HEADER]
-        triggered = {}
-        for (position, _), _, event in merged:
-            if event.trigger:
-                triggered.setdefault(event.seq, set()).add(position)
-        for seq, positions in sorted(triggered.items(), key=lambda entry: min(entry[1])):
-            if len(positions) != 1:
-                continue
-            timing = timings[positions.pop()]
-            text.append(f"latency_ref {seq} {timing.first_time():.3f}")
-            text.append("flit_start " + " ".join([str(seq)] + [str(word) for word in timing.first_word]))
+        text = [HEADER] + latency_lines(self.name, merged, flit_items, timings)
         if self.window:
             text.append("throughput_window {} {}".format(*self.window))
         (folder / "run.txt").write_text("\n".join(text) + "\n")
+
+
+def latency_lines(name, merged, flit_items, timings):
+    """latency_ref and flit_start lines of every flit that carries trigger events."""
+    triggered = {}
+    for (position, _), _, event in merged:
+        if event.trigger:
+            triggered.setdefault(event.seq, {}).setdefault(position, []).append(event)
+    lines = []
+    for seq, flits in sorted(triggered.items(), key=lambda entry: min(entry[1])):
+        if len(flits) != 1:
+            continue
+        (position, events), = flits.items()
+        first_word = timings[position].first_word
+
+        # A header that starts in the flit just before is counted from that flit. The words of
+        # ordered sets between the two flits are link time, so the reference moves later by them.
+        if any(event.continued and event.origin == position - 1 for event in events):
+            if len(events) > 1:
+                raise RuntimeError(f"{name}: flit {seq} has a straddling trigger and a later one, "
+                                   "which would share one latency reference")
+            ordered_set_words = flit_items[position].block - flit_items[position - 1].block - 4
+            first_word = [word + ordered_set_words for word in timings[position - 1].first_word]
+        time_ns = max(first_word) * timings[position].period
+        lines.append(f"latency_ref {seq} {time_ns:.3f}")
+        lines.append("flit_start " + " ".join([str(seq)] + [str(word) for word in first_word]))
+    return lines
 
 
 # TRAFFIC

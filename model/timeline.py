@@ -42,6 +42,7 @@ def simulate(flits, checks, initial, disruptions, switches, choice):
     """Events and counters of one scenario. choice maps names to selected options."""
     core = Core(initial)
     reading = False
+    accepted = None                 # last accepted flit, where an open header started
     events = {}
     stops = {}
     for index, disruption in enumerate(disruptions):
@@ -68,10 +69,14 @@ def simulate(flits, checks, initial, disruptions, switches, choice):
                 reading = True
         if not reading:
             continue
-        _, word_events = core.flit(checks[position])
+        verdict, word_events = core.flit(checks[position])
         for word, event in enumerate(word_events):
+            if event.continued:
+                event.origin = accepted
             if event.strobe():
                 events[(position, word)] = event
+        if verdict == "accept":
+            accepted = position
     return events, dict(core.counts)
 
 
@@ -108,6 +113,9 @@ def merge(flits, checks, initial, disruptions, switches):
         if len(codes) != 1:
             detail = ", ".join(f"{code:012x}" for code in sorted(codes))
             raise ScenarioConflict(f"flit {key[0]} word {key[1]} differs between scenarios: {detail}")
+        origins = {event.origin for event in present}
+        if len(origins) != 1:
+            raise ScenarioConflict(f"flit {key[0]} word {key[1]} has its header start in different flits")
         event = present[0]
         if event.resync:
             flag = 2

@@ -53,6 +53,9 @@ class Event:
     word: int = 0
     seq: int = 0
     flit_count: int = 0
+    # not on the bus, for the latency reference of a header that starts in the flit before
+    continued: bool = field(default=False, compare=False)
+    origin: int = field(default=None, compare=False)
 
     def strobe(self):
         return self.trigger or self.flit_fail or self.hdr_over != 0 or self.resync
@@ -190,7 +193,9 @@ class Core:
         if check.corrected:
             self.counts["corr"] += 1
         headers = [[] for _ in range(4)]
+        continued = False
         if verdict == "accept":
+            continued = bool(self.parser.header)
             headers = self.parse(check)
         events = []
         for word in range(4):
@@ -200,6 +205,8 @@ class Core:
                 self.resync_pending = False
             for slot, vector in enumerate(headers[word][:HEADER_SLOTS]):
                 self.step(vector, 0, slot, event)
+            # a header left open by the flit before completes as slot 0 of word 0
+            event.continued = continued and word == 0 and event.trigger and event.first_slot == 0
             event.hdr_over = max(0, len(headers[word]) - HEADER_SLOTS)
             self.counts["hdr_over"] += event.hdr_over
             if word == 3:
