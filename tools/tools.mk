@@ -33,6 +33,14 @@ define simulate
 	status=$$?; tail -1 $(4); [ $$status -eq 0 ] && [ "$$(tail -1 $(4))" = "BENCH PASS" ]
 endef
 
+# $(call simulate_unit,FILES,TOP,PARAMETER=VALUE,PLUSARGS,LOG)
+# A unit testbench at one value of a parameter of its top. The status is left to the caller, which also expects
+# failures.
+define simulate_unit
+	$(SIM) sim $(1) -v $(CELL_MODELS) --top $(2) -G $(3) --seed 1 --threads 1 $(4) > $(5) 2>&1; \
+	status=$$?; tail -1 $(5); [ $$status -eq 0 ] && [ "$$(tail -1 $(5))" = "BENCH PASS" ]
+endef
+
 # EQUIVALENCE
 # $(call prove,TOP,RTL FILES,NETLIST,SYNTHESIS STAGES,WORK FOLDER,CLOCKS)
 # The checker refuses inputs reached through a link or lying in its working folder, so it runs in the real folder
