@@ -1,0 +1,191 @@
+include flow/settings.mk
+include tools/tools.mk
+
+BUILD := build
+LANE := trg_lane
+TOP := bongo_trg
+LANE_CLOCKS := lane_clk core_clk ring_clk
+
+design_files = $(shell python3 scripts/design_field.py designs/$(1).json files)
+LANE_RTL = $(call design_files,$(LANE))
+TOP_RTL = $(filter-out rtl/macro/%,$(call design_files,$(TOP)))
+
+.PHONY: all unit-eb synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane signoff-lane equiv-lane synth-top vectors bench early early-lane early-top \
+        check-floorplan check-floorplan-selftest check-clock-tree \
+        check-clock-tree-selftest ci function-$(LANE) function-$(TOP) clean
+
+all: place-lane synth-top
+
+# SYNTHESIS
+SYNTH_LANE := $(BUILD)/synth/$(LANE)
+SYNTH_TOP := $(BUILD)/synth/$(TOP)
+
+synth-lane: $(SYNTH_LANE)/$(LANE).v
+$(SYNTH_LANE)/$(LANE).v: $(LANE_RTL) constraints/$(LANE).func.sdc tools/synth.tcl designs/$(LANE).json
+	$(call synthesize,$(LANE),$(LANE_RTL),,constraints/$(LANE).func.sdc,$(SYNTH_LANE))
+
+synth-top: $(SYNTH_TOP)/$(TOP).v
+$(SYNTH_TOP)/$(TOP).v: $(TOP_RTL) constraints/$(TOP).func.sdc tools/synth.tcl designs/$(TOP).json
+	$(call synthesize,$(TOP),$(TOP_RTL),$(LANE),constraints/$(TOP).func.sdc,$(SYNTH_TOP),$(BANK_LIB))
+
+# PARTITION LAYOUT
+LANE_OUT := $(BUILD)/$(LANE)
+lane_env = DESIGN_NAME=$(LANE) NETLIST=$(SYNTH_LANE)/$(LANE).v SDC_FILE=constraints/$(LANE).func.sdc \
+	RESULTS_DIR=$(LANE_OUT) REPORTS_DIR=$(LANE_OUT)/reports LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)"
+
+floorplan-lane: $(LANE_OUT)/1_floorplan.odb
+$(LANE_OUT)/1_floorplan.odb: $(SYNTH_LANE)/$(LANE).v flow/lane/floorplan.tcl flow/common.tcl flow/scan.tcl flow/settings.mk
+	@mkdir -p $(LANE_OUT)
+	$(call layout,flow/lane/floorplan.tcl,$(LANE_OUT)/1_floorplan.log,$(lane_env))
+
+pdn-lane: $(LANE_OUT)/2_pdn.odb
+$(LANE_OUT)/2_pdn.odb: $(LANE_OUT)/1_floorplan.odb flow/lane/pdn.tcl
+	$(call layout,flow/lane/pdn.tcl,$(LANE_OUT)/2_pdn.log,$(lane_env))
+
+place-lane: $(LANE_OUT)/3_place.odb
+$(LANE_OUT)/3_place.odb: $(LANE_OUT)/2_pdn.odb flow/lane/place.tcl flow/scan.tcl
+	$(call layout,flow/lane/place.tcl,$(LANE_OUT)/3_place.log,$(lane_env))
+
+cts-lane: $(LANE_OUT)/4_cts.odb
+$(LANE_OUT)/4_cts.odb: $(LANE_OUT)/3_place.odb flow/lane/cts.tcl flow/lane/skew_schedule.txt
+	$(call layout,flow/lane/cts.tcl,$(LANE_OUT)/4_cts.log,$(lane_env))
+	@grep -h "^Clock tree\|^Early\|^Hold\|^  [a-z]* *\(slow\|fast\) " $(LANE_OUT)/4_cts.log
+
+route-lane: $(LANE_OUT)/5_route.odb
+$(LANE_OUT)/5_route.odb: $(LANE_OUT)/4_cts.odb flow/lane/route.tcl
+	$(call layout,flow/lane/route.tcl,$(LANE_OUT)/5_route.log,$(lane_env))
+
+# Repairs on extracted wires, only where the routed database misses.
+eco-lane: $(LANE_OUT)/5_eco.odb
+$(LANE_OUT)/5_eco.odb: $(LANE_OUT)/5_route.odb flow/lane/eco.tcl
+	$(call layout,flow/lane/eco.tcl,$(LANE_OUT)/5_eco.log,$(lane_env))
+	@grep -h "^ECO" $(LANE_OUT)/5_eco.log
+
+final-lane: $(LANE_OUT)/6_final.gds
+$(LANE_OUT)/6_final.odb: $(LANE_OUT)/5_eco.odb flow/lane/finish.tcl
+	$(call layout,flow/lane/finish.tcl,$(LANE_OUT)/6_final.log,$(lane_env))
+	@grep -h "^Routing check\|^Area\|^Early\|^  capture " $(LANE_OUT)/6_final.log
+
+# The stream takes the cells' layouts from the kit and their LEF paths relative to the DEF's folder.
+$(LANE_OUT)/6_final.gds: $(LANE_OUT)/6_final.odb flow/lane/gds_pins.py
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(LANE_OUT)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) --reference-dir $(LANE_OUT)
+	klayout -zz -rd design_name=$(LANE) -rd in_def=$(LANE_OUT)/6_final.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$(LANE_OUT)/6_final.part.gds -rd tech_file=$(LANE_OUT)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_OUT)/6_final_gds.log 2>&1 || { tail -20 $(LANE_OUT)/6_final_gds.log; exit 1; }
+	@! grep -h "ERROR" $(LANE_OUT)/6_final_gds.log
+	klayout -zz -rd gds=$(LANE_OUT)/6_final.part.gds -r flow/lane/gds_pins.py
+	mv $(LANE_OUT)/6_final.part.gds $@
+
+# Each corner's timing view comes from a session of its own.
+LANE_CORNERS := SS TT FF
+corner_lib_files = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter FF,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+views-lane: $(foreach corner,$(LANE_CORNERS),$(LANE_OUT)/$(LANE)_$(corner).lib)
+$(LANE_OUT)/$(LANE).lef: $(LANE_OUT)/$(LANE)_SS.lib
+$(LANE_OUT)/$(LANE)_%.lib: $(LANE_OUT)/6_final.odb flow/lane/views.tcl constraints/$(LANE).func.sdc
+	$(call layout,flow/lane/views.tcl,$(LANE_OUT)/views_$*.log,$(lane_env) VIEW_CORNER=$* LIB_FILES="$(call corner_lib_files,$*)")
+
+image-lane: $(LANE_OUT)/6_final.png
+$(LANE_OUT)/6_final.png: $(LANE_OUT)/6_final.odb flow/lane/image.tcl
+	IMAGE_DEF=$(LANE_OUT)/6_final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/lane/image.tcl \
+	  > $(LANE_OUT)/image.log 2>&1 || { tail -20 $(LANE_OUT)/image.log; exit 1; }
+
+signoff-lane: $(LANE_OUT)/6_final.gds views-lane
+	signoff run signoff/$(LANE).toml -j $(THREADS) --out $(BUILD)/signoff/$(LANE)
+
+# EQUIVALENCE
+equiv-lane: $(LANE_OUT)/3_place.odb
+	$(call prove,$(LANE),$(LANE_RTL),$(LANE_OUT)/3_place.equiv.v,$(SYNTH_LANE)/stages,$(BUILD)/equiv/$(LANE),$(LANE_CLOCKS))
+
+# TESTBENCH
+vectors:
+	python3 model/gen_vectors.py --out tests/cases
+
+BENCH_OUT := $(BUILD)/bench
+bench:
+	mkdir -p $(BENCH_OUT)
+	python3 scripts/bench_runs.py designs/$(TOP).json $(BENCH_OUT) rtl/macro/$(BANK).sv
+	echo "-v $(CELL_MODELS)" >> $(BENCH_OUT)/files.f
+	@failed=0; while read -r name plusargs; do \
+	  echo "run $$name"; \
+	  ( $(call simulate,$(BENCH_OUT)/files.f,$$(cat $(BENCH_OUT)/top.txt),$$plusargs,$(BENCH_OUT)/$$name.log) ) || failed=1; \
+	  grep -h "^FIGURE\|^REASON" $(BENCH_OUT)/$$name.log || true; \
+	done < $(BENCH_OUT)/runs.txt; exit $$failed
+
+# ELASTIC BUFFER UNIT TEST
+# Words in order across pointer wraps and the overflow flag, at the smallest, planned and chosen depths. The run with
+# +corrupt expects a wrong word and must fail, so the comparison is seen to work.
+UNIT_OUT := $(BUILD)/unit
+EB_UNIT_FILES := rtl/trg_pkg.sv rtl/trg_sync.sv rtl/trg_clock_gate.sv rtl/lane_eb.sv tb/lane_eb_tb.sv
+
+unit-eb:
+	@mkdir -p $(UNIT_OUT)
+	@for depth in 16 24 32; do \
+	  echo "elastic buffer, depth $$depth"; \
+	  $(call simulate_unit,$(EB_UNIT_FILES),lane_eb_tb,DEPTH=$$depth,,$(UNIT_OUT)/eb_$$depth.log) || exit 1; \
+	done
+	@echo "elastic buffer, depth 24, corrupted expectation"
+	@if $(call simulate_unit,$(EB_UNIT_FILES),lane_eb_tb,DEPTH=24,+corrupt,$(UNIT_OUT)/eb_corrupt.log); then \
+	  echo "unit-eb: the corrupted run passed, so the comparison does not work"; exit 1; fi
+
+# SIGN-OFF, EARLY CHECKS
+early: early-lane early-top
+
+early-lane: $(LANE_OUT)/3_place.odb
+	signoff run signoff/$(LANE).toml --early $(LANE_OUT)/3_place.def
+
+early-top: $(SYNTH_TOP)/$(TOP).v
+	signoff run signoff/$(TOP).toml --early $(SYNTH_TOP)/$(TOP).v
+
+check-floorplan: $(LANE_OUT)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(LANE_OUT)/3_place.def --lef $(SC_LEF) --settings flow/settings.mk
+
+# The check must fail on a layout with known faults, naming each, and on inputs that it cannot read.
+FLOORPLAN_CASE := tests/cases/check_floorplan
+check-floorplan-selftest:
+	@out=$$(python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/bad.def --lef $(SC_LEF) \
+	  --settings $(FLOORPLAN_CASE)/bad.mk); status=$$?; echo "$$out"; \
+	[ $$status -eq 1 ] || { echo "selftest: exit $$status on the bad layout, expected 1"; exit 1; }; \
+	while read -r fault; do \
+	  echo "$$out" | grep -qF "FAIL  $$fault" || { echo "selftest: no failure '$$fault'"; exit 1; }; \
+	done < $(FLOORPLAN_CASE)/expected.txt
+	@for inputs in "$(FLOORPLAN_CASE)/bad.def $(FLOORPLAN_CASE)/unread.mk" "$(FLOORPLAN_CASE)/missing.def flow/settings.mk"; do \
+	  set -- $$inputs; \
+	  out=$$(python3 scripts/check_floorplan.py --def $$1 --lef $(SC_LEF) --settings $$2); status=$$?; echo "$$out"; \
+	  [ $$status -eq 1 ] && echo "$$out" | grep -q "^FAIL  cannot read the inputs" || \
+	    { echo "selftest: exit $$status on $$inputs, expected a failure to read"; exit 1; }; \
+	done
+	@echo "selftest: the floorplan check failed as expected on every bad input"
+
+check-clock-tree: $(LANE_OUT)/6_final.odb
+	python3 scripts/clock_tree.py --arrivals $(LANE_OUT)/reports/6_final_clock.tsv --schedule flow/lane/skew_schedule.txt \
+	  --def $(LANE_OUT)/6_final.def --lef $(SC_LEF)
+
+# The check must fail on arrivals and cells with known faults, naming each, and on inputs that it cannot read.
+CLOCK_CASE := tests/cases/clock_tree
+check-clock-tree-selftest:
+	@out=$$(python3 scripts/clock_tree.py --arrivals $(CLOCK_CASE)/bad.tsv --schedule $(CLOCK_CASE)/schedule.txt \
+	  --def $(CLOCK_CASE)/bad.def --lef $(SC_LEF)); status=$$?; echo "$$out"; \
+	[ $$status -eq 1 ] || { echo "selftest: exit $$status on the bad tree, expected 1"; exit 1; }; \
+	while read -r fault; do \
+	  echo "$$out" | grep -qF "FAIL  $$fault" || { echo "selftest: no failure '$$fault'"; exit 1; }; \
+	done < $(CLOCK_CASE)/expected.txt
+	@for arrivals in $(CLOCK_CASE)/unread.tsv $(CLOCK_CASE)/missing.tsv; do \
+	  out=$$(python3 scripts/clock_tree.py --arrivals $$arrivals --schedule $(CLOCK_CASE)/schedule.txt \
+	    --def $(CLOCK_CASE)/bad.def --lef $(SC_LEF)); status=$$?; echo "$$out"; \
+	  [ $$status -eq 1 ] && echo "$$out" | grep -q "^FAIL  cannot read the inputs" || \
+	    { echo "selftest: exit $$status on $$arrivals, expected a failure to read"; exit 1; }; \
+	done
+	@echo "selftest: the clock tree check failed as expected on every bad input"
+
+# CONTINUOUS INTEGRATION
+# Run with -k, so that every step reports even after one fails.
+ci: function-$(LANE) function-$(TOP) unit-eb place-lane equiv-lane early check-floorplan check-floorplan-selftest
+
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)/synth $(LANE_OUT) $(BUILD)/equiv $(BENCH_OUT)
+
+-include flow/top.mk
