@@ -75,3 +75,174 @@ proc report_port_slack {} {
         puts [format "  %-10s %8.1f   %s" $side [get_property $worst slack] [get_full_name $pin]]
     }
 }
+
+# Slow and fast corners for the stages after placement: setup is repaired at the slow corner, hold at both.
+proc load_corners {name} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+    set_dont_use $::env(DONT_USE_CELLS)
+    read_db $::results/$name.odb
+    read_flow_constraints
+}
+
+# The layout stages time shift paths alongside the functional ones, so the enable stays free of its case analysis
+# and hold repair reaches the scan inputs. Sign-off holds each mode by its own file.
+proc read_flow_constraints {} {
+    if {![info exists ::clock_tree_built]} { set ::clock_tree_built 1 }
+    read_sdc [filtered_sdc $::env(SDC_FILE) {^\s*set_case_analysis .*scan_en} flow]
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+# A copy of a constraint file without the lines that match a pattern, in the results folder.
+proc filtered_sdc {sdc pattern suffix} {
+    set channel [open $sdc]
+    set lines [lsearch -all -inline -not -regexp [split [read $channel] "\n"] $pattern]
+    close $channel
+    set copy $::results/[file rootname [file tail $sdc]].$suffix.sdc
+    set channel [open $copy w]
+    puts $channel [join $lines "\n"]
+    close $channel
+    return $copy
+}
+
+# Rising-edge arrival of a clock at its register clock pins in ps, midway between early and late, as
+# {corner {register latency}}. Clock gates are no sinks of the tree and are left out.
+proc clock_arrivals {clock} {
+    set name [get_name [get_clocks $clock]]
+    set found {}
+    foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match ICG* [get_property $cell ref_name]]} continue
+        foreach corner [lmap scene [sta::scenes] { $scene name }] {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+            if {![regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+                error "no rising arrival of $name at [get_full_name $pin]"
+            }
+            dict set found $corner [get_full_name $cell] [expr {($early + $late) / 2}]
+        }
+    }
+    return $found
+}
+
+# Clock arrival at the register clock pins of every clock and corner, clock gates left out, and the spread between
+# the earliest and the latest register.
+proc report_clock_tree {} {
+    puts "Clock tree (ps): clock, corner, registers, earliest, mean, latest, spread"
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        dict for {corner registers} [clock_arrivals $name] {
+            set times [dict values $registers]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set early [tcl::mathfunc::min {*}$times]
+            set late [tcl::mathfunc::max {*}$times]
+            puts [format "  %-10s %-6s %5d %7.1f %7.1f %7.1f %7.1f" $name $corner [llength $times] $early $mean $late \
+                [expr {$late - $early}]]
+        }
+    }
+}
+
+# Mean arrival of each early group against the other registers of its clock, at every corner.
+proc report_early_groups {groups} {
+    puts "Early groups (ps): group, corner, registers, group mean, others' mean, offset"
+    foreach {group clock members} $groups {
+        set names {}
+        foreach name $members { dict set names [string map {\\ {}} $name] 1 }
+        dict for {corner registers} [clock_arrivals $clock] {
+            set inside {}
+            set outside {}
+            dict for {register time} $registers {
+                if {[dict exists $names $register]} { lappend inside $time } else { lappend outside $time }
+            }
+            if {![llength $inside]} { error "early group $group: no register found on $clock" }
+            set mean_in [expr {[tcl::mathop::+ {*}$inside] / [llength $inside]}]
+            set mean_out [expr {[tcl::mathop::+ {*}$outside] / [llength $outside]}]
+            puts [format "  %-10s %-6s %5d %7.1f %7.1f %7.1f" $group $corner [llength $inside] $mean_in $mean_out \
+                [expr {$mean_in - $mean_out}]]
+        }
+    }
+}
+
+# Worst and total negative hold slack of every clock at each corner.
+proc report_hold_slack {} {
+    puts "Hold per clock (ps): clock, corner, worst slack, total negative slack, endpoints"
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        set worst {}
+        set total {}
+        set count {}
+        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1] {
+            set clock [get_property $path endpoint_clock]
+            if {$clock eq ""} continue
+            set name [get_name $clock]
+            set slack [get_property $path slack]
+            dict incr count $name
+            if {![dict exists $worst $name] || $slack < [dict get $worst $name]} { dict set worst $name $slack }
+            if {![dict exists $total $name]} { dict set total $name 0.0 }
+            if {$slack < 0} { dict set total $name [expr {[dict get $total $name] + $slack}] }
+        }
+        foreach name [lsort [dict keys $worst]] {
+            puts [format "  %-10s %-6s %8.1f %10.1f %6d" $name $corner [dict get $worst $name] [dict get $total $name] \
+                [dict get $count $name]]
+        }
+    }
+}
+
+# Rows of the skew schedule: group, clock, register pattern, branch.
+proc skew_schedule {} {
+    set rows {}
+    set channel [open flow/lane/skew_schedule.txt]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lappend rows [lmap field [lrange [split $line |] 0 3] { string trim $field }]
+    }
+    close $channel
+    return $rows
+}
+
+# Group, clock and member registers of every row of the skew schedule.
+proc skew_schedule_groups {} {
+    set names [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
+    set groups {}
+    foreach row [skew_schedule] {
+        lassign $row group clock pattern branch
+        set members [lsearch -all -inline -glob $names $pattern]
+        if {![llength $members]} { error "skew schedule: no register matches $pattern" }
+        lappend groups $group $clock $members
+    }
+    return $groups
+}
+
+# Clock arrival at every register clock pin, one line a pin and corner, for the clock tree check.
+proc write_clock_arrivals {file} {
+    set channel [open $file w]
+    puts $channel "corner\tclock\tregister\tlatency_ps"
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        dict for {corner registers} [clock_arrivals $name] {
+            dict for {register time} $registers {
+                puts $channel [format "%s\t%s\t%s\t%.2f" $corner $name $register $time]
+            }
+        }
+    }
+    close $channel
+}
+
+# Parasitics of the routed wires for the timer, which takes an extraction through its SPEF.
+proc extract_for_timing {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef_and_constraints $spef
+}
+
+# The port budgets follow the mean clock arrival on the wires of the SPEF, and the port loads that the constraints
+# set count only once the SPEF is read after them.
+proc read_spef_and_constraints {spef} {
+    read_spef $spef
+    read_flow_constraints
+    read_spef $spef
+}

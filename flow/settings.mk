@@ -22,6 +22,9 @@ SLOW_LIBS := $(strip $(call corner_libs,SS))
 FAST_LIBS := $(strip $(call corner_libs,FF))
 TYPICAL_LIBS := $(strip $(call corner_libs,TT))
 
+# Cell layouts, every flavour
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # Kit cells that the RTL instantiates, for simulation
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -42,11 +45,18 @@ export DONT_USE_CELLS := $(filter-out SDF*,$(DONT_USE))
 # FLOORPLAN
 # Partition outline in um: whole sites (0.054 um) and M5 pitches (0.048 um) across, an even number of rows
 # (0.27 um) high. The partition floorplan notes derive it.
-export LANE_WIDTH := 46.224
-export LANE_HEIGHT := 81.54
+export LANE_WIDTH := 46.656
+export LANE_HEIGHT := 80.46
 export PLACE_SITE := asap7sc7p5t
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 export TAPCELL_DISTANCE := 25
+
+# POWER GRID
+# M5 straps, also the supply pins; the pitch is a multiple of the top's M6 track. Signal pins keep clear of them.
+export M5_STRAP_WIDTH := 0.12
+export M5_STRAP_SPACING := 0.072
+export M5_STRAP_PITCH := 4.32
+export M5_STRAP_OFFSET := 1.08
 
 # ROUTING
 export MIN_ROUTING_LAYER := M2
@@ -54,3 +64,25 @@ export MAX_ROUTING_LAYER := M5
 
 # PLACEMENT
 export PLACE_DENSITY := 0.62
+
+# CLOCK TREE
+# LVT buffers, clock wires on M4 and M5. The skew schedule names the groups that leave the balanced tree.
+export MIN_CLOCK_LAYER := M4
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 24
+export CTS_CLUSTER_DIAMETER := 30
+
+# TIMING REPAIR
+# Margins in ps after the tree and at global route. The routed database is repaired again only where extracted hold
+# falls under the ECO margin.
+export SETUP_MARGIN := 20
+export HOLD_MARGIN := 10
+export ECO_HOLD_MARGIN := 5
+
+# GLOBAL ROUTE
+export ROUTING_ADJUSTMENT := 0.25
+
+# FINISH
+# Plain fillers of every flavour, no decap.
+export FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

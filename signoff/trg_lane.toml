@@ -33,16 +33,16 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "dsk_read"
-input_ns = [0.030, 0.550]
+input_ns = [0.030, 0.600]
 
 [[timing.port]]
 name = "dsk_readable"
-output_ns = [0.0, 0.650]
+output_ns = [0.0, 0.740]
 load_ff = 4
 
 [[timing.port]]
 name = "dsk_mark"
-output_ns = [0.0, 0.650]
+output_ns = [0.0, 0.740]
 load_ff = 4
 
 [[timing.port]]
@@ -104,6 +104,12 @@ load_ff = 4
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# CLOCK TREE
+# The skew schedule of the partition flow lists the group, its path and its measured offset.
+[[timing.offset]]
+name = ["u_decode.symbol_q*"]
+reason = "the lane capture flops hang on three buffers behind lane_clk, about 65 ps ahead of the balanced tree at SS, so that the lane symbols' 30 ps minimum input delay, counted from the clock pin, needs less hold padding on its 64 bits"
 
 # SCAN
 [[inserted]]

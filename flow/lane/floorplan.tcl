@@ -31,5 +31,13 @@ set_io_pin_constraint -region top:* -pin_names [port_names lane_sym* lane_clk la
 set_io_pin_constraint -region bottom:0.5-6.5 -pin_names [port_names ring_in_*]
 set_io_pin_constraint -region bottom:[expr {$width - 6.5}]-[expr {$width - 0.5}] -pin_names [port_names ring_out_*]
 set_io_pin_constraint -region bottom:8-[expr {$width - 8}] -pin_names [port_names core_* ring_clk lane_index* flit_* synd_* crc_* dsk_* stat_* scan_*]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
+# Pins keep clear of the M5 supply straps, which the grid stage runs over the full height, by a track on each side.
+set excluded {}
+set pair [expr {2 * $::env(M5_STRAP_WIDTH) + $::env(M5_STRAP_SPACING)}]
+for {set x $::env(M5_STRAP_OFFSET)} {$x < $width} {set x [expr {$x + $::env(M5_STRAP_PITCH)}]} {
+    foreach edge {top bottom} {
+        lappend excluded -exclude $edge:[expr {$x - 0.096}]-[expr {$x + $pair + 0.096}]
+    }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 {*}$excluded
 save_stage 1_floorplan
