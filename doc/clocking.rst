@@ -173,8 +173,15 @@ core cycles, 29. Both are derived in the Bongo-TRG specification, section Elasti
 Clock trees and skew schedule
 =============================
 
-No clock tree has been built yet. This section is the plan for the clock-tree stage, and none of its offsets has been
-applied or measured.
+The partition's trees are built (``make final-lane``), and the top's are not yet. The tables give the plan for both
+levels. The groups that the partition's tree applies stand in its skew schedule (``flow/lane/skew_schedule.txt``),
+one row each with the offset measured on the routed partition, the path it serves and the reason. The top's groups
+are still the plan below, and none of them has been applied or measured.
+
+On the routed partition at SS the lane tree's insertion is 168 ps with 22 ps of skew apart from the capture group,
+and the core clock's tree below the partition pin is 117 ps with 7 ps of skew (partition sign-off run, runs/
+table). The capture group (``u_decode.symbol_q``, 64 flops) hangs on three buffers from the lane clock port and
+arrives 64 ps early at SS and 37 ps at FF. One buffer put it 115 ps early, beyond the 100 ps allowed.
 
 ================ ============================ ================================================== ========= ======
 Clock            Entry                        Tree                                               Insertion Skew

@@ -62,7 +62,8 @@ check's range absorbs. The clock tree and hold repair of the later stages add to
 Pin plan
 ========
 
-Pins stand on M5 (vertical) on the upper and lower edges, at least two M5 tracks (0.096 um) apart. They are
+Pins stand on M5 (vertical) on the upper and lower edges, at least two M5 tracks (0.096 um) apart. They keep one track clear of
+each M5 supply strap pair, because pins placed on the straps left 99 router violations in the first route. They are
 placed by interface, with ports found by name pattern:
 
 ================================== ============ ===============================================================
