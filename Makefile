@@ -132,10 +132,10 @@ unit-eb:
 early: early-lane early-top
 
 early-lane: $(LANE_OUT)/3_place.odb
-	signoff run signoff/$(LANE).toml --early $(LANE_OUT)/3_place.def
+	signoff run signoff/$(LANE).toml --early $(LANE_OUT)/3_place.def --out $(BUILD)/signoff/early-$(LANE)
 
 early-top: $(SYNTH_TOP)/$(TOP).v
-	signoff run signoff/$(TOP).toml --early $(SYNTH_TOP)/$(TOP).v
+	signoff run signoff/$(TOP).toml --early $(SYNTH_TOP)/$(TOP).v --out $(BUILD)/signoff/early-$(TOP)
 
 check-floorplan: $(LANE_OUT)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(LANE_OUT)/3_place.def --lef $(SC_LEF) --settings flow/settings.mk
@@ -180,10 +180,12 @@ check-clock-tree-selftest:
 
 # CONTINUOUS INTEGRATION
 # Run with -k, so that every step reports even after one fails.
-ci: function-$(LANE) function-$(TOP) unit-eb place-lane equiv-lane early check-floorplan check-floorplan-selftest
+ci: function-$(LANE) function-$(TOP) unit-eb place-lane equiv-lane early check-floorplan check-floorplan-selftest \
+    check-clock-tree-selftest
 
+# The functional checks of a level: the lock, the design file, the testbench runs and the mutants.
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function-$*
 
 clean:
 	rm -rf $(BUILD)/synth $(LANE_OUT) $(BUILD)/equiv $(BENCH_OUT)
