@@ -184,7 +184,7 @@ ci: function-$(LANE) function-$(TOP) unit-eb place-lane equiv-lane early check-f
     check-clock-tree-selftest
 
 # The functional checks of a level: the lock, the design file, the testbench runs and the mutants.
-function-%:
+function-$(LANE) function-$(TOP): function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function-$*
 
 clean:
