@@ -17,13 +17,16 @@ define synthesize
 endef
 
 # LAYOUT
+# The router's own crowding check after global route, which the top's global route stage sources.
+export GRT_CHECK_TCL := tools/grt_check.tcl
+
 # $(call layout,SCRIPT,LOG,ENVIRONMENT)
 # A constraint that names nothing is only a warning of the timer, so the log is searched for it.
 define layout
 	@echo "layout: $(1), log $(2)"
 	@$(3) $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
 	@! grep -h "WARNING STA-[0-9]*\] .* not found" $(2)
-	@grep -h "^Timing\|^Port\|^  [a-z_]*_clk \|^  inputs \|^  outputs " $(2) || true
+	@grep -h "^Timing\|^Port\|^  [a-z_0-9]*_clk \|^  inputs \|^  outputs \|GRT-9011\|GRT-9041" $(2) || true
 endef
 
 # SIMULATION
