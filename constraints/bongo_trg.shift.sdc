@@ -49,7 +49,7 @@ set_output_delay {*}$ring -max 2000 [get_ports {ring_out_data[*] ring_out_frame}
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_data[*] ring_out_frame}]
 
 # SCAN PORTS
-# Chains 0 to 15 are the top's core domain and 16 to 19 its ring domain. Lane i has chains 20 + 10i to 29 + 10i:
+# Chains 0 to 16 are the top's core domain and 17 to 19 its ring domain. Lane i has chains 20 + 10i to 29 + 10i:
 # seven in its lane domain, two in the core domain and one in the ring domain.
 proc chain_ports {clock chains} {
     foreach chain $chains {
@@ -59,8 +59,8 @@ proc chain_ports {clock chains} {
         set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$chain\]"]
     }
 }
-chain_ports $core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
-chain_ports $ring {16 17 18 19}
+chain_ports $core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16}
+chain_ports $ring {17 18 19}
 for {set lane 0} {$lane < 8} {incr lane} {
     set first [expr {20 + 10 * $lane}]
     chain_ports [at_mean_arrival lane${lane}_clk] [lmap step {0 1 2 3 4 5 6} { expr {$first + $step} }]

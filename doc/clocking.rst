@@ -251,12 +251,13 @@ Level          Chains    Domain  Top ports
 ``trg_lane``   0 to 6    lane    ``20 + 10i`` to ``26 + 10i``
 ``trg_lane``   7, 8      core    ``27 + 10i``, ``28 + 10i``
 ``trg_lane``   9         ring    ``29 + 10i``
-``bongo_trg``  0 to 15   core    0 to 15
-``bongo_trg``  16 to 19  ring    16 to 19
+``bongo_trg``  0 to 16   core    0 to 16
+``bongo_trg``  17 to 19  ring    17 to 19
 ============== ========= ======= ==============================
 
 The counts are ``LANE_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``trg_pkg``, 100 chains at the top in all. No chain
 may hold more than 400 flops. The first stages of the synchronizers and the reset synchronizers stay plain and off
 the chains. The scan flops (SDFHx1 to x3) have only a QN output, so every chain inverts at each stage. The clock gates
 take ``scan_en`` as their test enable, so the buffer entries shift. The partition's chain lengths from its first run
-are in the Partition floorplan, section Scan. The top's chains have not been measured.
+are in the Partition floorplan, section Scan. At the top's placement (Top floorplan, section Global route) the core domain
+holds 6,434 scan flops and the ring domain 986, so 17 core chains of 379 flops and 3 ring chains of 329 flops.

@@ -26,7 +26,7 @@ Port                           Dir   Domain     Description
 ``ring_out_data[7:0]``         out   ring       ring byte back to the host
 ``ring_out_frame``             out   ring       frame flag
 ``scan_en``                    in    --         shift enable, 0 in functional mode
-``scan_in[99:0]``              in    --         chains 0 to 15: top core; 16 to 19: top ring; 20 + 10i to 29 + 10i: lane i
+``scan_in[99:0]``              in    --         chains 0 to 16: top core; 17 to 19: top ring; 20 + 10i to 29 + 10i: lane i
 ``scan_out[99:0]``             out   --         chain outputs
 ============================== ===== ========== ==========================================
 

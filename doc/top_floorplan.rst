@@ -116,6 +116,11 @@ Keep-outs and placement groups
   was added, gates of the syndrome combine that join two partitions' lower
   pins were placed there, two partition heights of wire away from both pins.
   Port buffers and repair may still use the band.
+* The three rows of the lower band under each partition, the tap step's cut
+  row among them, are a soft placement blockage. They are kept for the escapes
+  of the partition's lower pins (234 a partition, all on M5), which leave the
+  edge downwards. With top cells up to the cut row, the global routes at these
+  pins were the most crowded of the die (see Global route).
 * The CRC combine runs in the lower band, one hop a partition (Horner form, see
   the CRC check in the specification). Each hop's 64 registers and the gates
   in front of them are held to the band under the partition where its share
@@ -137,14 +142,16 @@ for the same layout.
 =========================== ================ ================ ================
 Stage                       Top cells        With banks       Utilization
 =========================== ================ ================ ================
-Floorplan (scan swapped)    33,044, 5,359    7,606            47.9%
-Placement                   40,460, 6,055    8,302            52.2%
+Floorplan (scan swapped)    33,111, 5,428    7,675            48.3%
+Placement                   41,756, 6,261    8,508            53.5%
 =========================== ================ ================ ================
 
 Both rows are from the floorplan and placement runs on this die (``make
 floorplan-top place-top``, with the partition placed on its outline). The
-placement adds 629 input buffers at the lane ports, 78 output buffers and the
-repair's buffers.
+placement adds 627 input buffers at the lane ports, 158 output buffers (the
+partitions' scan outputs among them) and the repair's buffers. The derivation
+above used an earlier placement of 6,055 um2, and this one holds 206 um2
+more.
 
 Pins
 ====
@@ -162,7 +169,7 @@ Ports                                           Place
 ``scan_en``, ``scan_in``, ``scan_out``, 0 to 19 lower edge, left half of the central region
 =============================================== ================================================
 
-Chains 0 to 15 are the top's core domain and 16 to 19 its ring domain. Lane i
+Chains 0 to 16 are the top's core domain and 17 to 19 its ring domain. Lane i
 has chains 20 + 10i to 29 + 10i. The top's chains also run through the lower
 band, because the CRC hops stand there, so after stitching each of their
 ports is moved to the lower edge under the flop it meets, on the nearest free
@@ -227,9 +234,9 @@ its outline first, and its abstract was written from that placement.
 ============ ================= ================= ================= =================
 Clock        WNS, first run    TNS, first run    WNS, this layout  TNS, this layout
 ============ ================= ================= ================= =================
-core_clk     -916.3            -66,248.7         +33.3             0
-lane0..7_clk -315.7            -624 each         +270.2 or more    0
-ring_clk     +381.7            0                 +562.8            0
+core_clk     -916.3            -66,248.7         +23.7             0
+lane0..7_clk -315.7            -624 each         +262.6 or more    0
+ring_clk     +381.7            0                 +593.1            0
 ============ ================= ================= ================= =================
 
 The first run is the placement as it stood before this derivation: the CRC
@@ -252,38 +259,168 @@ The budget report after placement (top's share in ps):
 =============================== ========== ========== ==========
 Partition pins                  Top share  Budget     Margin
 =============================== ========== ========== ==========
-``crc_rem``                     504.1      600        95.9
-``dsk_mark``                    568.3      650        81.7
-``dsk_readable``                657.1      650        -7.1
-``flit_data``                   429.9      600        170.1
-``flit_sof``                    535.3      600        64.7
-``flit_valid``                  520.0      600        80.0
-``stat_ready``                  575.5      600        24.5
-``synd_s0``                     476.0      600        124.0
-``synd_s1``                     541.0      600        59.0
-``synd_valid``                  391.1      600        208.9
-``dsk_mode`` (input)            462.3      600        137.7
-``dsk_read`` from RUN register  353.5      550        196.5
-``dsk_read`` from partitions    667.2      550        -117.2
+``crc_rem``                     517.9      600        82.1
+``dsk_mark``                    583.3      740        156.7
+``dsk_readable``                704.3      740        35.7
+``flit_data``                   366.9      600        233.1
+``flit_sof``                    532.9      600        67.1
+``flit_valid``                  524.8      600        75.2
+``stat_ready``                  581.2      600        18.8
+``synd_s0``                     591.9      600        8.1
+``synd_s1``                     555.9      600        44.1
+``synd_valid``                  465.8      600        134.2
+``dsk_mode`` (input)            518.7      600        81.3
+``dsk_read`` from RUN register  387.4      600        212.6
+``dsk_read`` from partitions    622.4      600        -22.4
 =============================== ========== ========== ==========
 
 An output's share runs from the partition pin to the capturing register,
 setup included. For ``dsk_read`` from the partitions, the ``dsk_readable``
-pin is taken at its own budget (212.2 ps after the edge), so the row reads
-the top's 455 ps from pin to pin plus 212.2. The ``dsk_readable`` row is the
+pin is taken at its own budget (122.2 ps after the edge), so the row reads
+the top's 500.2 ps from pin to pin plus 122.2. The ``dsk_readable`` row is the
 same loop seen from its start, with the partition's real setup time at
 ``dsk_read`` in place of its budget. The read strobe loop is the one crossing
-over its budget. It meets flat with 104 ps, because the partition
-uses less of the loop than its budget gives it, as the partition floorplan
-notes show.
+over its budget at placement. It meets flat, because the partition uses less
+of the loop than its budget gives it, as the partition floorplan notes show,
+and after the repair on the global routes it is within its budget too.
 
-Timed on the global routes instead of the placement's estimate, core_clk
-reads -138 ps WNS and -4,423 ps TNS, and 5.1% of the die is over its routing
-capacity, the tightest spot at the foot of the right bank group (333, 7) in
-the lower band, where the partitions' lower pins, the CRC hops and the bank
-channels meet. That is the next stage's first work and was not repaired
-here. In shift mode (10 ns) the placement has +486 ps on core_clk and
-+4,170 ps or more on the lane clocks.
+Shift mode (10 ns) was not timed on this layout. The previous placement had
++486 ps on core_clk there and +4,170 ps or more on the lane clocks.
+
+Global route
+============
+
+The global-route stage (``make grt-top``, database ``4_grt.odb``) routes the
+placed top on M2 to M7, times it on the routes, repairs setup with the
+partition crossings held to the top's share as in placement, legalizes, routes
+every net afresh and times it again. Where the tools provide a check of the
+routes (``GRT_CHECK_TCL``), it runs last and names the places that detailed
+routing will find crowded. Timing is at the slow corner with ideal clocks, 5%
+derates and the locked uncertainties, with the partition's timing view.
+
+The router reports no overflowing gcell edge on any layer, before and after
+this work. Its own measure of crowding is the share of the die whose routes ask
+for more than detailed routing fills with ease, and that is the figure we
+worked on. On the previous placement it read 5.2%, with the tightest spot
+at 125% at the foot of the right bank group. The check of the routes called
+the die crowded, of a kind that stays open in one case in ten, and foretold
+10,891 violations of a first detailed routing among 44,078 nets.
+
+Causes
+------
+
+We wrote the route guides and counted the horizontal routes across cuts at the
+partition edges. At the edges next to the central region the lower band
+carried 200 to 230 nets on M2, M4 and M6, against roughly as many tracks in
+its 16 rows. Three quarters of them were repeater chains that the placement's
+repair put on the buses from the partitions to the central region
+(``flit_data``, ``synd_*``) and on the CRC hops, because the band is the only
+room for cells along the strip. Over the partitions, M6 was used only in their
+lower half, and mostly right above their lower edge.
+
+The crowded places of the router's check lay in three groups: the gcells at
+the partitions' lower edges (a third of the foretold violations), the lower
+band between them, and the bank channels with their mouths in the central
+region. Every partition has 234 pins on its lower edge, all on M5 in about
+38 um, and each of them leaves downwards into the band, where the top's cells
+stood up to the tap step's cut row.
+
+Changes
+-------
+
+* Three rows of the lower band under each partition, the cut row included,
+  are a soft placement blockage (Keep-outs above), so that the pin escapes
+  meet no cell pins and local wiring.
+* The stage routes every net afresh after the repair. An incremental update of
+  the repaired nets left 6% of the die over what detailed routing fills,
+  against 4.4% from a fresh route of the same placement.
+* The stage repeats no slew and load repair. Tried here, it found no room in
+  the rows and was taken back after four minutes.
+
+Each row below is a full run on the same netlist from floorplan to global
+route (a row that names an M6 cut reran the global route alone), with the
+router's share of the die over what detailed routing fills at its first route,
+the check's verdict with the tracks over 115%, core_clk after the repair, and
+the top's utilization. An M6 cut takes that share of the router's M6 capacity
+away in the lowest 9 um of every partition.
+
+================================== ======= ================== ======== ======= =====================
+Run                                First   Check (tracks      core_clk Util.   Note
+                                   route   over 115%)         WNS (ps)
+================================== ======= ================== ======== ======= =====================
+Previous floorplan                 5.2%    crowded (802)      +58.2    52.7%   1 budget group over
+Lower band 24 rows                 3.5%    routes (224)       +58.5    46.3%   die 539.568 x 89.91
+Lower band 32 rows                 4.0%    routes (314)       +53.6    41.3%
+24 rows, density 0.55              3.8%    routes (205)       +15.8    46.4%
+24 rows, bank channels blocked     3.6%    routes (198)       +37.9    46.8%
+Bands of 18 and 7 rows             4.9%    crowded (408)      +55.6    52.9%
+Bands of 20 and 5 rows             4.8%    crowded (662)      +51.5    53.0%
+Bands of 22 and 3 rows             6.1%    crowded (730)      +27.7    53.0%
+Bank channels blocked              5.1%    routes (377)       -14.0    53.6%   2 budget groups over
+Pin strip of 3 rows (adopted)      5.0%    routes (284)       +44.9    53.5%
+Pin strip of 5 rows                6.1%    crowded (837)      +43.6    52.9%
+Strip, M6 cut 0.4 in lowest 9 um   3.0%    routes (215)       +38.5    53.5%   252 M6 edges over cut
+Strip, M6 cut 0.25 in lowest 9 um  3.0%    routes (168)       +44.7    53.5%   235 M6 edges over cut
+================================== ======= ================== ======== ======= =====================
+
+A wider lower band helped most, but the die then grows with it at 6:1 and the
+top falls well under its 52% utilization. Moving rows from the upper band to
+the lower one keeps the die and did not help, and the upper band at 3 rows got
+crowded itself. Cutting M6 over the lowest 9 um of the partitions lifted the
+trunks off the pin escapes and gave 3.0%, but the router then leaves some 250
+M6 gcell edges over the cut capacity, which is overflow in the router's terms.
+It is therefore not used. Blocking the bank channels cost 72 ps on core_clk and
+did not lower the share.
+
+Result
+------
+
+The adopted layout is the previous floorplan with the pin strip
+(``make place-top grt-top``):
+
+============================ ================== ==================
+Figure                       First route        After repair
+============================ ================== ==================
+Overflowing gcell edges      0                  0
+Die over easy detailed fill  5.0%, worst 119%   4.4%, worst 121%
+core_clk WNS / TNS (ps)      -123.6 / -1,620.3  +44.9 / 0
+lane0..7_clk WNS (ps)        +102.8 or more     +196.2 or more
+ring_clk WNS (ps)            +529.2             +561.6
+Budget groups over           7                  0
+============================ ================== ==================
+
+The check then finds that the design will route, with the tightest area at
+(376.2, 4.6) over partition 4's lower edge asking for 120%, 5% of the die over
+100%, and 284 tracks over 115% in all.
+
+The budget report after the repair (top's share in ps):
+
+=============================== ========== ========== ==========
+Partition pins                  Top share  Budget     Margin
+=============================== ========== ========== ==========
+``crc_rem``                     493.0      600        107.0
+``dsk_mark``                    514.4      740        225.6
+``dsk_readable``                602.9      740        137.1
+``flit_data``                   439.1      600        160.9
+``flit_sof``                    522.0      600        78.0
+``flit_valid``                  468.5      600        131.5
+``stat_ready``                  523.3      600        76.7
+``synd_s0``                     472.5      600        127.5
+``synd_s1``                     507.2      600        92.8
+``synd_valid``                  463.2      600        136.8
+``dsk_mode`` (input)            419.0      600        181.0
+``dsk_read`` from RUN register  317.1      600        282.9
+``dsk_read`` from partitions    522.2      600        77.8
+=============================== ========== ========== ==========
+
+Still open: 4 to 5% of the die asks for more than detailed routing fills with
+ease, the tightest spots over the lower edge of partition 4, next to its pins. Detailed routing,
+the clock trees, hold and the fast corner were not run on the top. The top's
+core domain holds 6,434 flops, 403 a chain on the 16 core chains of the
+first chain plan, against the limit of 400, so these runs were made with the
+limit raised to 410 for the trial. The chain plan has since moved to 17 core
+chains (379 flops each) and 3 ring chains (986 flops, 329 each), which keeps
+the 20 top chain ports, and the limit is 400 again.
 
 Partition abstract
 ==================

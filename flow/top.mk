@@ -16,7 +16,7 @@ top_env = DESIGN_NAME=$(TOP) NETLIST=$(SYNTH_TOP)/$(TOP).v SDC_FILE=constraints/
 
 lane_view_env = $(top_env) LANE_LIB_FILES="$(SLOW_LIBS)" LANE_SDC=constraints/$(LANE).func.sdc
 
-.PHONY: abstract-lane floorplan-top pdn-top place-top image-top
+.PHONY: abstract-lane floorplan-top pdn-top place-top grt-top image-top congestion-top
 
 $(ABSTRACT_OUT)/% $(TOP_OUT)/%: THREADS := $(TOP_THREADS)
 
@@ -46,6 +46,12 @@ $(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_pdn.odb $(SYNTH_TOP)/$(TOP).v flow/top/plac
 	$(call layout,flow/top/place.tcl,$(TOP_OUT)/3_place.log,$(top_env))
 	grep -h "^utilization" $(TOP_OUT)/3_place.log
 
+grt-top: $(TOP_OUT)/4_grt.odb
+$(TOP_OUT)/4_grt.odb: $(TOP_OUT)/3_place.odb flow/top/grt.tcl flow/top/budgets.tcl
+	$(call layout,flow/top/grt.tcl,$(TOP_OUT)/4_grt.log,$(top_env))
+	@awk '/GRT-0096/ { table = 1 } table && /^Total/ { print "Overflow (worst H, worst V, total):", $$(NF-4), $$(NF-2), $$NF; table = 0; found++ } \
+	  /^Timing at|port groups over|^Crowding/ { print } END { exit found < 2 }' $(TOP_OUT)/4_grt.log
+
 # PICTURES
 # One picture of the cells and blocks alone and one of the grid above M4, of
 # the furthest stage there is.
@@ -57,3 +63,8 @@ image-top:
 	    > $(TOP_OUT)/image.log 2>&1 || { tail -20 $(TOP_OUT)/image.log; exit 1; }; \
 	done
 	ls $(TOP_OUT)/$(image_stage)_*.png
+
+# The crowded places that the global-route stage's check names, over the blocks.
+congestion-top: $(TOP_OUT)/4_grt.odb flow/top/congestion_map.py
+	python3 flow/top/congestion_map.py --def $(TOP_OUT)/4_grt.def --lef $(ABSTRACT_OUT)/$(LANE).lef $(BANK_LEF) \
+	  --report $(TOP_OUT)/reports/4_grt_crowding.rpt --png $(TOP_OUT)/4_grt_congestion.png

@@ -6,7 +6,7 @@ package trg_pkg;
   localparam int LANES             = 8;
   localparam int SLOTS             = 32;   // flits held in the store
   localparam int LANE_SCAN_CHAINS  = 10;   // per partition: 7 lane, 2 core, 1 ring
-  localparam int TOP_SCAN_CHAINS   = 20;   // top: 16 core, 4 ring
+  localparam int TOP_SCAN_CHAINS   = 20;   // top: 17 core, 3 ring
   localparam int SCAN_CHAINS       = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
 
   // DESKEW: the range is EB_DEPTH - 7 lane words, the window covers it in core cycles

@@ -203,6 +203,17 @@ foreach entry [instances_of $lane_cell] {
   $blockage setSoft
 }
 
+# The rows of the lower band right under each partition are kept clear for
+# the escapes of its lower pins (234 a partition), which leave downwards on M5.
+# With top cells up to the tap halo, the global routes at these pins asked for
+# 125% of what detailed routing fills.
+foreach entry [instances_of $lane_cell] {
+  set box [[lindex $entry 1] getBBox]
+  set strip_bottom [expr {[$box yMin] - [ord::microns_to_dbu [expr {$pin_strip_rows * $row_height}]]}]
+  set blockage [odb::dbBlockage_create $block [$box xMin] $strip_bottom [$box xMax] [$box yMin]]
+  $blockage setSoft
+}
+
 # COMBINE CHAIN
 # The CRC shares are combined in the lower band on their way to the centre,
 # one partition a cycle. Each hop's registers and the logic in front of them

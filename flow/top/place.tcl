@@ -19,8 +19,8 @@ global_placement -density $density
 
 # SCAN CHAINS
 # The top's core domain takes the first chains and its ring domain the rest of
-# its own. A limit above 400 flops serves a trial placement only.
-set chain_limit [expr {[info exists ::env(TOP_CHAIN_LIMIT)] ? $::env(TOP_CHAIN_LIMIT) : 400}]
+# its own, at most 400 flops a chain.
+set chain_limit 400
 set core_chains {}
 set ring_chains {}
 for {set chain 0} {$chain < $top_scan_chains} {incr chain} {

@@ -19,6 +19,7 @@ proc read_top_lefs {} {
 set lane_count 8
 set lower_band_rows 16                  ;# 4.32 um
 set upper_band_rows 9                   ;# 2.43 um
+set pin_strip_rows 3                    ;# under each partition, tap halo included
 set die_aspect 6.0                      ;# width over height
 set centre_step 0.432                   ;# common step of site and M5 track, keeps lanes 4-7 on both grids
 set bank_channel 6.0                    ;# between the pins of a bank pair
@@ -28,8 +29,8 @@ set edge_margin_rows 1                  ;# keeps the outer rails and their vias 
 # SCAN
 # Chain numbers as the scan ports count them: the top's own first, then each
 # lane's in lane order.
-set top_core_chains 16
-set top_ring_chains 4
+set top_core_chains 17
+set top_ring_chains 3
 set top_scan_chains [expr {$top_core_chains + $top_ring_chains}]
 set lane_scan_chains 10
 
