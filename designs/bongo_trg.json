@@ -149,7 +149,8 @@
       "+test=lane_loss",
       "+test=pattern_rewrite",
       "+test=headers",
-      "+test=precode"
+      "+test=precode",
+      "+test=sequence"
     ]
   },
   "spec": "doc/specification.rst",

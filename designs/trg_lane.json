@@ -80,7 +80,8 @@
       "+test=lane_loss",
       "+test=pattern_rewrite",
       "+test=headers",
-      "+test=precode"
+      "+test=precode",
+      "+test=sequence"
     ],
     "instance": "dut.u_lane0"
   },

@@ -40,7 +40,8 @@ points carries no pattern hits. The model's unit tests run with
    ``lane<i>_sym`` from the lane's first clock edge of the run, one word per
    lane clock. Lane skew, precoding, polarity, scrambling and ordered sets are
    already in the words. All eight files have the same length and cover the
-   run up to its end action.
+   run up to its end action. Should a lane clock run past the end of its
+   file, the testbench holds the last word on the pins.
 
 ``actions.txt``
    Timed actions, one per line, decimal fields:
@@ -66,7 +67,9 @@ points carries no pattern hits. The model's unit tests run with
    (one frame and one idle cycle) apart. The reply frames of reads come back
    in the order of the reads. A reset pulse asserts the reset at its time and
    releases it after the length. Code 4 at time 0 sets the period from the
-   lane's first clock edge on.
+   lane's first clock edge on. A lane period equal to the core period
+   rounded to whole picoseconds is taken as the core period itself, so that
+   lanes and core do not drift apart over a long window (``peak``).
 
 ``events.txt``
    Expected events in order, one per line: ``<flag> <event hex>``. Flag 0:
@@ -79,7 +82,9 @@ points carries no pattern hits. The model's unit tests run with
    The checker keeps a position in the list. For each strobe it moves forward
    over lines with flag 1 or 2 until it finds a line equal to the event, and
    fails if it has to pass a flag-0 line. At the end of the run no flag-0
-   line may be left. Comment lines (``#``) come before the first event. A
+   line may be left. The strobe is judged from the third core edge of the
+   run on, because the registers start at random values before the reset has
+   acted. Comment lines (``#``) come before the first event. A
    comment line of the form ``# ignore <field>`` names an event field (as in
    the specification's event table) that is not compared in that run. The
    model lists restart candidates rather than ignore fields wherever it can.
@@ -115,19 +120,21 @@ points carries no pattern hits. The model's unit tests run with
 
    A sequence number appears in at most one ``latency_ref`` line. Flits that
    share a sequence number and carry a trigger each (a replay, or an idle
-   flit after a payload flit) are left out.
+   flit after a payload flit) are left out. The ``sequence`` run has no
+   ``latency_ref`` lines, because its headers fire in nearly every word.
 
 Runs
 ====
 
 Every run releases all resets at 20 ns, writes its configuration over the
-ring from 64 ns and then plays the vectors. Unless a run says otherwise, the
-lanes run at 1 ns with an ordered set after every 32 flits. The background
-traffic is random TLPs of four DWs or more that hit no enabled pattern, so
-every trigger comes from a TLP or DLLP placed on purpose and no background
-word holds more than four headers. Every run ends within 2.3 us of simulated
-time. The testbench prints ``BENCH PASS`` or ``BENCH FAIL`` last, and has a
-watchdog.
+ring from 64 ns (``sequence`` after its ring reset) and then plays the
+vectors. Unless a run says otherwise, the lanes run at 1 ns with an ordered
+set after every 32 flits. The background traffic is random TLPs of four DWs
+or more that hit no enabled pattern, so every trigger comes from a TLP or
+DLLP placed on purpose and no background word holds more than four headers.
+Every run ends within 2.3 us of simulated time, except ``sequence``, which
+ends within 3.7 us. The testbench prints ``BENCH PASS`` or ``BENCH FAIL``
+last, and has a watchdog.
 
 ``workload``
    Line rate, lane skew across the whole deskew range (25 words, 800 symbols
@@ -169,14 +176,16 @@ watchdog.
 ``lane_loss``
    Lane 3 takes 11 extra symbols before an ordered set, relocks on it and
    recovers. The flits around the loss may be missing, the deskew restarts
-   once and no flit fails.
+   once and no flit fails. The first ordered set comes late (at 96 ns), so
+   that lane 0 reads ``STATUS`` 0 (not aligned) and ``LANE_ID`` 0 before it.
 ``pattern_rewrite``
    A commit of node 8 while the core is in reset, before the link is up,
-   with writes after it. Then two patterns are rewritten byte by byte in
-   mid-traffic and committed, and lane 2 is committed while aligned. Checked
-   are ``busy`` and ``write_dropped``, the dropped writes, the old pattern
-   set up to the load and the new one after it, and lane 2 busy until its
-   next ordered set.
+   with writes after it. A write to an unused address (``0x39``) while node 8
+   is busy is ignored and leaves ``write_dropped`` clear. Then two patterns
+   are rewritten byte by byte in mid-traffic and committed, and lane 2 is
+   committed while aligned. Checked are ``busy`` and ``write_dropped``, the
+   dropped writes, the old pattern set up to the load and the new one after
+   it, and lane 2 busy until its next ordered set.
 ``headers``
    Five and six headers in one word (the first of six starting in the word or
    flit before, or six starts of which the sixth belongs to the next word),
@@ -189,6 +198,20 @@ watchdog.
    lane 0 unscrambled with ``descramble`` cleared, set by a broadcast write
    and per-lane writes. Every lane aligns (``LANE_READY`` reads 0xFF) and
    CplD triggers.
+``sequence``
+   The ring is held in reset from 24 ns to 300 ns while the link comes up, so
+   the lanes start on their reset options and the first deskew shows only its
+   ``resync`` event. Lane 2 locks at symbol offset 18. A four-stage sequence
+   follows (CplD, Cpl, MRd32, then a whole header with all 96 mask bits set)
+   with a state-3 timeout of 16 flits. It fires when the last header follows
+   the third within the timeout (10 background flits between them), and not
+   when it follows after 20. Then pattern 0 is set to compare nothing, so
+   every header fires, and 64 flits of NOPs, three-DW headers and short TLPs
+   move header starts and TLP ends over every DW of a word. Each of these
+   flits has one corrected byte of lane 0 in each codeword, in a random word.
+   Meanwhile every pattern and sequencer register is read back, and the unused
+   addresses ``0x39`` and ``0x7F``, written before, read 0. Checked are the
+   events of every word and the fail, corrected and header overflow counters.
 
 The review cases of the descrambler plan (Design review) are covered as
 follows.

@@ -51,6 +51,7 @@ class Run:
         self.final_counters = []
         self.window = None
         self.link_up_after = 0
+        self.latency = True
         if lane_period_ps != 1000:
             for lane in range(LANES):
                 self.actions.append((0, LANE_PERIOD, lane, lane_period_ps, 0))
@@ -270,7 +271,9 @@ class Run:
         (folder / "actions.txt").write_text("\n".join(text) + "\n")
         text = [HEADER] + [f"{flag} {event.encode():012x}" for _, flag, event in merged]
         (folder / "events.txt").write_text("\n".join(text) + "\n")
-        text = [HEADER] + latency_lines(self.name, merged, flit_items, timings)
+        text = [HEADER]
+        if self.latency:
+            text += latency_lines(self.name, merged, flit_items, timings)
         if self.window:
             text.append("throughput_window {} {}".format(*self.window))
         (folder / "run.txt").write_text("\n".join(text) + "\n")
@@ -735,7 +738,11 @@ def reset_ring(out):
 
 def lane_loss(out):
     run = Run("lane_loss", 17, [40, 120, 200, 15, 90, 160, 60, 250], seq_start=300)
-    run.wire.idle(10)
+
+    # lane 0 status before its first ordered set
+    run.wire.idle(24)
+    run.read(0, ring.LANE_STATUS, 0)
+    run.read(0, ring.LANE_ID)
     run.wire.ordered_set()
     single_stage(run, 0, CPLD_VALUE, CPLD_MASK)
     traffic = Traffic(run, run.ring.config().patterns)
@@ -765,6 +772,9 @@ def pattern_rewrite(out):
     run.reset(DOMAIN_CORE, 24, core_release - 24)
     single_stage(run, 0, CPLD_VALUE, CPLD_MASK, commit=False)
     run.commit_top()
+    # a write to an unused address is ignored rather than dropped
+    run.write(RING_NODE_TOP, ring.pattern_address(1, 25), 0x5A)
+    run.read(RING_NODE_TOP, ring.TOP_STATUS, ring.STATUS_BUSY, mask=0x03)
     run.write(RING_NODE_TOP, ring.pattern_address(1, 0), 0x03, dropped=True)
     run.write(RING_NODE_TOP, ring.pattern_address(1, 24), 0x01, dropped=True)
     run.read(RING_NODE_TOP, ring.TOP_STATUS, ring.STATUS_BUSY | ring.STATUS_DROPPED, mask=0x03)
@@ -903,6 +913,101 @@ def precode(out):
     return run.finish(out)
 
 
+def sequence(out):
+    # lane 2 locks at symbol offset 18
+    run = Run("sequence", 21, [40, 130, 210, 300, 20, 370, 100, 250], seq_start=600)
+    run.latency = False
+    run.wire.idle(10)
+    run.wire.ordered_set()
+    traffic = Traffic(run)
+
+    # ring held in reset while the link comes up, so the lanes start on their reset options
+    ring_release = 300
+    run.reset(DOMAIN_RING, 24, ring_release - 24)
+    run.cursor = ring_release + 16
+    quiet_through_os(run, traffic, 0, count=3)
+
+    # four stages, the last on a whole header with every bit compared and a timeout of 16 flits
+    exact = transmit.Tlp(0x04, length=1, dw1=0x0100A5F0, dw2=0x01000034)
+    run.pattern(0, CPLD_VALUE, CPLD_MASK)
+    run.pattern(1, vector(0x0A << 24), TYPE_MASK)
+    run.pattern(2, vector(0x03 << 24), TYPE_MASK)
+    run.pattern(3, exact.field_vector(), (1 << 96) - 1)
+    for state in range(4):
+        run.sequence(state, 1 << state, timeout=16 if state == 3 else 0)
+    commit = run.commit_top()
+
+    # writes to unused addresses are ignored
+    unused = [ring.pattern_address(1, 25), ring.pattern_address(3, 31)]
+    for address in unused:
+        run.write(RING_NODE_TOP, address, 0xFF)
+
+    traffic = Traffic(run, run.ring.config().patterns)
+    quiet_until(run, traffic, commit + 200)
+    stages = (cpl_data, completion, read32, lambda: exact)
+    traffic.layout([(5, stages[0]()), (20, stages[1]()), (35, stages[2]()), (50, stages[3]())])
+    traffic.background(2)
+
+    # state 3 held for fewer flits than its timeout, then long enough to time out
+    traffic.layout([(8, stages[0]()), (24, stages[1]()), (40, stages[2]())])
+    traffic.background(10)
+    traffic.layout([(12, stages[3]())])
+    traffic.background(2)
+    traffic.layout([(3, stages[0]()), (30, stages[1]()), (44, stages[2]())])
+    traffic.background(20)
+    traffic.layout([(12, stages[3]())])
+    traffic.background(2)
+    traffic.layout([(1, stages[0]()), (9, stages[1]()), (17, stages[2]()), (25, stages[3]())])
+    traffic.background(2)
+
+    # pattern 0 compares nothing, so every header fires. The switch window carries idle flits only.
+    commit = max(run.cursor, run.now() + 20)
+    run.writes(run.ring.pattern_writes(0, 0, 0), at=commit)
+    run.sequence(0, 0b0001, fire=True)
+    commit = run.commit_top()
+
+    # every pattern and sequencer register read back, and the unused addresses after the control bytes
+    for address in range(4 * ring.PATTERN_STRIDE):
+        if address % ring.PATTERN_STRIDE <= ring.PATTERN_CTRL_OFFSET + 1 or address in unused:
+            run.read(RING_NODE_TOP, address)
+    for address in range(ring.SEQ_BASE, ring.SEQ_BASE + 16):
+        run.read(RING_NODE_TOP, address)
+
+    run.idle_until(commit + 220)
+    packed_traffic(run, Traffic(run), 64)
+    run.read_counters_at_end("fail", "corr", "hdr_over")
+    return run.finish(out)
+
+
+def packed_traffic(run, traffic, flits):
+    """NOPs, three-DW headers and short TLPs in random order, so that header starts and TLP ends
+    fall on every DW of a word, with one corrected byte of lane 0 in each codeword."""
+    queued = 0
+    while queued < flits * 59:
+        choice = int(run.rng.integers(0, 4))
+        if choice == 0:
+            count = int(run.rng.integers(1, 4))
+            run.link.nops(count)
+            queued += count
+            continue
+        if choice == 1:
+            tlp = traffic.tlp(kind=int(run.rng.choice((0x03, 0x04, 0x0A))), ohc=0)
+        else:
+            tlp = traffic.tlp(length=int(run.rng.integers(1, 17)))
+        run.link.add(tlp)
+        queued += len(tlp)
+
+    lane0 = [64 * word + 8 * byte for word in range(4) for byte in range(8)]
+    while run.link.busy():
+        chosen = {}
+        for index in run.rng.permutation(len(lane0)):
+            chosen.setdefault(lane0[index] % 3, lane0[index])
+        errors = [(position, int(run.rng.integers(1, 256))) for position in chosen.values()]
+        flit = run.wire.payload(1, errors=errors)[0]
+        check = flitlib.check(flit.data)
+        if not (check.passed and len(check.corrections) == len(errors)):
+            raise RuntimeError(f"{run.name}: lane 0 errors not corrected as planned")
+
 RUNS = {
     "workload": workload,
     "peak": peak,
@@ -914,6 +1019,7 @@ RUNS = {
     "pattern_rewrite": pattern_rewrite,
     "headers": headers,
     "precode": precode,
+    "sequence": sequence,
 }
 
 
