@@ -231,3 +231,50 @@ S5     ``reset_core``,         core reset after two commits; ring reset after
 S6     ``pattern_rewrite``     commit before link-up, writes and commits while
                                busy, commit to an aligned lane
 ====== ======================= ==================================================
+
+Elastic buffer unit test
+========================
+
+``make unit-eb`` runs a unit testbench of ``lane_eb`` alone at depths 16, 24
+and 32. The lane clock runs at 1 ns and the core clock at 0.8889 ns. The
+reads stop for stretches that stay clear of a full buffer and then run until
+the buffer is empty, over 3,000 words, so the pointers wrap about 50 times
+at every depth. Each word is numbered in its data and carries the parity as
+``sof``, so a lost, repeated or reordered word fails the run. The assertions
+in ``lane_eb`` check that every pointer step changes one bit of its Gray
+code. At the end the reads stop for good and the overflow flag must rise. A
+run with ``+corrupt`` expects every word one higher and must fail, which the
+target checks.
+
+Known gaps
+==========
+
+The mutant check passes at both levels (top 28 of 30 and 19 of 20, partition
+26 of 30 and 15 of 20, in the runs of the commit that added ``sequence``).
+These survivors remain, each with the test that would catch it:
+
+* Top, the overflow synchronizer of one lane stuck: needs one lane to
+  overflow alone, as the earliest lane at the edge of the deskew range with
+  the core slowed just long enough. Slowing the core makes every lane
+  overflow, which hides the fault, and the model does not place that timing.
+* Top, the ring reset synchronizer of node 4 never reset: it delays the ring
+  reset of nodes 4 to 7 by at most one ring cycle. The testbench does not
+  sample ``ring_out`` during a ring reset.
+* Top control, ``sums_lost`` stuck at 0: needs a lane reset while the first
+  flit after a deskew has only part of its sums in, to within a core cycle.
+* Partition, the read of an unused lane-node address: the specification
+  gives the read value of unused addresses for node 8 only, so no run reads
+  one of a lane node.
+* Partition, ``stat_overflow`` inverted: the top leaves the port open.
+* Partition, the aligner's offset reset value, and the lock flag stuck at 1:
+  the first lock loads the offset, and the lock flag shows only after 4,096
+  blocks without an ordered set, longer than any run.
+* Partition control, the ring reset branches moved by a cycle, ``armed_q``
+  inverted (a frame already in flight when a node leaves reset, which no run
+  drives), ``synd_s1`` loaded between valid strobes, and the overflow
+  synchronizer as above.
+
+The worst-case latency of 34 core cycles includes a lost synchronizer edge,
+which simulation never produces, so the runs measure at most 33. An ordered
+set between the two flits of a straddling header is covered by the model's
+unit test only.
