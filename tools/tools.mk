@@ -78,3 +78,11 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# $(call simulate_netlist,FILES,TOP,CELL MODELS,PLUSARG FILE,LOG)
+# A netlist in zero delay: the cell models run without their specify blocks, and the netlist takes the
+# testbench's time unit.
+define simulate_netlist
+	$(SIM) sim -nospecify --timescale 1ns/1ps $(addprefix -v ,$(3)) $(1) --top $(2) --seed 1 --threads $(THREADS) -f $(4) > $(5) 2>&1; \
+	status=$$?; tail -1 $(5); [ $$status -eq 0 ] && [ "$$(tail -1 $(5))" = "BENCH PASS" ]
+endef
