@@ -12,7 +12,7 @@ TOP_RTL = $(filter-out rtl/macro/%,$(call design_files,$(TOP)))
 
 .PHONY: all unit-eb synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane signoff-lane equiv-lane synth-top vectors bench early early-lane early-top \
         check-floorplan check-floorplan-selftest check-clock-tree \
-        check-clock-tree-selftest ci function-$(LANE) function-$(TOP) clean
+        check-clock-tree-selftest scan-lane scan-lane-selftest ci function-$(LANE) function-$(TOP) clean
 
 all: place-lane synth-top
 
@@ -127,6 +127,38 @@ unit-eb:
 	@echo "elastic buffer, depth 24, corrupted expectation"
 	@if $(call simulate_unit,$(EB_UNIT_FILES),lane_eb_tb,DEPTH=24,+corrupt,$(UNIT_OUT)/eb_corrupt.log); then \
 	  echo "unit-eb: the corrupted run passed, so the comparison does not work"; exit 1; fi
+
+# SCAN SHIFT
+# The routed partition netlist in shift mode, with lengths and inversions traced from the netlist and matched against
+# the stitching lines of the placement log. The kit models only the RVT flavour, so a copy of the netlist names every
+# cell by its RVT twin, which has the same function. The layout is not rebuilt here (make final-lane).
+SCAN_OUT := $(BUILD)/scan
+SCAN_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+scan_chains = python3 scripts/scan_chains.py --netlist $(LANE_OUT)/6_final.v --report $(1) --out $(2) $(3)
+
+$(SCAN_OUT)/$(LANE).v: $(LANE_OUT)/6_final.v
+	@mkdir -p $(SCAN_OUT)
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $< > $@
+
+scan-lane: $(SCAN_OUT)/$(LANE).v
+	$(call scan_chains,$(LANE_OUT)/3_place.log,$(SCAN_OUT)/chains.f)
+	@( $(call simulate_netlist,$(SCAN_OUT)/$(LANE).v tb/scan_shift_tb.sv,scan_shift_tb,$(SCAN_MODELS),$(SCAN_OUT)/chains.f,$(SCAN_OUT)/shift.log) ); \
+	status=$$?; grep -h "^PASS\|^FAIL\|^SUMMARY" $(SCAN_OUT)/shift.log; exit $$status
+
+# Chain 4 expected one flop longer must fail in the simulation, alone. The trace must fail without a chain report
+# and on a log without stitching lines.
+scan-lane-selftest: $(SCAN_OUT)/$(LANE).v
+	$(call scan_chains,$(LANE_OUT)/3_place.log,$(SCAN_OUT)/chains_long.f,--offset 4:1)
+	@if $(call simulate_netlist,$(SCAN_OUT)/$(LANE).v tb/scan_shift_tb.sv,scan_shift_tb,$(SCAN_MODELS),$(SCAN_OUT)/chains_long.f,$(SCAN_OUT)/shift_long.log); then \
+	  echo "selftest: the run with chain 4 one flop long passed"; exit 1; fi
+	@grep -h "^FAIL\|^SUMMARY" $(SCAN_OUT)/shift_long.log
+	@[ "$$(grep -c "^FAIL" $(SCAN_OUT)/shift_long.log)" -eq 1 ] && grep -q "^FAIL chain 4:" $(SCAN_OUT)/shift_long.log || \
+	  { echo "selftest: expected a failure of chain 4 alone"; exit 1; }
+	@for report in $(SCAN_OUT)/missing.log $(LANE_OUT)/1_floorplan.log; do \
+	  if $(call scan_chains,$$report,$(SCAN_OUT)/chains_unread.f); then \
+	    echo "selftest: the trace passed with $$report as chain report"; exit 1; fi; \
+	done
+	@echo "selftest: the scan shift failed as expected on every bad input"
 
 # SIGN-OFF, EARLY CHECKS
 early: early-lane early-top

@@ -278,3 +278,54 @@ The worst-case latency of 34 core cycles includes a lost synchronizer edge,
 which simulation never produces, so the runs measure at most 33. An ordered
 set between the two flits of a straddling header is covered by the model's
 unit test only.
+
+Scan shift test
+===============
+
+``make scan-lane`` shifts a pattern through all ten scan chains of the routed
+partition netlist in a zero-delay gate-level simulation with the kit's cell
+models. The test does not start a layout run, so the final netlist must
+already be there (``make final-lane``). Every cell is simulated with the RVT
+model of the same function, because the kit models no other flavour.
+
+The chain lengths and inversions are not written into the testbench. A script
+traces each chain back from ``scan_out`` to ``scan_in`` through the scan
+flops, buffers and inverters of the netlist and compares the count with the
+stitching lines of the placement log. A missing log, a chain without a line
+or a count that differs stops the test before the simulation. The scan flops
+have only an inverted output, so a chain inverts once per flop and once per
+inverter that the repair steps added on its path.
+
+In the testbench ``scan_en`` is held high, which also opens every clock gate,
+and all resets stay released. ``lane_clk``, ``core_clk`` and ``ring_clk``
+run in phase with a 10 ns period. Every chain gets a one followed by 1 to 12
+zeros, then alternating bits, 64 bits longer than the longest chain in all.
+Chain n starts the pattern 3n cycles late, so two swapped chains would
+fail. Each output is compared bit by bit with the input, delayed by
+the chain length and inverted as the trace found, from the first cycle in
+which the chain is full.
+
+======= ========== ======== ========== ================ ======
+Chain   Clock      Flops    Inverters  Output inverted  Result
+======= ========== ======== ========== ================ ======
+0       lane_clk   379      4          yes              pass
+1       lane_clk   379      0          yes              pass
+2       lane_clk   379      0          yes              pass
+3       lane_clk   379      2          yes              pass
+4       lane_clk   379      2          yes              pass
+5       lane_clk   379      0          yes              pass
+6       lane_clk   374      6          no               pass
+7       core_clk   219      6          yes              pass
+8       core_clk   219      20         yes              pass
+9       ring_clk   43       0          yes              pass
+======= ========== ======== ========== ================ ======
+
+These figures are from ``make scan-lane THREADS=2`` on the final netlist of
+the layout that the Scan section of the partition floorplan notes describes.
+The run shifts 852 cycles and takes about 2 s. ``make scan-lane-selftest``
+expects chain 4 to be one flop longer, and the simulation must then fail on
+that chain alone (378 of 474 bits wrong). The trace must also fail without a
+placement log and on the floorplan log, which has no stitching lines.
+
+The test covers shift only. Capture, shift timing and the scan path through
+the top are not simulated.
