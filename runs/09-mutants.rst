@@ -22,5 +22,8 @@ Level               Before (commit cde0aaf)   After (commit 137cf81)
 Runs, Verilator     10 runs, 4.6 s            11 runs, 5.8 s
 =================== ========================= =========================
 
+A coverage run on the same RTL and runs (``signoff run signoff/bongo_trg.toml --only coverage`` at commit 17be36f)
+reached 97.9% of the lines and 96.1% of the branches of the top's RTL.
+
 The remaining survivors and the tests that would catch them are listed in the verification notes, section Known
 gaps. No RTL fault was found: every new check passes on the unmutated RTL.
