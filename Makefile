@@ -113,8 +113,8 @@ bench:
 	done < $(BENCH_OUT)/runs.txt; exit $$failed
 
 # ELASTIC BUFFER UNIT TEST
-# Words in order across pointer wraps and the overflow flag, at the smallest, planned and chosen depths. The run with
-# +corrupt expects a wrong word and must fail, so the comparison is seen to work.
+# Words in order across pointer wraps, one-bit Gray steps of both pointers and the overflow flag, at the smallest,
+# planned and chosen depths. The run with +corrupt expects wrong words and codes and must fail each check.
 UNIT_OUT := $(BUILD)/unit
 EB_UNIT_FILES := rtl/trg_pkg.sv rtl/trg_sync.sv rtl/trg_clock_gate.sv rtl/lane_eb.sv tb/lane_eb_tb.sv
 
@@ -127,6 +127,9 @@ unit-eb:
 	@echo "elastic buffer, depth 24, corrupted expectation"
 	@if $(call simulate_unit,$(EB_UNIT_FILES),lane_eb_tb,DEPTH=24,+corrupt,$(UNIT_OUT)/eb_corrupt.log); then \
 	  echo "unit-eb: the corrupted run passed, so the comparison does not work"; exit 1; fi
+	@for check in "FAIL word" "FAIL write pointer" "FAIL read pointer"; do \
+	  grep -q "^$$check" $(UNIT_OUT)/eb_corrupt.log || { echo "unit-eb: no '$$check' in the corrupted run"; exit 1; }; \
+	done
 
 # SCAN SHIFT
 # The routed partition netlist in shift mode, with lengths and inversions traced from the netlist and matched against

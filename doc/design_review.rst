@@ -14,9 +14,9 @@ ID      Failing case                                 Severity Fix               
 R1      Back-to-back 3 DW headers complete five or   high     Four slots a word as sized. Headers beyond the  ``headers`` run (count and flag)
         six headers in one 64-byte word, and a                fourth are counted and flagged in the event,
         four-slot extractor drops some                        never dropped silently
-R2      At depth 24 the reflected Gray code wraps    high     Pointers use 2 x ``EB_DEPTH`` codes from the    assertion on every pointer step in
-        47 to 0 with three bits changing, so a                middle of the reflected code, one bit a step    ``lane_eb``; unit checks at depths
-        capture can read a wrong pointer                      including the wrap                              16, 24 and 32
+R2      At depth 24 the reflected Gray code wraps    high     Pointers use 2 x ``EB_DEPTH`` codes from the    ``unit-eb``: a one-bit check on every
+        47 to 0 with three bits changing, so a                middle of the reflected code, one bit a step    pointer step over many wraps, at
+        capture can read a wrong pointer                      including the wrap                              depths 16, 24 and 32
 R3      With flags carried two cycles each way, a    high     Registered readable flag at each partition      flat timing of the loop;
         lane holding one word is read twice                   pin, one AND at the centre, one strobe back     ``workload`` and ``peak`` runs
                                                               in the same cycle

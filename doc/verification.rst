@@ -240,11 +240,15 @@ and 32. The lane clock runs at 1 ns and the core clock at 0.8889 ns. The
 reads stop for stretches that stay clear of a full buffer and then run until
 the buffer is empty, over 3,000 words, so the pointers wrap about 50 times
 at every depth. Each word is numbered in its data and carries the parity as
-``sof``, so a lost, repeated or reordered word fails the run. The assertions
-in ``lane_eb`` check that every pointer step changes one bit of its Gray
-code. At the end the reads stop for good and the overflow flag must rise. A
-run with ``+corrupt`` expects every word one higher and must fail, which the
-target checks.
+``sof``, so a lost, repeated or reordered word fails the run. The testbench
+checks that every step of either pointer changes one bit of its Gray code,
+from the first cycle after reset on, and that both pointers wrapped at
+least twice. At the end the reads stop for good and the overflow flag must rise. A
+run with ``+corrupt`` expects every word one higher and every code with its
+lowest bit inverted, and the target requires each of the three checks to
+fail in it. The checks were assertions inside ``lane_eb`` at first. The
+top's gate-level runs start from random states, where those assertions fired
+before the reset had acted, so they moved into this testbench.
 
 Known gaps
 ==========

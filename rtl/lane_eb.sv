@@ -258,15 +258,4 @@ module lane_eb
 
   assign overflow = overflow_q;
 
-  // POINTER CHECKS
-  write_gray_step : assert property (
-    @(posedge lane_clk) disable iff (!lane_rst_n)
-    $onehot0(write_code_q ^ $past(write_code_q))
-  );
-
-  read_gray_step : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
-    $onehot0(read_code_q ^ $past(read_code_q))
-  );
-
 endmodule

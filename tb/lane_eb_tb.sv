@@ -8,6 +8,7 @@ module lane_eb_tb;
   parameter int DEPTH = 32;
 
   localparam int  WORDS       = 3000;
+  localparam int  SPAN        = 2 * DEPTH;
   localparam real LANE_PERIOD = 1.0;
   localparam real CORE_PERIOD = 0.8889;
 
@@ -78,6 +79,41 @@ module lane_eb_tb;
       end
       received++;
     end
+  end
+
+  // POINTER CHECKS
+  // Every step of either pointer, the wrap included, changes one bit of its Gray code. The checks start one cycle after
+  // each side leaves reset, so that no state from before the reset is judged. With +corrupt the last code is kept
+  // with its lowest bit inverted, so the checks must fail.
+  logic [$bits(dut.write_code_q)-1:0] write_code_last;
+  logic [$bits(dut.read_code_q)-1:0]  read_code_last;
+  logic                               write_checking = 1'b0;
+  logic                               read_checking  = 1'b0;
+  int                                 write_steps    = 0;
+  int                                 read_steps     = 0;
+
+  always @(posedge lane_clk) begin
+    if (write_checking && dut.write_code_q != write_code_last) begin
+      write_steps++;
+      if (!$onehot(dut.write_code_q ^ write_code_last)) begin
+        $display("FAIL write pointer code %h after %h", dut.write_code_q, write_code_last);
+        failures++;
+      end
+    end
+    write_code_last = dut.write_code_q ^ $bits(write_code_last)'(corrupt);
+    write_checking  = lane_rst_n;
+  end
+
+  always @(posedge core_clk) begin
+    if (read_checking && dut.read_code_q != read_code_last) begin
+      read_steps++;
+      if (!$onehot(dut.read_code_q ^ read_code_last)) begin
+        $display("FAIL read pointer code %h after %h", dut.read_code_q, read_code_last);
+        failures++;
+      end
+    end
+    read_code_last = dut.read_code_q ^ $bits(read_code_last)'(corrupt);
+    read_checking  = core_rst_n;
   end
 
   // WRITE SIDE
@@ -152,7 +188,12 @@ module lane_eb_tb;
       failures++;
     end
 
-    $display("SUMMARY depth %0d: %0d words read, %0d failures", DEPTH, received, failures);
+    if (write_steps < 2 * SPAN || read_steps < 2 * SPAN) begin
+      $display("FAIL only %0d write and %0d read pointer steps, fewer than two wraps", write_steps, read_steps);
+      failures++;
+    end
+    $display("SUMMARY depth %0d: %0d words read, %0d write and %0d read pointer steps, %0d failures", DEPTH, received,
+             write_steps, read_steps, failures);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
