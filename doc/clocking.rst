@@ -173,10 +173,9 @@ core cycles, 29. Both are derived in the Bongo-TRG specification, section Elasti
 Clock trees and skew schedule
 =============================
 
-The partition's trees are built (``make final-lane``), and the top's are not yet. The tables give the plan for both
-levels. The groups that the partition's tree applies stand in its skew schedule (``flow/lane/skew_schedule.txt``),
-one row each with the offset measured on the routed partition, the path it serves and the reason. The top's groups
-are still the plan below, and none of them has been applied or measured.
+The trees of both levels are built (``make final-lane``, ``make cts-top``). The first table gives the targets. The
+groups that each level's tree applies stand in its skew schedule (``flow/lane/skew_schedule.txt`` and
+``flow/top/skew_schedule.txt``), one row each with the measured offset, the path it serves and the reason.
 
 On the routed partition at SS the lane tree's insertion is 168 ps with 22 ps of skew apart from the capture group,
 and the core clock's tree below the partition pin is 117 ps with 7 ps of skew (partition sign-off run, runs/
@@ -195,7 +194,8 @@ Clock            Entry                        Tree                              
 ================ ============================ ================================================== ========= ======
 
 The core insertion includes the partition's own tree below its pin. The skew target leaves out the scheduled
-offsets below, and each of them stays within 100 ps of the balanced arrival.
+offsets below, and each of them stays within 100 ps of the balanced arrival. Only the bank group is applied at the
+top. The two loop groups were not needed, because setup at the top met without them.
 
 ================ ====================== ======== ========================== ==========================================
 Group            Registers              Offset   Path served                Reason
@@ -221,6 +221,50 @@ therefore balanced within itself and moves as a whole, only as far as the placed
 offset costs setup on the paths into its group: the bank inputs from their neighbouring registers, the precoding and
 demap after capture, and the term and map registers before the loops, all of which are shallow. The clock-tree stage
 will list each group with its path and reason, and report its arrival against the balanced arrival.
+
+Top trees as built
+------------------
+
+The tree builder alone balanced the core clock poorly along the strip: a first trial with a flat tree, not kept,
+gave 258 to 535 ps of insertion and 277 ps of skew. We therefore place the upper levels of the core tree by script
+in the lower band and let the tree builder clock only the flops below them.
+
+* The root buffer stands at the port. It drives one buffer for each half of the strip and one for the central
+  region, and those drive one buffer at the middle of each partition pair and one for each half of the central
+  region. All are BUFx12 in LVT, held at their sites while the cells around them are legalized. Left free, the
+  legalizer moved some of them 70 um along the full band.
+* The partitions' ``core_clk`` pins hang on the pair buffers, so the partition's own tree (113 ps mean at SS, 66 at
+  FF) takes the place of the top's subtree.
+* The top's flops hang on tap buffers, one under each partition's zone of the lower band and one for each half of
+  the central region, and the tree builder builds the subtree of each tap. A flop outside the central region that
+  lies above the band gets a tap of its own.
+* The core clock gate hangs on the trunk one level higher than the taps, because its own tree is one level deeper.
+* Each bank pair has a tap of its own in its channel, with no subtree below it. This gives the bank group its
+  offset.
+* Each lane clock has one BUFx12 in the upper band over the partition's ``lane_clk`` pin.
+* The ring clock gets a plain tree from the tree builder, ICG branches included.
+
+The figures below are from the clock-tree stage (``make cts-top``, ``reports/5_cts_clock.tsv``), timed with the
+partition's own Liberty and wires estimated from the placement. A partition counts with its own mean tree added to
+the arrival at its pin. Skew is taken over the top's registers and the partitions, the bank group apart.
+
+=============== ====== ============= ======== =============================================
+Clock           Corner Insertion     Skew     Note
+=============== ====== ============= ======== =============================================
+``core_clk``    SS     365 ps        108 ps   banks 67 ps early
+``core_clk``    FF     245 ps        94 ps    banks 40 ps early
+``lane<i>_clk`` SS     184 ps        22 ps    one top buffer, the partition's own skew
+``lane<i>_clk`` FF     108 ps        --
+``ring_clk``    SS     541 ps        228 ps   no target
+``ring_clk``    FF     322 ps        130 ps
+=============== ====== ============= ======== =============================================
+
+The core skew is 8 ps over its target at SS. The run before, on the same tree with the tree builder's default slew
+aim and cells allowed into the pin strips, gave 62 ps at both corners, but 64 flops of one CRC hop then saw 76 ps
+of clock slew at TT against sign-off's 60. The latest registers of this run were not yet traced.
+
+These figures are not yet confirmed on extracted wires, because the top's route does not close (Bongo-TRG top
+floorplan, section Detailed route).
 
 Power
 =====

@@ -91,15 +91,20 @@ The left group (banks 0 to 3) stands against partition 3 and the right group
 ============ ======= =========================== ============================
 Bank         Orient  Lower left corner           Note
 ============ ======= =========================== ============================
-0, 2         MY      186.640, 9.024 and 47.040   pins at x = 195.000
-1, 3         R0      201.024, 9.024 and 47.040   pins at x = 201.024
-4, 6         MY      317.296, 9.024 and 47.040   pins at x = 325.656
-5, 7         R0      331.584, 9.024 and 47.040   pins at x = 331.584
+0, 2         MY      186.664, 9.024 and 47.040   pins at x = 195.024
+1, 3         R0      201.000, 9.024 and 47.040   pins at x = 201.000
+4, 6         MY      317.320, 9.024 and 47.040   pins at x = 325.680
+5, 7         R0      331.560, 9.024 and 47.040   pins at x = 331.560
 ============ ======= =========================== ============================
 
-Every bank is moved by less than one track pitch so that its pins lie on M5
-tracks, and its y origin is a multiple of the M4 pitch. The channels are then
-6.024 wide on the left and 5.928 on the right. The two rows split the
+Every bank is moved so that its pins lie half a pitch off the M5 tracks, on
+the channel side, and its y origin is a multiple of the M4 pitch. The channels
+are then 5.976 wide on the left and 5.880 on the right. With the pins right on
+the M5 tracks, the router dropped a via onto nearly every bank pin, and the
+via's M4 enclosure came within spacing of the bank's obstruction and supply
+pins (about 1,400 violations at the first detailed route). Half a pitch off,
+the nearest track on the channel side keeps the via outside the bank. The two
+rows split the
 partition height into three equal gaps (4.43 below, 4.42 between and 4.41
 above), so the bands stay free for trunks and repeaters and no plain channel
 is wider than 10. The trigger logic takes the 107.9 between the two groups,
@@ -201,6 +206,14 @@ pin. M6 and M7 above the partitions stay free for the top's buses.
 The grid step checks that both nets are connected throughout and stops where
 a strap on M6 or M7 crosses a partition.
 
+The pin strip under each partition (Keep-outs above) holds no grid on M3 to
+M5. The grid step keeps it clear with routing obstructions that stand only
+while the grid is built, so the band's M5 straps end 0.07 to 0.37 below the
+strip and no via stack from the rails stands in it. Before, the straps reached
+to within 0.25 to 0.5 of the partition edge, under 454 of the 1,872 lower
+partition pins. Those pins had to leave on M6, and their landings left some
+6,000 spacing violations on M6 and V6 at the first detailed route.
+
 The plan has no M7 straps. The grid builder could not stack M6 to M8 without a
 shape on M7, so we added M7 straps in the central region and the bands only,
 where they take about 11% of the M7 tracks. Vias from M6 to M7 and from M5 to
@@ -219,6 +232,8 @@ A bump feeds every strap of its rail on M9 under its 16 wide pad, which gives
 31 feed points for VDD and 32 for VSS. The pdn step writes the sites to
 ``build/bongo_trg/bumps.csv`` and the feed points as the ``sources`` lines of
 the sign-off ``[power]`` table to ``build/bongo_trg/power_sources.toml``.
+The sign-off configuration of the top lists the same 63 points as its power
+sources, so the drop is judged from the bumps and not from every strap.
 
 Timing at placement
 ===================
@@ -413,14 +428,141 @@ Partition pins                  Top share  Budget     Margin
 ``dsk_read`` from partitions    522.2      600        77.8
 =============================== ========== ========== ==========
 
-Still open: 4 to 5% of the die asks for more than detailed routing fills with
-ease, the tightest spots over the lower edge of partition 4, next to its pins. Detailed routing,
-the clock trees, hold and the fast corner were not run on the top. The top's
-core domain holds 6,434 flops, 403 a chain on the 16 core chains of the
-first chain plan, against the limit of 400, so these runs were made with the
-limit raised to 410 for the trial. The chain plan has since moved to 17 core
-chains (379 flops each) and 3 ring chains (986 flops, 329 each), which keeps
-the 20 top chain ports, and the limit is 400 again.
+The chain plan has since moved to 17 core chains (379 flops each) and 3 ring
+chains (986 flops, 329 each), which keeps the 20 top chain ports within the
+limit of 400. The top now also reads the partition's own LEF and Liberty,
+written from its routed layout (``build/trg_lane``), in place of the abstract.
+The LEF is the same as the abstract's. We reran the stages from placement
+(``make place-top grt-top``) on that basis:
+
+============================ ================ ================ ================
+Figure                       Placement        First route      After repair
+============================ ================ ================ ================
+Overflowing gcell edges      --               0                0
+Die over easy detailed fill  4.4%, worst 119% 4.3%, worst 120% 4.1%, worst 121%
+core_clk WNS (ps)            +5.8             -138.9           +57.3
+lane0..7_clk WNS (ps)        +232.2 or more   +122.0 or more   +74.3 or more
+ring_clk WNS (ps)            +411.4           +357.6           +363.8
+Budget groups over           3                8                2
+============================ ================ ================ ================
+
+Placement holds 42,026 cells of 6,316 um2, and the utilization is 53.9%. The
+two budget groups left over are the read strobe loop (``dsk_read`` from the
+partitions, 35.0 ps over) and ``synd_s0`` (34.1 ps over). The budgets bound
+the top's share of a crossing while the partition is only an abstract. With
+the partition's own Liberty the paths through it are timed whole, and they meet
+(core_clk above), so the repair does not chase the budgets further.
+
+Clock trees
+===========
+
+The clock-tree stage (``make cts-top``) builds the core clock's upper levels
+by script in the lower band and lets the tree builder clock the flops under
+taps, as the clocking notes describe (Clocking, latency and power, section
+Top trees as built). It then repairs setup at SS and hold at SS and FF, with
+wires estimated from the placement.
+
+=============================== =============== ===============
+Figure                          Before repair   After repair
+=============================== =============== ===============
+core_clk setup WNS, SS (ps)     +55.2           +48.7
+lane0..7_clk setup WNS, SS (ps) +34.9 or more   +90.4 or more
+ring_clk setup WNS, SS (ps)     +414.0          +414.4
+core_clk hold WNS, SS / FF (ps) -22.8 / -41.7   +14.8 / +10.7
+lane clocks hold WNS, FF (ps)   -69.8           +10.5 or more
+ring_clk hold WNS, SS / FF (ps) -41.6 / -43.9   +19.6 / +10.2
+Hold buffers                    --              645, 0.8% of
+                                                the cell area
+=============================== =============== ===============
+
+The lane clocks' hold misses were the scan inputs into the partitions, which
+the flow times with the shift enable free. The route stage adds more hold
+buffers on the global routes, 1,328 in all (1.7% of the cell area) at the
+final stage.
+
+Detailed route
+==============
+
+The route stage (``make route-top``) routes globally, repairs setup and hold
+on the global routes, routes every net afresh and then routes in detail on M2
+to M7. M8 and M9 carry the grid alone. The router stops by itself when it
+judges that the violations left lie at obstructions, pins or supply wires,
+and a time limit does not move it. The route does not close yet.
+
+============================================ ============ ===============================
+Run                                          Violations   Most of them
+============================================ ============ ===============================
+First route (bank pins on M5 tracks, grid    9,431        M6 and V6 at the partitions'
+up to the pin strip)                                      lower pins (6,000), M4 at the
+                                                          bank pins (1,400)
+Bank pins off the tracks, pin strip clear    --           global route overflowed (4
+of grid, incremental global route                         edges), 31,895 after three
+                                                          rounds, stopped
+The same, fresh global route after the       4,490        M5 shorts at the partitions'
+repair, M6 and V5 closed along the                        lower pins (1,855)
+partitions' lower edges
+The same, pin strip a hard blockage, rail    2,820        the same M5 shorts (1,855)
+at its lower edge on the straps
+============================================ ============ ===============================
+
+Half a pitch off the M5 tracks, the bank pins routed almost clean (20 M4
+spacing markers left against 1,400). The partitions' lower pins are the open
+problem. They stand at the M5 pitch, 234 of them in about 38 of each
+partition's lower edge, and the partition's LEF closes M5 over the whole
+block and 0.023 beyond its outline. A wire that reaches a pin on M5 from the
+band therefore runs into that obstruction, which the checker counts as a
+short at each pin (1,855 of 1,872 pins). Reached from M6 instead, the
+landings of neighbouring pins break the end-of-line and spacing rules, since
+only one or two M6 tracks cross a pin 0.084 high. Neither can be cured at the
+top. The partition's LEF must leave M5 open at its pins and keep its
+obstructions within its outline, or the pins must stand at least two M5
+pitches apart.
+
+On the global routes of the last run, after the repair and the fresh route,
+core_clk keeps +39.0 ps of setup at SS, the lane clocks +16.6 ps or more and
+ring_clk +320.2 ps, but core_clk misses hold at FF by 29.9 ps (TNS -291.8
+ps), because the fresh route follows the hold repair. The final stage fills
+the rows and counts 2,674 markers with the router's checker. Its utilization
+is 55.0% (6,499 um2 of cells, with 1,328 hold buffers of 108.4 um2, 1.7% of
+the cell area).
+
+The other 819 markers lie mostly on M6 over the partitions and on M2 in the
+lower band. In the run before, 627 nets crossed a 12 wide window under
+partitions 0 and 1. Extraction refuses a layout with touching nets, so the
+stages after the route have no extracted timing yet (``ECO: no repair`` in
+the ECO stage, and the final stage fails on its routing markers).
+
+Sign-off
+========
+
+The whole sign-off run (``signoff run signoff/bongo_trg.toml -j 8``, 46
+minutes) judged the run before the last one, with 4,443 router markers. It
+passed the checks of netlist, equivalence, structure, placement, grid, slack,
+corners, macros, power, constraints and coverage. It failed, with the figures
+of that layout:
+
+* routing, lvs (183 shorts, 2 opens), parasitics (the same 2 open nets) and
+  drc (10 rules, on 96 of 477 windows), all from the route that does not
+  close. The M6 width and V7 enclosure markers lie at the grid's via stacks
+  over the partitions.
+* ir, 78.8% on VDD and 55.7% on VSS, at port buffers in the pin strips. The
+  rails inside the strips had no straps. The last layout keeps cells out of
+  the strips and the rail at their lower edge on the straps. Its drop is not
+  yet judged.
+* electrical, 182 pins over the slew limit at SS, repair buffers and scan
+  enable pins among them. The route stage does not repair slew.
+* clocks, 76 ps of clock slew at TT on the 64 flops of one CRC hop. The last
+  layout's tree aims at 60 ps at SS, and is not yet judged.
+* crossings (969 crossings with no entry in the configuration), gatesim (an
+  assertion of the elastic buffer in partition 4, on the synthesized netlist
+  too) and levels (no partition run on the current GDS), none of which the
+  layout causes.
+
+On the last layout, slack and electrical alone (``--only slack,electrical``)
+give +41.5 ps of setup and +10.5 ps of hold over both modes and all corners on
+extracted wires. Slew still fails at 89 pins at SS (56 at FF), the worst a
+repair buffer's input (0.514 ns) and the scan enable into partition 2
+(0.482 ns against its 0.290 ns limit).
 
 Partition abstract
 ==================

@@ -10,13 +10,17 @@ OPENROAD ?= openroad
 $(SYNTH_TOP)/$(TOP).v: DONT_USE += FAx1_*
 $(SYNTH_TOP)/$(TOP).v: flow/top.mk
 
+# The partition's own views, once it is signed off, else its abstract.
+lane_view = $(firstword $(wildcard $(LANE_OUT)/$(LANE)_$(1).lib) $(wildcard $(ABSTRACT_OUT)/$(LANE)_ss.lib))
+
 top_env = DESIGN_NAME=$(TOP) NETLIST=$(SYNTH_TOP)/$(TOP).v SDC_FILE=constraints/$(TOP).func.sdc \
 	RESULTS_DIR=$(TOP_OUT) REPORTS_DIR=$(TOP_OUT)/reports ABSTRACT_DIR=$(ABSTRACT_OUT) LANE_DIR=$(LANE_OUT) \
-	BANK_LEF=$(BANK_LEF) LIB_FILES="$(SLOW_LIBS) $(BANK_LIB) $(wildcard $(ABSTRACT_OUT)/$(LANE)_ss.lib)"
+	BANK_LEF=$(BANK_LEF) LIB_FILES="$(SLOW_LIBS) $(BANK_LIB) $(call lane_view,SS)" \
+	FAST_LIB_FILES="$(FAST_LIBS) $(BANK_LIB) $(call lane_view,FF)"
 
 lane_view_env = $(top_env) LANE_LIB_FILES="$(SLOW_LIBS)" LANE_SDC=constraints/$(LANE).func.sdc
 
-.PHONY: abstract-lane floorplan-top pdn-top place-top grt-top image-top congestion-top
+.PHONY: abstract-lane floorplan-top pdn-top place-top grt-top cts-top route-top eco-top final-top image-top congestion-top
 
 $(ABSTRACT_OUT)/% $(TOP_OUT)/%: THREADS := $(TOP_THREADS)
 
@@ -51,6 +55,41 @@ $(TOP_OUT)/4_grt.odb: $(TOP_OUT)/3_place.odb flow/top/grt.tcl flow/top/budgets.t
 	$(call layout,flow/top/grt.tcl,$(TOP_OUT)/4_grt.log,$(top_env))
 	@awk '/GRT-0096/ { table = 1 } table && /^Total/ { print "Overflow (worst H, worst V, total):", $$(NF-4), $$(NF-2), $$NF; table = 0; found++ } \
 	  /^Timing at|port groups over|^Crowding/ { print } END { exit found < 2 }' $(TOP_OUT)/4_grt.log
+
+cts-top: $(TOP_OUT)/5_cts.odb
+$(TOP_OUT)/5_cts.odb: $(TOP_OUT)/4_grt.odb flow/top/cts.tcl flow/top/clocks.tcl flow/top/skew_schedule.txt
+	$(call layout,flow/top/cts.tcl,$(TOP_OUT)/5_cts.log,$(top_env))
+	@grep -h "^Core\|^Clock tree\|^  [a-z0-9_]*_clk  *\(slow\|fast\) \|^Hold" $(TOP_OUT)/5_cts.log
+
+route-top: $(TOP_OUT)/5_route.odb
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_cts.odb flow/top/route.tcl
+	$(call layout,flow/top/route.tcl,$(TOP_OUT)/5_route.log,$(top_env))
+	@grep -h "DRT-0199\|Number of violations" $(TOP_OUT)/5_route.log | tail -2
+
+# Repairs on extracted wires, only where the routed database misses.
+eco-top: $(TOP_OUT)/5_eco.odb
+$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_route.odb flow/top/eco.tcl
+	$(call layout,flow/top/eco.tcl,$(TOP_OUT)/5_eco.log,$(top_env))
+	@grep -h "^ECO" $(TOP_OUT)/5_eco.log
+
+final-top: $(TOP_OUT)/6_final.gds
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_eco.odb flow/top/finish.tcl flow/top/clocks.tcl
+	$(call layout,flow/top/finish.tcl,$(TOP_OUT)/6_final.log,$(top_env))
+	@grep -h "^Routing check\|^Area\|^  [a-z0-9_]*_clk  *\(slow\|fast\) *balanced" $(TOP_OUT)/6_final.log
+
+# The stream takes the cells' layouts from the kit and the partition's from its own GDS. The bank model has no
+# layout, so it stays an empty cell.
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(LANE_OUT)/6_final.gds flow/lane/gds_pins.py
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_OUT)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(BANK_LEF) $(LANE_OUT)/$(LANE).lef \
+	  --reference-dir $(TOP_OUT)
+	GDS_ALLOW_EMPTY='$(BANK)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_OUT)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(LANE_OUT)/6_final.gds" -rd seal_file= -rd out_file=$(TOP_OUT)/6_final.part.gds \
+	  -rd tech_file=$(TOP_OUT)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_OUT)/6_final_gds.log 2>&1 || { tail -20 $(TOP_OUT)/6_final_gds.log; exit 1; }
+	@! grep -h "ERROR" $(TOP_OUT)/6_final_gds.log
+	klayout -zz -rd gds=$(TOP_OUT)/6_final.part.gds -r flow/lane/gds_pins.py
+	mv $(TOP_OUT)/6_final.part.gds $@
 
 # PICTURES
 # One picture of the cells and blocks alone and one of the grid above M4, of

@@ -30,6 +30,13 @@ lef = "build/trg_lane/trg_lane.lef"
 gds = "build/trg_lane/6_final.gds"
 lib = { slow = "build/trg_lane/trg_lane_SS.lib", typical = "build/trg_lane/trg_lane_TT.lib", fast = "build/trg_lane/trg_lane_FF.lib" }
 
+# POWER
+# Feed points where the bumps meet the M9 straps of their rail, as the grid step writes them. Each rail has bumps on a
+# staggered 50 um grid in two rows (Bongo-TRG top floorplan, section Bumps).
+[power]
+sources.VDD = [["M9", 12.500, 18.875], ["M9", 62.500, 18.875], ["M9", 112.500, 18.875], ["M9", 162.500, 18.875], ["M9", 212.500, 18.875], ["M9", 262.500, 18.875], ["M9", 312.500, 18.875], ["M9", 362.500, 18.875], ["M9", 412.500, 18.875], ["M9", 462.500, 18.875], ["M9", 512.500, 18.875], ["M9", 42.500, 68.875], ["M9", 32.500, 68.875], ["M9", 92.500, 68.875], ["M9", 82.500, 68.875], ["M9", 142.500, 68.875], ["M9", 132.500, 68.875], ["M9", 192.500, 68.875], ["M9", 182.500, 68.875], ["M9", 242.500, 68.875], ["M9", 232.500, 68.875], ["M9", 292.500, 68.875], ["M9", 282.500, 68.875], ["M9", 342.500, 68.875], ["M9", 332.500, 68.875], ["M9", 392.500, 68.875], ["M9", 382.500, 68.875], ["M9", 442.500, 68.875], ["M9", 432.500, 68.875], ["M9", 492.500, 68.875], ["M9", 482.500, 68.875]]
+sources.VSS = [["M9", 37.500, 18.875], ["M9", 87.500, 18.875], ["M9", 137.500, 18.875], ["M9", 187.500, 18.875], ["M9", 237.500, 18.875], ["M9", 287.500, 18.875], ["M9", 337.500, 18.875], ["M9", 387.500, 18.875], ["M9", 437.500, 18.875], ["M9", 487.500, 18.875], ["M9", 17.500, 68.875], ["M9", 7.500, 68.875], ["M9", 67.500, 68.875], ["M9", 57.500, 68.875], ["M9", 117.500, 68.875], ["M9", 107.500, 68.875], ["M9", 167.500, 68.875], ["M9", 157.500, 68.875], ["M9", 217.500, 68.875], ["M9", 207.500, 68.875], ["M9", 267.500, 68.875], ["M9", 257.500, 68.875], ["M9", 317.500, 68.875], ["M9", 307.500, 68.875], ["M9", 367.500, 68.875], ["M9", 357.500, 68.875], ["M9", 417.500, 68.875], ["M9", 407.500, 68.875], ["M9", 467.500, 68.875], ["M9", 457.500, 68.875], ["M9", 517.500, 68.875], ["M9", 507.500, 68.875]]
+
 # PORT BUDGETS
 # The specification's budgets bind the functional mode. Shift keeps them, and the scan ports get their own.
 [[timing.port]]
@@ -81,6 +88,12 @@ driver = "BUFx8_ASAP7_75t_R"
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# CLOCK OFFSETS
+# The top's skew schedule lists the group, its path and its measured offset.
+[[timing.offset]]
+name = ["u_bank*.u_macro"]
+reason = "the banks' clock pins hang on taps of their own ahead of the subtrees that clock the top's flops, about 65 ps early at SS, because the bank model asks 50 ps of input hold at every corner and padding its 8 x 144 inputs would near the buffer limit"
 
 # SCAN
 [[inserted]]

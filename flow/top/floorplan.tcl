@@ -101,8 +101,13 @@ set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
 set group_width [expr {2 * $bank_width + $bank_channel}]
 
-# The pins are put on M5 tracks and M4 tracks, so a bank moves by up to one
-# track pitch towards the channel, and by up to half an M4 pitch upright.
+# The pins are put on M4 tracks and half an M5 pitch off the M5 tracks, so a
+# bank moves by up to one and a half track pitches towards the channel, and by
+# up to half an M4 pitch upright. With a pin right on an M5 track, the router
+# dropped its via onto the pin, and the via's M4 enclosure came within spacing
+# of the bank's own obstruction and supply pins at nearly every pin. Half a
+# pitch off, the nearest track on the channel side takes the via outside the
+# bank.
 set m5_grid [$block findTrackGrid [[$db getTech] findLayer M5]]
 set m5_origin [um [lindex [$m5_grid getGridX] 0]]
 set m5_pitch [um [expr {[lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]}]]
@@ -131,7 +136,8 @@ proc on_track {x orient direction} {
   set pin_x [expr {$orient eq "MY" ? $x + $bank_width - $pin_offset : $x + $pin_offset}]
   set steps [expr {($pin_x - $m5_origin) / $m5_pitch}]
   set steps [expr {$direction > 0 ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
-  return [expr {$x + $m5_origin + $steps * $m5_pitch - $pin_x}]
+  set off_track [expr {$orient eq "MY" ? $m5_pitch / 2 : -$m5_pitch / 2}]
+  return [expr {$x + $m5_origin + $steps * $m5_pitch - $pin_x + $off_track}]
 }
 
 foreach entry [instances_of $bank_cell] {
@@ -206,12 +212,22 @@ foreach entry [instances_of $lane_cell] {
 # The rows of the lower band right under each partition are kept clear for
 # the escapes of its lower pins (234 a partition), which leave downwards on M5.
 # With top cells up to the tap halo, the global routes at these pins asked for
-# 125% of what detailed routing fills.
+# 125% of what detailed routing fills. The blockage is hard, because the grid
+# leaves the rails inside the strip without straps (see the grid step), and
+# port buffers legalized into it dropped by over half the supply.
+# The taps and end caps that the tap step put into the strip go too, since a
+# hard blockage may cover no cell.
 foreach entry [instances_of $lane_cell] {
   set box [[lindex $entry 1] getBBox]
   set strip_bottom [expr {[$box yMin] - [ord::microns_to_dbu [expr {$pin_strip_rows * $row_height}]]}]
-  set blockage [odb::dbBlockage_create $block [$box xMin] $strip_bottom [$box xMax] [$box yMin]]
-  $blockage setSoft
+  odb::dbBlockage_create $block [$box xMin] $strip_bottom [$box xMax] [$box yMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax] && [$cell yMax] > $strip_bottom && [$cell yMin] < [$box yMin]} {
+      odb::dbInst_destroy $inst
+    }
+  }
 }
 
 # COMBINE CHAIN

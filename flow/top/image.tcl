@@ -3,7 +3,7 @@ foreach lef $::env(SC_LEF) {
   read_lef $lef
 }
 read_lef $::env(BANK_LEF)
-read_lef $::env(ABSTRACT_DIR)/trg_lane.lef
+read_lef [expr {[file exists $::env(LANE_DIR)/trg_lane.lef] ? "$::env(LANE_DIR)/trg_lane.lef" : "$::env(ABSTRACT_DIR)/trg_lane.lef"}]
 read_def $::env(IMAGE_DEF)
 
 # PICTURE

@@ -41,7 +41,29 @@ add_pdn_connect -grid bank -layers {M5 M6}
 define_pdn_grid -name lane -macro -cells $lane_cell -voltage_domains CORE -halo 0
 add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch 0.078
 
+# PIN STRIPS
+# The partitions' lower pins leave downwards on M5 through the pin strip. The
+# grid is kept off M3 to M5 there by obstructions that stand only while it is
+# built, so the band's M5 straps end in the strip's lowest row and no via stack
+# stands above it. Straps that reached up to the pins forced a quarter of them
+# to leave on M6, where their landings broke the spacing rules by the thousand.
+# The obstruction starts half a row into the strip, so that the rail at the
+# strip's lower edge keeps its vias; the rails above it have no straps, and the
+# floorplan keeps cells out of the strip.
+set pin_obstructions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_cell} continue
+  set box [$inst getBBox]
+  set strip_bottom [expr {[$box yMin] - [ord::microns_to_dbu [expr {($pin_strip_rows - 0.5) * 0.27}]]}]
+  foreach layer {M3 M4 M5} {
+    lappend pin_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $strip_bottom [$box xMax] [$box yMin]]
+  }
+}
+
 pdngen
+foreach obstruction $pin_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # CHECKS
 # Over the partitions M6 and M7 may hold via landings, never straps.

@@ -9,7 +9,14 @@ proc read_top_lefs {} {
     read_lef $lef
   }
   read_lef $::env(BANK_LEF)
-  read_lef $::env(ABSTRACT_DIR)/$::lane_cell.lef
+  read_lef [lane_lef]
+}
+
+# The partition's own LEF once it is signed off, else its abstract.
+proc lane_lef {} {
+  set lef $::env(LANE_DIR)/$::lane_cell.lef
+  if {![file exists $lef]} { set lef $::env(ABSTRACT_DIR)/$::lane_cell.lef }
+  return $lef
 }
 
 # FLOORPLAN
