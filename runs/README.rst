@@ -19,6 +19,7 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
 07   trg_lane    d3653e0      sign-off     +49.5 / +264  0            +9.2       0     0            2,102 um2
 08   bongo_trg   8f1c700      global route +44.9 / +196  0            --         0     --           53.5%, 4.4% crowded
 09   testbench   137cf81      RTL          --            --           --         --    --           top mutants 20 to 28 of 30
+10   bongo_trg   8a0aade      final        +41.5         0            +10.5      0     2,674        55.0%, route open
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
@@ -32,6 +33,7 @@ Records:
 * ``07-lane-signoff.rst``
 * ``08-top-global-route.rst``
 * ``09-mutants.rst``
+* ``10-top-route-signoff.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 The pictures are ``trg_lane_final.png`` (routed partition, run 07) and ``bongo_trg_place.png`` (top placement,
