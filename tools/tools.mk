@@ -36,6 +36,13 @@ define simulate
 	status=$$?; tail -1 $(4); [ $$status -eq 0 ] && [ "$$(tail -1 $(4))" = "BENCH PASS" ]
 endef
 
+# $(call simulate_xcheck,FILE LIST,TOP,PLUSARGS,LOG)
+# Four states with no option that sets a start value, so registers and the bank arrays start at X.
+define simulate_xcheck
+	$(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(XCHECK_THREADS) $(3) > $(4) 2>&1; \
+	status=$$?; tail -1 $(4); [ $$status -eq 0 ] && [ "$$(tail -1 $(4))" = "BENCH PASS" ]
+endef
+
 # $(call simulate_unit,FILES,TOP,PARAMETER=VALUE,PLUSARGS,LOG)
 # A unit testbench at one value of a parameter of its top. The status is left to the caller, which also expects
 # failures.
