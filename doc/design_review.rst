@@ -3,7 +3,8 @@ Design review
 =============
 
 The plan was reviewed against the statement of work before design work
-started, and again later on a second reading. Each row gives a case that
+started, and again later on a second reading. Rows C1 and C2 come from the
+top's crossing check in its first sign-off runs. Each row gives a case that
 fails the plan as first written, its severity, what changed and the test or
 run that covers it. Runs are those of the testbench (Bongo-TRG verification,
 section Runs) unless a row says otherwise.
@@ -54,6 +55,14 @@ S5      A reset keeps or loses the configuration     high     The destination lo
 S6      A commit pending before link-up loads half   medium   Acknowledge toggle, busy bit, writes and        ``pattern_rewrite``
         of a pattern that is being rewritten                  commits dropped while busy; node 8 loads at
                                                               once while no flit is in flight
+C1      The run status crossed to the ring from a    medium   The status crosses from the registered run     sign-off ``crossings`` of the top
+        decode of the two-bit deskew mode, which can          flag (``lane_run_q``)
+        glitch on the FLUSH to SEEK step
+C2      After a core reset node 8 reloaded its       high     The reload after a core reset waits for a      sign-off ``crossings`` of the top
+        shadows about three cycles after the                  hold from the ring (``unloaded_q`` to          (qualified entry); ``reset_core``,
+        release while ring writes went on, so a               ``hold_q`` and back); the node is busy and     ``pattern_rewrite``
+        shadow could catch a byte as it changed               drops staging writes meanwhile, as the
+                                                              specification's Commit section asks
 ======= ============================================ ======== ============================================== ==================================
 
 Checked and not found faulty on the first reading: bank input hold with

@@ -125,7 +125,8 @@ module flit_ctrl
   end
 
   assign dsk_mode = mode_q;
-  assign running  = mode_q == DSK_RUN;
+  // Registered, so that the status crosses to the ring without a glitch of the mode decode.
+  assign running  = lane_run_q;
 
   // Read strobe loop: lane flag registers, this AND, lane pointer registers.
   assign dsk_read = lane_run_q & (&dsk_readable);

@@ -50,7 +50,9 @@ module trig_cfg (
 
   logic                  request_q;
   logic                  dropped_q;
+  logic                  hold_q;           // the core reloads after its reset
   logic                  acknowledge_ring;
+  logic                  unloaded_ring;
   logic                  busy;
   logic                  staging_hit;
   logic                  staging_write;
@@ -73,7 +75,7 @@ module trig_cfg (
     end
   end
 
-  assign busy          = request_q ^ acknowledge_ring;
+  assign busy          = hold_q || (request_q ^ acknowledge_ring);
   assign staging_write = reg_write && staging_hit && !busy;
 
   // Gated byte registers load this value, which is zero in ring reset.
@@ -175,14 +177,18 @@ module trig_cfg (
     if (!ring_rst_n) begin
       request_q <= 1'b0;
       dropped_q <= 1'b0;
-    end else if (reg_write) begin
-      if (reg_addr == ADDRESS_COMMIT && !busy) begin
-        request_q <= ~request_q;
-      end
-      if ((reg_addr == ADDRESS_COMMIT || staging_hit) && busy) begin
-        dropped_q <= 1'b1;
-      end else if (reg_addr == ADDRESS_STATUS && reg_wdata[1]) begin
-        dropped_q <= 1'b0;
+      hold_q    <= 1'b0;
+    end else begin
+      hold_q <= unloaded_ring;
+      if (reg_write) begin
+        if (reg_addr == ADDRESS_COMMIT && !busy) begin
+          request_q <= ~request_q;
+        end
+        if ((reg_addr == ADDRESS_COMMIT || staging_hit) && busy) begin
+          dropped_q <= 1'b1;
+        end else if (reg_addr == ADDRESS_STATUS && reg_wdata[1]) begin
+          dropped_q <= 1'b0;
+        end
       end
     end
   end
@@ -190,34 +196,49 @@ module trig_cfg (
   // CORE LOAD
   // After a core reset, and while the ring is in reset, the shadows load once
   // more whatever the toggles say. The ring reset then needs no commit of its
-  // own: the staging registers hold their reset values until it ends.
+  // own: the staging registers hold their reset values until it ends, and no
+  // write comes before the first legal frame. The reload after a core reset
+  // waits for the ring's hold, which drops staging writes as a commit does, so
+  // the staging registers are stable whenever they are sampled. The hold is
+  // asked for only once the core has left its reset, so that a commit during
+  // the reset is still taken. The ring state crosses as "down", so that the
+  // synchronizer's reset value after a core reset does not pass for a ring
+  // reset.
   logic request_core;
-  logic ring_up_core;
+  logic ring_down_core;
+  logic hold_core;
   logic acknowledge_q;
   logic reload_q;
+  logic ring_reload_q;                     // the reload follows a ring reset
+  logic unloaded_q;                        // asks the ring to hold, from the release on
   logic load;
 
-  trg_sync #(.WIDTH(2)) u_sync_request (
+  trg_sync #(.WIDTH(3)) u_sync_request (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     ({ring_rst_n, request_q}),
-    .q     ({ring_up_core, request_core})
+    .d     ({!ring_rst_n, request_q, hold_q}),
+    .q     ({ring_down_core, request_core, hold_core})
   );
 
-  assign load = config_idle && (reload_q || request_core != acknowledge_q);
+  assign load = config_idle && ((reload_q && (ring_reload_q || hold_core)) || request_core != acknowledge_q);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       acknowledge_q <= 1'b0;
       reload_q      <= 1'b1;
+      ring_reload_q <= 1'b0;
+      unloaded_q    <= 1'b0;
     end else begin
+      unloaded_q <= reload_q && !ring_reload_q && !ring_down_core && !load;
       if (load) begin
         acknowledge_q <= request_core;
       end
-      if (!ring_up_core) begin
-        reload_q <= 1'b1;
+      if (ring_down_core) begin
+        reload_q      <= 1'b1;
+        ring_reload_q <= 1'b1;
       end else if (load) begin
-        reload_q <= 1'b0;
+        reload_q      <= 1'b0;
+        ring_reload_q <= 1'b0;
       end
     end
   end
@@ -288,11 +309,11 @@ module trig_cfg (
   logic [7:0]                lane_ready_ring;
   logic                      running_ring;
 
-  trg_sync #(.WIDTH(16 * COUNTERS + 10)) u_sync_status (
+  trg_sync #(.WIDTH(16 * COUNTERS + 11)) u_sync_status (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
-    .d     ({gray_q, lane_ready, running, acknowledge_q}),
-    .q     ({gray_ring, lane_ready_ring, running_ring, acknowledge_ring})
+    .d     ({gray_q, lane_ready, running, acknowledge_q, unloaded_q}),
+    .q     ({gray_ring, lane_ready_ring, running_ring, acknowledge_ring, unloaded_ring})
   );
 
   function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);

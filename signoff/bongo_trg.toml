@@ -101,3 +101,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trig_cfg.acknowledge_q", "u_trig_cfg.request_q", "u_trig_cfg.hold_q", "u_trig_cfg.unloaded_q"]
+reason = "node 8's commit request and acknowledge toggles and its reload hold handshake (unloaded_q asks, hold_q answers), each from its own register into a trg_sync (u_sync_request in the core domain, u_sync_status in the ring domain)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flit_ctrl.lane_run_q"]
+reason = "the deskew run status is a register of the core domain and enters u_sync_status as one bit; it is read as status only"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_trig_cfg.g_pattern[*].g_byte[*].value_byte_q", "u_trig_cfg.g_pattern[*].g_byte[*].mask_byte_q", "u_trig_cfg.g_pattern[*].g_timeout[*].timeout_byte_q", "u_trig_cfg.control_q", "u_trig_cfg.advance_q", "u_trig_cfg.fire_q"]
+to = ["u_trig_cfg.pattern_value", "u_trig_cfg.pattern_mask", "u_trig_cfg.pattern_enable", "u_trig_cfg.pattern_kind", "u_trig_cfg.sequence_timeout", "u_trig_cfg.sequence_advance", "u_trig_cfg.sequence_fire"]
+reason = "the shadows load only through u_shadow_gate, whose enable follows the synchronized commit request, the reload after a core reset once the ring's hold is seen, or a ring reset. Staging writes are dropped while node 8 is busy (commit pending or hold), and a ring reset loads constants, so the staging registers are stable at every load (Bongo-TRG specification, section Commit)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trig_cfg.gray_q"]
+reason = "the five status counters cross in Gray code into u_sync_status, one register a bit. Each code steps by one at most in a core cycle (the header overflow count follows its binary count through header_follow_q), and the 800 ps bound is shorter than the core period"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.stat_ready"]
+reason = "each lane's ready level is a register in the partition's core domain and enters u_sync_status as one bit"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "lane*_rst_n", "ring_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n", "u_lane0.ring_in_rst_n"]
+reason = "inside trg_lane these pins reach only trg_reset_sync chains (u_lane_reset, u_write_reset, u_core_reset and the ring node's u_reset_sync), which the partition's own run judges under its reset entry. The top sees the pin of the hardened block, which is no flip-flop"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "u_node8.u_reset_sync.rst_n_sync"]
+reason = "the core reset enters u_core_reset, a trg_reset_sync with asynchronous assertion and synchronous release. Node 8's synchronized ring reset reaches the core domain only as a level through u_sync_request"
