@@ -12,7 +12,7 @@ TOP_RTL = $(filter-out rtl/macro/%,$(call design_files,$(TOP)))
 
 .PHONY: all unit-eb synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane signoff-lane equiv-lane synth-top vectors bench early early-lane early-top \
         check-floorplan check-floorplan-selftest check-clock-tree \
-        check-clock-tree-selftest scan-lane scan-lane-selftest ci function-$(LANE) function-$(TOP) clean
+        check-clock-tree-selftest check-clock-tree-top scan-lane scan-lane-selftest xcheck xcheck-selftest ci signoff signoff-top function-$(LANE) function-$(TOP) clean
 
 all: place-lane synth-top
 
@@ -82,8 +82,9 @@ LANE_CORNERS := SS TT FF
 corner_lib_files = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter FF,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 views-lane: $(foreach corner,$(LANE_CORNERS),$(LANE_OUT)/$(LANE)_$(corner).lib)
 $(LANE_OUT)/$(LANE).lef: $(LANE_OUT)/$(LANE)_SS.lib
-$(LANE_OUT)/$(LANE)_%.lib: $(LANE_OUT)/6_final.odb flow/lane/views.tcl constraints/$(LANE).func.sdc
+$(LANE_OUT)/$(LANE)_%.lib: $(LANE_OUT)/6_final.odb flow/lane/views.tcl constraints/$(LANE).func.sdc flow/lane/abstract_edges.py
 	$(call layout,flow/lane/views.tcl,$(LANE_OUT)/views_$*.log,$(lane_env) VIEW_CORNER=$* LIB_FILES="$(call corner_lib_files,$*)")
+	@if [ $* = SS ]; then python3 flow/lane/abstract_edges.py $(LANE_OUT)/$(LANE).lef; fi
 
 image-lane: $(LANE_OUT)/6_final.png
 $(LANE_OUT)/6_final.png: $(LANE_OUT)/6_final.odb flow/lane/image.tcl
@@ -130,6 +131,41 @@ unit-eb:
 	@for check in "FAIL word" "FAIL write pointer" "FAIL read pointer"; do \
 	  grep -q "^$$check" $(UNIT_OUT)/eb_corrupt.log || { echo "unit-eb: no '$$check' in the corrupted run"; exit 1; }; \
 	done
+
+# FOUR-STATE CHECK AFTER RESET
+# The top from unknown registers on the workload's lane words and ring frames, with the free inputs X. Control outputs
+# must be known from the first clock edge in reset on, and data outputs while their valid is high.
+XCHECK_OUT := $(BUILD)/xcheck
+XCHECK_THREADS := 2
+xcheck_files = mkdir -p $(XCHECK_OUT) && \
+  printf '%s\n' $(TOP_RTL) rtl/macro/$(BANK).sv tb/xcheck_tb.sv "-v $(CELL_MODELS)" > $(XCHECK_OUT)/files.f
+
+xcheck:
+	@$(xcheck_files)
+	@( $(call simulate_xcheck,$(XCHECK_OUT)/files.f,xcheck_tb,,$(XCHECK_OUT)/workload.log) ); \
+	status=$$?; grep -h "^FAIL\|^CHECK [a-z_]*:\|^SUMMARY" $(XCHECK_OUT)/workload.log; exit $$status
+
+# Each fault must fail on its own output: the flit slot register without its reset on the strobe, one X frame flag
+# from the host on the ring output, and X seq fields on the event bus. A missing run folder must fail too.
+XCHECK_FAULTS := slot:trig_strobe frame:ring_out_frame seq:trig_event
+
+xcheck-selftest:
+	@$(xcheck_files)
+	@for entry in $(XCHECK_FAULTS); do \
+	  fault=$${entry%%:*}; output=$${entry#*:}; \
+	  echo "fault $$fault"; \
+	  if $(call simulate_xcheck,$(XCHECK_OUT)/files.f,xcheck_tb,+fault=$$fault,$(XCHECK_OUT)/fault_$$fault.log); then \
+	    echo "xcheck-selftest: the run with fault $$fault passed"; exit 1; fi; \
+	  grep -m 3 "^FAIL" $(XCHECK_OUT)/fault_$$fault.log; \
+	  grep -q "^FAIL .* $$output \(unknown\|changed\)" $(XCHECK_OUT)/fault_$$fault.log || \
+	    { echo "xcheck-selftest: no failure of $$output with fault $$fault"; exit 1; }; \
+	done
+	@echo "missing run folder"
+	@if $(call simulate_xcheck,$(XCHECK_OUT)/files.f,xcheck_tb,+case=$(XCHECK_OUT)/missing,$(XCHECK_OUT)/missing.log); then \
+	  echo "xcheck-selftest: the run without vectors passed"; exit 1; fi
+	@grep -m 3 "^FAIL" $(XCHECK_OUT)/missing.log
+	@grep -q "^FAIL .* cannot open" $(XCHECK_OUT)/missing.log || { echo "xcheck-selftest: no failure to read"; exit 1; }
+	@echo "selftest: the four-state check failed as expected on every fault"
 
 # SCAN SHIFT
 # The routed partition netlist in shift mode, with lengths and inversions traced from the netlist and matched against
@@ -196,6 +232,11 @@ check-clock-tree: $(LANE_OUT)/6_final.odb
 	python3 scripts/clock_tree.py --arrivals $(LANE_OUT)/reports/6_final_clock.tsv --schedule flow/lane/skew_schedule.txt \
 	  --def $(LANE_OUT)/6_final.def --lef $(SC_LEF)
 
+# The top's arrivals count each partition's own tree into its clock pins, so the tree is judged across the hierarchy.
+check-clock-tree-top: $(TOP_OUT)/6_final.odb
+	python3 scripts/clock_tree.py --arrivals $(TOP_OUT)/reports/6_final_clock.tsv --schedule flow/top/skew_schedule.txt \
+	  --def $(TOP_OUT)/6_final.def --lef $(SC_LEF) $(BANK_LEF) $(LANE_OUT)/$(LANE).lef
+
 # The check must fail on arrivals and cells with known faults, naming each, and on inputs that it cannot read.
 CLOCK_CASE := tests/cases/clock_tree
 check-clock-tree-selftest:
@@ -212,6 +253,14 @@ check-clock-tree-selftest:
 	    { echo "selftest: exit $$status on $$arrivals, expected a failure to read"; exit 1; }; \
 	done
 	@echo "selftest: the clock tree check failed as expected on every bad input"
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the sign-off command on each, one level at a time, then the project's own checks of
+# what the command does not measure. Run with -k, so that every check reports after one fails.
+signoff: signoff-lane signoff-top check-clock-tree check-clock-tree-top scan-lane
+
+signoff-top: $(TOP_OUT)/6_final.gds views-lane
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
 
 # CONTINUOUS INTEGRATION
 # Run with -k, so that every step reports even after one fails.

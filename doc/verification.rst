@@ -250,6 +250,56 @@ fail in it. The checks were assertions inside ``lane_eb`` at first. The
 top's gate-level runs start from random states, where those assertions fired
 before the reset had acted, so they moved into this testbench.
 
+Four-state run after reset
+==========================
+
+``make xcheck`` runs the top's RTL with the bank model in four states, with no
+start value, so every register and bank word starts at X (the testbench fails
+if one starts known). The resets start at X, are asserted at 10 ps and are
+released at 20 ns. The lane words and ring frames are those of ``workload``,
+and the inputs that the interface lets float are driven X: ``scan_in``
+throughout, lane words taken while their lane is in reset, ``ring_in_data``
+between frames, during ring reset and in the data byte of a read, and
+``ring_in_frame`` during ring reset.
+
+A monitor bound into each partition and one at the top sample every output
+at each edge of its clock from the second edge of the run on:
+
+=================== =============================== ===============================
+Level               Never X or Z                    Known while its valid is high
+=================== =============================== ===============================
+``bongo_trg``       ``trig_strobe``,                ``trig_event`` (``trig_strobe``),
+                    ``ring_out_frame``,             ``ring_out_data``
+                    ``scan_out``                    (``ring_out_frame``)
+``trg_lane``        ``flit_valid``, ``synd_valid``, ``flit_sof``, ``flit_data``
+                    ``dsk_readable``, ``dsk_mark``, (``flit_valid``); ``synd_s0``,
+                    ``stat_*``, ``ring_out_frame``, ``synd_s1``, ``crc_rem``
+                    ``ring_out_rst_n``,             (``synd_valid``);
+                    ``scan_out``, and the top's     ``ring_out_data``
+                    ``dsk_read`` and ``dsk_mode``   (``ring_out_frame``)
+=================== =============================== ===============================
+
+The run passes with 149 outputs and no unknown sample (about 2 s). The
+control outputs are known through reset and from the first cycle after its
+release. ``make xcheck-selftest`` must fail on each of three faults, each on
+its own output: the flit slot register held X until the core reset is
+synchronized (``trig_strobe``), one X frame flag from the host after the
+release (``ring_out_frame`` at every hop), and X sequence fields
+(``trig_event``); and on a missing vector folder.
+
+Limits of this run: RTL simulation takes the else branch of an ``if`` or the
+default of a ``case`` on X, so an X can vanish here that would spread in
+gates. The run shows one such case: the word that lane 0 takes in the last
+reset cycle is still in the aligner's search window one lane cycle after the
+release, so the search hits and the block registers behind it are X for one
+lane cycle, and the write pointer stays known only by the else branch. In
+hardware the word is a real symbol, which can at worst give one search hit
+on a stale word against the specification's rule that symbols during reset
+are ignored. A lost reset of the sequencer state or the deskew mode would not
+show, since both recover from X by themselves. Gate-level four-state runs, X
+on lane inputs after the release and partitions leaving reset at different
+times were not run.
+
 Known gaps
 ==========
 
