@@ -35,7 +35,7 @@ $(ABSTRACT_OUT)/$(LANE).lef: flow/top/abstract.tcl constraints/$(LANE).func.sdc 
 # Without the top's netlist the floorplan holds the partitions and banks alone.
 floorplan-top: $(TOP_OUT)/1_floorplan.odb
 $(TOP_OUT)/1_floorplan.odb: $(ABSTRACT_OUT)/$(LANE).lef flow/top/floorplan.tcl flow/top/settings.tcl flow/common.tcl \
-		flow/settings.mk $(wildcard $(SYNTH_TOP)/$(TOP).v)
+		flow/settings.mk $(wildcard $(SYNTH_TOP)/$(TOP).v) $(wildcard $(LANE_OUT)/$(LANE).lef)
 	mkdir -p $(TOP_OUT)
 	$(call layout,flow/top/floorplan.tcl,$(TOP_OUT)/1_floorplan.log,$(top_env))
 	grep -h "^die\|^utilization" $(TOP_OUT)/1_floorplan.log

@@ -2,6 +2,7 @@
 import argparse
 import csv
 import fnmatch
+import re
 import sys
 
 # TARGETS
@@ -13,6 +14,7 @@ CLOCK_TARGETS = {
 GROUP_OFFSET_PS = 100.0          # largest distance of a scheduled group from the balanced arrival
 HOLD_SHARE = 0.08                # hold buffers over the cell area, fillers and taps left out
 HOLD_PREFIX = "hold"
+LANE_CLOCK = re.compile(r"^lane\d+_clk$")
 
 
 class ParseError(Exception):
@@ -30,16 +32,30 @@ class Failures:
 
 
 # INPUTS
+# A partition's table names registers. The top's also gives each clock pin's kind (register, bank or partition),
+# and a partition pin's latency there already holds the partition's own tree. Pins are taken by their cell's name.
+PARTITION_HEADER = ["corner", "clock", "register", "latency_ps"]
+TOP_HEADER = ["corner", "clock", "kind", "pin", "latency_ps"]
+
+
 def read_arrivals(path):
     arrivals = {}
     with open(path, newline="") as table:
         rows = csv.reader(table, delimiter="\t")
-        if next(rows, None) != ["corner", "clock", "register", "latency_ps"]:
-            raise ParseError(f"{path}: header is not corner, clock, register, latency_ps")
+        header = next(rows, None)
+        if header not in (PARTITION_HEADER, TOP_HEADER):
+            raise ParseError(f"{path}: header is neither {', '.join(PARTITION_HEADER)} nor {', '.join(TOP_HEADER)}")
         for number, row in enumerate(rows, 2):
-            if len(row) != 4:
-                raise ParseError(f"{path}:{number}: {len(row)} fields, expected 4")
-            corner, clock, register, latency = row
+            if len(row) != len(header):
+                raise ParseError(f"{path}:{number}: {len(row)} fields, expected {len(header)}")
+            if header == TOP_HEADER:
+                corner, clock, kind, pin, latency = row
+                if kind not in ("register", "bank", "partition") or "/" not in pin:
+                    raise ParseError(f"{path}:{number}: unknown kind '{kind}' or pin '{pin}'")
+                register = pin.rsplit("/", 1)[0]
+                clock = LANE_CLOCK.sub("lane_clk", clock)
+            else:
+                corner, clock, register, latency = row
             try:
                 arrivals.setdefault((corner, clock), {})[register] = float(latency)
             except ValueError:
@@ -149,7 +165,7 @@ def check_hold_buffers(components, macros, result):
         if master not in macros or macros[master]["area"] is None:
             raise ParseError(f"no LEF size for {master} ({name})")
         kind = macros[master]["class"]
-        if kind.startswith("CORE SPACER") or kind.startswith("CORE WELLTAP"):
+        if kind.startswith("CORE SPACER") or kind.startswith("CORE WELLTAP") or kind.startswith("BLOCK"):
             continue
         cells += macros[master]["area"]
         if name.startswith(HOLD_PREFIX):

@@ -18,17 +18,22 @@ report_clock_slack
 report_hold_slack
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps on extracted wires" $setup_slack $hold_slack]
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
+puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d load misses on extracted wires" \
+  $setup_slack $hold_slack $slew_misses $load_misses]
 
 # REPAIR
 # Only a miss on extracted wires reopens the routed database. The cells that the repair adds or resizes are placed,
-# and their nets lose their wires and are routed again.
-if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
+# and their nets lose their wires and are routed again. Slew and load are repaired here, on extracted wires, and
+# not at global route: there, with a margin, the repair buffered 45,000 nets that were near their limits.
+if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN) || $slew_misses > 0 || $load_misses > 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
+  if {$slew_misses > 0 || $load_misses > 0} { repair_design }
   if {$setup_slack < 0} { repair_timing -setup -setup_margin 0 }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement
@@ -52,4 +57,6 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
   extract_for_timing $results/5_eco.spef
   report_clock_slack
   report_hold_slack
+  puts [format "ECO: after repair, %d slew and %d load misses" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
 }

@@ -230,6 +230,20 @@ foreach entry [instances_of $lane_cell] {
   }
 }
 
+# Every wire from the partitions' lower pins into the centre passes under the
+# outer bank columns, and the global routes there asked for up to 129% of what
+# detailed routing fills, with the 449 markers of the routed top around these
+# two corners. Soft blockages keep global placement out of each corner, from
+# 4 um outside the central region to 10 um inside it and up to 4 um over the
+# lower banks' edge, so that the wires get the tracks that pin access took.
+set lower_bank_bottom [lindex $row_y 0]
+foreach {left right} [list [expr {$centre_left - 4}] [expr {$centre_left + 10}] \
+    [expr {$centre_right - 10}] [expr {$centre_right + 4}]] {
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $core_bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu [expr {$lower_bank_bottom + 4}]]]
+  $blockage setSoft
+}
+
 # COMBINE CHAIN
 # The CRC shares are combined in the lower band on their way to the centre,
 # one partition a cycle. Each hop's registers and the logic in front of them

@@ -11,8 +11,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
 # The partitions' lower pins stand on M5 at the M5 pitch. Where the router reached them from M6, the landings of
 # neighbouring pins broke the end-of-line and spacing rules by the thousand, so M6 and V5 are closed along the
 # lower edge of each partition while the top is routed, and the pins leave downwards on M5. The partition's LEF
-# closes M5 to 0.023 below its outline, so each of these pins still shows a short against it (Bongo-TRG top
-# floorplan, section Detailed route).
+# opens M5 around each of these pins (Bongo-TRG top floorplan, section Detailed route).
 set tech [[ord::get_db] getTech]
 set edge_obstructions {}
 foreach inst [$block getInsts] {
