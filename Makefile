@@ -12,7 +12,7 @@ TOP_RTL = $(filter-out rtl/macro/%,$(call design_files,$(TOP)))
 
 .PHONY: all unit-eb synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane signoff-lane equiv-lane synth-top vectors bench early early-lane early-top \
         check-floorplan check-floorplan-selftest check-clock-tree \
-        check-clock-tree-selftest check-clock-tree-top scan-lane scan-lane-selftest xcheck xcheck-selftest ci signoff signoff-top function-$(LANE) function-$(TOP) clean
+        check-clock-tree-selftest check-clock-tree-top scan-lane scan-lane-selftest xcheck xcheck-selftest metrics metrics-selftest ci signoff signoff-top function-$(LANE) function-$(TOP) clean
 
 all: place-lane synth-top
 
@@ -254,10 +254,22 @@ check-clock-tree-selftest:
 	done
 	@echo "selftest: the clock tree check failed as expected on every bad input"
 
+# LAYOUT TARGETS
+# The targets that sign-off does not measure, on the final layouts and the IR reports of the last whole sign-off runs.
+METRICS_OUT := $(BUILD)/metrics
+metrics:
+	python3 scripts/level_metrics.py --lef $(TECH_LEF) $(SC_LEF) $(BANK_LEF) --partition-lef $(LANE_OUT)/$(LANE).lef \
+	  --lane-def $(LANE_OUT)/6_final.def --top-def $(BUILD)/$(TOP)/6_final.def \
+	  --lane-ir $(BUILD)/signoff/$(LANE) --top-ir $(BUILD)/signoff/$(TOP) --out $(METRICS_OUT)
+
+# The good layouts must pass, and each spoiled copy must fail on its own metric alone.
+metrics-selftest:
+	python3 scripts/level_metrics.py --selftest tests/cases/level_metrics --lef $(TECH_LEF) $(SC_LEF) --out $(METRICS_OUT)/selftest
+
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, one level at a time, then the project's own checks of
 # what the command does not measure. Run with -k, so that every check reports after one fails.
-signoff: signoff-lane signoff-top check-clock-tree check-clock-tree-top scan-lane
+signoff: signoff-lane signoff-top check-clock-tree check-clock-tree-top scan-lane xcheck metrics
 
 signoff-top: $(TOP_OUT)/6_final.gds views-lane
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
@@ -265,7 +277,7 @@ signoff-top: $(TOP_OUT)/6_final.gds views-lane
 # CONTINUOUS INTEGRATION
 # Run with -k, so that every step reports even after one fails.
 ci: function-$(LANE) function-$(TOP) unit-eb place-lane equiv-lane early check-floorplan check-floorplan-selftest \
-    check-clock-tree-selftest
+    check-clock-tree-selftest xcheck xcheck-selftest metrics-selftest
 
 # The functional checks of a level: the lock, the design file, the testbench runs and the mutants.
 function-$(LANE) function-$(TOP): function-%:
