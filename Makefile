@@ -233,9 +233,9 @@ check-clock-tree: $(LANE_OUT)/6_final.odb
 	  --def $(LANE_OUT)/6_final.def --lef $(SC_LEF)
 
 # The top's arrivals count each partition's own tree into its clock pins, so the tree is judged across the hierarchy.
-check-clock-tree-top: $(TOP_OUT)/6_final.odb
-	python3 scripts/clock_tree.py --arrivals $(TOP_OUT)/reports/6_final_clock.tsv --schedule flow/top/skew_schedule.txt \
-	  --def $(TOP_OUT)/6_final.def --lef $(SC_LEF) $(BANK_LEF) $(LANE_OUT)/$(LANE).lef
+check-clock-tree-top: $(BUILD)/$(TOP)/6_final.odb
+	python3 scripts/clock_tree.py --arrivals $(BUILD)/$(TOP)/reports/6_final_clock.tsv --schedule flow/top/skew_schedule.txt \
+	  --def $(BUILD)/$(TOP)/6_final.def --lef $(SC_LEF) $(BANK_LEF) $(LANE_OUT)/$(LANE).lef
 
 # The check must fail on arrivals and cells with known faults, naming each, and on inputs that it cannot read.
 CLOCK_CASE := tests/cases/clock_tree

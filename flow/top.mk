@@ -64,7 +64,7 @@ $(TOP_OUT)/5_cts.odb: $(TOP_OUT)/4_grt.odb flow/top/cts.tcl flow/top/clocks.tcl 
 route-top: $(TOP_OUT)/5_route.odb
 $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_cts.odb flow/top/route.tcl
 	$(call layout,flow/top/route.tcl,$(TOP_OUT)/5_route.log,$(top_env))
-	@grep -h "DRT-0199\|Number of violations" $(TOP_OUT)/5_route.log | tail -2
+	@grep -h "^Detailed route" $(TOP_OUT)/5_route.log
 
 # Repairs on extracted wires, only where the routed database misses.
 eco-top: $(TOP_OUT)/5_eco.odb

@@ -28,7 +28,9 @@ proc trunk_buffer {name x y input_net} {
   set row [nearest_row [dbu $x] [dbu $y]]
   set site [[$row getSite] getWidth]
   set origin [lindex [$row getOrigin] 0]
-  set column [expr {max(0, min([$row getSiteCount] - [$::trunk_master getWidth] / $site, round(([dbu $x] - $origin) / double($site))))}]
+  set last [expr {[$row getSiteCount] - [$::trunk_master getWidth] / $site}]
+  set column [expr {max(0, min($last, round(([dbu $x] - $origin) / double($site))))}]
+  set column [free_column $row $column $last [expr {[$::trunk_master getWidth] / $site}]]
   $inst setOrient [$row getOrient]
   $inst setLocation [expr {$origin + $column * $site}] [lindex [$row getOrigin] 1]
   $inst setPlacementStatus FIRM
@@ -37,6 +39,33 @@ proc trunk_buffer {name x y input_net} {
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
+}
+
+# The nearest column from which a cell of a given width in sites clears the taps and end caps of its row, which are
+# fixed before the tree is built.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+  set box [$inst getBBox]
+  dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc free_column {row column last width} {
+  set site [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set taken [expr {[dict exists $::fixed_cells [lindex [$row getOrigin] 1]] ? [dict get $::fixed_cells [lindex [$row getOrigin] 1]] : {}}]
+  for {set step 0} {$step <= $last} {incr step} {
+    foreach candidate [list [expr {$column + $step}] [expr {$column - $step}]] {
+      if {$candidate < 0 || $candidate > $last} continue
+      set left [expr {$origin + $candidate * $site}]
+      set right [expr {$left + $width * $site}]
+      set clear 1
+      foreach span $taken {
+        if {$right > [lindex $span 0] && $left < [lindex $span 1]} { set clear 0; break }
+      }
+      if {$clear} { return $candidate }
+    }
+  }
+  error "no free site in the row at [ord::dbu_to_microns [lindex [$row getOrigin] 1]] um"
 }
 
 # The row nearest to a point, its height first, then its reach along x.

@@ -24,16 +24,16 @@ puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d load 
   $setup_slack $hold_slack $slew_misses $load_misses]
 
 # REPAIR
-# Only a miss on extracted wires reopens the routed database. The cells that the repair adds or resizes are placed,
-# and their nets lose their wires and are routed again. Slew and load are repaired here, on extracted wires, and
-# not at global route: there, with a margin, the repair buffered 45,000 nets that were near their limits.
-if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN) || $slew_misses > 0 || $load_misses > 0} {
+# Only a timing miss on extracted wires reopens the routed database. The cells that the repair adds or resizes are
+# placed, and their nets lose their wires and are routed again. Slew and load misses are reported and left: the
+# design repair, run here for 60 slew misses, buffered 2,502 nets and overflowed the incremental global route, and at
+# global route with a margin it buffered 45,000 nets.
+if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  if {$slew_misses > 0 || $load_misses > 0} { repair_design }
   if {$setup_slack < 0} { repair_timing -setup -setup_margin 0 }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement
