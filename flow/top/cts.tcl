@@ -247,6 +247,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets $tap_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -max_slew 60 \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 set_propagated_clock [all_clocks]
+join_region_groups
 detailed_placement
 set ::clock_tree_built 1
 read_flow_constraints
@@ -281,6 +282,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "Hold buffers: %d, %.1f um2, %.1f%% of the top's cell area" $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
+join_region_groups
 detailed_placement
 check_placement -verbose
 $block setDefUnits 1000

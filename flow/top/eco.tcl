@@ -36,6 +36,7 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
   global_route -start_incremental
   if {$setup_slack < 0} { repair_timing -setup -setup_margin 0 }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  join_region_groups
   detailed_placement
   set touched {}
   foreach inst [$block getInsts] {

@@ -33,6 +33,7 @@ report_stage "first route"
 hold_lane_budgets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 release_lane_budgets
+join_region_groups
 detailed_placement
 check_placement -verbose
 

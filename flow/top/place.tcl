@@ -88,6 +88,7 @@ hold_lane_budgets
 repair_timing -setup
 release_lane_budgets
 global_connect
+join_region_groups
 detailed_placement
 check_placement -verbose
 $block setDefUnits 1000

@@ -36,6 +36,7 @@ report_hold_slack
 # the die over what detailed routing fills, against 6% from a fresh route).
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+join_region_groups
 detailed_placement
 check_placement -verbose
 global_route -allow_congestion -verbose -congestion_report_file $reports/5_route_congestion.rpt

@@ -12,6 +12,40 @@ proc read_top_lefs {} {
   read_lef [lane_lef]
 }
 
+# Cells that the tree and the repairs add belong to no group, and legalization keeps them out of every group's
+# region. With the combine hops' regions filling the band under partitions 1 to 6, it moved clock leaf buffers and
+# repair buffers up to 150 um, under partitions 0 and 7 or to the corners of the central region, where their long
+# wires broke the slew limits and crowded the router. Before each legalization, a cell of no group that stands in a
+# region joins that region's group.
+proc join_region_groups {} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      lappend regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[$inst getPlacementStatus] in {FIXED LOCKED COVER}} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach entry $regions {
+      lassign $entry group x_min y_min x_max y_max
+      if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "Region groups: $joined cells joined"
+}
+
 # The partition's own LEF once it is signed off, else its abstract.
 proc lane_lef {} {
   set lef $::env(LANE_DIR)/$::lane_cell.lef
