@@ -23,17 +23,72 @@ set load_misses [sta::max_capacitance_violation_count]
 puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d load misses on extracted wires" \
   $setup_slack $hold_slack $slew_misses $load_misses]
 
+# REPEATERS
+# The slew misses on extracted wires lie at the far ends of long nets that already have the strongest buffer, so a
+# larger driver does not help. Each such net gets a chain of repeaters, one every 70 um on the straight line from its
+# driver to the loads that miss, and the chain drives those loads alone. The design repair, run here for 60 slew
+# misses, buffered 2,502 nets and overflowed the incremental global route, and at global route with a margin it
+# buffered 45,000 nets.
+set repeater_cell BUFx8_ASAP7_75t_R
+set repeater_reach 70.0
+proc pin_location {pin} {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  if {$iterm ne "NULL"} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBPins] 0] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc add_repeaters {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set loads {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set added 0
+  dict for {net pins} $loads {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    lassign [pin_location $driver] driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [pin_location $pin] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set load_x [expr {$sum_x / [llength $pins]}]
+    set load_y [expr {$sum_y / [llength $pins]}]
+    set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    set count [expr {max(1, int(ceil($distance / $::repeater_reach)) - 1)}]
+    for {set step $count} {$step >= 1} {incr step -1} {
+      set share [expr {double($step) / ($count + 1)}]
+      set x [expr {$driver_x + $share * ($load_x - $driver_x)}]
+      set y [expr {$driver_y + $share * ($load_y - $driver_y)}]
+      set repeater [insert_buffer -buffer_cell $::repeater_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name repeater -net_name repeater_net]
+      set pins [get_pins [$repeater getName]/A]
+      incr added
+    }
+  }
+  return $added
+}
+
 # REPAIR
-# Only a timing miss on extracted wires reopens the routed database. The cells that the repair adds or resizes are
-# placed, and their nets lose their wires and are routed again. Slew and load misses are reported and left: the
-# design repair, run here for 60 slew misses, buffered 2,502 nets and overflowed the incremental global route, and at
-# global route with a margin it buffered 45,000 nets.
-if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
+# Only a miss on extracted wires reopens the routed database. The cells that the repair adds or resizes are placed,
+# and their nets lose their wires and are routed again.
+if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN) || $slew_misses > 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
+  if {$slew_misses > 0} { puts "ECO: [add_repeaters] repeaters on long nets" }
   if {$setup_slack < 0} { repair_timing -setup -setup_margin 0 }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   join_region_groups
