@@ -244,27 +244,25 @@ in the lower band and let the tree builder clock only the flops below them.
 * Each lane clock has one BUFx12 in the upper band over the partition's ``lane_clk`` pin.
 * The ring clock gets a plain tree from the tree builder, ICG branches included.
 
-The figures below are from the clock-tree stage (``make cts-top``, ``reports/5_cts_clock.tsv``), timed with the
-partition's own Liberty and wires estimated from the placement. A partition counts with its own mean tree added to
-the arrival at its pin. Skew is taken over the top's registers and the partitions, the bank group apart.
+The figures below are from the final layout of run 12 on its extracted wires (``make final-top``,
+``reports/6_final_clock.tsv``, judged by ``make check-clock-tree-top``), timed with the partition's own Liberty. A
+partition counts with its own mean tree added to the arrival at its pin. Skew is taken over the top's registers and
+the partitions, the bank group apart.
 
 =============== ====== ============= ======== =============================================
 Clock           Corner Insertion     Skew     Note
 =============== ====== ============= ======== =============================================
-``core_clk``    SS     365 ps        108 ps   banks 67 ps early
-``core_clk``    FF     245 ps        94 ps    banks 40 ps early
+``core_clk``    SS     321 ps        62 ps    banks 67 ps early
+``core_clk``    FF     205 ps        63 ps    banks 40 ps early
 ``lane<i>_clk`` SS     184 ps        22 ps    one top buffer, the partition's own skew
-``lane<i>_clk`` FF     108 ps        --
-``ring_clk``    SS     541 ps        228 ps   no target
-``ring_clk``    FF     322 ps        130 ps
+``lane<i>_clk`` FF     108 ps        14 ps
+``ring_clk``    SS     470 ps        183 ps   no target
+``ring_clk``    FF     280 ps        103 ps
 =============== ====== ============= ======== =============================================
 
-The core skew is 8 ps over its target at SS. The run before, on the same tree with the tree builder's default slew
-aim and cells allowed into the pin strips, gave 62 ps at both corners, but 64 flops of one CRC hop then saw 76 ps
-of clock slew at TT against sign-off's 60. The latest registers of this run were not yet traced.
-
-These figures are not yet confirmed on extracted wires, because the top's route does not close (Bongo-TRG top
-floorplan, section Detailed route).
+Before run 12 the core skew was 108 ps, then 78 ps: clock leaf buffers of the lane zones were legalized up to 94 um
+from their flops, outside the combine hops' regions (Bongo-TRG top floorplan, section Detailed route). Sign-off
+still finds 73.7 ps of clock slew at TT on 32 pins of the CRC hops' gated trees, against 60 ps.
 
 Power
 =====
@@ -281,8 +279,14 @@ Level          Share  At 0.7 V  Grid
 The shares and a power of 3.5 mW for each bank (``fakeregfile_128x64``) are the locked limits of the two levels.
 Supply enters from flip-chip bumps on M9, VDD and VSS each on a 50 um pitch, staggered between two rows. The sites
 and feed points are derived in the Bongo-TRG top floorplan, section Bumps, and they are the top's power sources for
-sign-off. No IR drop analysis has been run at either level yet. The only figure so far is the hand estimate in the
-Partition floorplan, section Power grid.
+sign-off.
+
+The sign-off runs give a static drop of 0.14% on VDD and VSS in the partition, fed over its M5 supply pins (run 07),
+well inside its share. The top misses its share (run 11): 4.4% on VDD at the pins of the lower banks and 3.2% on VSS,
+with about 3.6% for the cells around those banks and about 1.1% elsewhere. The central region draws most of the 136 mW
+of the block, the eight banks 3.5 mW each, on about 13,000 um2, while each bump feeds one or two M9 straps of its
+rail, and the straps of each rail cover a sixth of M8 and of M9 (0.4 ohm a square). Closing the top's share needs a
+denser M8 and M9 mesh with more feed points under each bump, which the top floorplan has not planned yet.
 
 Scan
 ====

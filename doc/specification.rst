@@ -481,6 +481,26 @@ against the 172,000 of the plan, with no function cut or added. Top
 utilization counts the top's cells and banks over the core less the
 partition footprints.
 
+RTL freeze
+----------
+
+The RTL is frozen with the outlines that the utilization targets give:
+
+================== ============================ ============= ===============
+Level              Outline                      Area          Utilization
+================== ============================ ============= ===============
+``trg_lane``       46.656 x 80.46 um            3,753.9 um2   54% of the core
+``bongo_trg``      die 526.608 x 87.75 um       46,209.9 um2  52% outside the
+                   (6.0:1), eight partitions                  partitions
+                   and eight banks
+================== ============================ ============= ===============
+
+After the freeze an RTL change needs a reason from a sign-off report, a
+design review finding or a failing test, and the change names it.
+
+Placement
+---------
+
 The eight partitions stand in lane order, abutted, in orientation R0,
 lanes 0 to 3 left of the central region (153.36 um) and 4 to 7 right of it.
 A 2.43 um upper band holds the lane port and clock buffers, and a 4.32 um

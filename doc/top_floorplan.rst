@@ -485,9 +485,10 @@ Detailed route
 
 The route stage (``make route-top``) routes globally, repairs setup and hold
 on the global routes, routes every net afresh and then routes in detail on M2
-to M7. M8 and M9 carry the grid alone. The router stops by itself when it
-judges that the violations left lie at obstructions, pins or supply wires,
-and a time limit does not move it. The route does not close yet.
+to M7. M8 and M9 carry the grid alone. The router stops a call by itself
+when it judges that the violations left lie at obstructions, pins or supply
+wires, so up to three further calls follow, each starting from the routed
+wires, while any violation is left.
 
 ============================================ ============ ===============================
 Run                                          Violations   Most of them
@@ -503,66 +504,73 @@ repair, M6 and V5 closed along the                        lower pins (1,855)
 partitions' lower edges
 The same, pin strip a hard blockage, rail    2,820        the same M5 shorts (1,855)
 at its lower edge on the straps
+Partition abstract clipped to its outline    449          the two lower corners of the
+and opened at its edge pins                               central region
+Soft blockages at those corners              303          the same corners, fewer
+Node 8 hold (new netlist), further           5            end-of-line and spacing on M2
+detailed-route calls                                      to M4
 ============================================ ============ ===============================
 
-Half a pitch off the M5 tracks, the bank pins routed almost clean (20 M4
-spacing markers left against 1,400). The partitions' lower pins are the open
-problem. They stand at the M5 pitch, 234 of them in about 38 of each
-partition's lower edge, and the partition's LEF closes M5 over the whole
-block and 0.023 beyond its outline. A wire that reaches a pin on M5 from the
-band therefore runs into that obstruction, which the checker counts as a
-short at each pin (1,855 of 1,872 pins). Reached from M6 instead, the
-landings of neighbouring pins break the end-of-line and spacing rules, since
-only one or two M6 tracks cross a pin 0.084 high. Neither can be cured at the
-top. The partition's LEF must leave M5 open at its pins and keep its
-obstructions within its outline, or the pins must stand at least two M5
-pitches apart.
+Half a pitch off the M5 tracks, the bank pins routed almost clean. The
+partitions' lower pins stand at two M5 pitches, 234 of them in about 38 um
+of each partition's lower edge. The partition's LEF as written closed M5 over
+the whole block and 0.023 um beyond its outline, so a wire that reached a pin
+on M5 from the band ran into that obstruction (1,855 shorts). Reached from M6
+instead, the landings of neighbouring pins broke the end-of-line and spacing
+rules. The views step now clips every obstruction to the outline and opens
+M5 around each edge pin by one spacing on each side and beyond its inner
+end, with a design-rule width of one track, so the pins are reached on M5
+from the band (``flow/lane/abstract_edges.py``).
 
-On the global routes of the last run, after the repair and the fresh route,
-core_clk keeps +39.0 ps of setup at SS, the lane clocks +16.6 ps or more and
-ring_clk +320.2 ps, but core_clk misses hold at FF by 29.9 ps (TNS -291.8
-ps), because the fresh route follows the hold repair. The final stage fills
-the rows and counts 2,674 markers with the router's checker. Its utilization
-is 55.0% (6,499 um2 of cells, with 1,328 hold buffers of 108.4 um2, 1.7% of
-the cell area).
+The violations left then gathered where the wires from partitions 0 to 3 and
+4 to 7 pass under the outer bank columns into the centre, up to 129% of what
+detailed routing fills. Soft blockages keep global placement out of those
+two corners (4 um outside the central region to 10 um inside, up to 4 um
+over the lowest banks), which took the tightest place to 119%. The first
+detailed-route call of the final run left 133 violations there, and one
+further call took them to 5.
 
-The other 819 markers lie mostly on M6 over the partitions and on M2 in the
-lower band. In the run before, 627 nets crossed a 12 wide window under
-partitions 0 and 1. Extraction refuses a layout with touching nets, so the
-stages after the route have no extracted timing yet (``ECO: no repair`` in
-the ECO stage, and the final stage fails on its routing markers).
+Cells that the tree and the repairs add belong to no group, and legalization
+kept them out of the combine hops' regions, which fill the band under
+partitions 1 to 6. Clock leaf buffers and repair buffers were moved up to
+150 um, under partitions 0 and 7 or to the corners of the central region:
+one clock leaf stood 94 um from its 13 flops, and a repair buffer of a bank's
+write data stood under partition 0, 150 um from both its driver and the
+bank. Before each legalization such a cell now joins the region it stands
+in. On extracted wires the ECO stage then gives each net that still misses
+the slew limit a chain of repeaters, one every 70 um on the straight line
+from its driver to the loads that miss (84 misses to 11 in run 12). Three
+earlier tries on the routed layout failed, since the repair buffers were
+legalized away again: the design repair buffered 2,502 nets for 60 misses
+and overflowed the incremental global route, larger drivers changed nothing,
+and single repeaters left 45 misses.
+
+On extracted wires the final layout of run 12 keeps +40.9 ps of setup at SS
+on core_clk, +141 ps or more on the lane clocks and +312 ps on ring_clk, and
++10.7 ps of hold at FF. Its utilization is 55.4% (6,562 um2 of cells, with
+1,233 hold buffers of 105.7 um2, 1.6% of the cell area).
 
 Sign-off
 ========
 
-The whole sign-off run (``signoff run signoff/bongo_trg.toml -j 8``, 46
-minutes) judged the run before the last one, with 4,443 router markers. It
-passed the checks of netlist, equivalence, structure, placement, grid, slack,
-corners, macros, power, constraints and coverage. It failed, with the figures
-of that layout:
+The last whole sign-off run (``signoff run signoff/bongo_trg.toml -j 12``,
+35 minutes, run 12) passes 19 checks, among them timing in both modes at
+SS, TT and FF (setup +47.6 ps, hold +10.5 ps), equivalence, coverage,
+mutants, grid and power. Six more (routing, LVS, parasitics, crossings, the
+gate-level runs and levels) failed only on pending rows that had nothing left
+to cover, and the rows are gone. Four stay open, each in the pending list
+with its figure:
 
-* routing, lvs (183 shorts, 2 opens), parasitics (the same 2 open nets) and
-  drc (10 rules, on 96 of 477 windows), all from the route that does not
-  close. The M6 width and V7 enclosure markers lie at the grid's via stacks
-  over the partitions.
-* ir, 78.8% on VDD and 55.7% on VSS, at port buffers in the pin strips. The
-  rails inside the strips had no straps. The last layout keeps cells out of
-  the strips and the rail at their lower edge on the straps. Its drop is not
-  yet judged.
-* electrical, 182 pins over the slew limit at SS, repair buffers and scan
-  enable pins among them. The route stage does not repair slew.
-* clocks, 76 ps of clock slew at TT on the 64 flops of one CRC hop. The last
-  layout's tree aims at 60 ps at SS, and is not yet judged.
-* crossings (969 crossings with no entry in the configuration), gatesim (an
-  assertion of the elastic buffer in partition 4, on the synthesized netlist
-  too) and levels (no partition run on the current GDS), none of which the
-  layout causes.
-
-On the last layout, slack and electrical alone (``--only slack,electrical``)
-give +41.5 ps of setup and +10.5 ps of hold over both modes and all corners on
-extracted wires. Slew still fails at 89 pins at SS (56 at FF), the worst a
-repair buffer's input (0.514 ns) and the scan enable into partition 2
-(0.482 ns against its 0.290 ns limit).
+* drc, on 96 of 477 windows: M6.W.2 at 119 places, where the via stacks from
+  the M8 straps to the partitions' M5 supply pins land a 1.6 um tall M6 pad
+  against 0.64 um, and V7.M7.EN.1 at 9 stacks. A cap of six rows of cuts on
+  the stacks changed the placement and the tree (core skew 116 ps, setup
+  -16.6 ps) and was withdrawn; the cap must come with a rebalanced tree.
+* electrical, 11 pins over the slew limit on long scan enable branches.
+* ir, 4.42% on VDD at the lower banks' pins against 2.0% (Clocking, latency
+  and power notes, section Power).
+* clocks, 73.7 ps of clock slew at TT on 32 pins of the CRC hops' gated trees
+  against 60 ps.
 
 Partition abstract
 ==================

@@ -20,6 +20,9 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
 08   bongo_trg   8f1c700      global route +44.9 / +196  0            --         0     --           53.5%, 4.4% crowded
 09   testbench   137cf81      RTL          --            --           --         --    --           top mutants 20 to 28 of 30
 10   bongo_trg   8a0aade      final        +41.5         0            +10.5      0     2,674        55.0%, route open
+11   bongo_trg   e31e955      sign-off     +40.4 / +65   0            +11.0      0     5            55.3%, skew 78 ps
+12   bongo_trg   4148573      sign-off     +47.6 / +141  0            +10.5      0     5            55.4%, skew 62 ps
+12   trg_lane    4148573      sign-off     +49.5 / +264  0            +9.2       0     0            2,102 um2
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
@@ -34,7 +37,9 @@ Records:
 * ``08-top-global-route.rst``
 * ``09-mutants.rst``
 * ``10-top-route-signoff.rst``
+* ``11-top-route-closed.rst``
+* ``12-final-pass.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
-The pictures are ``trg_lane_final.png`` (routed partition, run 07) and ``bongo_trg_place.png`` (top placement,
-run 04, the partitions drawn as abstracts).
+The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement,
+run 04) and ``bongo_trg_final.png`` (routed top, run 12), with the partitions drawn as abstracts.
