@@ -271,7 +271,7 @@ metrics-selftest:
 # what the command does not measure. Run with -k, so that every check reports after one fails.
 signoff: signoff-lane signoff-top check-clock-tree check-clock-tree-top scan-lane xcheck metrics
 
-signoff-top: $(TOP_OUT)/6_final.gds views-lane
+signoff-top: $(BUILD)/$(TOP)/6_final.gds views-lane
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
 
 # CONTINUOUS INTEGRATION
