@@ -242,9 +242,10 @@ foreach inst [$block getInsts] {
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL"} { lappend tap_nets [$gated getName] }
 }
-# Sign-off allows 60 ps of clock slew at TT. Aimed at the library's limit, the 64 flops of one CRC hop saw 76 ps, so
-# the tree aims at 60 ps at SS.
-clock_tree_synthesis -clk_nets $tap_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -max_slew 60 \
+# Sign-off allows 60 ps of clock slew at TT. Aimed at the library's limit, the 64 flops of one CRC hop saw 76 ps, and
+# aimed at 60 ps at SS, 32 flops of the hops' gated trees still saw 73.7 ps on the routed wires, so the tree aims at
+# 45 ps at SS.
+clock_tree_synthesis -clk_nets $tap_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -max_slew 45 \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 set_propagated_clock [all_clocks]
 join_region_groups
