@@ -12,7 +12,7 @@ TOP_RTL = $(filter-out rtl/macro/%,$(call design_files,$(TOP)))
 
 .PHONY: all unit-eb synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane signoff-lane equiv-lane synth-top vectors bench early early-lane early-top \
         check-floorplan check-floorplan-selftest check-clock-tree \
-        check-clock-tree-selftest check-clock-tree-top scan-lane scan-lane-selftest xcheck xcheck-selftest metrics metrics-selftest ci signoff signoff-top function-$(LANE) function-$(TOP) clean
+        check-clock-tree-selftest check-clock-tree-top scan-lane scan-lane-selftest scan-top scan-top-selftest xcheck xcheck-selftest metrics metrics-selftest ci signoff signoff-top function-$(LANE) function-$(TOP) clean
 
 all: place-lane synth-top
 
@@ -199,6 +199,46 @@ scan-lane-selftest: $(SCAN_OUT)/$(LANE).v
 	done
 	@echo "selftest: the scan shift failed as expected on every bad input"
 
+# SCAN SHIFT OF THE TOP
+# The routed top netlist with the routed partition netlist in each of its eight instances and the bank's simulation
+# model. Chains 20 to 99 run through the partitions, so their lengths and inversions are traced through the partition
+# netlist and matched against both placement logs. Cells are renamed to their RVT twins as for scan-lane.
+SCAN_TOP_OUT := $(BUILD)/scan_top
+SCAN_TOP_FILES = $(SCAN_TOP_OUT)/$(TOP).v $(SCAN_TOP_OUT)/$(LANE).v rtl/macro/$(BANK).sv -D SCAN_TOP tb/scan_shift_tb.sv
+scan_top_chains = python3 scripts/scan_chains.py --netlist $(BUILD)/$(TOP)/6_final.v --report $(1) \
+  --block $(LANE_OUT)/6_final.v:$(2) --out $(3) $(4)
+
+$(SCAN_TOP_OUT)/$(TOP).v: $(BUILD)/$(TOP)/6_final.v
+	@mkdir -p $(SCAN_TOP_OUT)
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $< > $@
+
+$(SCAN_TOP_OUT)/$(LANE).v: $(LANE_OUT)/6_final.v
+	@mkdir -p $(SCAN_TOP_OUT)
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $< > $@
+
+scan-top: $(SCAN_TOP_OUT)/$(TOP).v $(SCAN_TOP_OUT)/$(LANE).v
+	$(call scan_top_chains,$(BUILD)/$(TOP)/3_place.log,$(LANE_OUT)/3_place.log,$(SCAN_TOP_OUT)/chains.f)
+	@( $(call simulate_netlist,$(SCAN_TOP_FILES),scan_shift_tb,$(SCAN_MODELS),$(SCAN_TOP_OUT)/chains.f,$(SCAN_TOP_OUT)/shift.log) ); \
+	status=$$?; grep -h "^FAIL\|^SUMMARY" $(SCAN_TOP_OUT)/shift.log; exit $$status
+
+# Chain 64 (lane 4, partition chain 4) expected one flop longer must fail in the simulation, alone. The trace must
+# fail without the top's chain report, on its floorplan log, which has no stitching lines, and on the partition's.
+scan-top-selftest: $(SCAN_TOP_OUT)/$(TOP).v $(SCAN_TOP_OUT)/$(LANE).v
+	$(call scan_top_chains,$(BUILD)/$(TOP)/3_place.log,$(LANE_OUT)/3_place.log,$(SCAN_TOP_OUT)/chains_long.f,--offset 64:1)
+	@if $(call simulate_netlist,$(SCAN_TOP_FILES),scan_shift_tb,$(SCAN_MODELS),$(SCAN_TOP_OUT)/chains_long.f,$(SCAN_TOP_OUT)/shift_long.log); then \
+	  echo "selftest: the run with chain 64 one flop long passed"; exit 1; fi
+	@grep -h "^FAIL\|^SUMMARY" $(SCAN_TOP_OUT)/shift_long.log
+	@[ "$$(grep -c "^FAIL" $(SCAN_TOP_OUT)/shift_long.log)" -eq 1 ] && grep -q "^FAIL chain 64:" $(SCAN_TOP_OUT)/shift_long.log || \
+	  { echo "selftest: expected a failure of chain 64 alone"; exit 1; }
+	@for reports in "$(SCAN_TOP_OUT)/missing.log $(LANE_OUT)/3_place.log" "$(BUILD)/$(TOP)/1_floorplan.log $(LANE_OUT)/3_place.log" \
+	    "$(BUILD)/$(TOP)/3_place.log $(LANE_OUT)/1_floorplan.log"; do \
+	  set -- $$reports; \
+	  if $(call scan_top_chains,$$1,$$2,$(SCAN_TOP_OUT)/chains_unread.f) > $(SCAN_TOP_OUT)/unread.log; then \
+	    echo "selftest: the trace passed with $$reports as chain reports"; exit 1; fi; \
+	  grep -h "^FAIL" $(SCAN_TOP_OUT)/unread.log; \
+	done
+	@echo "selftest: the scan shift of the top failed as expected on every bad input"
+
 # SIGN-OFF, EARLY CHECKS
 early: early-lane early-top
 
@@ -269,10 +309,75 @@ metrics-selftest:
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, one level at a time, then the project's own checks of
 # what the command does not measure. Run with -k, so that every check reports after one fails.
-signoff: signoff-lane signoff-top check-clock-tree check-clock-tree-top scan-lane xcheck metrics
+signoff: signoff-lane signoff-top check-clock-tree check-clock-tree-top scan-lane scan-top xcheck metrics flat-timing
 
 signoff-top: $(BUILD)/$(TOP)/6_final.gds views-lane
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
+
+# FLAT TIMING
+# The top's routed netlist with the partition's under each instance and the parasitics of both sign-off runs, in one
+# session for each mode and corner, then compared with the top's sign-off. Every session runs, and the target fails
+# after the comparison if any of them failed.
+FLAT_OUT := $(BUILD)/flat
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
+LANE_SIGNOFF := $(BUILD)/signoff/$(LANE)
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+flat_top_sdc = constraints/$(TOP).$(1).sdc
+flat_lane_spef = $(LANE_SIGNOFF)/parasitics/$(1).spef
+flat_env = FLAT_MODE=$(call flat_mode,$(1)) FLAT_CORNER=$(call flat_corner,$(1)) FLAT_OUT=$(FLAT_OUT)/$(1) \
+	LIB_FILES="$(call corner_lib_files,$(call flat_corner,$(1))) $(BANK_LIB)" \
+	TOP_NETLIST=$(BUILD)/$(TOP)/6_final.v LANE_NETLIST=$(LANE_OUT)/6_final.v \
+	TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(call flat_corner,$(1)).spef LANE_SPEF=$(call flat_lane_spef,$(call flat_corner,$(1))) \
+	TOP_SDC=$(call flat_top_sdc,$(call flat_mode,$(1))) LANE_SDC=constraints/$(LANE).$(call flat_mode,$(1)).sdc
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing:
+	@status=0; for run in $(FLAT_RUNS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-run-$$run || status=1; \
+	done; \
+	python3 scripts/flat_timing.py --flat $(FLAT_OUT) --top-signoff $(TOP_SIGNOFF) --lane-signoff $(LANE_SIGNOFF) \
+	  --runs $(FLAT_RUNS) --out $(FLAT_OUT)/comparison.txt || status=1; \
+	exit $$status
+
+flat-run-%: THREADS := 4
+flat-run-%:
+	@mkdir -p $(FLAT_OUT)/$*
+	$(call layout,scripts/flat_timing.tcl,$(FLAT_OUT)/$*/flat.log,$(call flat_env,$*))
+
+# At func SS the check must fail on a missing partition SPEF, on a SPEF net that the netlist lacks, on a core clock
+# 200 ps shorter, on trigger outputs without a delay and on ring outputs behind a held ring clock, each for that
+# reason. The registers behind the held clock must count as explained, and the comparison must fail on the run
+# without a result.
+FLAT_SELFTEST := $(FLAT_OUT)/selftest
+flat-timing-selftest:
+	@rm -rf $(FLAT_SELFTEST) && mkdir -p $(FLAT_SELFTEST)
+	@{ cat $(call flat_lane_spef,SS); printf '\n*D_NET no_such_net 0.001\n*CONN\n*END\n'; } > $(FLAT_SELFTEST)/unread.spef
+	@sed 's/-name core_clk -period 888.9 /-name core_clk -period 688.9 /' $(call flat_top_sdc,func) > $(FLAT_SELFTEST)/short.sdc
+	@grep -v 'set_output_delay .*trig_event' $(call flat_top_sdc,func) > $(FLAT_SELFTEST)/open.sdc
+	@{ cat $(call flat_top_sdc,func); echo 'set_case_analysis 0 [get_ports ring_clk]'; } > $(FLAT_SELFTEST)/held.sdc
+	@for case in "missing flat_lane_spef=$(FLAT_SELFTEST)/missing.spef|missing input LANE_SPEF" \
+	  "unread flat_lane_spef=$(FLAT_SELFTEST)/unread.spef|^FAIL  [0-9]* SPEF lines not read" \
+	  "short flat_top_sdc=$(FLAT_SELFTEST)/short.sdc|^FAIL  setup misses" \
+	  "open flat_top_sdc=$(FLAT_SELFTEST)/open.sdc|^FAIL  [0-9]* unconstrained endpoints, such as .trig_event" \
+	  "held flat_top_sdc=$(FLAT_SELFTEST)/held.sdc|^FAIL  [0-9]* unconstrained endpoints, such as .ring_out"; do \
+	  set -- $${case%%|*}; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-run-func_SS FLAT_OUT=$(FLAT_SELFTEST)/$$1 $$2 \
+	      > $(FLAT_SELFTEST)/$$1.out 2>&1; then \
+	    echo "selftest: the run '$$1' passed"; exit 1; fi; \
+	  grep -q "$${case#*|}" $(FLAT_SELFTEST)/$$1/func_SS/flat.log || \
+	    { echo "selftest: the run '$$1' failed without '$${case#*|}'"; exit 1; }; \
+	  echo "selftest: '$$1' failed: $$(grep -h -m1 "$${case#*|}" $(FLAT_SELFTEST)/$$1/func_SS/flat.log | cut -c1-120)"; \
+	done
+	@grep -h "^Unconstrained endpoints: [0-9]*, [1-9][0-9]* of them" $(FLAT_SELFTEST)/held/func_SS/flat.log || \
+	  { echo "selftest: no register behind the held ring clock counted as explained"; exit 1; }
+	@if python3 scripts/flat_timing.py --flat $(FLAT_SELFTEST)/missing --top-signoff $(TOP_SIGNOFF) \
+	    --lane-signoff $(LANE_SIGNOFF) --runs func_SS > $(FLAT_SELFTEST)/compare.out 2>&1; then \
+	  echo "selftest: the comparison passed without a flat result"; exit 1; fi
+	@grep -h "^FAIL  func_SS: no result" $(FLAT_SELFTEST)/compare.out || \
+	  { echo "selftest: the comparison failed without naming the missing result"; exit 1; }
+	@echo "selftest: flat timing failed as expected on every bad input"
 
 # CONTINUOUS INTEGRATION
 # Run with -k, so that every step reports even after one fails.

@@ -307,5 +307,5 @@ The counts are ``LANE_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``trg_pkg``, 100 
 may hold more than 400 flops. The first stages of the synchronizers and the reset synchronizers stay plain and off
 the chains. The scan flops (SDFHx1 to x3) have only a QN output, so every chain inverts at each stage. The clock gates
 take ``scan_en`` as their test enable, so the buffer entries shift. The partition's chain lengths from its first run
-are in the Partition floorplan, section Scan. At the top's placement (Top floorplan, section Global route) the core domain
-holds 6,434 scan flops and the ring domain 986, so 17 core chains of 379 flops and 3 ring chains of 329 flops.
+are in the Partition floorplan, section Scan. In the top's final netlist (run 12) the core domain holds 6,437 scan
+flops and the ring domain 988: 16 core chains of 379 flops and one of 373, and ring chains of 330, 330 and 328 flops.

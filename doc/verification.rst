@@ -381,5 +381,33 @@ expects chain 4 to be one flop longer, and the simulation must then fail on
 that chain alone (378 of 474 bits wrong). The trace must also fail without a
 placement log and on the floorplan log, which has no stitching lines.
 
-The test covers shift only. Capture, shift timing and the scan path through
-the top are not simulated.
+``make scan-top`` does the same for the routed top: the top's netlist with
+the routed partition netlist in each of its eight instances and the bank's
+simulation model, all 100 chains at once. Chains 20 to 99 run through the
+partitions (partition chain c of lane i is top chain 20 + 10i + c), so the
+script traces each partition chain once, checks it against the partition's
+placement log, follows it through every instance, and checks the top's own
+part against the top's placement log. Every scan flop must end on a chain.
+All eight lane clocks come from one source in phase with the core and ring
+clocks.
+
+============ ========== ======== ================ ======
+Top chains   Clock      Flops    Output inverted  Result
+============ ========== ======== ================ ======
+0 to 15      core_clk   379      yes              pass
+16           core_clk   373      yes              pass
+17, 18       ring_clk   330      no               pass
+19           ring_clk   328      no               pass
+20 + 10i + c partition  as the   as the           pass
+             chain c    table    partition, no
+                        above    inverter added
+============ ========== ======== ================ ======
+
+These figures are from ``make scan-top THREADS=3`` on the final netlists of
+run 12 (1,122 shift cycles, about 6 s in all, ``SUMMARY 100 chains ... 0
+wrong bits``). ``make scan-top-selftest`` expects chain 64 (lane 4, chain 4)
+one flop longer, and the simulation must fail on that chain alone; the trace
+must fail without the top's chain report, on its floorplan log and on the
+partition's floorplan log.
+
+The tests cover shift only. Capture and shift timing are not simulated.

@@ -1,9 +1,13 @@
-// Shift testbench of the routed partition netlist: a known pattern through every scan chain.
+// Shift testbench of a routed netlist, the partition or the top (SCAN_TOP): a known pattern through every scan chain.
 `timescale 1ns/1ps
 
 module scan_shift_tb;
 
+`ifdef SCAN_TOP
+  localparam int  CHAINS  = 100;
+`else
   localparam int  CHAINS  = 10;
+`endif
   localparam real PERIOD  = 10.0;
   localparam int  STEPS   = 12;   // walking one, gaps of 1 to STEPS zeros
   localparam int  EXTRA   = 64;   // pattern bits beyond the longest chain
@@ -44,8 +48,55 @@ module scan_shift_tb;
   end
 
   // DUT
-  logic [9:0]  scan_in = '0;
-  logic [9:0]  scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+
+`ifdef SCAN_TOP
+  logic [7:0]  ring_out_data;
+  logic [47:0] trig_event;
+  logic ring_out_frame, trig_strobe;
+
+  // Resets stay released and the functional inputs quiet. Every lane clock runs with lane_clk.
+  bongo_trg dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (1'b1),
+    .lane0_clk      (lane_clk),
+    .lane0_rst_n    (1'b1),
+    .lane1_clk      (lane_clk),
+    .lane1_rst_n    (1'b1),
+    .lane2_clk      (lane_clk),
+    .lane2_rst_n    (1'b1),
+    .lane3_clk      (lane_clk),
+    .lane3_rst_n    (1'b1),
+    .lane4_clk      (lane_clk),
+    .lane4_rst_n    (1'b1),
+    .lane5_clk      (lane_clk),
+    .lane5_rst_n    (1'b1),
+    .lane6_clk      (lane_clk),
+    .lane6_rst_n    (1'b1),
+    .lane7_clk      (lane_clk),
+    .lane7_rst_n    (1'b1),
+    .ring_clk       (ring_clk),
+    .ring_in_frame  (1'b0),
+    .ring_out_frame (ring_out_frame),
+    .ring_rst_n     (1'b1),
+    .scan_en        (1'b1),
+    .trig_strobe    (trig_strobe),
+    .lane0_sym      (64'd0),
+    .lane1_sym      (64'd0),
+    .lane2_sym      (64'd0),
+    .lane3_sym      (64'd0),
+    .lane4_sym      (64'd0),
+    .lane5_sym      (64'd0),
+    .lane6_sym      (64'd0),
+    .lane7_sym      (64'd0),
+    .ring_in_data   (8'd0),
+    .ring_out_data  (ring_out_data),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .trig_event     (trig_event)
+  );
+`else
   logic [63:0] crc_rem;
   logic [63:0] flit_data;
   logic [7:0]  ring_out_data;
@@ -87,6 +138,7 @@ module scan_shift_tb;
     .synd_s0        (synd_s0),
     .synd_s1        (synd_s1)
   );
+`endif
 
   // PATTERN
   // A one followed by 1, 2, ... STEPS zeros, so no shift of it matches itself, then alternating bits up to the
