@@ -242,12 +242,47 @@ foreach inst [$block getInsts] {
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL"} { lappend tap_nets [$gated getName] }
 }
-# Sign-off allows 60 ps of clock slew at TT. Aimed at the library's limit, the 64 flops of one CRC hop saw 76 ps, and
-# aimed at 60 ps at SS, 32 flops of the hops' gated trees still saw 73.7 ps on the routed wires, so the tree aims at
-# 45 ps at SS.
+# Sign-off allows 60 ps of clock slew at TT. Aimed at the library's limit, the 64 flops of one CRC hop saw 76 ps, so
+# the tree aims lower, at 45 ps at SS.
 clock_tree_synthesis -clk_nets $tap_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -max_slew 45 \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 set_propagated_clock [all_clocks]
+
+# The tree builder places its buffers clear of the combine hops' regions, so the subtrees of the lane zones, whose
+# flops stand in those regions, came out up to 94 um from their flops, and their long leaf wires broke the clock slew
+# limit. Each buffer that the builder placed more than 10 um from the middle of its loads moves there, leaves first,
+# then joins the region it stands in before legalization.
+proc centre_clock_buffers {} {
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count == 0} continue
+    set box [$inst getBBox]
+    set x [expr {round($sum_x / $count - [$box dx] / 2.0)}]
+    set y [expr {round($sum_y / $count - [$box dy] / 2.0)}]
+    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > [dbu 10]} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  return $moved
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  puts "Clock buffers moved to their loads, pass $pass: [centre_clock_buffers]"
+}
 join_region_groups
 detailed_placement
 set ::clock_tree_built 1
