@@ -244,7 +244,7 @@ in the lower band and let the tree builder clock only the flops below them.
 * Each lane clock has one BUFx12 in the upper band over the partition's ``lane_clk`` pin.
 * The ring clock gets a plain tree from the tree builder, ICG branches included.
 
-The figures below are from the final layout of run 12 on its extracted wires (``make final-top``,
+The figures below are from the final layout of run 14 on its extracted wires (``make final-top``,
 ``reports/6_final_clock.tsv``, judged by ``make check-clock-tree-top``), timed with the partition's own Liberty. A
 partition counts with its own mean tree added to the arrival at its pin. Skew is taken over the top's registers and
 the partitions, the bank group apart.
@@ -252,17 +252,21 @@ the partitions, the bank group apart.
 =============== ====== ============= ======== =============================================
 Clock           Corner Insertion     Skew     Note
 =============== ====== ============= ======== =============================================
-``core_clk``    SS     321 ps        62 ps    banks 67 ps early
-``core_clk``    FF     205 ps        63 ps    banks 40 ps early
+``core_clk``    SS     311 ps        50 ps    banks 70 ps early
+``core_clk``    FF     192 ps        47 ps    banks 40 ps early
 ``lane<i>_clk`` SS     184 ps        22 ps    one top buffer, the partition's own skew
 ``lane<i>_clk`` FF     108 ps        14 ps
-``ring_clk``    SS     470 ps        183 ps   no target
-``ring_clk``    FF     280 ps        103 ps
+``ring_clk``    SS     628 ps        269 ps   no target
+``ring_clk``    FF     380 ps        156 ps
 =============== ====== ============= ======== =============================================
 
-Before run 12 the core skew was 108 ps, then 78 ps: clock leaf buffers of the lane zones were legalized up to 94 um
-from their flops, outside the combine hops' regions (Bongo-TRG top floorplan, section Detailed route). Sign-off
-still finds 73.7 ps of clock slew at TT on 32 pins of the CRC hops' gated trees, against 60 ps.
+Before run 14 the core skew was 108 ps, then 78 and 62 ps, and sign-off found up to 99.9 ps of clock slew at TT:
+the tree builder and legalization placed the leaf buffers of the lane zones up to 94 um from their flops, outside the
+combine hops' regions (Bongo-TRG top floorplan, section Detailed route). The tree now aims at 45 ps of slew at SS,
+and its buffers move back to their loads; sign-off passes the clock checks in run 14.
+
+The ring clock has no skew target, but its spread sets the budgets of the ring-domain ports, which count from its
+mean arrival. Flat timing across the hierarchy finds one hold miss of 3.7 ps there (``scan_in[18]``).
 
 Power
 =====
@@ -282,7 +286,7 @@ and feed points are derived in the Bongo-TRG top floorplan, section Bumps, and t
 sign-off.
 
 The sign-off runs give a static drop of 0.14% on VDD and VSS in the partition, fed over its M5 supply pins (run 07),
-well inside its share. The top misses its share (run 11): 4.4% on VDD at the pins of the lower banks and 3.2% on VSS,
+well inside its share. The top misses its share (run 14): 4.4% on VDD at the pins of the banks and 3.2% on VSS,
 with about 3.6% for the cells around those banks and about 1.1% elsewhere. The central region draws most of the 136 mW
 of the block, the eight banks 3.5 mW each, on about 13,000 um2, while each bump feeds one or two M9 straps of its
 rail, and the straps of each rail cover a sixth of M8 and of M9 (0.4 ohm a square). Closing the top's share needs a
@@ -307,5 +311,5 @@ The counts are ``LANE_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``trg_pkg``, 100 
 may hold more than 400 flops. The first stages of the synchronizers and the reset synchronizers stay plain and off
 the chains. The scan flops (SDFHx1 to x3) have only a QN output, so every chain inverts at each stage. The clock gates
 take ``scan_en`` as their test enable, so the buffer entries shift. The partition's chain lengths from its first run
-are in the Partition floorplan, section Scan. In the top's final netlist (run 12) the core domain holds 6,437 scan
+are in the Partition floorplan, section Scan. In the top's final netlist (run 14) the core domain holds 6,437 scan
 flops and the ring domain 988: 16 core chains of 379 flops and one of 373, and ring chains of 330, 330 and 328 flops.

@@ -539,38 +539,44 @@ write data stood under partition 0, 150 um from both its driver and the
 bank. Before each legalization such a cell now joins the region it stands
 in. On extracted wires the ECO stage then gives each net that still misses
 the slew limit a chain of repeaters, one every 70 um on the straight line
-from its driver to the loads that miss (84 misses to 11 in run 12). Three
+from its driver to the loads that miss (79 misses to 6 in run 14). Three
 earlier tries on the routed layout failed, since the repair buffers were
 legalized away again: the design repair buffered 2,502 nets for 60 misses
 and overflowed the incremental global route, larger drivers changed nothing,
 and single repeaters left 45 misses.
 
-On extracted wires the final layout of run 12 keeps +40.9 ps of setup at SS
-on core_clk, +141 ps or more on the lane clocks and +312 ps on ring_clk, and
-+10.7 ps of hold at FF. Its utilization is 55.4% (6,562 um2 of cells, with
-1,233 hold buffers of 105.7 um2, 1.6% of the cell area).
+After the tree is built, every buffer that the tree builder placed more than
+10 um from the middle of its loads moves there before legalization, since the
+builder itself keeps its buffers clear of the regions. On extracted wires
+the final layout of run 14 keeps +43.6 ps of setup at SS on core_clk, +140 ps
+or more on the lane clocks and +308 ps on ring_clk, and +11.3 ps of hold at
+FF. Its utilization is 55.5% (6,577 um2 of cells, with 1,578 hold buffers of
+135.8 um2, 2.1% of the cell area).
 
 Sign-off
 ========
 
 The last whole sign-off run (``signoff run signoff/bongo_trg.toml -j 12``,
-35 minutes, run 12) passes 19 checks, among them timing in both modes at
-SS, TT and FF (setup +47.6 ps, hold +10.5 ps), equivalence, coverage,
-mutants, grid and power. Six more (routing, LVS, parasitics, crossings, the
-gate-level runs and levels) failed only on pending rows that had nothing left
-to cover, and the rows are gone. Four stay open, each in the pending list
-with its figure:
+34 minutes, run 14) passes 25 checks, among them timing in both modes at SS,
+TT and FF (setup +49.8 ps, hold +11.1 ps), the clock trees, LVS, parasitics,
+routing, equivalence, crossings, the gate-level runs, coverage, mutants, grid
+and power. Three stay open, each in the pending list with its figure:
 
 * drc, on 96 of 477 windows: M6.W.2 at 119 places, where the via stacks from
   the M8 straps to the partitions' M5 supply pins land a 1.6 um tall M6 pad
   against 0.64 um, and V7.M7.EN.1 at 9 stacks. A cap of six rows of cuts on
   the stacks changed the placement and the tree (core skew 116 ps, setup
   -16.6 ps) and was withdrawn; the cap must come with a rebalanced tree.
-* electrical, 11 pins over the slew limit on long scan enable branches.
-* ir, 4.42% on VDD at the lower banks' pins against 2.0% (Clocking, latency
-  and power notes, section Power).
-* clocks, 73.7 ps of clock slew at TT on 32 pins of the CRC hops' gated trees
-  against 60 ps.
+* electrical, 6 pins over the slew limit at SS, behind a repeater that was
+  legalized 164 um from its load.
+* ir, 4.41% on VDD at the banks' pins against 2.0% (Clocking, latency and
+  power notes, section Power).
+
+Flat timing across the hierarchy (``make flat-timing``) agrees with sign-off
+to within a few ps on the paths across the partition edges, and finds one
+hold miss, -3.7 ps at SS on ``scan_in[18]`` into a ring-domain scan flop,
+where sign-off gives +20.3 ps: the port's budget counts from the mean arrival
+of the ring clock, whose plain tree spreads 269 ps.
 
 Partition abstract
 ==================

@@ -403,8 +403,8 @@ Top chains   Clock      Flops    Output inverted  Result
                         above    inverter added
 ============ ========== ======== ================ ======
 
-These figures are from ``make scan-top THREADS=3`` on the final netlists of
-run 12 (1,122 shift cycles, about 6 s in all, ``SUMMARY 100 chains ... 0
+These figures are from ``make scan-top THREADS=2`` on the final netlists of
+run 14 (1,122 shift cycles, about 6 s in all, ``SUMMARY 100 chains ... 0
 wrong bits``). ``make scan-top-selftest`` expects chain 64 (lane 4, chain 4)
 one flop longer, and the simulation must fail on that chain alone; the trace
 must fail without the top's chain report, on its floorplan log and on the

@@ -1,6 +1,6 @@
-==============================================
+===============================================
 11: Top route closed, second whole sign-off run
-==============================================
+===============================================
 
 ``make final-top THREADS=8`` at commit e31e955 (node 8 hold in the RTL, partition abstract opened at its pins,
 further detailed-route calls), then ``signoff run signoff/bongo_trg.toml -j 10`` on that layout (35 minutes).

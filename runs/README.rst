@@ -23,6 +23,8 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
 11   bongo_trg   e31e955      sign-off     +40.4 / +65   0            +11.0      0     5            55.3%, skew 78 ps
 12   bongo_trg   4148573      sign-off     +47.6 / +141  0            +10.5      0     5            55.4%, skew 62 ps
 12   trg_lane    4148573      sign-off     +49.5 / +264  0            +9.2       0     0            2,102 um2
+13   bongo_trg   5544d6e      sign-off     +71.1 / +141  0            +6.6       0     4            clock slew 94.5 ps
+14   bongo_trg   3ee68b5      sign-off     +49.8 / +140  0            +11.1      0     5            55.5%, skew 50 ps
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
@@ -38,8 +40,10 @@ Records:
 * ``09-mutants.rst``
 * ``10-top-route-signoff.rst``
 * ``11-top-route-closed.rst``
-* ``12-final-pass.rst``
+* ``12-region-groups.rst``
+* ``13-clock-slew-aim.rst``
+* ``14-final-pass.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement,
-run 04) and ``bongo_trg_final.png`` (routed top, run 12), with the partitions drawn as abstracts.
+run 04) and ``bongo_trg_final.png`` (routed top, run 14), with the partitions drawn as abstracts.

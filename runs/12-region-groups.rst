@@ -1,5 +1,5 @@
 ==========================================
-12: Region groups, repeaters, final pass
+12: Region groups and repeaters
 ==========================================
 
 ``make final-top THREADS=8`` at commit 4148573, then ``signoff run signoff/bongo_trg.toml -j 12`` (35 minutes) and,
