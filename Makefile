@@ -295,14 +295,17 @@ check-clock-tree-selftest:
 	@echo "selftest: the clock tree check failed as expected on every bad input"
 
 # LAYOUT TARGETS
-# The targets that sign-off does not measure, on the final layouts and the IR reports of the last whole sign-off runs.
+# The targets that sign-off does not measure, on the placed and final layouts and the IR reports of the last whole
+# sign-off runs.
 METRICS_OUT := $(BUILD)/metrics
 metrics:
 	python3 scripts/level_metrics.py --lef $(TECH_LEF) $(SC_LEF) $(BANK_LEF) --partition-lef $(LANE_OUT)/$(LANE).lef \
 	  --lane-def $(LANE_OUT)/6_final.def --top-def $(BUILD)/$(TOP)/6_final.def \
+	  --lane-place-def $(LANE_OUT)/3_place.def --top-place-def $(BUILD)/$(TOP)/3_place.def \
 	  --lane-ir $(BUILD)/signoff/$(LANE) --top-ir $(BUILD)/signoff/$(TOP) --out $(METRICS_OUT)
 
-# The good layouts must pass, and each spoiled copy must fail on its own metric alone.
+# The good layouts must pass, each spoiled copy must fail on its own metric alone, and a copy changed only in what
+# is not judged, or within a limit, must pass.
 metrics-selftest:
 	python3 scripts/level_metrics.py --selftest tests/cases/level_metrics --lef $(TECH_LEF) $(SC_LEF) --out $(METRICS_OUT)/selftest
 
@@ -384,9 +387,10 @@ flat-timing-selftest:
 ci: function-$(LANE) function-$(TOP) unit-eb place-lane equiv-lane early check-floorplan check-floorplan-selftest \
     check-clock-tree-selftest xcheck xcheck-selftest metrics-selftest
 
-# The functional checks of a level: the lock, the design file, the testbench runs and the mutants.
+# The functional checks of a level: the lock, the design file, the testbench runs, line and branch coverage and the
+# mutants.
 function-$(LANE) function-$(TOP): function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function-$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function-$*
 
 clean:
 	rm -rf $(BUILD)/synth $(LANE_OUT) $(BUILD)/equiv $(BENCH_OUT)

@@ -55,9 +55,10 @@ Utilization
 ===========
 
 We count utilization as all placed cells, taps and end caps included, over the core. The floorplan target is 54% for
-the cells of the scan netlist, and the check script allows 45% to 60% at placement. The placement above gives
-2,026 um2 over 3,753.9 um2, 54.0%. A change of 50 um2 in placed area moves the figure by 1.3 points, which the
-check's range absorbs. The clock tree and hold repair of the later stages add to it.
+the cells of the scan netlist, and the placed figure must lie within 2 points of it (52% to 56%). The placement
+above gives 2,026 um2 over 3,753.9 um2, 54.0%. A point is 37.5 um2 of placed area, so the band leaves about 75 um2
+either way. The clock tree and hold repair of the later stages add to the figure, and the final figure is reported
+beside the placed one without a limit.
 
 Pin plan
 ========
@@ -97,7 +98,7 @@ M2 connects to M3 and, through via stacks, to M5. M4 and M6 carry no supply in t
 full height and are the partition's supply pins. The top reaches them with via stacks from its M8 mesh, which gives
 feed points along each strap at the M8 pitch.
 
-The partition's share of the static drop is 1.0% of 0.7 V, 7 mV. As an estimate we take 10 mW per partition until
+The partition's share of the static drop is 0.5% of 0.7 V, 3.5 mV. As an estimate we take 10 mW per partition until
 the workload's power is measured, 3.8 uA/um2 at 0.7 V over the 3,754 um2 outline. A VDD strap then serves a 4.32 um
 column, 16 uA per um of strap. The 0.12 um M5 strap has about 3.9 ohm/um, so with feed points 10.8 um apart the drop
 along it is 16 uA/um x (10.8 um)2 / 8 x 3.9 ohm/um, about 0.9 mV. Along an M2 rail (46 ohm/um) a cell is at most

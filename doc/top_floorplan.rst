@@ -144,6 +144,12 @@ taps and end caps left out. Sign-off's own utilisation figure counts cells,
 taps and all macros (the partitions too) over the core, so it reads about 84%
 for the same layout.
 
+The placed figure must lie within 2 points of the 52% target (50% to 54%).
+The core less the partitions is 15,894 um2, so a point is about 159 um2 of top
+cells, and the placement below leaves about 75 um2 under the upper edge. The
+final figure, with the clock tree and hold buffers, is reported without a
+limit.
+
 =========================== ================ ================ ================
 Stage                       Top cells        With banks       Utilization
 =========================== ================ ================ ================
@@ -569,7 +575,7 @@ and power. Three stay open, each in the pending list with its figure:
   -16.6 ps) and was withdrawn; the cap must come with a rebalanced tree.
 * electrical, 6 pins over the slew limit at SS, behind a repeater that was
   legalized 164 um from its load.
-* ir, 4.41% on VDD at the banks' pins against 2.0% (Clocking, latency and
+* ir, 4.41% on VDD at the banks' pins against 2.5% (Clocking, latency and
   power notes, section Power).
 
 Flat timing across the hierarchy (``make flat-timing``) agrees with sign-off

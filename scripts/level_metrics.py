@@ -15,15 +15,16 @@ TOP = "bongo_trg"
 HIERARCHY = "hierarchy"          # the top with every partition copy
 
 # TARGETS
-# Utilization as (target, low, high). The specification gives no tolerance. The partition keeps the 45% to 60% band
-# of its floorplan notes, and the top takes the same band about its own target.
-UTILIZATION = {LANE: (0.54, 0.45, 0.60), TOP: (0.52, 0.43, 0.58)}
+# Utilization is judged on the placed layout, before the clock tree and hold repair add their cells. The final figure
+# is reported beside it.
+UTILIZATION = {LANE: 0.54, TOP: 0.52}
+UTILIZATION_MARGIN = 0.02        # either side of the target, placed
 HOLD_SHARE = 0.08                # hold buffer area over the level's cell area, below
 SLVT_SHARE = 0.28                # SLVT cells over all cells, by count, at most
 CHANNEL_UM = 10.0                # plain channels at the top, at most
 ASPECT = (6.0, 5.95, 6.05)       # given as 6.0:1, so it must read 6.0 at one decimal
 SUPPLY_V = 0.7                   # typical corner, where the IR check runs
-IR_SHARE = {LANE: 0.010, TOP: 0.020}
+IR_SHARE = {LANE: 0.005, TOP: 0.025}
 IR_TOTAL = 0.030
 SUPPLY_NETS = ("VDD", "VSS")
 
@@ -288,8 +289,8 @@ class Results:
 
 def target_text(level, metric):
     if metric == "utilization":
-        target, low, high = UTILIZATION[level]
-        return f"{target:.0%} ({low:.0%} to {high:.0%})"
+        target = UTILIZATION[level]
+        return f"{target:.0%} placed ({target - UTILIZATION_MARGIN:.0%} to {target + UTILIZATION_MARGIN:.0%})"
     if metric == "aspect_ratio":
         target, low, high = ASPECT
         return f"{target:.1f}:1 ({low} to {high})"
@@ -300,11 +301,11 @@ def target_text(level, metric):
     if metric == "slvt_share":
         return f"at most {SLVT_SHARE:.0%}"
     share = IR_TOTAL if level == HIERARCHY else IR_SHARE[level]
-    return f"at most {100 * share:.1f}% ({1000 * share * SUPPLY_V:.0f} mV)"
+    return f"at most {100 * share:.1f}% ({1000 * share * SUPPLY_V:g} mV)"
 
 
-def check_utilization(level, design, figures, results):
-    target, low, high = UTILIZATION[level]
+def utilization(level, design, figures):
+    """Used area over the space for cells, with the basis of the figure, or None where no space is left."""
     core = box_area(design["core"])
     bank_area = sum(box_area((0, 0) + item["size"]) for item in figures["banks"])
     if level == LANE:
@@ -320,13 +321,22 @@ def check_utilization(level, design, figures, results):
                  f"core {core:.1f} um2 less {len(figures['partitions'])} partitions {footprint:.1f} um2, "
                  f"taps and end caps ({figures['tap_area']:.1f} um2) left out")
     if space <= 0:
-        results.unmeasured(level, "utilization", target_text(level, "utilization"), "no core area left")
-        return
+        return None, "no core area left"
     if figures["unplaced"]:
         basis += f", {figures['unplaced']} unplaced cells counted"
-    value = used / space
-    results.add(level, "utilization", f"{100 * value:.1f}%", target_text(level, "utilization"),
-                low <= value <= high, basis)
+    return used / space, basis
+
+
+def check_utilization(level, placed, final, results):
+    target = target_text(level, "utilization")
+    (placed_value, placed_basis), (final_value, final_basis) = utilization(level, *placed), utilization(level, *final)
+    for stage, value, basis in (("placed", placed_value, placed_basis), ("final", final_value, final_basis)):
+        if value is None:
+            results.unmeasured(level, "utilization", target, f"{stage} layout: {basis}")
+            return
+    passed = abs(placed_value - UTILIZATION[level]) <= UTILIZATION_MARGIN + 1e-9
+    results.add(level, "utilization", f"{100 * placed_value:.2f}% placed, {100 * final_value:.2f}% final", target,
+                passed, f"placed: {placed_basis}; final, not judged: {final_basis}")
 
 
 def check_hold(level, figures, results):
@@ -562,23 +572,34 @@ def measure(args):
     except (OSError, ParseError, UnicodeDecodeError, ValueError, IndexError) as error:
         lef_fault = f"LEF: {error}"
 
+    def read_level(level, path):
+        if lef_fault:
+            raise ParseError(lef_fault)
+        design = read_def(path, macros, sites)
+        if design["name"] != level:
+            raise ParseError(f"{path} holds design {design['name']}, expected {level}")
+        figures = classify(design, macros, partition)
+        if level == TOP and not figures["partitions"]:
+            raise ParseError(f"{path} holds no instance of {partition}")
+        return design, figures
+
     levels, extra = {}, {}
-    for level, path in ((LANE, args.lane_def), (TOP, args.top_def)):
+    faults = (OSError, ParseError, UnicodeDecodeError, ValueError, IndexError)
+    for level, path, placed_path in ((LANE, args.lane_def, args.lane_place_def),
+                                     (TOP, args.top_def, args.top_place_def)):
         try:
-            if lef_fault:
-                raise ParseError(lef_fault)
-            design = read_def(path, macros, sites)
-            if design["name"] != level:
-                raise ParseError(f"{path} holds design {design['name']}, expected {level}")
-            figures = classify(design, macros, partition)
-            if level == TOP and not figures["partitions"]:
-                raise ParseError(f"{path} holds no instance of {partition}")
-        except (OSError, ParseError, UnicodeDecodeError, ValueError, IndexError) as error:
+            design, figures = read_level(level, path)
+        except faults as error:
             for metric in LEVEL_METRICS[level]:
                 results.unmeasured(level, metric, target_text(level, metric), str(error))
             continue
         levels[level] = (design, figures)
-        check_utilization(level, design, figures, results)
+        try:
+            placed = read_level(level, placed_path)
+        except faults as error:
+            results.unmeasured(level, "utilization", target_text(level, "utilization"), f"placed layout: {error}")
+        else:
+            check_utilization(level, placed, (design, figures), results)
         check_hold(level, figures, results)
         check_slvt(level, figures, results)
         if level == TOP:
@@ -610,7 +631,8 @@ def write_outputs(results, extra, args):
         writer = csv.DictWriter(handle, fieldnames=columns)
         writer.writeheader()
         writer.writerows(results.rows)
-    inputs = {"lane_def": args.lane_def, "top_def": args.top_def, "partition_lef": args.partition_lef,
+    inputs = {"lane_def": args.lane_def, "top_def": args.top_def, "lane_place_def": args.lane_place_def,
+              "top_place_def": args.top_place_def, "partition_lef": args.partition_lef,
               "lef": args.lef, "lane_ir": args.lane_ir, "top_ir": args.top_ir}
     report = {"inputs": inputs, "metrics": results.rows, "channels": extra.get("channels", []),
               "openings": extra.get("openings", []), "failed": len(results.failed())}
@@ -633,7 +655,7 @@ def print_table(results):
 
 
 # SELF-TEST
-# Each case takes the good layouts of the case folder, spoils one figure and names the rows that must fail. Every
+# Each case takes the good layouts of the case folder, changes one figure and names the rows that must fail. Every
 # other row must pass, so a case also shows that the fault stays with its own metric.
 def rename_cells(text, pattern, count, new_name):
     lines, done = text.split("\n"), 0
@@ -672,6 +694,21 @@ def drop_upper_rows(text):
                      if not (line.startswith("ROW ") and int(line.split()[4]) >= middle))
 
 
+def widen_outline(text, share):
+    """Die and rows wider by the given share, so the outline grows by it."""
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;$", text, re.M)
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    width = round((x1 - x0) * (1 + share))
+    text = text[:die.start()] + f"DIEAREA ( {x0} {y0} ) ( {x0 + width} {y1} ) ;" + text[die.end():]
+
+    def widen_row(match):
+        sites = int(match.group(2))
+        if abs(sites * share - round(sites * share)) > EPSILON:
+            raise ParseError(f"selftest: a row of {sites} sites does not grow by {share:.0%} in whole sites")
+        return f"{match.group(1)}{round(sites * (1 + share))} BY"
+    return re.sub(r"^(ROW .* DO )(\d+) BY", widen_row, text, flags=re.M)
+
+
 def move_component(text, name, dx):
     def shift(match):
         return f"{match.group(1)}( {int(match.group(2)) + dx} {match.group(3)} )"
@@ -702,11 +739,17 @@ def edit(path, change):
 
 def selftest_cases():
     lane, top = "trg_lane.def", "bongo_trg.def"
+    lane_placed, top_placed = "trg_lane.place.def", "bongo_trg.place.def"
     lane_ir, top_ir = "signoff/trg_lane/ir", "signoff/bongo_trg/ir"
     return [
         ("good", {}, []),
-        ("lane utilization", {lane: drop_upper_rows}, [(LANE, "utilization")]),
-        ("top utilization", {top: lambda t: add_cells(t, "DFFHQNx1_ASAP7_75t_R", 80, 6750)}, [(TOP, "utilization")]),
+        ("lane utilization", {lane_placed: drop_upper_rows}, [(LANE, "utilization")]),
+        ("top utilization", {top_placed: lambda t: add_cells(t, "DFFHQNx1_ASAP7_75t_R", 80, 6750)},
+         [(TOP, "utilization")]),
+        ("lane outline 10% large", {lane_placed: lambda t: widen_outline(t, 0.10)}, [(LANE, "utilization")]),
+        ("top outline 10% large", {top_placed: lambda t: widen_outline(t, 0.10)}, [(TOP, "utilization")]),
+        ("final utilization not judged", {lane: lambda t: add_cells(t, "DFFHQNx1_ASAP7_75t_R", 40, 8100)}, []),
+        ("cut placed DEF", {top_placed: lambda t: t[:len(t) // 2]}, [(TOP, "utilization")]),
         ("lane hold buffers", {lane: lambda t: rename_cells(t, "SDFHx4_ASAP7_75t_R", 20, lambda i: f"hold{900 + i}")},
          [(LANE, "hold_buffer_share")]),
         ("top hold buffers", {top: lambda t: rename_cells(t, "SDFHx4_ASAP7_75t_R", 30, lambda i: f"hold{900 + i}")},
@@ -718,8 +761,9 @@ def selftest_cases():
         ("wide channel", {top: lambda t: move_component(t, "u_lane3", -10800)}, [(TOP, "channel_width")]),
         ("aspect ratio", {top: lambda t: t.replace("DIEAREA ( 0 0 ) ( 81000 13500 )", "DIEAREA ( 0 0 ) ( 81000 14040 )")},
          [(TOP, "aspect_ratio")]),
-        ("lane VDD drop", {f"{lane_ir}/VDD.voltage.csv": 0.690}, [(LANE, "ir_drop_VDD")]),
-        ("top VSS drop", {f"{top_ir}/VSS.voltage.csv": 0.0145}, [(TOP, "ir_drop_VSS")]),
+        ("lane VDD drop", {f"{lane_ir}/VDD.voltage.csv": 0.696}, [(LANE, "ir_drop_VDD")]),
+        ("top VDD drop inside the share", {f"{top_ir}/VDD.voltage.csv": 0.684}, []),
+        ("top VSS drop", {f"{top_ir}/VSS.voltage.csv": 0.0180}, [(TOP, "ir_drop_VSS")]),
         ("top VDD drop", {f"{top_ir}/VDD.voltage.csv": 0.680}, [(TOP, "ir_drop_VDD"), (HIERARCHY, "ir_drop_VDD")]),
         ("missing IR report", {f"{top_ir}/VDD.voltage.csv": None}, [(TOP, "ir_drop_VDD"), (HIERARCHY, "ir_drop_VDD")]),
         ("unread IR line", {f"{lane_ir}/VSS.voltage.csv": "0.00x"}, [(LANE, "ir_drop_VSS"), (HIERARCHY, "ir_drop_VSS")]),
@@ -727,7 +771,7 @@ def selftest_cases():
          [(TOP, "ir_drop_VDD"), (TOP, "ir_drop_VSS"), (HIERARCHY, "ir_drop_VDD"), (HIERARCHY, "ir_drop_VSS")]),
         ("unread LEF", {"bank.lef": lambda t: t.replace("SIZE 1.62 BY 4.86", "SIZE 1.62 BY")},
          [(level, metric) for level in (LANE, TOP) for metric in LEVEL_METRICS[level]] + [(HIERARCHY, "slvt_share")]),
-        ("cut DEF", {lane: lambda t: t[:len(t) // 2]},
+        ("cut final DEF", {lane: lambda t: t[:len(t) // 2]},
          [(LANE, metric) for metric in LEVEL_METRICS[LANE]] + [(HIERARCHY, "slvt_share")]),
     ]
 
@@ -757,6 +801,8 @@ def selftest(args):
         command = [sys.executable, os.path.abspath(__file__), "--lef", *args.lef,
                    os.path.join(folder, "bank.lef"), "--partition-lef", os.path.join(folder, "trg_lane.lef"),
                    "--lane-def", os.path.join(folder, "trg_lane.def"), "--top-def", os.path.join(folder, "bongo_trg.def"),
+                   "--lane-place-def", os.path.join(folder, "trg_lane.place.def"),
+                   "--top-place-def", os.path.join(folder, "bongo_trg.place.def"),
                    "--lane-ir", os.path.join(folder, "signoff", LANE), "--top-ir", os.path.join(folder, "signoff", TOP),
                    "--out", os.path.join(folder, "result")]
         run = subprocess.run(command, capture_output=True, text=True)
@@ -787,6 +833,8 @@ def main():
     parser.add_argument("--partition-lef", help="the partition's own LEF")
     parser.add_argument("--lane-def", help="final DEF of the partition")
     parser.add_argument("--top-def", help="final DEF of the top")
+    parser.add_argument("--lane-place-def", help="placed DEF of the partition")
+    parser.add_argument("--top-place-def", help="placed DEF of the top")
     parser.add_argument("--lane-ir", help="sign-off output folder of the partition")
     parser.add_argument("--top-ir", help="sign-off output folder of the top")
     parser.add_argument("--out", required=True, help="folder for the CSV and JSON tables")
@@ -794,7 +842,8 @@ def main():
     args = parser.parse_args()
     if args.selftest:
         return selftest(args)
-    missing = [name for name in ("partition_lef", "lane_def", "top_def", "lane_ir", "top_ir") if not getattr(args, name)]
+    missing = [name for name in ("partition_lef", "lane_def", "top_def", "lane_place_def", "top_place_def", "lane_ir",
+                                 "top_ir") if not getattr(args, name)]
     if missing:
         parser.error(f"missing --{missing[0].replace('_', '-')}")
     results, extra = measure(args)

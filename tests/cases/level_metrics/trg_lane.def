@@ -50,7 +50,7 @@ ROW ROW_42 asap7sc7p5t 0 11340 N DO 200 BY 1 STEP 54 0 ;
 ROW ROW_43 asap7sc7p5t 0 11610 FS DO 200 BY 1 STEP 54 0 ;
 ROW ROW_44 asap7sc7p5t 0 11880 N DO 200 BY 1 STEP 54 0 ;
 ROW ROW_45 asap7sc7p5t 0 12150 FS DO 200 BY 1 STEP 54 0 ;
-COMPONENTS 408 ;
+COMPONENTS 419 ;
     - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 0 0 ) N ;
     - TAP_1 TAPCELL_ASAP7_75t_R + FIXED ( 0 270 ) FS ;
     - TAP_2 TAPCELL_ASAP7_75t_R + FIXED ( 0 540 ) N ;
@@ -197,6 +197,17 @@ COMPONENTS 408 ;
     - u_core.data_q\[97\] SDFHx4_ASAP7_75t_R + PLACED ( 1782 4320 ) N ;
     - u_core.data_q\[98\] SDFHx4_ASAP7_75t_R + PLACED ( 3456 4320 ) N ;
     - u_core.data_q\[99\] SDFHx4_ASAP7_75t_R + PLACED ( 5130 4320 ) N ;
+    - u_core.data_q\[100\] SDFHx4_ASAP7_75t_R + PLACED ( 108 4860 ) N ;
+    - u_core.data_q\[101\] SDFHx4_ASAP7_75t_R + PLACED ( 1782 4860 ) N ;
+    - u_core.data_q\[102\] SDFHx4_ASAP7_75t_R + PLACED ( 3456 4860 ) N ;
+    - u_core.data_q\[103\] SDFHx4_ASAP7_75t_R + PLACED ( 5130 4860 ) N ;
+    - u_core.data_q\[104\] SDFHx4_ASAP7_75t_R + PLACED ( 6804 4860 ) N ;
+    - u_core.data_q\[105\] SDFHx4_ASAP7_75t_R + PLACED ( 8478 4860 ) N ;
+    - u_core.data_q\[106\] SDFHx4_ASAP7_75t_R + PLACED ( 108 5130 ) FS ;
+    - u_core.data_q\[107\] SDFHx4_ASAP7_75t_R + PLACED ( 1782 5130 ) FS ;
+    - u_core.data_q\[108\] SDFHx4_ASAP7_75t_R + PLACED ( 3456 5130 ) FS ;
+    - u_core.data_q\[109\] SDFHx4_ASAP7_75t_R + PLACED ( 5130 5130 ) FS ;
+    - u_core.data_q\[110\] SDFHx4_ASAP7_75t_R + PLACED ( 6804 5130 ) FS ;
     - u_core.u_gate0.u_icg ICGx8DC_ASAP7_75t_SL + PLACED ( 6804 4320 ) N ;
     - u_core.u_gate1.u_icg ICGx8DC_ASAP7_75t_SL + PLACED ( 108 4590 ) FS ;
     - u_core.u_gate2.u_icg ICGx8DC_ASAP7_75t_SL + PLACED ( 2700 4590 ) FS ;
