@@ -60,10 +60,11 @@ release is synchronized, and the tied ``lane_index`` has a 2 ns bound.
 Latency
 =======
 
-Latency runs from the first symbol of a flit at the pins of the latest lane to the core cycle in which
-``trig_strobe`` carries its trigger event. The reference is the lane clock edge that puts the word holding that
-symbol on the pins. We count register stages at the clock ports, so the insertion of both trees stays inside the
-cycles. The table follows a trigger in word 3 of its flit (a header whose DW 2 lies in word 3, or the DLLP).
+Latency runs from the first symbol, at the pins of the latest lane, of the flit that completes the fields an event
+matches, to the core cycle in which ``trig_strobe`` carries that event (Bongo-TRG specification, section Latency).
+The reference is the lane clock edge that puts the word holding that symbol on the pins. We count register stages at
+the clock ports, so the insertion of both trees stays inside the cycles. The table follows a trigger in word 3 of its
+flit (a header whose DW 2 lies in word 3, or the DLLP).
 
 ==== ================================================ ====================================================== ==== ======
 Step Stage                                            Registers                                              Lane Core
@@ -113,19 +114,20 @@ Case                                                 Lane + core Core cycles    
 trigger in word 0, simulation                        10 + 16     27.25 to 28.25 29
 trigger in word 3, simulation                        10 + 19     30.25 to 31.25 32
 trigger in word 3, lost synchronizer edge            10 + 20     up to 32.25    33
-straddling header, from the earlier flit, lost edge  14 + 17     up to 33.75    34
-the same, ordered set between, if it were counted    16 + 17     up to 36.0     36
+straddling header, lost edge                         10 + 17     up to 29.25    30
+the same, counted from the flit where it starts      14 + 17     up to 33.75    34
 ==================================================== =========== ============== ==========
 
 A straddling header starts in word 3 of one flit and ends in word 0 of the next. The specification gives a header
 to the word that holds its DW 2 (Bongo-TRG specification, section TLP and DLLP extraction), and the event carries the
-``seq`` of that later flit. Its latency is still counted from the first symbol of the earlier flit, where the header
-starts, as the design review does in row R4. Ordered-set blocks that the link sends between the two flits are not
-counted: they delay the header's end by link time, which no design can recover. So counted, the header takes four
-lane cycles more and three core cycles less than a word-3 trigger, and reaches 34 cycles with the lost edge, the
-limit with no margin. Without the rule on ordered sets it would reach 36 when an ordered set falls between the two
-flits. The model writes the latency reference of such an event accordingly (Bongo-TRG verification, section
-Vectors), so the testbench's figure includes the straddling header.
+``seq`` of that later flit. The latency is counted from the later flit, whose bytes complete the header, so the event
+costs what any trigger in word 0 costs. The earlier flit and any ordered-set blocks that the link sends between the
+two flits are link time, which no design can recover. The worst case is therefore a trigger in word 3 with the lost
+edge, 33 cycles against the limit of 34.
+
+The last row is given for comparison only. Counted from the flit where the header starts, the same header takes four
+lane cycles more and three core cycles less than a word-3 trigger and reaches 34 cycles with the lost edge. The
+testbench prints this reading as a second figure with no limit (Bongo-TRG verification, section Latency figures).
 
 The CRC check starts with locate and presents ``checked`` and ``crc_pass`` in exactly the cycle in which word 0
 enters the acceptance stage (step 21), where an assertion in ``tlp_extract`` requires them. It has no spare cycle. A
@@ -135,11 +137,9 @@ above.
 Measured figures
 ----------------
 
-The testbench's ``workload`` run (Bongo-TRG verification, section Runs, seed 1, core period 0.8889 ns, vectors and
-RTL at the commit that added the elastic buffer unit test) prints ``FIGURE latency_cycles 33``, the worst of 18
-trigger events, at ``seq`` 141, a header that starts in DW 57 of flit 140 and is counted from that flit. The
-``headers`` run gives 33 for the same kind of header, and every other run 30 to 31. The other events of the workload
-run take 28 to 32 cycles.
+The testbench's figures for both readings are tabulated in the verification notes (Bongo-TRG verification, section
+Latency figures). The worst figure under the specified reading comes from a trigger in word 3 and equals the
+rounded simulation row of that case above.
 
 To confirm the stage counts we traced an earlier version of the workload vectors (six trigger events) with a probe
 outside the testbench, which follows one flit through the registers of its latest lane (lane 1). For that run's

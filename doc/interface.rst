@@ -97,6 +97,10 @@ Address Name            Access Reset   Bits
 0x03    LANE_ID         r      --      [2:0] ``lane_index``
 ======= =============== ====== ======= ==========================================
 
+COMMIT and the addresses 0x04 to 0xFF read 0. Writes to LANE_ID and to 0x04
+to 0xFF are ignored, also while the node is busy, and leave
+``write_dropped`` clear. No read has a side effect.
+
 Top node (node 8)
 -----------------
 

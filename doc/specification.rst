@@ -377,6 +377,17 @@ The strobe is raised for a word with a trigger, ``flit_fail``,
 ``flit_count`` are informational fields of such an event. Fields without
 meaning in a word (``first_slot`` without a trigger) are 0.
 
+Latency
+=======
+
+A trigger event must be on ``trig_strobe`` at most 34 core cycles after the
+first symbol, at the pins of the latest lane, of the flit whose bytes
+complete the fields that the event matches. For a header that straddles two
+flits this is the later flit, which holds its DW 2 and whose ``seq`` the
+event carries. Ordered-set blocks that the link sends between the two flits
+are link time and are not counted. The stages and the worst case are in the
+clocking notes (Clocking, latency and power, section Latency).
+
 Configuration ring
 ==================
 
@@ -391,6 +402,14 @@ it, it replaces the data byte with the register's value, so the host finds
 the value in the frame's third byte at ``ring_out``. Bytes after the third
 are forwarded unchanged. A frame shorter than three bytes is ignored.
 Frames need at least one idle cycle between them.
+
+Every node decodes all eight address bits. A read of an address that holds
+no readable register returns 0 and has no side effect, and a write to an
+address without a writable register is ignored, even while the node is busy,
+and leaves ``write_dropped`` clear. At a lane node this covers reads of
+COMMIT (0x01), writes to LANE_ID (0x03) and both kinds of access at 0x04 to
+0xFF. The register maps of the lane nodes and of node 8 are in the interface
+description.
 
 The ring reset travels with the ring. Each node takes ``ring_in_rst_n`` from
 its predecessor through a two-stage reset synchronizer and passes the

@@ -101,22 +101,24 @@ points carries no pattern hits. The model's unit tests run with
       follows each ``latency_ref`` line and gives the index of the lane word
       that holds the flit's first symbol, for lanes 0 to 7, so that the
       testbench can add each lane's own clock phase.
+   ``header_start <seq> <w0> ... <w7>``
+      follows the ``flit_start`` line of a flit whose word 0 fires on a
+      header that starts in the flit sent just before it, and gives the lane
+      words that hold that earlier flit's first symbol. Ordered sets between
+      the two flits are not counted, so every word index moves later by their
+      words (two for each ordered set).
    ``throughput_window <first_seq> <last_seq>``
       (peak run) the 64 back-to-back flits of the measurement, in link order,
       with no ordered set between them. Each of them raises one trigger event
       in its word 3.
 
-   A straddling header starts in the flit sent just before the one that
-   holds its DW 2. When such a header is the first to fire in its event, the
-   latency is counted from the earlier flit (Clocking, latency and power,
-   section Latency). The two lines then keep the later flit's sequence number
-   but give the first symbol of the earlier flit. Ordered sets between the two
-   flits are not counted, so every word index moves later by their words (two
-   for each ordered set) and the time moves with them. A header that a
-   replayed flit completes keeps the replayed flit's own reference, because
-   the flits between the two are not ordered sets. Generation stops if a flit
-   carries a straddling trigger and a trigger in a later word, which would
-   need two references.
+   Every trigger is measured from the flit that carries its event, a
+   straddling header's included (Bongo-TRG specification, section Latency).
+   The ``header_start`` line serves only the second figure, in which the
+   trigger event in word 0 of that flit is counted from the earlier flit and
+   every other event from its own. A header that a replayed flit completes
+   gets no ``header_start`` line, because the flits between the two are not
+   ordered sets.
 
    A sequence number appears in at most one ``latency_ref`` line. Flits that
    share a sequence number and carry a trigger each (a replay, or an idle
@@ -143,8 +145,9 @@ last, and has a watchdog.
    stages in one word and in three flits, a last header across words 1 and 2,
    across words 2 and 3 and across two flits, a DLLP after word-3 headers,
    nine triggered flits back to back, both timeouts and a 1024 DW payload.
-   Every trigger has a latency reference, and the run prints
-   ``FIGURE latency_cycles``.
+   Every trigger has a latency reference. The run prints
+   ``FIGURE latency_cycles``, which must not exceed 34, and
+   ``FIGURE latency_cycles_header_start``, which has no limit.
 ``peak``
    Lanes at the core period (889 ps) and a burst of 68 payload flits without
    ordered sets, each firing on its DLLP in word 3. The run prints
@@ -210,8 +213,38 @@ last, and has a watchdog.
    move header starts and TLP ends over every DW of a word. Each of these
    flits has one corrected byte of lane 0 in each codeword, in a random word.
    Meanwhile every pattern and sequencer register is read back, and the unused
-   addresses ``0x39`` and ``0x7F``, written before, read 0. Checked are the
-   events of every word and the fail, corrected and header overflow counters.
+   addresses ``0x39`` and ``0x7F``, written before, read 0. Lane 0 takes writes
+   of 0xFF to its unused addresses ``0x04``, ``0x7F`` and ``0xFF``, and these
+   addresses, its ``COMMIT`` and address ``0xFF`` of lane 6 then read 0 while
+   ``LANE_CTRL`` holds its reset value (0x02). Checked are the events of every
+   word, the ring reads and the fail, corrected and header overflow counters.
+
+Latency figures
+---------------
+
+The testbench measures every trigger event in two ways. ``latency_cycles``
+counts from the flit that completes the matched fields, as the limit of 34
+core cycles does. ``latency_cycles_header_start`` counts a straddling header
+from the flit where it starts, and is the same figure for every other event.
+The table gives both from the simulator (``make bench`` runs ``workload`` and
+``headers``, seed 1, core period 0.8889 ns) on the frozen RTL with the
+vectors that first carry ``header_start`` lines. The sign-off bench runs of
+the partition on the same sources (Verilator) print the same figures. Its
+other runs have no ``header_start`` line and print 30 or 31 for both, except
+``sequence``, which has no latency reference.
+
+======== ==================================== ====================================
+Run      ``latency_cycles``                   ``latency_cycles_header_start``
+======== ==================================== ====================================
+workload 32, ``seq`` 136, a trigger in word 3 33, ``seq`` 141, a header from DW 57
+                                              of the flit before
+headers  31, ``seq`` 204, five triggers in    33, ``seq`` 117, a header from the
+         word 3                               flit before
+======== ==================================== ====================================
+
+Under the specified reading the straddling headers are no longer the worst
+events. Neither figure includes the lost synchronizer edge (Clocking, latency
+and power, section Latency).
 
 The review cases of the descrambler plan (Design review) are covered as
 follows.
@@ -303,9 +336,11 @@ times were not run.
 Known gaps
 ==========
 
-The mutant check passes at both levels (top 28 of 30 and 19 of 20, partition
-26 of 30 and 15 of 20, in the runs of the commit that added ``sequence``).
-These survivors remain, each with the test that would catch it:
+The mutant check passes at both levels: top 28 of 30 and 19 of 20, partition
+27 of 30 and 15 of 20, in ``signoff run --only lock,design,bench,mutants`` of
+each level with the lane-node reads of ``sequence``. Those reads catch the
+partition's read of an unused lane-node address, which survived before (26 of
+30). These survivors remain, each with the test that would catch it:
 
 * Top, the overflow synchronizer of one lane stuck: needs one lane to
   overflow alone, as the earliest lane at the edge of the deskew range with
@@ -316,9 +351,6 @@ These survivors remain, each with the test that would catch it:
   sample ``ring_out`` during a ring reset.
 * Top control, ``sums_lost`` stuck at 0: needs a lane reset while the first
   flit after a deskew has only part of its sums in, to within a core cycle.
-* Partition, the read of an unused lane-node address: the specification
-  gives the read value of unused addresses for node 8 only, so no run reads
-  one of a lane node.
 * Partition, ``stat_overflow`` inverted: the top leaves the port open.
 * Partition, the aligner's offset reset value, and the lock flag stuck at 1:
   the first lock loads the offset, and the lock flag shows only after 4,096
@@ -328,10 +360,11 @@ These survivors remain, each with the test that would catch it:
   drives), ``synd_s1`` loaded between valid strobes, and the overflow
   synchronizer as above.
 
-The worst-case latency of 34 core cycles includes a lost synchronizer edge,
-which simulation never produces, so the runs measure at most 33. An ordered
-set between the two flits of a straddling header is covered by the model's
-unit test only.
+The derived worst-case latency of 33 core cycles includes a lost
+synchronizer edge, which simulation never produces, so the runs measure at
+most 32. An ordered set between the two flits of a straddling header is
+covered by the model's unit test only, and moves only the
+``latency_cycles_header_start`` figure.
 
 Scan shift test
 ===============

@@ -273,14 +273,15 @@ class Run:
         (folder / "events.txt").write_text("\n".join(text) + "\n")
         text = [HEADER]
         if self.latency:
-            text += latency_lines(self.name, merged, flit_items, timings)
+            text += latency_lines(merged, flit_items, timings)
         if self.window:
             text.append("throughput_window {} {}".format(*self.window))
         (folder / "run.txt").write_text("\n".join(text) + "\n")
 
 
-def latency_lines(name, merged, flit_items, timings):
-    """latency_ref and flit_start lines of every flit that carries trigger events."""
+def latency_lines(merged, flit_items, timings):
+    """latency_ref and flit_start lines of every flit that carries trigger events, and a
+    header_start line where its word 0 fires on a header that starts in the flit before."""
     triggered = {}
     for (position, _), _, event in merged:
         if event.trigger:
@@ -291,18 +292,16 @@ def latency_lines(name, merged, flit_items, timings):
             continue
         (position, events), = flits.items()
         first_word = timings[position].first_word
-
-        # A header that starts in the flit just before is counted from that flit. The words of
-        # ordered sets between the two flits are link time, so the reference moves later by them.
-        if any(event.continued and event.origin == position - 1 for event in events):
-            if len(events) > 1:
-                raise RuntimeError(f"{name}: flit {seq} has a straddling trigger and a later one, "
-                                   "which would share one latency reference")
-            ordered_set_words = flit_items[position].block - flit_items[position - 1].block - 4
-            first_word = [word + ordered_set_words for word in timings[position - 1].first_word]
         time_ns = max(first_word) * timings[position].period
         lines.append(f"latency_ref {seq} {time_ns:.3f}")
         lines.append("flit_start " + " ".join([str(seq)] + [str(word) for word in first_word]))
+
+        # Figure only: the same header counted from the flit where it starts. The words of ordered
+        # sets between the two flits are link time, so the start moves later by them.
+        if any(event.continued and event.origin == position - 1 for event in events):
+            ordered_set_words = flit_items[position].block - flit_items[position - 1].block - 4
+            start = [word + ordered_set_words for word in timings[position - 1].first_word]
+            lines.append("header_start " + " ".join([str(seq)] + [str(word) for word in start]))
     return lines
 
 
@@ -941,6 +940,15 @@ def sequence(out):
     unused = [ring.pattern_address(1, 25), ring.pattern_address(3, 31)]
     for address in unused:
         run.write(RING_NODE_TOP, address, 0xFF)
+
+    # lane nodes: COMMIT and the unused addresses read 0. LANE_CTRL still holds 0x02, so a read
+    # that decodes as LANE_CTRL shows.
+    lane_unused = [0x04, 0x7F, 0xFF]
+    for address in lane_unused:
+        run.write(0, address, 0xFF)
+    for address in [ring.LANE_COMMIT] + lane_unused:
+        run.read(0, address, 0)
+    run.read(6, 0xFF, 0)
 
     traffic = Traffic(run, run.ring.config().patterns)
     quiet_until(run, traffic, commit + 200)

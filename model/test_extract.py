@@ -152,3 +152,13 @@ def test_ring_broadcast_and_reset_values():
     assert model.read(8, ring.pattern_address(0, 24)) == 0x03
     model.reset()
     assert model.read(8, 0x00) == 0 and model.read(0, ring.LANE_CTRL) == 0x02
+
+
+def test_ring_lane_commit_and_unused_addresses_read_zero():
+    model = ring.RingModel()
+    for address in (0x04, 0x7F, 0xFF):
+        model.write(0, address, 0xFF)
+    model.write(0, ring.LANE_COMMIT, 0x01)
+    for address in [ring.LANE_COMMIT] + list(range(0x04, 0x100)):
+        assert all(model.read(lane, address) == 0 for lane in range(8))
+    assert model.read(0, ring.LANE_CTRL) == ring.LANE_CTRL_RESET

@@ -91,7 +91,7 @@ def straddle_case(build):
     checks = [flit.check(item.transmission.data) for item in flit_items]
     merged, _ = timeline.merge(flit_items, checks, config, [timeline.Disruption("startup", restarts=[0])], [])
     references = {}
-    for line in gen_vectors.latency_lines("small", merged, flit_items, timings):
+    for line in gen_vectors.latency_lines(merged, flit_items, timings):
         key, seq, *values = line.split()
         references.setdefault(int(seq), {})[key] = values
     return run, flit_items, timings, merged, references
@@ -101,7 +101,7 @@ def trigger_positions(merged):
     return [(position, word, event.seq) for (position, word), _, event in merged if event.trigger]
 
 
-def test_straddling_header_is_counted_from_the_earlier_flit():
+def test_straddling_header_is_counted_from_the_flit_that_completes_it():
     def build(run, traffic):
         traffic.layout([(20, gen_vectors.cpl_data())])
         traffic.background(1)
@@ -117,24 +117,28 @@ def test_straddling_header_is_counted_from_the_earlier_flit():
     (plain, _, plain_seq), (later, word, seq), (after_os, os_word, os_seq) = trigger_positions(merged)
     assert word == 0 and os_word == 0
 
-    # a header within its flit keeps that flit's reference
+    # a header within its flit keeps that flit's reference and has no header start
     assert references[plain_seq]["flit_start"] == [str(value) for value in timings[plain].first_word]
+    assert "header_start" not in references[plain_seq]
 
     # header from DW 57 of the flit before, no ordered set between
-    assert references[seq]["flit_start"] == [str(value) for value in timings[later - 1].first_word]
-    assert float(references[seq]["latency_ref"][0]) == timings[later - 1].first_time()
-    assert references[seq]["flit_start"] != [str(value) for value in timings[later].first_word]
+    assert references[seq]["flit_start"] == [str(value) for value in timings[later].first_word]
+    assert float(references[seq]["latency_ref"][0]) == timings[later].first_time()
+    assert references[seq]["header_start"] == [str(value) for value in timings[later - 1].first_word]
 
-    # an ordered set between the two flits moves the reference later by its two words
+    # an ordered set between the two flits moves the header start later by its two words
     assert flit_items[after_os].block - flit_items[after_os - 1].block == 6
+    assert references[os_seq]["flit_start"] == [str(value) for value in timings[after_os].first_word]
     shifted = [value + 2 for value in timings[after_os - 1].first_word]
-    assert references[os_seq]["flit_start"] == [str(value) for value in shifted]
-    assert float(references[os_seq]["latency_ref"][0]) == max(shifted) * run.period
+    assert references[os_seq]["header_start"] == [str(value) for value in shifted]
 
 
-def test_straddling_trigger_with_a_later_one_in_its_flit_is_refused():
+def test_straddling_trigger_with_a_later_one_keeps_one_reference():
     def build(run, traffic):
         traffic.layout([(57, gen_vectors.cpl_data()), (89, gen_vectors.cpl_data())])
 
-    with pytest.raises(RuntimeError, match="share one latency reference"):
-        straddle_case(build)
+    run, flit_items, timings, merged, references = straddle_case(build)
+    (_, first_word, seq), (position, second_word, second_seq) = trigger_positions(merged)
+    assert seq == second_seq and (first_word, second_word) == (0, 2)
+    assert references[seq]["flit_start"] == [str(value) for value in timings[position].first_word]
+    assert references[seq]["header_start"] == [str(value) for value in timings[position - 1].first_word]
