@@ -200,14 +200,33 @@ M2     0.018          0.54        rails under every row
 M5     0.12           2.16        central region, bands, over the banks
 M6     0.288          4.32        central region and bands
 M7     0.544          10          central region and bands
-M8     1.6            10          whole die, horizontal
-M9     1.6            10          whole die, vertical
+M8     2.0            6           whole die, horizontal
+M9     2.0            6           whole die, vertical
 ====== ============== =========== ========================================
 
 Pitches are for one VDD and one VSS strap. The banks' supply pins run along M4,
 so the M5 straps cross them with vias. Over each partition the grid has only
 M8 and M9, and a via stack from M8 to every crossing of a partition M5 supply
 pin. M6 and M7 above the partitions stay free for the top's buses.
+
+M8 and M9 carry nothing but supply, so their straps take the layers' largest
+width, 2.0, at the 1.0 spacing that wide straps need, and cover two thirds of
+each layer. The first grid had 1.6 straps at a pitch of 10 and covered a sixth
+of each layer per rail; its drop at the banks (run 14) lay for two thirds in M9
+next to the feed points and in the M8 runs to the banks. The M8 straps are
+offset so that the partitions' lower and upper edges (4.59 and 85.05) fall into
+the gaps between straps. With a strap across the lower edge, a first layout of
+the denser grid stacked vias onto the row where the partitions' lower pins
+leave, and the router ended with 1,209 markers there.
+
+Each via stack over a partition takes four rows of cuts. A stack as tall as
+the strap landed an M6 pad of 1.54, against the layer's largest vertical width
+of 0.64 (M6.W.2), at every one of the 2,288 full stacks; four rows land pads
+of 0.266 and 0.288, which are no even multiple of the 32 nm minimum width
+either (M6.W.3). The top's grid stage writes these stacks over the first
+partition as the feed points of the partition's own IR run, so that the drop
+along the partition's M5 pins is counted at its level and not again at the
+top.
 
 The grid step checks that both nets are connected throughout and stops where
 a strap on M6 or M7 crosses a partition.
@@ -234,12 +253,16 @@ Supply enters from flip-chip bumps on M9. There are two rows, at 18.875 and
 apart from 13.304 to 513.304 and alternate VDD and VSS, and the second row
 starts with the other rail. Each rail then has 21 bumps on a staggered 50 grid.
 
-A bump feeds every strap of its rail on M9 under its 16 wide pad, which gives
-31 feed points for VDD and 32 for VSS. The pdn step writes the sites to
-``build/bongo_trg/bumps.csv`` and the feed points as the ``sources`` lines of
-the sign-off ``[power]`` table to ``build/bongo_trg/power_sources.toml``.
-The sign-off configuration of the top lists the same 63 points as its power
-sources, so the drop is judged from the bumps and not from every strap.
+A bump feeds every M9 strap of its rail that lies whole under its 16 wide
+pad, two or three straps, along the pad's height at points one strap width
+(2.0) apart, which gives 392 feed points on each rail. The first grid fed each
+strap at one point in the pad's centre, and its worst path lost 9.7 mV in the
+3.4 of M9 between that point and the first M8 crossing. The pdn step writes
+the sites to ``build/bongo_trg/bumps.csv`` and the feed points as the
+``sources`` lines of the sign-off ``[power]`` table to
+``build/bongo_trg/power_sources.toml``. The sign-off configuration of the top
+lists the same points as its power sources, so the drop is judged from the
+bumps and not from every strap.
 
 Timing at placement
 ===================

@@ -18,8 +18,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.492
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 3.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+# M8 and M9 carry nothing but supply, so both rails run at the layers' widest strap and closest wide spacing. The M8
+# straps are offset so that the partitions' lower and upper edges (4.59 and 85.05 um) fall into gaps: a strap across an
+# edge stacked vias onto the pin row, where the partition's signals leave, and the router left 1,200 markers there.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.55
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -37,9 +40,11 @@ add_pdn_connect -grid bank -layers {M5 M6}
 # PARTITIONS
 # Via stacks from the M8 straps to the partitions' M5 supply pins. A block's
 # grid also clears the core straps below M8 over it, which leaves M6 and M7
-# above the partitions to the top's signals.
+# above the partitions to the top's signals. A stack as tall as the 2 um strap
+# lands an M6 pad beyond the layer's 0.64 um maximum vertical width, so each
+# stack takes four rows of cuts, which land a 0.288 um pad.
 define_pdn_grid -name lane -macro -cells $lane_cell -voltage_domains CORE -halo 0
-add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 # PIN STRIPS
 # The partitions' lower pins leave downwards on M5 through the pin strip. The
@@ -96,8 +101,9 @@ if {$straps_over > 0} {
 # BUMPS
 # Two rows, 50 um apart about the die's centre line. Along a row the sites
 # alternate VDD and VSS every 25 um, and the second row starts with the other
-# rail, so each rail sits on a staggered 50 um grid. A bump feeds every strap
-# of its rail on M9 that lies under its pad.
+# rail, so each rail sits on a staggered 50 um grid. A bump feeds each M9 strap
+# of its rail that lies whole under its pad, along the pad's height, at points
+# one strap width apart, which the IR check takes as boxes of that width.
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
@@ -128,9 +134,14 @@ foreach y $row_y row {0 1} {
     set fed 0
     foreach strap $straps($net) {
       lassign $strap x_min y_min x_max y_max
+      if {$x_min < $x - $bump_pad / 2 || $x_max > $x + $bump_pad / 2} continue
+      set width [expr {$x_max - $x_min}]
       set centre [expr {($x_min + $x_max) / 2}]
-      if {abs($centre - $x) <= $bump_pad / 2 && $y >= $y_min && $y <= $y_max} {
-        lappend feeds($net) [format {["M9", %.3f, %.3f]} $centre $y]
+      set points [expr {int($bump_pad / $width)}]
+      for {set point 0} {$point < $points} {incr point} {
+        set point_y [expr {$y - $bump_pad / 2 + ($point + 0.5) * $width}]
+        if {$point_y < $y_min || $point_y > $y_max} continue
+        lappend feeds($net) [format {["M9", %.3f, %.3f]} $centre $point_y]
         incr fed
       }
     }
@@ -147,6 +158,34 @@ foreach net {VDD VSS} {
 }
 close $sources
 puts "bumps: [expr {2 * $columns}] sites, feed points VDD [llength $feeds(VDD)], VSS [llength $feeds(VSS)]"
+
+# PARTITION FEED POINTS
+# The partition's own IR run is fed where the stacks from the M8 straps land on its M5 supply pins, so that the drop
+# along those pins is counted at one level alone. The stacks over the first partition give the points, in the
+# partition's coordinates.
+set lane [$block findInst u_lane0]
+lassign [$lane getLocation] lane_x lane_y
+set lane_box [$lane getBBox]
+set lane_feeds [open $results/lane_power_sources.toml w]
+foreach net {VDD VSS} {
+  set points {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M5"} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x < [$lane_box xMin] || $x > [$lane_box xMax] || $y < [$lane_box yMin] || $y > [$lane_box yMax]} continue
+      lappend points [format {["M5", %.3f, %.3f]} [ord::dbu_to_microns [expr {$x - $lane_x}]] \
+        [ord::dbu_to_microns [expr {$y - $lane_y}]]]
+    }
+  }
+  if {[llength $points] == 0} { error "no via stack of $net over u_lane0" }
+  puts $lane_feeds "sources.$net = \[[join [lsort -unique -dictionary $points] ", "]\]"
+  puts "partition feed points $net: [llength [lsort -unique $points]]"
+}
+close $lane_feeds
 
 $block setDefUnits 1000
 save_stage 2_pdn
