@@ -190,7 +190,9 @@ Clock            Entry                        Tree                              
                                               top's flops
 ``lane<i>_clk``  upper edge over partition i  one top buffer in the upper band, then the         350 ps    80 ps
                                               partition's own tree
-``ring_clk``     left end, with the ring data along the lower band, node by node                 none set  none
+``ring_clk``     left end, with the ring data     a chain of buffers to the die's centre, then a     1000 ps   100 ps
+                 along the lower band, node by    trunk like the core's
+                 node
 ================ ============================ ================================================== ========= ======
 
 The core insertion includes the partition's own tree below its pin. The skew target leaves out the scheduled
@@ -239,10 +241,19 @@ in the lower band and let the tree builder clock only the flops below them.
   the central region, and the tree builder builds the subtree of each tap. A flop outside the central region that
   lies above the band gets a tap of its own.
 * The core clock gate hangs on the trunk one level higher than the taps, because its own tree is one level deeper.
+* The ring clock has the same trunk in a row of its own, four rows above the core's. Its port is at the left end, so
+  a chain of four buffers along that row carries it to the root at the die's centre, which delays every ring sink
+  alike. Its partition pins hang on the pair buffers, its flops on zone taps, and its clock gates, about a hundred,
+  on one tap for each half of the die, so that the tree builder balances the gates among themselves. Hung on the
+  trunk directly, they clocked their registers 175 ps after the partitions.
+* After the tree is built, every leaf of both trunks (a zone tap, a partition pin, a clock gate on the trunk) whose
+  registers arrive early at SS gets BUFx4 buffers ahead of it, until it is within 12 ps of the latest leaf. The tree
+  builder balances each tap's subtree alone, and the depths of the subtrees differ from one buffer (a zone with one
+  flop) to three and more (the central taps, the gated ring registers). Without this step a change of the grid's
+  vias alone moved the core skew from 50 to 116 ps.
 * Each bank pair has a tap of its own in its channel, with no subtree below it. This gives the bank group its
   offset.
 * Each lane clock has one BUFx12 in the upper band over the partition's ``lane_clk`` pin.
-* The ring clock gets a plain tree from the tree builder, ICG branches included.
 
 The figures below are from the final layout of run 14 on its extracted wires (``make final-top``,
 ``reports/6_final_clock.tsv``, judged by ``make check-clock-tree-top``), timed with the partition's own Liberty. A

@@ -59,7 +59,7 @@ $(TOP_OUT)/4_grt.odb: $(TOP_OUT)/3_place.odb flow/top/grt.tcl flow/top/budgets.t
 cts-top: $(TOP_OUT)/5_cts.odb
 $(TOP_OUT)/5_cts.odb: $(TOP_OUT)/4_grt.odb flow/top/cts.tcl flow/top/clocks.tcl flow/top/skew_schedule.txt
 	$(call layout,flow/top/cts.tcl,$(TOP_OUT)/5_cts.log,$(top_env))
-	@grep -h "^Core\|^Clock tree\|^  [a-z0-9_]*_clk  *\(slow\|fast\) \|^Hold" $(TOP_OUT)/5_cts.log
+	@grep -h "^[a-z]*_clk \(bank \)\?tap\|^Clock tree\|^  [a-z0-9_]*_clk  *\(slow\|fast\) \|^Hold" $(TOP_OUT)/5_cts.log
 
 route-top: $(TOP_OUT)/5_route.odb
 $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_cts.odb flow/top/route.tcl

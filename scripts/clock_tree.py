@@ -10,6 +10,7 @@ import sys
 CLOCK_TARGETS = {
     "lane_clk": (350.0, 80.0),
     "core_clk": (595.0, 100.0),
+    "ring_clk": (1000.0, 100.0),
 }
 GROUP_OFFSET_PS = 100.0          # largest distance of a scheduled group from the balanced arrival
 HOLD_SHARE = 0.08                # hold buffers over the cell area, fillers and taps left out

@@ -34,6 +34,8 @@ proc trunk_buffer {name x y input_net} {
   $inst setOrient [$row getOrient]
   $inst setLocation [expr {$origin + $column * $site}] [lindex [$row getOrigin] 1]
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  dict lappend ::fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
   [$inst findITerm A] connect $input_net
   set net [odb::dbNet_create $::block [string map {clkbuf_ clknet_} $name]]
   $net setSigType CLOCK
@@ -42,7 +44,7 @@ proc trunk_buffer {name x y input_net} {
 }
 
 # The nearest column from which a cell of a given width in sites clears the taps and end caps of its row, which are
-# fixed before the tree is built.
+# fixed before the tree is built, and the trunk buffers placed so far.
 set fixed_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
@@ -118,110 +120,142 @@ set centre_right [expr {[um [[$block getDieArea] xMax]] - $centre_left}]
 set row_height 0.27
 set trunk_y [expr {$core_bottom + 4 * $row_height}]
 
-# CORE CLOCK SINKS
-# Each sink goes to the partition pair, the part of the central region or the bank pair under which it lies. The
-# partitions are grouped in pairs, 0 and 1, 2 and 3 on the left, 4 and 5, 6 and 7 on the right. A flop outside the
-# central region that was placed above the lower band gets a tap of its own, so that its wire does not delay the
-# whole zone. A clock gate hangs one level higher on the trunk, because the tree below it is one level deeper.
+# CLOCK TRUNKS
+# The core and ring clocks get the same trunk. Each sink goes to the partition pair, the part of the central region
+# or the bank pair under which it lies. The partitions are grouped in pairs, 0 and 1, 2 and 3 on the left, 4 and 5,
+# 6 and 7 on the right. A flop outside the central region that was placed above the lower band gets a tap of its own,
+# so that its wire does not delay the whole zone. A clock gate hangs one level higher on the trunk, because the tree
+# below it is one level deeper.
 proc pair_of {x} {
   if {$x < $::centre_left} { return [expr {int($x / (2 * $::lane_width))}] }
   return [expr {2 + int(($x - $::centre_right) / (2 * $::lane_width))}]
 }
 
 # The banks are the schedule's one group, on taps of their own.
-proc scheduled_on_tap {name} {
+proc scheduled_on_tap {name clock} {
   foreach row [top_skew_schedule] {
-    lassign $row group clock pattern branch
-    if {$clock eq "core_clk" && $branch eq "tap" && [string match $pattern $name]} { return 1 }
+    lassign $row group group_clock pattern branch
+    if {$group_clock eq $clock && $branch eq "tap" && [string match $pattern $name]} { return 1 }
   }
   return 0
 }
 
 set band_top [expr {$core_bottom + $lower_band_rows * $row_height}]
-set core_net [[$block findBTerm core_clk] getNet]
-set lane_pins {}
-set bank_pins {}
-set zone_pins {}
-set gate_pins {}
-foreach iterm [$core_net getITerms] {
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
-  lassign [$iterm getAvgXY] found x y
-  set x [um $x]
-  set y [um $y]
-  set side [expr {$x < $die_centre ? "left" : "right"}]
-  set outside [expr {$x < $centre_left || $x > $centre_right}]
-  if {[$master getName] eq $lane_cell} {
-    dict lappend lane_pins [pair_of $x] $iterm
-  } elseif {[$master getName] eq $bank_cell} {
-    if {![scheduled_on_tap [$inst getName]]} { error "[$inst getName] has no tap row in the skew schedule" }
-    if {![regexp {u_bank(\d+)} [$inst getName] -> bank]} { error "no bank index in [$inst getName]" }
-    dict lappend bank_pins [expr {$bank / 2}] $iterm
-  } elseif {[string match ICG* [$master getName]]} {
-    dict lappend gate_pins [expr {$outside ? $side : "centre"}] $iterm
-  } elseif {$outside} {
-    set zone "lane[expr {$x < $centre_left ? int($x / $lane_width) : $lane_count / 2 + int(($x - $centre_right) / $lane_width)}]"
-    if {$y > $band_top} { append zone _upper }
-    dict lappend zone_pins $zone $iterm
-  } else {
-    dict lappend zone_pins "centre_$side" $iterm
+set trunk_reach 70.0
+
+# Three levels of buffers in the lower band, the same for every partition pair: the root, one buffer for each half
+# of the strip and one for the central region, then one at the middle of each partition pair and one for each half of
+# the central region. The partition pins hang on the third level, since the partition's own tree follows. The top's
+# flops and the banks hang on a fourth level of tap buffers, and the tree builder clocks the flops below them. The
+# root stands at the port when the port is near the die's centre; the ring clock's port is at the left end, and a
+# chain of buffers along the trunk's row carries it to the root at the centre, which adds the same delay to every
+# sink. The ring's clock gates, about a hundred, spread over the central region, and one trunk buffer that drove them
+# all clocked their registers 175 ps after the partitions. Under the zones' taps the tree builder balanced them
+# against the free flops only within 100 ps, so they get a tap of their own for each half of the die, and the tree
+# builder balances the gates alone. Returns the tap nets.
+proc build_trunk {clock trunk_y gates_on_trunk} {
+  global block die_centre centre_left centre_right lane_cell bank_cell lane_width lane_count band_top row_height
+  set prefix clkbuf_[string map {_clk {}} $clock]
+  set clock_net [[$block findBTerm $clock] getNet]
+  set lane_pins {}
+  set bank_pins {}
+  set zone_pins {}
+  set gate_pins {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    lassign [$iterm getAvgXY] found x y
+    set x [um $x]
+    set y [um $y]
+    set side [expr {$x < $die_centre ? "left" : "right"}]
+    set outside [expr {$x < $centre_left || $x > $centre_right}]
+    if {[$master getName] eq $lane_cell} {
+      dict lappend lane_pins [pair_of $x] $iterm
+    } elseif {[$master getName] eq $bank_cell} {
+      if {![scheduled_on_tap [$inst getName] $clock]} { error "[$inst getName] has no tap row in the skew schedule" }
+      if {![regexp {u_bank(\d+)} [$inst getName] -> bank]} { error "no bank index in [$inst getName]" }
+      dict lappend bank_pins [expr {$bank / 2}] $iterm
+    } elseif {[string match ICG* [$master getName]]} {
+      if {$gates_on_trunk} {
+        dict lappend gate_pins [expr {$outside ? $side : "centre"}] $iterm
+      } else {
+        dict lappend zone_pins gates_$side $iterm
+      }
+    } elseif {$outside} {
+      set zone "lane[expr {$x < $centre_left ? int($x / $lane_width) : $lane_count / 2 + int(($x - $centre_right) / $lane_width)}]"
+      if {$y > $band_top} { append zone _upper }
+      dict lappend zone_pins $zone $iterm
+    } else {
+      dict lappend zone_pins "centre_$side" $iterm
+    }
   }
+
+  set port_x $die_centre
+  foreach bpin [[$block findBTerm $clock] getBPins] {
+    set box [$bpin getBBox]
+    set port_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  set feed $clock_net
+  set root_x $port_x
+  if {abs($port_x - $die_centre) > $::trunk_reach} {
+    set root_x $die_centre
+    set steps [expr {int(ceil(abs($root_x - $port_x) / $::trunk_reach))}]
+    for {set step 0} {$step < $steps} {incr step} {
+      set feed [trunk_buffer ${prefix}_feed$step [expr {$port_x + $step * ($root_x - $port_x) / $steps}] $trunk_y $feed]
+    }
+  }
+  set root [trunk_buffer ${prefix}_root $root_x $trunk_y $feed]
+  set pair_width [expr {2 * $lane_width}]
+  set level_one [dict create \
+    left [trunk_buffer ${prefix}_left [expr {$pair_width}] $trunk_y $root] \
+    centre [trunk_buffer ${prefix}_centre $die_centre $trunk_y $root] \
+    right [trunk_buffer ${prefix}_right [expr {$centre_right + $pair_width}] $trunk_y $root]]
+  set level_two {}
+  for {set pair 0} {$pair < $lane_count / 2} {incr pair} {
+    set x [expr {$pair < 2 ? ($pair + 0.5) * $pair_width : $centre_right + ($pair - 1.5) * $pair_width}]
+    dict set level_two pair$pair [trunk_buffer ${prefix}_pair$pair $x $trunk_y [dict get $level_one [expr {$pair < 2 ? "left" : "right"}]]]
+  }
+  foreach side {left right} {
+    set x [expr {$side eq "left" ? ($centre_left + $die_centre) / 2 : ($die_centre + $centre_right) / 2}]
+    dict set level_two centre_$side [trunk_buffer ${prefix}_centre_$side $x $trunk_y [dict get $level_one centre]]
+  }
+  dict for {pair iterms} $lane_pins {
+    move_sinks $iterms [dict get $level_two pair$pair]
+  }
+  dict for {area iterms} $gate_pins {
+    move_sinks $iterms [dict get $level_one $area]
+  }
+
+  # Taps: one a zone at the middle of its flops, two rows above the trunk in the band, and one a bank pair at the
+  # middle of its clock pins in the pair's channel.
+  set tap_nets {}
+  dict for {zone iterms} $zone_pins {
+    lassign [centroid $iterms] x y
+    if {[regexp {^lane(\d)(_upper)?$} $zone -> lane upper]} {
+      set parent [dict get $level_two pair[expr {$lane / 2}]]
+      if {$upper eq ""} { set y [expr {$trunk_y + 2 * $row_height}] }
+    } elseif {[regexp {^gates_(left|right)$} $zone -> side]} {
+      set parent [dict get $level_two centre_$side]
+    } else {
+      set parent [dict get $level_two $zone]
+    }
+    set tap [trunk_buffer ${prefix}_tap_$zone $x $y $parent]
+    move_sinks $iterms $tap
+    lappend tap_nets [$tap getName]
+    puts [format "%s tap %s: %d sinks, at %.1f %.1f" $clock $zone [llength $iterms] $x $y]
+  }
+  dict for {pair iterms} $bank_pins {
+    lassign [centroid $iterms] x y
+    set tap [trunk_buffer ${prefix}_banks$pair $x $y [dict get $level_two [expr {$pair < 2 ? "centre_left" : "centre_right"}]]]
+    move_sinks $iterms $tap
+    puts [format "%s bank tap %d: %d clock pins, at %.1f %.1f" $clock $pair [llength $iterms] $x $y]
+  }
+  return $tap_nets
 }
 
-# CORE CLOCK TRUNK
-# Three levels of buffers in the lower band, the same for every partition pair: the root at the port, one buffer for
-# each half of the strip and one for the central region, then one at the middle of each partition pair and one for each
-# half of the central region. The partition pins hang on the third level, since the partition's own tree follows. The
-# top's flops and the banks hang on a fourth level of tap buffers, and the tree builder clocks the flops below them.
-set core_port_x $die_centre
-foreach bpin [[$block findBTerm core_clk] getBPins] {
-  set box [$bpin getBBox]
-  set core_port_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-}
-set root [trunk_buffer clkbuf_core_root $core_port_x $trunk_y $core_net]
-set pair_width [expr {2 * $lane_width}]
-set level_one [dict create \
-  left [trunk_buffer clkbuf_core_left [expr {$pair_width}] $trunk_y $root] \
-  centre [trunk_buffer clkbuf_core_centre $die_centre $trunk_y $root] \
-  right [trunk_buffer clkbuf_core_right [expr {$centre_right + $pair_width}] $trunk_y $root]]
-set level_two {}
-for {set pair 0} {$pair < $lane_count / 2} {incr pair} {
-  set x [expr {$pair < 2 ? ($pair + 0.5) * $pair_width : $centre_right + ($pair - 1.5) * $pair_width}]
-  dict set level_two pair$pair [trunk_buffer clkbuf_core_pair$pair $x $trunk_y [dict get $level_one [expr {$pair < 2 ? "left" : "right"}]]]
-}
-foreach side {left right} {
-  set x [expr {$side eq "left" ? ($centre_left + $die_centre) / 2 : ($die_centre + $centre_right) / 2}]
-  dict set level_two centre_$side [trunk_buffer clkbuf_core_centre_$side $x $trunk_y [dict get $level_one centre]]
-}
-dict for {pair iterms} $lane_pins {
-  move_sinks $iterms [dict get $level_two pair$pair]
-}
-dict for {area iterms} $gate_pins {
-  move_sinks $iterms [dict get $level_one $area]
-}
-
-# Taps: one a zone at the middle of its flops, two rows above the trunk in the band, and one a bank pair at the
-# middle of its clock pins in the pair's channel.
-set tap_nets {}
-dict for {zone iterms} $zone_pins {
-  lassign [centroid $iterms] x y
-  if {[regexp {^lane(\d)(_upper)?$} $zone -> lane upper]} {
-    set parent [dict get $level_two pair[expr {$lane / 2}]]
-    if {$upper eq ""} { set y [expr {$trunk_y + 2 * $row_height}] }
-  } else {
-    set parent [dict get $level_two $zone]
-  }
-  set tap [trunk_buffer clkbuf_core_tap_$zone $x $y $parent]
-  move_sinks $iterms $tap
-  lappend tap_nets [$tap getName]
-  puts [format "Core tap %s: %d sinks, at %.1f %.1f" $zone [llength $iterms] $x $y]
-}
-dict for {pair iterms} $bank_pins {
-  lassign [centroid $iterms] x y
-  set tap [trunk_buffer clkbuf_core_banks$pair $x $y [dict get $level_two [expr {$pair < 2 ? "centre_left" : "centre_right"}]]]
-  move_sinks $iterms $tap
-  puts [format "Core bank tap %d: %d clock pins, at %.1f %.1f" $pair [llength $iterms] $x $y]
-}
+# The two trunks run in rows of their own, with the core's zone taps between them.
+set tap_nets [build_trunk core_clk $trunk_y 1]
+lappend tap_nets {*}[build_trunk ring_clk [expr {$trunk_y + 4 * $row_height}] 0]
 
 # LANE CLOCKS
 # One buffer in the upper band over each partition's lane clock pin, then the partition's own tree.
@@ -235,8 +269,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 
 # TREES BELOW THE TAPS
-# The ring clock gets a plain tree. Nets behind clock gates are listed, or they would get no tree.
-lappend tap_nets ring_clk
+# Nets behind clock gates are listed, or they would get no tree.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
@@ -288,6 +321,136 @@ detailed_placement
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
+
+# BALANCE
+# The subtrees below the trunk differ in depth: a zone tap with one flop has one buffer, a central tap with 2,900 flops
+# three, and a tap of clock gates a gate and a tree below each. The tree builder balances within a tap alone, and a
+# small change of placement moved the core skew from 50 to 116 ps. So the arrivals at SS are evened out at the trunk's
+# leaves (zone taps, partition pins, clock gates on the trunk): each leaf whose registers arrive early gets buffers
+# ahead of it, at most two a round, measured again after legalization, in up to five rounds. The target is the latest
+# leaf of the first round, so that a buffer that adds more than expected does not move it. The banks' taps keep their
+# scheduled offset.
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_unit 22.0                     ;# ps that one buffer adds at SS, about
+set balance_step 12.0
+
+proc clock_cell {inst} {
+  return [expr {[string match clkbuf_* [$inst getName]] || [string match clkdelay* [$inst getName]]}]
+}
+
+# The register clock pins that a net reaches through tree buffers, delay chains and clock gates.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm GCLK]
+    } elseif {[clock_cell $inst]} {
+      set output [$inst findITerm Y]
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    if {[$output getNet] ne "NULL"} { lappend sinks {*}[clock_sinks [$output getNet]] }
+  }
+  return $sinks
+}
+
+proc place_of {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]]]
+}
+
+# A partition pin or a clock gate behind the delay chain that starts at an iterm, as a leaf, or nothing. A partition's
+# buffers stand at its driver, since its pin lies on its outline.
+proc chain_end {iterm} {
+  global lane_cell
+  set inst [$iterm getInst]
+  if {[string match clkdelay* [$inst getName]]} {
+    set leaves {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$load isOutputSignal]} { lappend leaves {*}[chain_end $load] }
+    }
+    return $leaves
+  }
+  set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+  if {[[$inst getMaster] getName] eq $lane_cell} {
+    return [list [list $pin {*}[place_of [[[$iterm getNet] getFirstOutput] getInst]] [list $pin] partition]]
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [list [list $pin {*}[place_of $inst] [clock_sinks [[$inst findITerm GCLK] getNet]] gate]]
+  }
+  return {}
+}
+
+# Leaves as {input pin, x, y, clock pins below, kind}.
+proc trunk_leaves {clock} {
+  global block
+  set prefix clkbuf_[string map {_clk {}} $clock]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${prefix}_* $name] || [string match ${prefix}_banks* $name]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {[string match ${prefix}_tap_* $name]} {
+      lappend leaves [list $name/A {*}[place_of $inst] [clock_sinks $net] tap]
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match clkbuf_* [[$iterm getInst] getName]]} continue
+      lappend leaves {*}[chain_end $iterm]
+    }
+  }
+  return $leaves
+}
+
+proc leaf_arrival {clock leaf} {
+  global below
+  lassign $leaf input x y pins kind
+  set step [expr {max(1, [llength $pins] / 24)}]
+  set times {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set time [pin_arrival [get_pins [lindex $pins $index]] $clock slow]
+    if {$kind eq "partition"} { set time [expr {$time + [dict get $below "slow $clock"]}] }
+    lappend times $time
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc balance_trunk {clock} {
+  set added 0
+  for {set round 1} {$round <= 5} {incr round} {
+    set leaves [trunk_leaves $clock]
+    set arrivals [lmap leaf $leaves { leaf_arrival $clock $leaf }]
+    if {$round == 1} { set target [tcl::mathfunc::max {*}$arrivals] }
+    set inserted 0
+    foreach leaf $leaves arrival $arrivals {
+      if {$target - $arrival < $::balance_step} continue
+      set count [expr {min(2, max(1, int(($target - $arrival) / $::delay_unit)))}]
+      lassign $leaf input x y
+      for {set index 0} {$index < $count} {incr index} {
+        set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $input] -location [list $x $y] \
+          -buffer_name clkdelay -net_name clkdelay_net]
+        $buffer setLocation [dbu $x] [dbu $y]
+        $buffer setPlacementStatus PLACED
+        set input [$buffer getName]/A
+        incr inserted
+      }
+    }
+    puts [format "Balance %s, round %d: %d leaves, %.1f to %.1f ps at SS against %.1f, %d buffers added" $clock \
+      $round [llength $leaves] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $inserted]
+    if {$inserted == 0} break
+    incr added $inserted
+    join_region_groups
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return $added
+}
+foreach clock {core_clk ring_clk} {
+  puts "Balance $clock: [balance_trunk $clock] buffers"
+}
 
 # INSERTION AND SKEW
 report_top_clock_tree $reports/5_cts_tree_clock.tsv
