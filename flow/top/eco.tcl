@@ -41,6 +41,58 @@ proc pin_location {pin} {
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+# The buffer insertion legalizes a new cell at once, before it can join the region that its point lies in, and it
+# put one repeater 164 um from its chain. Each repeater is set back on its point, so that it joins that point's
+# region. A point on the straight line that falls on a partition or a bank, which have no rows, moves to the nearest
+# place in rows beside it: under a partition into the lower band below its pin strip, over it into the upper band,
+# beside a bank into its channel. The repairs that follow may not resize or remove a repeater. A repeater that
+# legalization leaves more than 10 um from its point stops the stage.
+set repeater_points {}
+set repeater_tolerance 10.0
+set blocked_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  lappend blocked_boxes [list [[$inst getMaster] getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+    {ord::dbu_to_microns $value}]]
+}
+proc row_point {x y} {
+  set margin [expr {2 * 0.27}]
+  foreach entry $::blocked_boxes {
+    lassign $entry master x_min y_min x_max y_max
+    if {$x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max} continue
+    if {$master eq $::lane_cell} {
+      set below [expr {$y_min - $::pin_strip_rows * 0.27 - $margin}]
+      set above [expr {$y_max + $margin}]
+      return [list $x [expr {$y - $y_min < $y_max - $y ? $below : $above}]]
+    }
+    return [list [expr {$x - $x_min < $x_max - $x ? $x_min - $margin : $x_max + $margin}] $y]
+  }
+  return [list $x $y]
+}
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
+    [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+proc check_repeaters {} {
+  set worst 0.0
+  set astray {}
+  foreach point $::repeater_points {
+    lassign $point name planned_x planned_y
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set distance [expr {hypot($x - $planned_x, $y - $planned_y)}]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $::repeater_tolerance} { lappend astray [format "%s %.1f um" $name $distance] }
+  }
+  puts [format "ECO: %d repeaters, farthest %.1f um from its point" [llength $::repeater_points] $worst]
+  if {[llength $astray] > 0} {
+    error "ECO: [llength $astray] repeaters more than $::repeater_tolerance um from their points: [join $astray {, }]"
+  }
+}
 proc add_repeaters {} {
   with_output_to_variable text { report_check_types -max_slew -violators }
   set loads {}
@@ -70,12 +122,16 @@ proc add_repeaters {} {
       set share [expr {double($step) / ($count + 1)}]
       set x [expr {$driver_x + $share * ($load_x - $driver_x)}]
       set y [expr {$driver_y + $share * ($load_y - $driver_y)}]
+      lassign [row_point $x $y] x y
       set repeater [insert_buffer -buffer_cell $::repeater_cell -load_pins $pins -location [list $x $y] \
         -buffer_name repeater -net_name repeater_net]
+      place_at $repeater $x $y
+      lappend ::repeater_points [list [$repeater getName] $x $y]
       set pins [get_pins [$repeater getName]/A]
       incr added
     }
   }
+  foreach point $::repeater_points { set_dont_touch [get_cells [lindex $point 0]] }
   return $added
 }
 
@@ -88,11 +144,20 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN) || $slew_misses > 
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  if {$slew_misses > 0} { puts "ECO: [add_repeaters] repeaters on long nets" }
+  # The repeaters join their regions and are legalized before the timing repair, which legalizes every cell it finds
+  # out of place and moved repeaters that belonged to no group out of the band's regions, up to 80 um.
+  if {$slew_misses > 0} {
+    puts "ECO: [add_repeaters] repeaters on long nets"
+    join_region_groups
+    detailed_placement
+    check_repeaters
+  }
   if {$setup_slack < 0} { repair_timing -setup -setup_margin 0 }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   join_region_groups
   detailed_placement
+  check_repeaters
+  foreach point $::repeater_points { unset_dont_touch [get_cells [lindex $point 0]] }
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
