@@ -255,7 +255,7 @@ in the lower band and let the tree builder clock only the flops below them.
   offset.
 * Each lane clock has one BUFx12 in the upper band over the partition's ``lane_clk`` pin.
 
-The figures below are from the final layout of run 14 on its extracted wires (``make final-top``,
+The figures below are from the final layout of run 16 on the flow's extraction (``make final-top``,
 ``reports/6_final_clock.tsv``, judged by ``make check-clock-tree-top``), timed with the partition's own Liberty. A
 partition counts with its own mean tree added to the arrival at its pin. Skew is taken over the top's registers and
 the partitions, the bank group apart.
@@ -263,21 +263,23 @@ the partitions, the bank group apart.
 =============== ====== ============= ======== =============================================
 Clock           Corner Insertion     Skew     Note
 =============== ====== ============= ======== =============================================
-``core_clk``    SS     311 ps        50 ps    banks 70 ps early
-``core_clk``    FF     192 ps        47 ps    banks 40 ps early
+``core_clk``    SS     357 ps        63 ps    banks 71 ps early
+``core_clk``    FF     219 ps        56 ps    banks 42 ps early
 ``lane<i>_clk`` SS     184 ps        22 ps    one top buffer, the partition's own skew
 ``lane<i>_clk`` FF     108 ps        14 ps
-``ring_clk``    SS     628 ps        269 ps   no target
-``ring_clk``    FF     380 ps        156 ps
+``ring_clk``    SS     512 ps        52 ps
+``ring_clk``    FF     319 ps        51 ps
 =============== ====== ============= ======== =============================================
 
-Before run 14 the core skew was 108 ps, then 78 and 62 ps, and sign-off found up to 99.9 ps of clock slew at TT:
-the tree builder and legalization placed the leaf buffers of the lane zones up to 94 um from their flops, outside the
-combine hops' regions (Bongo-TRG top floorplan, section Detailed route). The tree now aims at 45 ps of slew at SS,
-and its buffers move back to their loads; sign-off passes the clock checks in run 14.
+At the clock-tree stage, on placement estimates, the core skew is 31 ps and the ring's 41 ps. On extracted wires the
+partitions' pins arrive 40 to 45 ps after the top's flops of the same clock, because the wire from a pair buffer to a
+partition pin runs through the pin strip and is longer routed than estimated. Before the balancing step the core skew
+ranged from 50 to 116 ps with small changes of placement, and the ring clock's plain tree spread 269 ps at SS in run
+14 (run records 14 and 18).
 
-The ring clock has no skew target, but its spread sets the budgets of the ring-domain ports, which count from its
-mean arrival. Flat timing across the hierarchy finds one hold miss of 3.7 ps there (``scan_in[18]``).
+The ring clock's skew target equals the core clock's. The ring-domain ports' budgets count from its mean arrival, and
+the ring node chain crosses every partition edge, so its hold at the top and in flat timing rests on that spread. Its
+insertion limit is a quarter of its 4 ns period.
 
 Power
 =====
