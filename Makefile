@@ -92,7 +92,7 @@ $(LANE_OUT)/6_final.png: $(LANE_OUT)/6_final.odb flow/lane/image.tcl
 	  > $(LANE_OUT)/image.log 2>&1 || { tail -20 $(LANE_OUT)/image.log; exit 1; }
 
 signoff-lane: $(LANE_OUT)/6_final.gds views-lane
-	signoff run signoff/$(LANE).toml -j $(THREADS) --out $(BUILD)/signoff/$(LANE)
+	signoff run signoff/$(LANE).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(LANE)
 
 # EQUIVALENCE
 equiv-lane: $(LANE_OUT)/3_place.odb
@@ -311,11 +311,13 @@ metrics-selftest:
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, one level at a time, then the project's own checks of
-# what the command does not measure. Run with -k, so that every check reports after one fails.
-signoff: signoff-lane signoff-top check-clock-tree check-clock-tree-top scan-lane scan-top xcheck metrics flat-timing
+# what the command does not measure, and the hand-off views with their read-back. Run with -k, so that every check
+# reports after one fails.
+signoff: signoff-lane signoff-top check-clock-tree check-clock-tree-top scan-lane scan-top xcheck metrics flat-timing \
+    views views-check
 
 signoff-top: $(BUILD)/$(TOP)/6_final.gds views-lane
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP)
 
 # FLAT TIMING
 # The top's routed netlist with the partition's under each instance and the parasitics of both sign-off runs, in one
@@ -381,6 +383,161 @@ flat-timing-selftest:
 	@grep -h "^FAIL  func_SS: no result" $(FLAT_SELFTEST)/compare.out || \
 	  { echo "selftest: the comparison failed without naming the missing result"; exit 1; }
 	@echo "selftest: flat timing failed as expected on every bad input"
+
+# VIEWS
+# The hand-off of each level from its final database, in build/views/LEVEL: the GDS, the LEF abstract, Liberty at SS,
+# TT and FF, the netlist with and without supply pins, SPEF at the same corners and the SDC of each mode. The SPEF is
+# sign-off's own extraction, so the level's last sign-off run must have judged the layout as it stands. The
+# constraints are written and read back in OpenROAD, whose timer reads the port budgets' reference pins as sign-off's
+# does.
+VIEWS_OUT := $(BUILD)/views
+VIEW_WORK := $(VIEWS_OUT)/work
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+view_folder = $(VIEWS_OUT)/$(1)
+view_env = DESIGN_NAME=$(1) VIEW_OUT=$(call view_folder,$(1)) VIEW_DB=$(BUILD)/$(1)/6_final.odb \
+	RESULTS_DIR=$(VIEW_WORK)/$(1) REPORTS_DIR=$(VIEW_WORK)/$(1)
+view_inputs = for file in $(1); do [ -s $$file ] || { echo "views: missing input $$file"; exit 1; }; done
+
+# The kit's clock gates make their clock arc conditional on the enables. With the test enable held at 1, as in shift,
+# the registers behind the gates then drop out of the mean clock arrival that the port budgets count from. Timing
+# reads copies of the flop libraries without that condition on the clock arc, as sign-off does.
+VIEW_LIB_DIR := $(VIEW_WORK)/liberty
+view_kit_libs = $(foreach lib,$(call corner_lib_files,$(1)),$(if $(findstring _SEQ_,$(lib)),$(VIEW_LIB_DIR)/$(notdir $(lib)),$(lib)))
+view_libs = $(call view_kit_libs,$(2)) $(if $(filter $(TOP),$(1)),$(BANK_LIB) $(call view_folder,$(LANE))/$(LANE)_$(2).lib)
+view_lefs = $(if $(filter $(TOP),$(1)),$(BANK_LEF) $(call view_folder,$(LANE))/$(LANE).lef)
+
+$(VIEW_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@echo "views: $(notdir $@) without the clock gate condition"
+	@awk '/^ *(timing|internal_power) \(\) \{/ { arc = 0 } /timing_type : combinational/ { arc = 1 } \
+	  arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { sub(/when.*/, "") } { print }' $< > $@
+	@! cmp -s $< $@ || { echo "views: no clock gate condition found in $<"; rm $@; exit 1; }
+
+# $(call view_session,SCRIPT,LOG,ENVIRONMENT)
+define view_session
+	@echo "OpenROAD: $(1), log $(2)"
+	@$(3) $(OPENROAD) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	@! grep -h "WARNING STA-[0-9]*\] .* not found" $(2)
+endef
+
+.PHONY: views views-$(LANE) views-$(TOP) views-check views-check-selftest
+views: views-$(LANE) views-$(TOP)
+
+# The partition's LEF and Liberty are those that the top was built and signed off with.
+views-$(LANE): $(foreach corner,$(VIEW_CORNERS),$(call view_kit_libs,$(corner)))
+	@$(call view_inputs,$(addprefix $(LANE_OUT)/,6_final.odb 6_final.def 6_final.gds $(LANE).lef \
+	  $(foreach corner,$(VIEW_CORNERS),$(LANE)_$(corner).lib)) $(BUILD)/signoff/$(LANE)/report.json \
+	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/signoff/$(LANE)/parasitics/$(corner).spef))
+	python3 scripts/views_check.py layout --layout $(LANE_OUT)/6_final.def $(LANE_OUT)/6_final.gds --signoff $(BUILD)/signoff/$(LANE)
+	@rm -rf $(call view_folder,$(LANE)) && mkdir -p $(call view_folder,$(LANE)) $(VIEW_WORK)/$(LANE)
+	cp $(LANE_OUT)/6_final.gds $(call view_folder,$(LANE))/$(LANE).gds
+	cp $(LANE_OUT)/$(LANE).lef $(foreach corner,$(VIEW_CORNERS),$(LANE_OUT)/$(LANE)_$(corner).lib) $(call view_folder,$(LANE))
+	@for corner in $(VIEW_CORNERS); do \
+	  cp $(BUILD)/signoff/$(LANE)/parasitics/$$corner.spef $(call view_folder,$(LANE))/$(LANE)_$$corner.spef; done
+	$(call layout,flow/views/physical.tcl,$(VIEW_WORK)/$(LANE)/physical.log,$(call view_env,$(LANE)))
+	@for mode in $(VIEW_MODES); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory view-sdc-$(LANE).$$mode || exit 1; done
+	@ls $(call view_folder,$(LANE))
+
+# The banks have no layout, so they stay empty cells in the GDS.
+views-$(TOP): views-$(LANE)
+	@$(call view_inputs,$(addprefix $(TOP_OUT)/,6_final.odb 6_final.def 6_final.gds bumps.csv) \
+	  $(BUILD)/signoff/$(TOP)/report.json $(foreach corner,$(VIEW_CORNERS),$(BUILD)/signoff/$(TOP)/parasitics/$(corner).spef))
+	python3 scripts/views_check.py layout --layout $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds --signoff $(BUILD)/signoff/$(TOP)
+	@rm -rf $(call view_folder,$(TOP)) && mkdir -p $(call view_folder,$(TOP)) $(VIEW_WORK)/$(TOP)
+	cp $(TOP_OUT)/6_final.gds $(call view_folder,$(TOP))/$(TOP).gds
+	@for corner in $(VIEW_CORNERS); do \
+	  cp $(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef $(call view_folder,$(TOP))/$(TOP)_$$corner.spef; done
+	$(call layout,flow/views/physical.tcl,$(VIEW_WORK)/$(TOP)/physical.log,$(call view_env,$(TOP)) VIEW_BUMPS=$(TOP_OUT)/bumps.csv)
+	python3 flow/lane/abstract_edges.py $(call view_folder,$(TOP))/$(TOP).lef
+	@for corner in $(VIEW_CORNERS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory view-model-$$corner || exit 1; done
+	@for mode in $(VIEW_MODES); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory view-sdc-$(TOP).$$mode || exit 1; done
+	@ls $(call view_folder,$(TOP))
+
+# One session a corner, from the functional constraints.
+view-model-%:
+	@mkdir -p $(VIEW_WORK)/$(TOP)
+	$(call layout,flow/views/model.tcl,$(VIEW_WORK)/$(TOP)/model_$*.log,$(call view_env,$(TOP)) VIEW_CORNER=$* \
+	  SDC_FILE=constraints/$(TOP).func.sdc LIB_FILES="$(call view_libs,$(TOP),$*)" VIEW_TYPICAL_ONLY=$(BANK))
+
+# The SDC of each mode is written at SS, where the reference pins of the port budgets are those of sign-off's slow
+# corner.
+view-sdc-%:
+	@mkdir -p $(VIEW_WORK)/$(basename $*)
+	$(call view_session,flow/views/constraints.tcl,$(VIEW_WORK)/$(basename $*)/constraints$(suffix $*).log, \
+	  $(call view_env,$(basename $*)) VIEW_MODE=$(subst .,,$(suffix $*)) VIEW_CORNER=SS \
+	  SDC_FILE=constraints/$*.sdc LIB_FILES="$(call view_libs,$(basename $*),SS)" VIEW_LEFS="$(call view_lefs,$(basename $*))")
+
+# VIEWS READ-BACK
+# Each level's netlist, SPEF and SDC, with the partition's Liberty views as its cells at the top, in a fresh session for
+# each mode at SS and FF, against the worst slacks of the level's sign-off run. The SDC fixes each budget's reference
+# pin as sign-off chose it at SS, and at FF sign-off may choose another register near the mean arrival, a few ps
+# away. The tolerance of 5 ps covers that and stays under the smallest signed margin, the partition's 9.2 ps of hold
+# at FF (run 12).
+VIEWS_CHECK_OUT := $(VIEWS_OUT)/check
+VIEWS_TOLERANCE := 5
+VIEW_CHECK_RUNS := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,$(level).$(mode).$(corner))))
+check_word = $(word $(2),$(subst ., ,$(1)))
+check_netlist = $(call view_folder,$(1))/$(1).v
+check_spef = $(call view_folder,$(1))/$(1)_$(2).spef
+check_sdc = $(call view_folder,$(1))/$(1).$(2).sdc
+check_env = DESIGN_NAME=$(call check_word,$(1),1) CHECK_MODE=$(call check_word,$(1),2) CHECK_CORNER=$(call check_word,$(1),3) \
+	CHECK_OUT=$(VIEWS_CHECK_OUT)/$(1) CHECK_NETLIST=$(call check_netlist,$(call check_word,$(1),1)) \
+	CHECK_SPEF=$(call check_spef,$(call check_word,$(1),1),$(call check_word,$(1),3)) \
+	CHECK_SDC=$(call check_sdc,$(call check_word,$(1),1),$(call check_word,$(1),2)) \
+	CHECK_LEFS="$(call view_lefs,$(call check_word,$(1),1))" \
+	LIB_FILES="$(call view_libs,$(call check_word,$(1),1),$(call check_word,$(1),3))"
+views_compare = python3 scripts/views_check.py compare --check $(1) --signoff $(BUILD)/signoff --runs $(2) \
+	--tolerance $(VIEWS_TOLERANCE)
+
+views-check:
+	@status=0; for run in $(VIEW_CHECK_RUNS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory view-check-$$run || status=1; \
+	done; \
+	$(call views_compare,$(VIEWS_CHECK_OUT),$(VIEW_CHECK_RUNS)) --out $(VIEWS_CHECK_OUT)/comparison.txt || status=1; \
+	exit $$status
+
+view-check-%:
+	@mkdir -p $(VIEWS_CHECK_OUT)/$*
+	$(call view_session,scripts/views_check.tcl,$(VIEWS_CHECK_OUT)/$*/check.log,$(call check_env,$*))
+	@grep -h "^Timing\|^FAIL" $(VIEWS_CHECK_OUT)/$*/check.log
+
+# On the partition at func SS, the read-back must fail on a SPEF without one loaded net, on an SDC whose core clock is
+# 100 ps shorter and on a missing SDC, each for that reason, and the comparison must fail on a run without a result.
+VIEWS_SELFTEST := $(VIEWS_CHECK_OUT)/selftest
+VIEW_SELFTEST_RUN := $(LANE).func.SS
+
+views-check-selftest:
+	@rm -rf $(VIEWS_SELFTEST) && mkdir -p $(VIEWS_SELFTEST)
+	@awk '/^\*D_NET/ && !dropped { dropped = 1; skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
+	  $(call check_spef,$(LANE),SS) > $(VIEWS_SELFTEST)/dropped.spef
+	@sed 's/-name core_clk -period 888.9000 /-name core_clk -period 788.9000 /' $(call check_sdc,$(LANE),func) \
+	  > $(VIEWS_SELFTEST)/short.sdc
+	@! cmp -s $(call check_sdc,$(LANE),func) $(VIEWS_SELFTEST)/short.sdc || { echo "selftest: no core clock to shorten"; exit 1; }
+	@for case in "dropped check_spef=$(VIEWS_SELFTEST)/dropped.spef|^FAIL  1 loaded drivers without parasitics" \
+	  "missing check_sdc=$(VIEWS_SELFTEST)/missing.sdc|missing input CHECK_SDC"; do \
+	  set -- $${case%%|*}; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory view-check-$(VIEW_SELFTEST_RUN) \
+	      VIEWS_CHECK_OUT=$(VIEWS_SELFTEST)/$$1 $$2 > $(VIEWS_SELFTEST)/$$1.out 2>&1; then \
+	    echo "selftest: the read-back '$$1' passed"; exit 1; fi; \
+	  grep -q "$${case#*|}" $(VIEWS_SELFTEST)/$$1/$(VIEW_SELFTEST_RUN)/check.log || \
+	    { echo "selftest: the read-back '$$1' failed without '$${case#*|}'"; exit 1; }; \
+	  echo "selftest: '$$1' failed: $$(grep -h -m1 "$${case#*|}" $(VIEWS_SELFTEST)/$$1/$(VIEW_SELFTEST_RUN)/check.log | cut -c1-120)"; \
+	done
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory view-check-$(VIEW_SELFTEST_RUN) \
+	  VIEWS_CHECK_OUT=$(VIEWS_SELFTEST)/short check_sdc=$(VIEWS_SELFTEST)/short.sdc > $(VIEWS_SELFTEST)/short.out 2>&1 || \
+	  { tail -5 $(VIEWS_SELFTEST)/short.out; echo "selftest: the read-back with the short clock did not run"; exit 1; }
+	@for case in "short|^FAIL  $(VIEW_SELFTEST_RUN): setup" "missing|^FAIL  $(VIEW_SELFTEST_RUN): no result"; do \
+	  if $(call views_compare,$(VIEWS_SELFTEST)/$${case%%|*},$(VIEW_SELFTEST_RUN)) > $(VIEWS_SELFTEST)/$${case%%|*}.compare 2>&1; then \
+	    echo "selftest: the comparison '$${case%%|*}' passed"; exit 1; fi; \
+	  grep -q "$${case#*|}" $(VIEWS_SELFTEST)/$${case%%|*}.compare || \
+	    { echo "selftest: the comparison '$${case%%|*}' failed without '$${case#*|}'"; exit 1; }; \
+	  echo "selftest: comparison '$${case%%|*}' failed: $$(grep -h -m1 "$${case#*|}" $(VIEWS_SELFTEST)/$${case%%|*}.compare | cut -c1-120)"; \
+	done
+	@echo "selftest: the views read-back failed as expected on every bad input"
 
 # CONTINUOUS INTEGRATION
 # Run with -k, so that every step reports even after one fails.
