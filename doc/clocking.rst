@@ -51,7 +51,7 @@ the elastic buffer take the AND of the lane and core resets, so either reset cle
 travels with the ring through one reset synchronizer per node.
 
 Every crossing is bounded by ``set_max_delay 800 -ignore_clock_latency`` between the two clocks, together with
-``set_false_path -hold``. We use no clock groups, so the crossing wires are still timed. The bound is shorter than
+``set_false_path -hold``. No clock groups are set, so the crossing wires are still timed. The bound is shorter than
 the core period, so all bits of a Gray pointer arrive within one destination cycle. The partition constraints carry
 lane to core, core to lane, ring to lane and lane to ring. The top constraints carry ring to core and core to ring for
 node 8. Both modes keep the same bounds. The reset ports have an 800 ps bound and no hold check, because their
@@ -62,7 +62,7 @@ Latency
 
 Latency runs from the first symbol, at the pins of the latest lane, of the flit that completes the fields an event
 matches, to the core cycle in which ``trig_strobe`` carries that event (Bongo-TRG specification, section Latency).
-The reference is the lane clock edge that puts the word holding that symbol on the pins. We count register stages at
+The reference is the lane clock edge that puts the word holding that symbol on the pins. Register stages are counted at
 the clock ports, so the insertion of both trees stays inside the cycles. The table follows a trigger in word 3 of its
 flit (a header whose DW 2 lies in word 3, or the DLLP).
 
@@ -141,8 +141,7 @@ The testbench's figures for both readings are tabulated in the verification note
 Latency figures). The worst figure under the specified reading comes from a trigger in word 3 and equals the
 rounded simulation row of that case above.
 
-To confirm the stage counts we traced an earlier version of the workload vectors (six trigger events) with a probe
-outside the testbench, which follows one flit through the registers of its latest lane (lane 1). For that run's
+To confirm the stage counts, a probe outside the testbench traced an earlier version of the workload vectors (six trigger events); it follows one flit through the registers of its latest lane (lane 1). For that run's
 ``seq`` 1023 the first symbol is in lane word 741, driven at 741.425 ns:
 
 ==================================== ============== ===========
@@ -228,8 +227,8 @@ Top trees as built
 ------------------
 
 The tree builder alone balanced the core clock poorly along the strip: a first trial with a flat tree, not kept,
-gave 258 to 535 ps of insertion and 277 ps of skew. We therefore place the upper levels of the core tree by script
-in the lower band and let the tree builder clock only the flops below them.
+gave 258 to 535 ps of insertion and 277 ps of skew. The flow therefore places the upper levels of the core tree by script
+in the lower band and lets the tree builder clock only the flops below them.
 
 * The root buffer stands at the port. It drives one buffer for each half of the strip and one for the central
   region, and those drive one buffer at the middle of each partition pair and one for each half of the central

@@ -11,7 +11,7 @@ Outline
 =======
 
 The outline follows from the placed area of the partition and from the top's die, because the eight copies, the two
-bands and the central region must together make the 6:1 die at 54% in the partitions and 52% at the top. We size
+bands and the central region must together make the 6:1 die at 54% in the partitions and 52% at the top. The outlines are sized
 from placement, not from synthesis, because the scan swap, the taps and end caps, the port buffers and the repair
 add a fifth to the synthesized area.
 
@@ -39,7 +39,7 @@ and two edge rows) and its core ``h + 6.75``, so the 6:1 aspect ratio asks for
 
 ``6 (h + 7.29) (h + 6.75) = 8 x 3,752 + 16,181``
 
-which gives ``h`` = 80.7 um, halfway between two even row counts. We snap the outline to grids that the top must share:
+which gives ``h`` = 80.7 um, halfway between two even row counts. The outline is snapped to grids that the top must share:
 
 * Height 80.46 um, 298 rows of 0.27 um, the lower of the two, which keeps the partition on its target. An even row
   count keeps the rail order the same at both edges, so a copy can stand on any even row of the top without flipping.
@@ -54,7 +54,7 @@ through the partition's abstract.
 Utilization
 ===========
 
-We count utilization as all placed cells, taps and end caps included, over the core. The floorplan target is 54% for
+Utilization counts all placed cells, taps and end caps included, over the core. The floorplan target is 54% for
 the cells of the scan netlist, and the placed figure must lie within 2 points of it (52% to 56%). The placement
 above gives 2,026 um2 over 3,753.9 um2, 54.0%. A point is 37.5 um2 of placed area, so the band leaves about 75 um2
 either way. The clock tree and hold repair of the later stages add to the figure, and the final figure is reported
@@ -98,7 +98,7 @@ M2 connects to M3 and, through via stacks, to M5. M4 and M6 carry no supply in t
 full height and are the partition's supply pins. The top reaches them with via stacks from its M8 mesh, which gives
 feed points along each strap at the M8 pitch.
 
-The partition's share of the static drop is 0.5% of 0.7 V, 3.5 mV. As an estimate we take 10 mW per partition until
+The partition's share of the static drop is 0.5% of 0.7 V, 3.5 mV. As an estimate, 10 mW is taken per partition until
 the workload's power is measured, 3.8 uA/um2 at 0.7 V over the 3,754 um2 outline. A VDD strap then serves a 4.32 um
 column, 16 uA per um of strap. The 0.12 um M5 strap has about 3.9 ohm/um, so with feed points 10.8 um apart the drop
 along it is 16 uA/um x (10.8 um)2 / 8 x 3.9 ohm/um, about 0.9 mV. Along an M2 rail (46 ohm/um) a cell is at most
@@ -153,7 +153,7 @@ The partition's budgets are its share of the flat paths through the top. Times a
   flags in the centre, back to every lane's read pointer within one core cycle (888.9 ps). The plan gave the
   partition about 210 ps from its register to the pin and about 310 ps from the pin to its registers. The first top
   placement (table below) showed the top's part at about 455 ps for up to 470 um of wire and the AND tree, against
-  the 338 ps that split left it, while the partition used about 100 ps and 210 ps. We moved the split to the
+  the 338 ps that split left it, while the partition used about 100 ps and 210 ps. The split moved to the
   measured parts with margin on both sides: ``dsk_readable`` and ``dsk_mark`` have an output delay of 740 ps and
   ``dsk_read`` an input delay of 600 ps, so the partition has 122 ps and 262 ps and the top 478 ps.
 * The other core outputs are registered at the pin and cross the strip once to registers in the centre, so they

@@ -480,8 +480,8 @@ Size and floorplan
 ==================
 
 The plan estimated 19,000 cells a partition and 20,000 of the top's own.
-The RTL as built is smaller in the partitions and larger at the top, so we
-corrected the planned sizes to the placed figures and derived both outlines
+The RTL as built is smaller in the partitions and larger at the top, so this specification
+corrects the planned sizes to the placed figures and derives both outlines
 from them (Partition floorplan and Top floorplan notes):
 
 ================== ============ ===================== ==========================

@@ -14,8 +14,8 @@ Sizing
 The plan sized both levels from estimates (19,000 cells a partition and 20,000
 at the top). Trial synthesis and placement gave far less in the partitions and
 more at the top, so the plan's die (546.048 x 91.53 with a 96.768 central
-region) left the partitions 38% to 43% full and the top 72% full. We re-derive
-the die from placed areas, with scan flops swapped in, taps and end caps,
+region) left the partitions 38% to 43% full and the top 72% full. The die is re-derived
+from placed areas, with scan flops swapped in, taps and end caps,
 port buffers and the placement's repair:
 
 =============================== ================= ================= ==================================
@@ -139,7 +139,7 @@ Keep-outs and placement groups
 Utilization
 ===========
 
-We count top cells and banks over the core less the partition footprints, with
+Utilization counts top cells and banks over the core less the partition footprints, with
 taps and end caps left out. Sign-off's own utilisation figure counts cells,
 taps and all macros (the partitions too) over the core, so it reads about 84%
 for the same layout.
@@ -240,7 +240,7 @@ partition pins. Those pins had to leave on M6, and their landings left some
 6,000 spacing violations on M6 and V6 at the first detailed route.
 
 The plan has no M7 straps. The grid builder could not stack M6 to M8 without a
-shape on M7, so we added M7 straps in the central region and the bands only,
+shape on M7, so M7 straps were added in the central region and the bands only,
 where they take about 11% of the M7 tracks. Vias from M6 to M7 and from M5 to
 M8 use a cut pitch of 0.078, and those from M8 to M9 one of 0.114, which keeps
 their cuts within the kit's spacing rules.
@@ -344,8 +344,8 @@ derates and the locked uncertainties, with the partition's timing view.
 
 The router reports no overflowing gcell edge on any layer, before and after
 this work. Its own measure of crowding is the share of the die whose routes ask
-for more than detailed routing fills with ease, and that is the figure we
-worked on. On the previous placement it read 5.2%, with the tightest spot
+for more than detailed routing fills with ease, and that is the figure
+the work aimed at. On the previous placement it read 5.2%, with the tightest spot
 at 125% at the foot of the right bank group. The check of the routes called
 the die crowded, of a kind that stays open in one case in ten, and foretold
 10,891 violations of a first detailed routing among 44,078 nets.
@@ -353,7 +353,7 @@ the die crowded, of a kind that stays open in one case in ten, and foretold
 Causes
 ------
 
-We wrote the route guides and counted the horizontal routes across cuts at the
+The route guides were written out to count the horizontal routes across cuts at the
 partition edges. At the edges next to the central region the lower band
 carried 200 to 230 nets on M2, M4 and M6, against roughly as many tracks in
 its 16 rows. Three quarters of them were repeater chains that the placement's
@@ -461,7 +461,7 @@ The chain plan has since moved to 17 core chains (379 flops each) and 3 ring
 chains (986 flops, 329 each), which keeps the 20 top chain ports within the
 limit of 400. The top now also reads the partition's own LEF and Liberty,
 written from its routed layout (``build/trg_lane``), in place of the abstract.
-The LEF is the same as the abstract's. We reran the stages from placement
+The LEF is the same as the abstract's. The stages were rerun from placement
 (``make place-top grt-top``) on that basis:
 
 ============================ ================ ================ ================
