@@ -32,10 +32,11 @@ $(ABSTRACT_OUT)/$(LANE).lef: flow/top/abstract.tcl constraints/$(LANE).func.sdc 
 	$(call layout,flow/top/abstract.tcl,$(ABSTRACT_OUT)/abstract.log,$(lane_view_env))
 	cat $(ABSTRACT_OUT)/$(LANE).source
 
-# Without the top's netlist the floorplan holds the partitions and banks alone.
+# The floorplan reads the top's netlist, so the netlist is made first: a clean build that floorplanned without it
+# left placement with no top cells.
 floorplan-top: $(TOP_OUT)/1_floorplan.odb
 $(TOP_OUT)/1_floorplan.odb: $(ABSTRACT_OUT)/$(LANE).lef flow/top/floorplan.tcl flow/top/settings.tcl flow/common.tcl \
-		flow/settings.mk $(wildcard $(SYNTH_TOP)/$(TOP).v) $(wildcard $(LANE_OUT)/$(LANE).lef)
+		flow/settings.mk $(SYNTH_TOP)/$(TOP).v $(wildcard $(LANE_OUT)/$(LANE).lef)
 	mkdir -p $(TOP_OUT)
 	$(call layout,flow/top/floorplan.tcl,$(TOP_OUT)/1_floorplan.log,$(top_env))
 	grep -h "^die\|^utilization" $(TOP_OUT)/1_floorplan.log
