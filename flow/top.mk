@@ -69,7 +69,7 @@ $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_cts.odb flow/top/route.tcl
 
 # Repairs on extracted wires, only where the routed database misses.
 eco-top: $(TOP_OUT)/5_eco.odb
-$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_route.odb flow/top/eco.tcl
+$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_route.odb flow/top/eco.tcl flow/top/clocks.tcl
 	$(call layout,flow/top/eco.tcl,$(TOP_OUT)/5_eco.log,$(top_env))
 	@grep -h "^ECO" $(TOP_OUT)/5_eco.log
 

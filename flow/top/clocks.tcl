@@ -23,6 +23,33 @@ proc top_skew_schedule {} {
   return $rows
 }
 
+# Tree buffers of the trunk and its subtrees, and the delay buffers that balance its leaves.
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_unit 22.0                     ;# ps that one delay buffer adds at SS, about
+
+proc clock_cell {inst} {
+  return [expr {[string match clkbuf_* [$inst getName]] || [string match clkdelay* [$inst getName]]}]
+}
+
+# The register clock pins that a net reaches through tree buffers, delay chains and clock gates.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm GCLK]
+    } elseif {[clock_cell $inst]} {
+      set output [$inst findITerm Y]
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    if {[$output getNet] ne "NULL"} { lappend sinks {*}[clock_sinks [$output getNet]] }
+  }
+  return $sinks
+}
+
 proc pin_arrival {pin clock corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {

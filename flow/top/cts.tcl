@@ -330,32 +330,7 @@ estimate_parasitics -placement
 # ahead of it, at most two a round, measured again after legalization, in up to five rounds. The target is the latest
 # leaf of the first round, so that a buffer that adds more than expected does not move it. The banks' taps keep their
 # scheduled offset.
-set delay_cell BUFx4_ASAP7_75t_L
-set delay_unit 22.0                     ;# ps that one buffer adds at SS, about
 set balance_step 12.0
-
-proc clock_cell {inst} {
-  return [expr {[string match clkbuf_* [$inst getName]] || [string match clkdelay* [$inst getName]]}]
-}
-
-# The register clock pins that a net reaches through tree buffers, delay chains and clock gates.
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set output [$inst findITerm GCLK]
-    } elseif {[clock_cell $inst]} {
-      set output [$inst findITerm Y]
-    } else {
-      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      continue
-    }
-    if {[$output getNet] ne "NULL"} { lappend sinks {*}[clock_sinks [$output getNet]] }
-  }
-  return $sinks
-}
 
 proc place_of {inst} {
   set box [$inst getBBox]

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/clocks.tcl
 load_corners 5_route
 set_routing_layers -signal M2-M7 -clock $::env(MIN_CLOCK_LAYER)-M7
 set block [ord::get_db_block]
@@ -14,6 +15,124 @@ if {[catch {extract_for_timing $results/5_route.spef} message]} {
   puts "ECO: no repair, the extraction refused the routed layout ($message)"
   exit
 }
+
+# CLOCK LEAVES ON EXTRACTED WIRES
+# The tree stage balances the trunk's leaves with delay buffers on placement estimates. Routed, the subtrees of the
+# zones under the partitions, in the lower band, come out later than estimated: in run 19 the registers of the zones
+# under partitions 0 and 1, behind two delay buffers each, arrived up to 39 ps after the core clock's mean at SS and
+# 46 ps at TT, and sign-off's port skew (5% of the period from the mean) failed at the scan registers among them. So
+# each delay chain whose registers arrive more than 15 ps after their clock's mean at SS on extracted wires loses one
+# buffer for each delay unit of the excess, at least one, the last of the chain first. The chains ahead of partition
+# pins stay: the partitions' pins arrive late on extracted wires by the wire through the pin strip, and the crossing
+# budgets were closed at that arrival. The changed nets are routed again and the layout is extracted again before the
+# repairs below.
+set rebalance_limit 15.0
+proc top_registers {clock} {
+  global lane_cell bank_cell
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $ref] || $ref eq $lane_cell || $ref eq $bank_cell} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+proc mean_arrival {pins clock} {
+  set step [expr {max(1, [llength $pins] / 24)}]
+  set times {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend times [pin_arrival [lindex $pins $index] $clock slow]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+# The clock of a delay chain, from the trunk buffer ahead of it.
+proc chain_clock {inst} {
+  for {set step 0} {$step < 40} {incr step} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[regexp {^clkbuf_(core|ring)_} [$inst getName] -> name]} { return ${name}_clk }
+  }
+  return ""
+}
+# Each chain of delay buffers, first buffer to last.
+proc delay_chains {} {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkdelay* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match clkdelay* [[$driver getInst] getName]]} continue
+    set chain [list $inst]
+    while {1} {
+      set loads {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
+      }
+      if {[llength $loads] != 1 || ![string match clkdelay* [[lindex $loads 0] getName]]} break
+      set inst [lindex $loads 0]
+      lappend chain $inst
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+proc rebalance_leaves {} {
+  set means {}
+  set plan {}
+  foreach chain [delay_chains] {
+    set clock [chain_clock [lindex $chain 0]]
+    if {$clock eq ""} { error "ECO: no clock found ahead of [[lindex $chain 0] getName]" }
+    set sinks [clock_sinks [[[lindex $chain end] findITerm Y] getNet]]
+    set registers [get_pins [lsearch -all -inline -not -regexp $sinks {^u_lane\d+/}]]
+    if {[llength $registers] < [llength $sinks] || ![llength $registers]} continue
+    if {![dict exists $means $clock]} { dict set means $clock [mean_arrival [top_registers $clock] $clock] }
+    set late [expr {[mean_arrival $registers $clock] - [dict get $means $clock]}]
+    if {$late <= $::rebalance_limit} continue
+    set count [expr {min([llength $chain], 1 + int(($late - $::rebalance_limit) / $::delay_unit))}]
+    puts [format "ECO: %s chain %s, %d buffers, %d registers %.1f ps after the mean at SS: %d buffers removed" $clock \
+      [[lindex $chain 0] getName] [llength $chain] [llength $registers] $late $count]
+    lappend plan {*}[lrange [lreverse $chain] 0 [expr {$count - 1}]]
+  }
+  return $plan
+}
+proc remove_delay_buffers {plan} {
+  set nets {}
+  set names {}
+  foreach inst $plan {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend names [$input getName]
+  }
+  # A chain that loses two buffers merges the net between them into the one ahead, so only nets that remain count.
+  foreach name [lsort -unique $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} { dict set nets $name $net }
+  }
+  return $nets
+}
+
+set rebalance_plan [rebalance_leaves]
+if {[llength $rebalance_plan]} {
+  global_route -start_incremental
+  set rebalanced [remove_delay_buffers $rebalance_plan]
+  dict for {name net} $rebalanced {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/5_eco_clock_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  puts "ECO: [dict size $rebalanced] clock nets routed again"
+  save_stage 5_eco
+  extract_for_timing $results/5_eco_clock.spef
+}
+
 report_clock_slack
 report_hold_slack
 set setup_slack [sta::worst_slack -max]
@@ -137,8 +256,13 @@ proc add_repeaters {} {
 
 # REPAIR
 # Only a miss on extracted wires reopens the routed database. The cells that the repair adds or resizes are placed,
-# and their nets lose their wires and are routed again.
-if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN) || $slew_misses > 0} {
+# and their nets lose their wires and are routed again. A second round follows only where a slew miss or a negative
+# slack is left on the new extraction: in run 20 a net that the first round routed again came out 160 um long and
+# missed the slew limit at one pin.
+for {set round 1} {$round <= 2} {incr round} {
+  set hold_floor [expr {$round == 1 ? $::env(ECO_HOLD_MARGIN) : 0}]
+  if {$setup_slack >= 0 && $hold_slack >= $hold_floor && $slew_misses == 0} break
+  puts "ECO: round $round"
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -178,6 +302,8 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN) || $slew_misses > 
   extract_for_timing $results/5_eco.spef
   report_clock_slack
   report_hold_slack
-  puts [format "ECO: after repair, %d slew and %d load misses" [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
+  set setup_slack [sta::worst_slack -max]
+  set hold_slack [sta::worst_slack -min]
+  set slew_misses [sta::max_slew_violation_count]
+  puts [format "ECO: after repair, %d slew and %d load misses" $slew_misses [sta::max_capacitance_violation_count]]
 }
