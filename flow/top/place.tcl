@@ -80,7 +80,11 @@ for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
 }
 
 # PLACEMENT
-global_placement -timing_driven -density $density
+# Timing-driven placement repairs the netlist twice on its way, at overflows of 0.3 and 0.18, and keeps what it adds.
+# In run 19 those passes left 700 um2 of rebuffer cells, 11% of the top's placed cell area, and the placed
+# utilization came to 54.02%, over the 54% that the specification's target allows. Only the later pass is kept; the
+# design repair after placement then buffers what the wires still need.
+global_placement -timing_driven -keep_resize_below_overflow 0.2 -density $density
 estimate_parasitics -placement
 buffer_ports
 repair_design
