@@ -94,7 +94,7 @@ load_ff = 5
 # The top's skew schedule lists the group, its path and its measured offset.
 [[timing.offset]]
 name = ["u_bank*.u_macro"]
-reason = "the banks' clock pins hang on taps of their own ahead of the subtrees that clock the top's flops, about 71 ps early at SS and 42 ps at FF (run 16), because the bank model asks 50 ps of input hold at every corner and padding its 8 x 144 inputs would near the buffer limit"
+reason = "the banks' clock pins hang on taps of their own ahead of the subtrees that clock the top's flops, about 88 ps early at SS and 51 ps at FF (run 20), because the bank model asks 50 ps of input hold at every corner and padding its 8 x 144 inputs would near the buffer limit"
 
 # SCAN
 [[inserted]]
