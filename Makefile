@@ -222,7 +222,8 @@ scan-top: $(SCAN_TOP_OUT)/$(TOP).v $(SCAN_TOP_OUT)/$(LANE).v
 	status=$$?; grep -h "^FAIL\|^SUMMARY" $(SCAN_TOP_OUT)/shift.log; exit $$status
 
 # Chain 64 (lane 4, partition chain 4) expected one flop longer must fail in the simulation, alone. The trace must
-# fail without the top's chain report, on its floorplan log, which has no stitching lines, and on the partition's.
+# fail without the top's chain report, on its floorplan log, which has no stitching lines, and on the partition's,
+# and where the netlist assigns a scan output from another net, on a copy that assigns it from an undriven one.
 scan-top-selftest: $(SCAN_TOP_OUT)/$(TOP).v $(SCAN_TOP_OUT)/$(LANE).v
 	$(call scan_top_chains,$(BUILD)/$(TOP)/3_place.log,$(LANE_OUT)/3_place.log,$(SCAN_TOP_OUT)/chains_long.f,--offset 64:1)
 	@if $(call simulate_netlist,$(SCAN_TOP_FILES),scan_shift_tb,$(SCAN_MODELS),$(SCAN_TOP_OUT)/chains_long.f,$(SCAN_TOP_OUT)/shift_long.log); then \
@@ -237,6 +238,13 @@ scan-top-selftest: $(SCAN_TOP_OUT)/$(TOP).v $(SCAN_TOP_OUT)/$(LANE).v
 	    echo "selftest: the trace passed with $$reports as chain reports"; exit 1; fi; \
 	  grep -h "^FAIL" $(SCAN_TOP_OUT)/unread.log; \
 	done
+	@if grep -q "^ *assign scan_out" $(BUILD)/$(TOP)/6_final.v; then \
+	  sed -E 's/^( *assign scan_out\[[0-9]+\] = )[^;]+;/\1no_such_net;/' $(BUILD)/$(TOP)/6_final.v > $(SCAN_TOP_OUT)/unassigned.v; \
+	  if python3 scripts/scan_chains.py --netlist $(SCAN_TOP_OUT)/unassigned.v --report $(BUILD)/$(TOP)/3_place.log \
+	      --block $(LANE_OUT)/6_final.v:$(LANE_OUT)/3_place.log --out $(SCAN_TOP_OUT)/chains_unread.f > $(SCAN_TOP_OUT)/unread.log; then \
+	    echo "selftest: the trace passed with a scan output assigned from an undriven net"; exit 1; fi; \
+	  grep -h "^FAIL" $(SCAN_TOP_OUT)/unread.log; \
+	else echo "selftest: no scan output is assigned in this netlist, so the assignment case did not run"; fi
 	@echo "selftest: the scan shift of the top failed as expected on every bad input"
 
 # SIGN-OFF, EARLY CHECKS

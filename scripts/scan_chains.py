@@ -10,6 +10,8 @@ PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;"
 INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()]*?)\s*\)")
 BIT = re.compile(r"\\\S+|[^,\s]+")
+# A continuous assignment joins two nets, as the netlist writer does where a port's net has another name.
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.MULTILINE)
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
 
@@ -81,6 +83,8 @@ class Netlist:
             for pin, net in pins.items():
                 if pin in OUTPUT_PINS and net:
                     self.add_driver(net, (cell, name, pins, pin, 0))
+        for target, source in ASSIGN.findall(text):
+            self.add_driver(target.strip(), ("assign", "assign", {"A": source.strip()}, "Y", 0))
         if not self.drivers:
             fail(f"no cell instances found in {path}")
         if "scan_out" not in self.ports or "scan_in" not in self.ports:
@@ -117,6 +121,8 @@ class Netlist:
                 passes.append((name, bit, len(inner_flops) + sum(count for _, _, count in inner_passes)))
                 inversions += inner_inversions
                 net = pin_bits(pins.get("scan_in", ""), block.ports["scan_in"][1], f"{name}.scan_in")[bit]
+            elif cell == "assign":
+                net = pins["A"]
             elif cell.startswith("SDFH"):
                 flops.append(name)
                 inversions += 1
