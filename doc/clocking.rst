@@ -189,9 +189,9 @@ Clock            Entry                        Tree                              
                                               top's flops
 ``lane<i>_clk``  upper edge over partition i  one top buffer in the upper band, then the         350 ps    80 ps
                                               partition's own tree
-``ring_clk``     left end, with the ring data     a chain of buffers to the die's centre, then a     1000 ps   100 ps
-                 along the lower band, node by    trunk like the core's
-                 node
+``ring_clk``     left end, with the ring data a chain of buffers to the die's centre, then a     1000 ps   100 ps
+                 along the lower band, node   trunk like the core's
+                 by node
 ================ ============================ ================================================== ========= ======
 
 The core insertion includes the partition's own tree below its pin. The skew target leaves out the scheduled
@@ -250,11 +250,15 @@ in the lower band and lets the tree builder clock only the flops below them.
   builder balances each tap's subtree alone, and the depths of the subtrees differ from one buffer (a zone with one
   flop) to three and more (the central taps, the gated ring registers). Without this step a change of the grid's
   vias alone moved the core skew from 50 to 116 ps.
+* On extracted wires, the ECO stage takes delay buffers out again where a chain's registers arrive more than 15 ps
+  after their clock's mean at SS: the zones under the partitions, in the lower band, are routed longer than the
+  estimates that the balancing read, and in run 19 their scan registers stood 45.5 ps after the mean at TT, over the
+  5% of the period that the registers of the port budgets may deviate (run records 19 and 20).
 * Each bank pair has a tap of its own in its channel, with no subtree below it. This gives the bank group its
   offset.
 * Each lane clock has one BUFx12 in the upper band over the partition's ``lane_clk`` pin.
 
-The figures below are from the final layout of run 16 on the flow's extraction (``make final-top``,
+The figures below are from the final layout of run 21 on the flow's extraction (``make final-top``,
 ``reports/6_final_clock.tsv``, judged by ``make check-clock-tree-top``), timed with the partition's own Liberty. A
 partition counts with its own mean tree added to the arrival at its pin. Skew is taken over the top's registers and
 the partitions, the bank group apart.
@@ -262,15 +266,15 @@ the partitions, the bank group apart.
 =============== ====== ============= ======== =============================================
 Clock           Corner Insertion     Skew     Note
 =============== ====== ============= ======== =============================================
-``core_clk``    SS     357 ps        63 ps    banks 71 ps early
-``core_clk``    FF     219 ps        56 ps    banks 42 ps early
+``core_clk``    SS     361 ps        50 ps    banks 88 ps early
+``core_clk``    FF     219 ps        44 ps    banks 51 ps early
 ``lane<i>_clk`` SS     184 ps        22 ps    one top buffer, the partition's own skew
 ``lane<i>_clk`` FF     108 ps        14 ps
-``ring_clk``    SS     512 ps        52 ps
-``ring_clk``    FF     319 ps        51 ps
+``ring_clk``    SS     520 ps        54 ps
+``ring_clk``    FF     325 ps        52 ps
 =============== ====== ============= ======== =============================================
 
-At the clock-tree stage, on placement estimates, the core skew is 31 ps and the ring's 41 ps. On extracted wires the
+At the clock-tree stage, on placement estimates, the core skew is 28 ps and the ring's 45 ps. On extracted wires the
 partitions' pins arrive 40 to 45 ps after the top's flops of the same clock, because the wire from a pair buffer to a
 partition pin runs through the pin strip and is longer routed than estimated. Before the balancing step the core skew
 ranged from 50 to 116 ps with small changes of placement, and the ring clock's plain tree spread 269 ps at SS in run

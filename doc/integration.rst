@@ -1,0 +1,287 @@
+==============================
+Bongo-TRG integration notes
+==============================
+
+Bongo-TRG is one hard block, ``bongo_trg``, with eight copies of the lane partition ``trg_lane`` and eight bank
+macros (``fakeregfile_128x64``) inside. The chip places it as a macro, supplies it through flip-chip bumps on M9 and
+connects its signal pins at the die edges. These notes give what the chip team needs for that. The functions behind
+the ports are in the Bongo-TRG specification, the ports themselves in the Bongo-TRG interface, and the derivations of
+outline, bands, grid and bumps in the Bongo-TRG top floorplan and the Partition floorplan notes.
+
+Figures name the run in ``runs/`` that made them. Run 22, the release run from a clean checkout of commit a138edf,
+built the final layouts of both levels, signed both off whole, built the views below from them and read them back.
+
+Views
+=====
+
+``make views THREADS=4`` writes the hand-off of each level from its final database into ``build/views/LEVEL/``.
+The top's views rest on the partition's, which are the ones that the top was built and signed off with.
+
+=========================== =================================================================================
+File                        Content
+=========================== =================================================================================
+``LEVEL.gds``               the final GDS; the top's holds the partition's GDS, and the banks stay empty cells
+``LEVEL.lef``               abstract with the signal and supply pins, and the layers that the level uses closed
+                            over the outline (M1 to M5 in the partition, M1 to M9 at the top)
+``LEVEL_SS.lib``, ``_TT``,  timing model at each corner, one session a corner, with the port budgets' arcs and
+``_FF``                     the clock pins' tree delays
+``LEVEL.v``                 netlist without supply pins, fillers and taps left out
+``LEVEL.pg.v``              netlist with supply pins and every cell
+``LEVEL_SS.spef``, ``_TT``, parasitics at sign-off's three corners
+``_FF``
+``LEVEL.func.sdc``,         constraints of each mode, as the final netlist and SPEF resolve them
+``LEVEL.shift.sdc``
+=========================== =================================================================================
+
+The SPEF is sign-off's own extraction of the final layout, copied, and ``make views`` stops unless the level's last
+sign-off run judged the layout that is in the build folder. The kit has one set of extraction rules, so the three
+corners are one extraction under three names. The flow's own extraction is not used (``6_final.spef`` of each
+level). Sign-off sets the via resistances before it extracts, and the flow's extraction takes them from the
+technology LEF, which has none. On the partition the flow's file also holds 11% more net capacitance (10.60 against
+9.53 pF) and 2% less resistance (measured on the partition of run 12, whose sign-off figures runs 19 to 22 repeat).
+Every signed figure rests on sign-off's file.
+
+The Liberty models are written from the functional constraints without the port drivers, which the model would
+otherwise count into every arc, and without the case analysis on ``scan_en``, so that the scan ports keep their
+arcs. The timing model leaves out path exceptions given with ``-through`` or ``-to``, so the bounds of the clock
+crossings are not in it, and the model can be tighter than the block there. The top's models are an estimate,
+because the banks inside have a typical view only (`Banks`_). Each of them says so in a comment at its head.
+
+The port budgets count from the mean clock arrival at the block's registers (`Clocks`_). The SDC holds them as
+``-reference_pin`` on the register that sign-off found nearest that mean at SS. At FF sign-off takes the register
+nearest the FF mean, so a session at FF on these files can differ from sign-off by a few ps. The SDC also carries the
+port drivers and loads that sign-off assumed.
+
+``make views-check`` reads the netlist, SPEF and SDC of each level into a fresh session, with the partition's Liberty
+as its cells at the top, and compares worst setup and hold in both modes at SS and FF with sign-off (run 22):
+
+========== ====== ====== ================ ================ ===============
+Level      Mode   Corner Setup, views     Hold, views      Largest gap
+========== ====== ====== ================ ================ ===============
+trg_lane   func   SS     +49.5 ps         +18.7 ps         0.0 ps
+trg_lane   func   FF     +78.5 ps         +9.2 ps          1.2 ps, setup
+trg_lane   shift  SS     +392.9 ps        +18.7 ps         0.0 ps
+trg_lane   shift  FF     +493.9 ps        +9.2 ps          0.0 ps
+bongo_trg  func   SS     +49.8 ps         +20.3 ps         0.0 ps
+bongo_trg  func   FF     +350.8 ps        +11.1 ps         0.0 ps
+bongo_trg  shift  SS     +312.5 ps        +20.3 ps         0.0 ps
+bongo_trg  shift  FF     +565.6 ps        +11.1 ps         0.0 ps
+========== ====== ====== ================ ================ ===============
+
+A session must read the flops' Liberty without the condition that the kit puts on the clock gates' clock arc, as
+sign-off does. With the kit's own files and the test enable held at 1, the registers behind the gates drop out of the
+mean arrival in shift (5,585 of the core clock's 6,442 registers counted at the top, run 14), and the port budgets
+move.
+
+Outline and pins
+================
+
+The die is 526.608 x 87.75 um, 46,209.9 um2 (Bongo-TRG specification, section RTL freeze). The views describe it in
+R0, with the origin at its lower left corner. The core leaves one row of 0.27 um at the lower and upper edges and none
+at the ends. The LEF closes M1 to M9 over the whole outline and opens M4 and M5 around each edge pin by one spacing,
+so the chip routes to a pin from outside the outline on the pin's own layer and never over the block.
+
+Signal pins stand on M5 on the lower and upper edges and on M4 at the two ends, at least two tracks apart. The
+positions below are the pin centres in the views' LEF (run 22), along the edge.
+
+=============================== ======== ===== ====================== ===================== ======================
+Ports                           Edge     Layer Place (um)             Budget, func (ps)     Timed to
+=============================== ======== ===== ====================== ===================== ======================
+``lane<i>_clk``                 upper    M5    over partition i,      clock                 --
+                                               18.108 for lane 0,
+                                               then 46.656 a lane,
+                                               358.044 for lane 4
+``lane<i>_sym[63:0]``           upper    M5    24 um over partition   input 450 max, 30 min ``lane<i>_clk`` at its
+                                               i (lane 0: 9.4 to                            port
+                                               33.5)
+``lane<i>_rst_n``               upper    M5    over partition i       800 max, no hold      asynchronous
+``core_clk``                    lower    M5    268.092                clock                 --
+``core_rst_n``                  lower    M5    253.212                800 max, no hold      asynchronous
+``trig_event[47:0]``,           lower    M5    247.4 to 279.2         output 400 max, 0 min ``core_clk``, mean
+``trig_strobe``                                                                             arrival
+``ring_clk``                    left     M4    y = 3.996              clock                 --
+``ring_rst_n``                  left     M4    y = 3.036              800 max, no hold      asynchronous
+``ring_in_data``,               left     M4    y = 3.13 to 3.90       input 2000 max, 0 min ``ring_clk``, mean
+``ring_in_frame``                                                                           arrival
+``ring_out_data``,              right    M4    y = 3.23 to 4.00       output 2000 max,      ``ring_clk``, mean
+``ring_out_frame``                                                    0 min                 arrival
+``scan_en``                     lower    M5    224.028                held in each mode     see `Scan`_
+``scan_in``, ``scan_out``,      lower    M5    20.2 to 452.4, each    300 max; 30 min in,   core (0 to 16) or ring
+chains 0 to 19                                 under the flop it      0 min out             (17 to 19), mean
+                                               meets                                        arrival
+``scan_in``, ``scan_out``,      lower    M5    under partition i      300 max; 30 min in,   lane i (first seven),
+chains 20 + 10i to 29 + 10i                    (lane 0: 10.9 to 34.8) 0 min out             core (two), ring
+                                                                                            (last), mean arrival
+=============================== ======== ===== ====================== ===================== ======================
+
+The budgets are the delays outside the block, as the constraints set them, with a clock edge at 0. An input budget
+of 450 ps max and 30 ps min means that the data may change from 30 ps to 450 ps after the clock edge at the reference.
+The lane symbols count from the edge at the lane clock's port. Every other budget counts from the mean arrival of its
+clock at the block's registers, which the chip's tree balances against. In shift mode the scan ports have 3,000 ps,
+the resets are bounded at 5,000 ps, and the other budgets stay as in the table. The constraints assume that a
+``BUFx8_ASAP7_75t_R`` drives each clock port, a ``BUFx4_ASAP7_75t_R`` every other input, and 5 fF on each output.
+
+Clocks
+======
+
+All clocks are asynchronous to each other, and the block neither divides nor multiplexes any of them (Clocking,
+latency and power, section Crossings). The chip delivers each at its port:
+
+================= ============ ========== ============ ================== ================== ==================
+Clock             Source       Period,    Uncertainty, Tree in the views, Tree in the views, Mean arrival,
+                               func       setup / hold SS (ps)            FF (ps)            SS / FF (ps)
+================= ============ ========== ============ ================== ================== ==================
+``core_clk``      chip PLL     888.9 ps   26.7 / 8 ps  230 to 379         132 to 235         318 / 183
+``lane<i>_clk``   forwarded    1,000 ps   30 / 8 ps    111 to 194         68 to 117          --
+                  with the
+                  lane data
+``ring_clk``      host         4,000 ps   120 / 8 ps   463 to 541         278 to 345         480 / 285
+================= ============ ========== ============ ================== ================== ==================
+
+The tree delays are the top's Liberty views' shortest and longest clock-tree paths from the port at 20 ps of input
+slew, with the 5% derates (run 22). They take the partitions' own trees into account. The mean arrival is
+sign-off's, over the top's own registers (run 22). The banks are clocked about 88 ps early at SS on purpose, and the
+ring clock's trunk holds its registers within 54 ps at SS (Clocking, latency and power, section Clock trees and skew
+schedule).
+
+The core clock's tree in the chip should reach ``core_clk`` earlier than the chip's own registers on the trigger bus
+by the mean arrival, because the trigger budgets count from it. The lane symbols are timed at the lane clock's port,
+so the chip only has to keep each lane's forwarded clock and symbols within the 450 ps and 30 ps of the budget. In
+shift mode the tester drives every clock port at 10 ns, with 300 ps of setup uncertainty.
+
+Resets
+======
+
+Each reset is active low and asynchronous, with synchronous release in every instance that uses it (Bongo-TRG
+specification, section Resets). The chip may assert any of them alone and in any order.
+
+=================== ====================================================================================
+Reset               What it does alone
+=================== ====================================================================================
+``lane<i>_rst_n``   restarts lane i's decode, alignment, descrambler and buffer write side and clears both
+                    buffer pointers. The top then flushes and deskews again. A flit whose share the lane
+                    lost is discarded without an event, and the lane's shadow registers reload.
+``core_rst_n``      restarts the core logic of the top and of every partition. ``trig_strobe`` is low from
+                    the first core edge after assertion, node 8's shadows reload, and the first event after
+                    release carries ``resync``.
+``ring_rst_n``      returns every node's staging registers to their reset values, which the shadows then
+                    load, so the patterns are disabled. Frames during reset are ignored.
+=================== ====================================================================================
+
+A reset reaches its synchronizers within 800 ps of its port in functional mode, and within 5 ns in shift. It has no
+hold check. The partitions and the top may leave the core reset one cycle apart, which no interface between them
+notices.
+
+Configuration ring
+==================
+
+The ring runs on ``ring_clk`` from ``ring_in`` at the left end through nodes 0 to 3 (lanes 0 to 3), node 8 (the
+top's trigger core in the central region) and nodes 4 to 7 (lanes 4 to 7) to ``ring_out`` at the right end. Each node
+registers the ring twice, so a byte takes two ring cycles a node and 18 from ``ring_in`` to ``ring_out``.
+
+A frame is three consecutive bytes with ``frame`` high: the command (bit 7 write, bits 3 to 0 the node, 15 for every
+node), the register address and the data. Frames need at least one idle cycle between them. A read returns the value
+in the third byte of the frame at ``ring_out``. The ring reset travels with the data, node by node, and the host may
+drive the first byte of a frame from the third rising edge of ``ring_clk`` after it releases ``ring_rst_n``. Commit
+and busy are described in the Bongo-TRG specification, section Configuration ring, and the registers in the Bongo-TRG
+interface, section Ring registers.
+
+Scan
+====
+
+The block has 100 chains, each within one clock domain, so none needs a lockup latch (Clocking, latency and power,
+section Scan). The lengths are those that ``make scan-top`` traced through the final netlists and shifted (run 22).
+
+============================= =========== =============== ======================================================
+Chains                        Domain      Flops           Note
+============================= =========== =============== ======================================================
+0 to 15                       core        379 each        top
+16                            core        373             top
+17, 18, 19                    ring        330, 330, 328   top
+20 + 10i to 25 + 10i          lane i      379 each        partition i
+26 + 10i                      lane i      374             partition i
+27 + 10i, 28 + 10i            core        219 each        partition i
+29 + 10i                      ring        43              partition i
+============================= =========== =============== ======================================================
+
+The scan flops have an inverting output only, so a chain of odd length inverts from ``scan_in`` to ``scan_out``.
+Shift runs at 10 ns on every clock port. A full load takes 379 shift cycles.
+
+``scan_en`` is held at 0 in functional mode and at 1 in shift by case analysis, so the constraints do not time its
+switching. The Liberty views keep its arcs, and over their range of slews they ask it to be stable:
+
+====== ============================================ ==============================
+Corner Setup before a clock edge                    Hold after a clock edge
+====== ============================================ ==============================
+SS     up to 1,499 ps (lane 6), 1,115 ps (core),    up to 463 ps (ring), 295 ps
+       957 ps (ring)                                (core)
+FF     up to 781 ps (lane 6), 580 ps (core),        up to 279 ps (ring), 178 ps
+       465 ps (ring)                                (core)
+====== ============================================ ==============================
+
+The figures are the largest values of the constraint tables of ``scan_en`` in the top's Liberty views (run 22), over
+all slews. At a 10 ns shift clock they leave the test controller most of a cycle to switch it.
+
+Power
+=====
+
+The block has one supply, VDD at 0.7 V (0.63 V at SS), and VSS. It is fed from flip-chip bumps on M9 in two rows, at
+18.875 and 68.875 um from the lower edge. Along a row they stand 25 um apart from x = 13.304 to 513.304 and alternate
+VDD and VSS, and the second row starts on the other rail. Each rail so has 21 bumps on a staggered 50 um grid, with
+pads 16 um wide (Bongo-TRG top floorplan, section Bumps). A bump feeds every M9 strap of its rail that lies whole
+under its pad, at points 2 um apart along the pad's height, 392 feed points for each rail, and those strap pieces are
+the supply pins of the LEF. The grid's M8 and M9 straps are 2 um wide at a pitch of 6 um for each rail.
+``build/bongo_trg/bumps.csv`` lists the sites.
+
+The static IR drop may take 3% of the supply on each rail, 2.5% (17.5 mV) at the top and 0.5% (3.5 mV) in the
+partition. Sign-off judges it from ideal supplies at the feed points, so the drop in the package and the chip's
+bump array is the chip's, outside those 3%.
+
+=========== =============== ============ ==================================================
+Level       Share           Measured     Run
+=========== =============== ============ ==================================================
+bongo_trg   2.5%, 17.5 mV   VDD 1.78%,   run 22, at the banks' pins (``u_bank7`` and ``u_bank2``)
+                            VSS 1.91%
+trg_lane    0.5%, 3.5 mV    VDD 0.23%,   run 22, fed at the 143 VDD and 154 VSS points where the top's via
+                            VSS 0.17%    stacks land on its M5 supply pins
+=========== =============== ============ ==================================================
+
+The block draws 135.9 mW at TT on the workload run (run 22), with each partition counted at the 5.02 mW of its own
+run and each bank at the 3.5 mW of the locked limits. The two levels' worst drops add up to 2.08% of the 3% (VSS),
+which leaves 0.92%, 6.4 mV, unused inside the block. Activity comes from a run without cell delays, so glitch
+power is left out.
+
+Banks
+=====
+
+The banks are the kit's ``fakeregfile_128x64`` with the kit's LEF and a Liberty model at the typical corner only. What
+that leaves out:
+
+* SS and FF timing. The top's constraints give the banks a 10% derate on cell delay and checks, both ways, at every
+  corner, and the top's Liberty views are estimates for that reason.
+* A layout. Each bank is an empty cell in the GDS, so DRC and LVS see only its LEF pins and obstructions.
+* Power beyond the locked 3.5 mW a bank, and so the true drop at the banks' pins, where the top's drop is worst.
+* A simulation model with the macro's ports. The kit's Verilog model has one port, against the two of its LEF and
+  Liberty, so the testbench and the gate-level runs use the project's own model (``rtl/macro/fakeregfile_128x64.sv``).
+
+The bank's 50 ps of input hold at every corner is met by clocking the banks early (Clocking, latency and power,
+section Clock trees and skew schedule), and it comes from the same typical model.
+
+Not signed off
+==============
+
+Nothing is open: both levels pass the sign-off command whole with nothing pending, and every own check passes
+(run 22). What the figures rest on, and what no check covers:
+
+* The banks' typical-only model and missing layout (`Banks`_): their timing at SS and FF, their power beyond 3.5 mW,
+  the drop inside them, and DRC and LVS inside their outlines.
+* The DRC deck ran on 96 of the top's 477 windows and 36 of the partition's 45, as sign-off samples them; the other
+  windows were not checked.
+* LVS traces the GDS's metal and vias to the cells' pins; the kit has no LVS deck, so no device was extracted, and the
+  partitions are traced to their pins at the top.
+* The static IR drop is judged with ideal supplies at the feed points; dynamic drop and electromigration were not
+  analysed.
+* The hand-off LEF abstracts and the netlists with supply pins were written from the signed databases, and no layout
+  tool, design-rule check or LVS has read them back; the read-back covers the netlists, SPEF and SDC.
+* The tightest margin is the top's hold at FF, +1.6 ps at ``scan_in[89]`` into partition 6's ring-domain scan chain,
+  against a 30 ps minimum input budget; flat timing gives that path +12.1 ps.
