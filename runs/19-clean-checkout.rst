@@ -3,8 +3,8 @@
 ==========================================================
 
 ``make -k signoff THREADS=12`` in a clean clone of commit 520b3a8 with an empty build folder, the first time that
-the whole hierarchy was built in one run from nothing. It took 75 minutes: the partition through sign-off in 20, the
-top's flow in 10, its sign-off run in 36, then the own checks, the hand-off views and their read-back.
+the whole hierarchy was built in one run from nothing. It took 65 minutes: the partition through sign-off in 9, the
+top's flow in 6, its sign-off run in 36, then the own checks, the hand-off views and their read-back in 15.
 
 A first attempt at commit 6500004 stopped at the top's placement, which found no top cells
 (``GPL-0136 No placeable instances``): the floorplan's rule named the top's netlist only where it already existed,
