@@ -444,8 +444,8 @@ views-$(LANE): $(foreach corner,$(VIEW_CORNERS),$(call view_kit_libs,$(corner)))
 	@for corner in $(VIEW_CORNERS); do \
 	  cp $(BUILD)/signoff/$(LANE)/parasitics/$$corner.spef $(call view_folder,$(LANE))/$(LANE)_$$corner.spef; done
 	$(call layout,flow/views/physical.tcl,$(VIEW_WORK)/$(LANE)/physical.log,$(call view_env,$(LANE)))
-	@for mode in $(VIEW_MODES); do \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory view-sdc-$(LANE).$$mode || exit 1; done
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory view-sdc-$(LANE).$$mode.$$corner || exit 1; done; done
 	@ls $(call view_folder,$(LANE))
 
 # The banks have no layout, so they stay empty cells in the GDS.
@@ -461,8 +461,8 @@ views-$(TOP): views-$(LANE)
 	python3 flow/lane/abstract_edges.py $(call view_folder,$(TOP))/$(TOP).lef
 	@for corner in $(VIEW_CORNERS); do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory view-model-$$corner || exit 1; done
-	@for mode in $(VIEW_MODES); do \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory view-sdc-$(TOP).$$mode || exit 1; done
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory view-sdc-$(TOP).$$mode.$$corner || exit 1; done; done
 	@ls $(call view_folder,$(TOP))
 
 # One session a corner, from the functional constraints.
@@ -471,31 +471,33 @@ view-model-%:
 	$(call layout,flow/views/model.tcl,$(VIEW_WORK)/$(TOP)/model_$*.log,$(call view_env,$(TOP)) VIEW_CORNER=$* \
 	  SDC_FILE=constraints/$(TOP).func.sdc LIB_FILES="$(call view_libs,$(TOP),$*)" VIEW_TYPICAL_ONLY=$(BANK))
 
-# The SDC of each mode is written at SS, where the reference pins of the port budgets are those of sign-off's slow
-# corner.
+# The SDC of each mode is written at each corner, LEVEL.MODE.CORNER.sdc. A port budget counts from the register
+# nearest its clock's mean arrival, which sign-off chooses at each corner apart: in run 21 the top's SS choice, read
+# at FF, put an output budget 9.6 ps off sign-off's FF figure.
 view-sdc-%:
-	@mkdir -p $(VIEW_WORK)/$(basename $*)
-	$(call view_session,flow/views/constraints.tcl,$(VIEW_WORK)/$(basename $*)/constraints$(suffix $*).log, \
-	  $(call view_env,$(basename $*)) VIEW_MODE=$(subst .,,$(suffix $*)) VIEW_CORNER=SS \
-	  SDC_FILE=constraints/$*.sdc LIB_FILES="$(call view_libs,$(basename $*),SS)" VIEW_LEFS="$(call view_lefs,$(basename $*))")
+	@mkdir -p $(VIEW_WORK)/$(call check_word,$*,1)
+	$(call view_session,flow/views/constraints.tcl,$(VIEW_WORK)/$(call check_word,$*,1)/constraints.$(call check_word,$*,2).$(call check_word,$*,3).log, \
+	  $(call view_env,$(call check_word,$*,1)) VIEW_MODE=$(call check_word,$*,2) VIEW_CORNER=$(call check_word,$*,3) \
+	  SDC_FILE=constraints/$(call check_word,$*,1).$(call check_word,$*,2).sdc \
+	  LIB_FILES="$(call view_libs,$(call check_word,$*,1),$(call check_word,$*,3))" VIEW_LEFS="$(call view_lefs,$(call check_word,$*,1))")
 
 # VIEWS READ-BACK
 # Each level's netlist, SPEF and SDC, with the partition's Liberty views as its cells at the top, in a fresh session for
-# each mode at SS and FF, against the worst slacks of the level's sign-off run. The SDC fixes each budget's reference
-# pin as sign-off chose it at SS, and at FF sign-off may choose another register near the mean arrival, a few ps
-# away. The tolerance of 5 ps covers that and stays under the smallest signed margin, the partition's 9.2 ps of hold
-# at FF (run 12).
+# each mode at SS and FF with that corner's SDC, against the worst slacks of the level's sign-off run. The SDC of each
+# corner fixes each budget's reference pin as sign-off chose it at that corner, so the figures should agree to the
+# rounding of the reports. The tolerance of 1 ps stays under the smallest signed margin, the top's 1.6 ps of hold at
+# FF (run 21).
 VIEWS_CHECK_OUT := $(VIEWS_OUT)/check
-VIEWS_TOLERANCE := 5
+VIEWS_TOLERANCE := 1
 VIEW_CHECK_RUNS := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,$(level).$(mode).$(corner))))
 check_word = $(word $(2),$(subst ., ,$(1)))
 check_netlist = $(call view_folder,$(1))/$(1).v
 check_spef = $(call view_folder,$(1))/$(1)_$(2).spef
-check_sdc = $(call view_folder,$(1))/$(1).$(2).sdc
+check_sdc = $(call view_folder,$(1))/$(1).$(2).$(3).sdc
 check_env = DESIGN_NAME=$(call check_word,$(1),1) CHECK_MODE=$(call check_word,$(1),2) CHECK_CORNER=$(call check_word,$(1),3) \
 	CHECK_OUT=$(VIEWS_CHECK_OUT)/$(1) CHECK_NETLIST=$(call check_netlist,$(call check_word,$(1),1)) \
 	CHECK_SPEF=$(call check_spef,$(call check_word,$(1),1),$(call check_word,$(1),3)) \
-	CHECK_SDC=$(call check_sdc,$(call check_word,$(1),1),$(call check_word,$(1),2)) \
+	CHECK_SDC=$(call check_sdc,$(call check_word,$(1),1),$(call check_word,$(1),2),$(call check_word,$(1),3)) \
 	CHECK_LEFS="$(call view_lefs,$(call check_word,$(1),1))" \
 	LIB_FILES="$(call view_libs,$(call check_word,$(1),1),$(call check_word,$(1),3))"
 views_compare = python3 scripts/views_check.py compare --check $(1) --signoff $(BUILD)/signoff --runs $(2) \
@@ -522,9 +524,9 @@ views-check-selftest:
 	@rm -rf $(VIEWS_SELFTEST) && mkdir -p $(VIEWS_SELFTEST)
 	@awk '/^\*D_NET/ && !dropped { dropped = 1; skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
 	  $(call check_spef,$(LANE),SS) > $(VIEWS_SELFTEST)/dropped.spef
-	@sed 's/-name core_clk -period 888.9000 /-name core_clk -period 788.9000 /' $(call check_sdc,$(LANE),func) \
+	@sed 's/-name core_clk -period 888.9000 /-name core_clk -period 788.9000 /' $(call check_sdc,$(LANE),func,SS) \
 	  > $(VIEWS_SELFTEST)/short.sdc
-	@! cmp -s $(call check_sdc,$(LANE),func) $(VIEWS_SELFTEST)/short.sdc || { echo "selftest: no core clock to shorten"; exit 1; }
+	@! cmp -s $(call check_sdc,$(LANE),func,SS) $(VIEWS_SELFTEST)/short.sdc || { echo "selftest: no core clock to shorten"; exit 1; }
 	@for case in "dropped check_spef=$(VIEWS_SELFTEST)/dropped.spef|^FAIL  1 loaded drivers without parasitics" \
 	  "missing check_sdc=$(VIEWS_SELFTEST)/missing.sdc|missing input CHECK_SDC"; do \
 	  set -- $${case%%|*}; \

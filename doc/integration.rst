@@ -29,8 +29,10 @@ File                        Content
 ``LEVEL.pg.v``              netlist with supply pins and every cell
 ``LEVEL_SS.spef``, ``_TT``, parasitics at sign-off's three corners
 ``_FF``
-``LEVEL.func.sdc``,         constraints of each mode, as the final netlist and SPEF resolve them
-``LEVEL.shift.sdc``
+``LEVEL.func.SS.sdc`` and   constraints of each mode at each corner, as the final netlist and SPEF resolve them
+``_TT``, ``_FF``,
+``LEVEL.shift.SS.sdc`` and
+``_TT``, ``_FF``
 =========================== =================================================================================
 
 The SPEF is sign-off's own extraction of the final layout, copied, and ``make views`` stops unless the level's last
@@ -48,9 +50,10 @@ crossings are not in it, and the model can be tighter than the block there. The 
 because the banks inside have a typical view only (`Banks`_). Each of them says so in a comment at its head.
 
 The port budgets count from the mean clock arrival at the block's registers (`Clocks`_). The SDC holds them as
-``-reference_pin`` on the register that sign-off found nearest that mean at SS. At FF sign-off takes the register
-nearest the FF mean, so a session at FF on these files can differ from sign-off by a few ps. The SDC also carries the
-port drivers and loads that sign-off assumed.
+``-reference_pin`` on the register that sign-off found nearest that mean, and that register differs from corner to
+corner, so each corner has its own file: read at FF, the SS file put an output budget of the top 9.6 ps off
+sign-off's FF figure (run 21). Use the file of the corner being timed. The SDC also carries the port drivers and loads
+that sign-off assumed.
 
 ``make views-check`` reads the netlist, SPEF and SDC of each level into a fresh session, with the partition's Liberty
 as its cells at the top, and compares worst setup and hold in both modes at SS and FF with sign-off (run 22):

@@ -16,11 +16,11 @@ link_design $design
 
 # CONSTRAINTS
 # The port budgets count from the mean clock arrival on the routed trees, so the SDC is read on the extracted wires
-# and written back with the reference pins that it found. The SPEF is read again after the constraints, so that the
-# port loads count.
+# with the corner's libraries and written back with the reference pins that it found there. The SPEF is read again
+# after the constraints, so that the port loads count.
 set ::clock_tree_built 1
 read_spef $spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $spef
-write_sdc -no_timestamp $out/$design.$::env(VIEW_MODE).sdc
+write_sdc -no_timestamp $out/$design.$::env(VIEW_MODE).$::env(VIEW_CORNER).sdc
