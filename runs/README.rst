@@ -25,6 +25,17 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
 12   trg_lane    4148573      sign-off     +49.5 / +264  0            +9.2       0     0            2,102 um2
 13   bongo_trg   5544d6e      sign-off     +71.1 / +141  0            +6.6       0     4            clock slew 94.5 ps
 14   bongo_trg   3ee68b5      sign-off     +49.8 / +140  0            +11.1      0     5            55.5%, skew 50 ps
+15   bongo_trg   ac64a7a      sign-off     +11.8         0            +6.6       0     --           IR 1.76% / 1.87%
+16   bongo_trg   587a29b      final        --            --           --         0     5            skew 63 ps, M3 strip
+19   trg_lane    520b3a8      sign-off     +49.5         0            +9.2       0     0            clean checkout, PASS
+19   bongo_trg   520b3a8      sign-off     +19.1         0            +10.3      0     5            port skew 45.5 ps
+20   bongo_trg   2fd2578      final        +47.0 (ECO    0            --         0     4            53.58% placed
+                                           entry)
+21   trg_lane    8e7490b      sign-off     +49.5 / +271  0            +9.2       0     0            PASS
+21   bongo_trg   8e7490b      sign-off     +53.8 / +160  0            +1.6       0     4            PASS; scan trace
+                                                                                                      stopped
+22   trg_lane    d073db4      sign-off     +49.5 / +271  0            +9.2       0     0            PASS, release 1.0
+22   bongo_trg   d073db4      sign-off     +53.8 / +160  0            +1.6       0     4            PASS, release 1.0
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
@@ -43,7 +54,16 @@ Records:
 * ``12-region-groups.rst``
 * ``13-clock-slew-aim.rst``
 * ``14-final-pass.rst``
+* ``15-top-grid-ir.rst``: the top's grid and static IR drop (runs 14, 15 and 19)
+* ``16-stack-landings.rst``: the via stacks over the partitions and DRC at the top (runs 14, 15, 16 and 19)
+* ``17-eco-repeaters.rst``: repeaters of the ECO at their planned points (runs 14, 15 and 19)
+* ``18-clock-trunks.rst``: the ring clock's trunk, balanced trunk leaves and flat timing (runs 14, 15, 16 and 19)
+* ``19-clean-checkout.rst``: the first whole run from a clean checkout
+* ``20-late-leaves-utilization.rst``: delay buffers out of late leaves on extracted wires, placed utilization
+* ``22-release.rst``: the release run (run 21 at 8e7490b and run 22 at d073db4)
+* ``22-views-readback.rst``: the hand-off views of the release run and their read-back
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement,
-run 04) and ``bongo_trg_final.png`` (routed top, run 14), with the partitions drawn as abstracts.
+run 04) and ``bongo_trg_final.png`` (routed top, run 22, drawn by ``make image-top``), with the partitions drawn as
+abstracts.
