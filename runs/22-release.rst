@@ -204,5 +204,5 @@ Not checked
 The banks have a typical-only model and no layout, so their timing at SS and FF, their power beyond 3.5 mW and the
 drop inside them are estimates, and DRC and LVS see their LEF pins only. The DRC deck ran on the sampled windows
 above. The self-tests are not part of ``make signoff``; ``make ci`` runs those of floorplan, clock tree, four-state run
-and metrics. ``make views-check-selftest scan-lane-selftest scan-top-selftest`` ran on the build of run 22 after it
-and passed: each check failed on every bad input that its self-test gives.
+and metrics. ``make views-check-selftest scan-lane-selftest scan-top-selftest`` and ``make flat-timing-selftest`` ran on the
+build of run 22 after it and passed: each check failed on every bad input that its self-test gives.
