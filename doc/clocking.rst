@@ -258,7 +258,7 @@ in the lower band and lets the tree builder clock only the flops below them.
   offset.
 * Each lane clock has one BUFx12 in the upper band over the partition's ``lane_clk`` pin.
 
-The figures below are from the final layout of run 21 on the flow's extraction (``make final-top``,
+The figures below are from the final layout of run 22 on the flow's extraction (``make final-top``,
 ``reports/6_final_clock.tsv``, judged by ``make check-clock-tree-top``), timed with the partition's own Liberty. A
 partition counts with its own mean tree added to the arrival at its pin. Skew is taken over the top's registers and
 the partitions, the bank group apart.

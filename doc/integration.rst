@@ -8,7 +8,7 @@ connects its signal pins at the die edges. These notes give what the chip team n
 the ports are in the Bongo-TRG specification, the ports themselves in the Bongo-TRG interface, and the derivations of
 outline, bands, grid and bumps in the Bongo-TRG top floorplan and the Partition floorplan notes.
 
-Figures name the run in ``runs/`` that made them. Run 22, the release run from a clean checkout of commit a138edf,
+Figures name the run in ``runs/`` that made them. Run 22, the release run from a clean checkout of commit d073db4,
 built the final layouts of both levels, signed both off whole, built the views below from them and read them back.
 
 Views
@@ -62,13 +62,13 @@ as its cells at the top, and compares worst setup and hold in both modes at SS a
 Level      Mode   Corner Setup, views     Hold, views      Largest gap
 ========== ====== ====== ================ ================ ===============
 trg_lane   func   SS     +49.5 ps         +18.7 ps         0.0 ps
-trg_lane   func   FF     +78.5 ps         +9.2 ps          1.2 ps, setup
+trg_lane   func   FF     +79.7 ps         +9.2 ps          0.0 ps
 trg_lane   shift  SS     +392.9 ps        +18.7 ps         0.0 ps
 trg_lane   shift  FF     +493.9 ps        +9.2 ps          0.0 ps
-bongo_trg  func   SS     +49.8 ps         +20.3 ps         0.0 ps
-bongo_trg  func   FF     +350.8 ps        +11.1 ps         0.0 ps
-bongo_trg  shift  SS     +312.5 ps        +20.3 ps         0.0 ps
-bongo_trg  shift  FF     +565.6 ps        +11.1 ps         0.0 ps
+bongo_trg  func   SS     +53.8 ps         +18.8 ps         0.0 ps
+bongo_trg  func   FF     +310.0 ps        +1.6 ps          0.0 ps
+bongo_trg  shift  SS     +305.6 ps        +18.8 ps         0.0 ps
+bongo_trg  shift  FF     +530.8 ps        +1.6 ps          0.0 ps
 ========== ====== ====== ================ ================ ===============
 
 A session must read the flops' Liberty without the condition that the kit puts on the clock gates' clock arc, as
