@@ -11,7 +11,7 @@ LANE_RTL = $(call design_files,$(LANE))
 TOP_RTL = $(filter-out rtl/macro/%,$(call design_files,$(TOP)))
 
 .PHONY: all unit-eb synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane signoff-lane equiv-lane synth-top vectors bench early early-lane early-top \
-        check-floorplan check-floorplan-selftest check-clock-tree \
+        check-floorplan check-floorplan-selftest pin-clearance-selftest check-clock-tree \
         check-clock-tree-selftest check-clock-tree-top scan-lane scan-lane-selftest scan-top scan-top-selftest xcheck xcheck-selftest metrics metrics-selftest ci signoff signoff-top function-$(LANE) function-$(TOP) clean
 
 all: place-lane synth-top
@@ -275,6 +275,14 @@ check-floorplan-selftest:
 	    { echo "selftest: exit $$status on $$inputs, expected a failure to read"; exit 1; }; \
 	done
 	@echo "selftest: the floorplan check failed as expected on every bad input"
+
+# The grid stages place the pins clear of the supply shapes and check it. A ring output moved onto a supply via's
+# landing at the top's right edge must fail that check.
+pin-clearance-selftest: $(BUILD)/$(TOP)/2_pdn.odb
+	@mkdir -p $(BUILD)/pin_clearance
+	$(call layout,scripts/pin_clearance_selftest.tcl,$(BUILD)/pin_clearance/selftest.log,RESULTS_DIR=$(BUILD)/pin_clearance \
+	  REPORTS_DIR=$(BUILD)/pin_clearance PDN_DB=$(BUILD)/$(TOP)/2_pdn.odb)
+	@grep -h "^selftest" $(BUILD)/pin_clearance/selftest.log
 
 check-clock-tree: $(LANE_OUT)/6_final.odb
 	python3 scripts/clock_tree.py --arrivals $(LANE_OUT)/reports/6_final_clock.tsv --schedule flow/lane/skew_schedule.txt \
@@ -551,7 +559,7 @@ views-check-selftest:
 
 # CONTINUOUS INTEGRATION
 # Run with -k, so that every step reports even after one fails.
-ci: function-$(LANE) function-$(TOP) unit-eb place-lane equiv-lane early check-floorplan check-floorplan-selftest \
+ci: function-$(LANE) function-$(TOP) unit-eb place-lane equiv-lane early check-floorplan check-floorplan-selftest pin-clearance-selftest \
     check-clock-tree-selftest xcheck xcheck-selftest metrics-selftest
 
 # The functional checks of a level: the lock, the design file, the testbench runs, line and branch coverage and the

@@ -47,8 +47,11 @@ which gives ``h`` = 80.7 um, halfway between two even row counts. The outline is
   pitch (0.048 um), so every copy sees its straps and pins at the same offsets from the top's grid. The exact width
   at 54% is 46.63 um.
 
-Core and die are the same box, 3,753.9 um2. The partition has no ring of its own, and its edges abut its neighbours
-and the two bands. The outline stands in the flow settings (``LANE_WIDTH``, ``LANE_HEIGHT``), where the top reads it
+The core stops one row (0.27 um) short of the lower and upper edge, so it holds 296 rows over 3,728.7 um2. The cells'
+own layers, the outer rails and their via stacks reach up to 23 nm beyond the last row, and with rows up to the edge
+they stood beyond the outline, where a neighbour's or the top's wiring could meet them. Every shape of the partition
+now lies inside its outline. The partition has no ring of its own, and its edges abut its neighbours and the two
+bands. The outline stands in the flow settings (``LANE_WIDTH``, ``LANE_HEIGHT``), where the top reads it
 through the partition's abstract.
 
 Utilization
@@ -63,9 +66,11 @@ beside the placed one without a limit.
 Pin plan
 ========
 
-Pins stand on M5 (vertical) on the upper and lower edges, at least two M5 tracks (0.096 um) apart. They keep one track clear of
-each M5 supply strap pair, because pins placed on the straps left 99 router violations in the first route. They are
-placed by interface, with ports found by name pattern:
+Pins stand on M5 (vertical) on the upper and lower edges, at least two M5 tracks (0.096 um) apart. They are placed
+once the grid stands. Every supply shape within 0.5 um of an edge closes the slots within two tracks (0.096 um) of it
+on the pin's layer, and the grid stage fails if a pin ends up closer than that to a supply shape. In the partition
+this keeps the pins off the M5 strap pairs, because pins placed on the straps left 99 router violations in the first
+route. The same rule serves the top. They are placed by interface, with ports found by name pattern:
 
 ================================== ============ ===============================================================
 Ports                              Edge         Region

@@ -167,7 +167,13 @@ more.
 Pins
 ====
 
-Pins lie on M5 on the upper and lower edges and on M4 at the ends.
+Pins lie on M5 on the upper and lower edges and on M4 at the ends. They are
+placed by the grid stage once the grid stands, clear of every supply shape
+within 0.5 um of the edge by two tracks, by the same rule as the partition's
+pins. The rightmost M5 strap (VSS) stands 36 nm inside the right edge, and
+its via stacks land M4 pads at every other rail. Before the rule, the pins
+of ``ring_out_data`` were placed among them, and ``ring_out_data[5]`` ended
+against one pad (the router's four last markers from run 13 to release 1.0).
 
 =============================================== ================================================
 Ports                                           Place
@@ -546,10 +552,14 @@ of each partition's lower edge. The partition's LEF as written closed M5 over
 the whole block and 0.023 um beyond its outline, so a wire that reached a pin
 on M5 from the band ran into that obstruction (1,855 shorts). Reached from M6
 instead, the landings of neighbouring pins broke the end-of-line and spacing
-rules. The views step now clips every obstruction to the outline and opens
-M5 around each edge pin by one spacing on each side and beyond its inner
-end, with a design-rule width of one track, so the pins are reached on M5
-from the band (``flow/lane/abstract_edges.py``).
+rules. The views step then clipped every obstruction to the outline and
+opened M5 around each edge pin by one spacing on each side and beyond its
+inner end, with a design-rule width of one track, so the pins are reached on
+M5 from the band (``flow/lane/abstract_edges.py``). Since release 1.1 the
+partition keeps every shape inside its outline, so the abstract is written
+from its own geometry without clipping, and the views step fails on any
+shape beyond the outline. The top no longer keeps M3 clear along the
+partitions' edges.
 
 The violations left then gathered where the wires from partitions 0 to 3 and
 4 to 7 pass under the outer bank columns into the centre, up to 129% of what

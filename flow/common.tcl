@@ -246,3 +246,117 @@ proc read_spef_and_constraints {spef} {
     read_flow_constraints
     read_spef $spef
 }
+
+# PIN CLEARANCE
+# Supply shapes of the block on one layer within a band along the die edge, as {xMin yMin xMax yMax} in dbu, via
+# landings included.
+proc supply_boxes {layer_name band} {
+    set die [[ord::get_db_block] getDieArea]
+    set band [ord::microns_to_dbu $band]
+    set boxes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$box getTechLayer] getName]]
+                }
+                if {$layer_name ni $layers} continue
+                if {[$box xMin] > [$die xMin] + $band && [$box xMax] < [$die xMax] - $band
+                    && [$box yMin] > [$die yMin] + $band && [$box yMax] < [$die yMax] - $band} continue
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Pin slots along each die edge that lie within the clearance of a supply shape on the edge's pin layer, as
+# place_pins -exclude arguments. Shapes deeper than the reach from the edge leave the edge free.
+proc supply_pin_exclusions {hor_layer ver_layer reach clearance pin_width} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set band $reach
+    set reach [ord::microns_to_dbu $reach]
+    set margin [ord::microns_to_dbu [expr {$clearance + $pin_width / 2.0}]]
+    set spans [dict create left {} right {} bottom {} top {}]
+    foreach box [supply_boxes $hor_layer $band] {
+        lassign $box x0 y0 x1 y1
+        if {$x0 < [$die xMin] + $reach} { dict lappend spans left [list [expr {$y0 - $margin}] [expr {$y1 + $margin}]] }
+        if {$x1 > [$die xMax] - $reach} { dict lappend spans right [list [expr {$y0 - $margin}] [expr {$y1 + $margin}]] }
+    }
+    foreach box [supply_boxes $ver_layer $band] {
+        lassign $box x0 y0 x1 y1
+        if {$y0 < [$die yMin] + $reach} { dict lappend spans bottom [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]] }
+        if {$y1 > [$die yMax] - $reach} { dict lappend spans top [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]] }
+    }
+    set excluded {}
+    dict for {edge list} $spans {
+        set low [expr {$edge in {left right} ? [$die yMin] : [$die xMin]}]
+        set high [expr {$edge in {left right} ? [$die yMax] : [$die xMax]}]
+        set merged {}
+        foreach span [lsort -integer -index 0 $list] {
+            lassign $span start end
+            set start [expr {max($start, $low)}]
+            set end [expr {min($end, $high)}]
+            if {[llength $merged] && $start <= [lindex $merged end 1]} {
+                lset merged end 1 [expr {max($end, [lindex $merged end 1])}]
+            } else {
+                lappend merged [list $start $end]
+            }
+        }
+        foreach span $merged {
+            lappend excluded -exclude [format "%s:%.3f-%.3f" $edge [ord::dbu_to_microns [lindex $span 0]] \
+                [ord::dbu_to_microns [lindex $span 1]]]
+        }
+    }
+    return $excluded
+}
+
+# Every signal pin of the block must stand at least the clearance from each supply shape on its layer. Pins stand on
+# the die edge, so only supply shapes near the edge are compared.
+proc check_pin_clearance {clearance} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set limit [ord::microns_to_dbu $clearance]
+    set band [expr {$clearance + 1.0}]
+    set supply [dict create]
+    set pins 0
+    set close {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                if {[$box xMin] > [$die xMin] && [$box xMax] < [$die xMax] && [$box yMin] > [$die yMin] && [$box yMax] < [$die yMax]} {
+                    error "pin clearance: [$bterm getName] does not stand on the die edge"
+                }
+                if {![dict exists $supply $layer]} { dict set supply $layer [supply_boxes $layer $band] }
+                incr pins
+                set nearest ""
+                foreach shape [dict get $supply $layer] {
+                    lassign $shape x0 y0 x1 y1
+                    set dx [expr {max($x0 - [$box xMax], [$box xMin] - $x1, 0)}]
+                    set dy [expr {max($y0 - [$box yMax], [$box yMin] - $y1, 0)}]
+                    set distance [expr {hypot($dx, $dy)}]
+                    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+                }
+                if {$nearest ne "" && $nearest < $limit} {
+                    lappend close [format "%s on %s at (%.3f, %.3f), %.3f um from a supply shape" [$bterm getName] \
+                        $layer [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                        [expr {$nearest / [$block getDbUnitsPerMicron]}]]
+                }
+            }
+        }
+    }
+    if {$pins == 0} { error "pin clearance: no signal pin shapes" }
+    puts "Pin clearance: [llength $close] of $pins pin shapes within $clearance um of a supply shape"
+    foreach line [lrange $close 0 9] {
+        puts "  $line"
+    }
+    if {[llength $close]} { error "pin clearance: [llength $close] pins too close to the supply grid" }
+}

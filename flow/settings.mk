@@ -47,6 +47,7 @@ export DONT_USE_CELLS := $(filter-out SDF*,$(DONT_USE))
 # (0.27 um) high. The partition floorplan notes derive it.
 export LANE_WIDTH := 46.656
 export LANE_HEIGHT := 80.46
+export LANE_EDGE_MARGIN := 0.27
 export PLACE_SITE := asap7sc7p5t
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 export TAPCELL_DISTANCE := 25
@@ -57,6 +58,12 @@ export M5_STRAP_WIDTH := 0.12
 export M5_STRAP_SPACING := 0.072
 export M5_STRAP_PITCH := 4.32
 export M5_STRAP_OFFSET := 1.08
+
+# PINS
+# Both levels place their pins after the grid, clear of every supply shape within the reach of the edge by two
+# tracks.
+export PIN_SUPPLY_REACH := 0.5
+export PIN_CLEARANCE := 0.096
 
 # ROUTING
 export MIN_ROUTING_LAYER := M2

@@ -393,17 +393,19 @@ def check_outline(design, settings, failures):
     failures.check(on_grid(width, STRAP_STEP_UM) and on_grid(width, SITE_UM),
                    f"width {width} um on the {STRAP_STEP_UM} um strap step and the {SITE_UM} um site")
     failures.check(on_grid(height, ROW_PAIR_UM), f"height {height} um an even number of rows ({ROW_PAIR_UM} um a pair)")
+    margin = setting_um(settings, "LANE_EDGE_MARGIN")
     scale = design["units"]
     if design["rows"]:
         left = min(r[1] for r in design["rows"]) / scale
         bottom = min(r[2] for r in design["rows"]) / scale
         right = max(r[1] + r[3] for r in design["rows"]) / scale
         top = max(r[2] for r in design["rows"]) / scale + ROW_PAIR_UM / 2
-        ok = abs(left - x0) < 1e-6 and abs(bottom - y0) < 1e-6 and abs(right - x1) < 1e-3 and abs(top - y1) < 1e-3
+        ok = (abs(left - x0) < 1e-6 and abs(bottom - y0 - margin) < 1e-6 and abs(right - x1) < 1e-3
+              and abs(top - y1 + margin) < 1e-3)
     else:
         ok, left, bottom, right, top = False, 0, 0, 0, 0
-    failures.check(ok, f"rows fill the die: {len(design['rows'])} rows, ({left:.2f}, {bottom:.2f}) to "
-                       f"({right:.2f}, {top:.2f})")
+    failures.check(ok, f"rows fill the die less {margin} um at the lower and upper edge: {len(design['rows'])} rows, "
+                       f"({left:.2f}, {bottom:.2f}) to ({right:.2f}, {top:.2f})")
 
 
 def check_cells(design, macros, failures):

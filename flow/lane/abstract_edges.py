@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Trim the partition abstract's obstructions at its outline and open them around its edge pins."""
+"""Open the partition abstract's obstructions around its edge pins."""
 
 import argparse
 import re
@@ -69,8 +69,15 @@ def main():
             in_obs = True
         elif words[0] == "LAYER":
             layer = words[1]
-        elif words[0] == "RECT" and pin and use not in ("POWER", "GROUND"):
-            x0, y0, x1, y1 = (to_dbu(value) for value in RECT.match(line).groups())
+        elif words[0] == "RECT" and pin:
+            match = RECT.match(line)
+            if not match:
+                sys.exit(f"{args.lef}: unread line: {line.strip()}")
+            x0, y0, x1, y1 = (to_dbu(value) for value in match.groups())
+            if x0 < 0 or y0 < 0 or x1 > width or y1 > height:
+                sys.exit(f"{args.lef}: pin {pin} reaches beyond the outline on {layer}: {line.strip()}")
+            if use in ("POWER", "GROUND"):
+                continue
             hole = None
             if y0 <= 0:
                 hole = (x0 - clearance, 0, x1 + clearance, y1 + clearance)
@@ -91,7 +98,7 @@ def main():
     out = []
     in_obs = False
     layer = None
-    clipped = opened = 0
+    opened = 0
     for line in lines:
         words = line.split()
         if words[:1] == ["OBS"]:
@@ -107,11 +114,11 @@ def main():
             if not match:
                 sys.exit(f"{args.lef}: unread line: {line.strip()}")
             x0, y0, x1, y1 = (to_dbu(value) for value in match.groups())
-            rect = (max(x0, 0), max(y0, 0), min(x1, width), min(y1, height))
-            clipped += rect != (x0, y0, x1, y1)
-            pieces = [rect]
+            if x0 < 0 or y0 < 0 or x1 > width or y1 > height:
+                sys.exit(f"{args.lef}: obstruction beyond the outline on {layer}: {line.strip()}")
+            pieces = [(x0, y0, x1, y1)]
             if layer in notches:
-                pieces = subtract(rect, notches[layer])
+                pieces = subtract(pieces[0], notches[layer])
                 opened += 1
             for px0, py0, px1, py1 in pieces:
                 out.append(f"     RECT  {px0 / GRID:.3f} {py0 / GRID:.3f} {px1 / GRID:.3f} {py1 / GRID:.3f} ;")
@@ -121,8 +128,7 @@ def main():
         sys.exit(f"{args.lef}: the pins' layers {sorted(notches)} have no obstruction to open")
 
     open(args.output or args.lef, "w").write("\n".join(out))
-    print(f"abstract edges: {clipped} obstructions clipped to the outline, "
-          + ", ".join(f"{len(holes)} pins opened on {name}" for name, holes in sorted(notches.items())))
+    print("abstract edges: " + ", ".join(f"{len(holes)} pins opened on {name}" for name, holes in sorted(notches.items())))
 
 
 if __name__ == "__main__":

@@ -24,4 +24,17 @@ pdngen
 # CHECKS
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# PINS
+# Lane input on the upper edge, core and scan on the lower edge, the ring at the lower corners so that it runs from
+# each copy to the next along the lower band. The pins are placed once the grid stands, and keep clear of every
+# supply shape near the edge.
+set width $::env(LANE_WIDTH)
+set_io_pin_constraint -region top:* -pin_names [port_names lane_sym* lane_clk lane_rst_n]
+set_io_pin_constraint -region bottom:0.5-6.5 -pin_names [port_names ring_in_*]
+set_io_pin_constraint -region bottom:[expr {$width - 6.5}]-[expr {$width - 0.5}] -pin_names [port_names ring_out_*]
+set_io_pin_constraint -region bottom:8-[expr {$width - 8}] -pin_names [port_names core_* ring_clk lane_index* flit_* synd_* crc_* dsk_* stat_* scan_*]
+set excluded [supply_pin_exclusions M4 M5 $::env(PIN_SUPPLY_REACH) $::env(PIN_CLEARANCE) 0.024]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 {*}$excluded
+check_pin_clearance $::env(PIN_CLEARANCE)
 save_stage 2_pdn

@@ -356,50 +356,6 @@ if {$netlist_read} {
   puts "read strobe group: [llength $strobe_gates] gates, [llength $strobe_registers] registers"
 }
 
-# PINS
-# The pins of each interface lie over the logic that takes them: a lane's over
-# its partition, the trigger and core clock at the lower edge centre, the ring
-# at the ends, and each partition's scan chains below it.
-proc constrain_pins {pattern region} {
-  set names [lmap port [get_ports -quiet $pattern] {get_full_name $port}]
-  if {[llength $names] > 0} {
-    set_io_pin_constraint -pin_names $names -region $region
-  }
-  return [llength $names]
-}
-
-set ports [$block getBTerms]
-if {[llength $ports] > 0} {
-  set middle [expr {$die_width / 2}]
-  for {set index 0} {$index < $lane_count} {incr index} {
-    set left [lane_left $index]
-    constrain_pins lane${index}_* [format "top:%.3f-%.3f" [expr {$left + 1}] [expr {$left + $lane_width - 1}]]
-  }
-  constrain_pins {trig_* core_clk core_rst_n} [format "bottom:%.3f-%.3f" [expr {$middle - 16}] [expr {$middle + 16}]]
-  set band_pins [format "%.3f-%.3f" [expr {$core_bottom + 0.5}] [expr {$core_bottom + $lower_band - 0.5}]]
-  constrain_pins {ring_in_* ring_clk ring_rst_n} left:$band_pins
-  constrain_pins {ring_out_*} right:$band_pins
-
-  # The top's own chains come first, then ten for each lane.
-  set top_scan {scan_en}
-  foreach port [get_ports -quiet {scan_in* scan_out*}] {
-    set name [get_full_name $port]
-    regexp {\[(\d+)\]} $name -> chain
-    if {$chain < $top_scan_chains} {
-      lappend top_scan $name
-    } else {
-      lappend lane_scan([expr {($chain - $top_scan_chains) / $lane_scan_chains}]) $name
-    }
-  }
-  set_io_pin_constraint -pin_names $top_scan -region [format "bottom:%.3f-%.3f" $centre_left [expr {$middle - 20}]]
-  foreach index [array names lane_scan] {
-    set left [lane_left $index]
-    set_io_pin_constraint -pin_names $lane_scan($index) -region [format "bottom:%.3f-%.3f" [expr {$left + 1}] [expr {$left + $lane_width - 1}]]
-  }
-
-  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0.5 -min_distance 0.096
-}
-
 # UTILIZATION
 # Top cells and banks over the core less the partition footprints; taps and
 # end caps are left out.

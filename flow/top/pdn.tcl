@@ -98,6 +98,61 @@ if {$straps_over > 0} {
   error "$straps_over supply straps on M6 or M7 over the partitions"
 }
 
+# PINS
+# The pins of each interface lie over the logic that takes them: a lane's over its partition, the trigger and core
+# clock at the lower edge centre, the ring at the ends, and each partition's scan chains below it. They are placed
+# once the grid stands, and keep clear of every supply shape near the edge: the rightmost M5 strap's via stacks stand
+# 36 nm inside the right edge, and a ring output there met their M4 landing.
+proc constrain_pins {pattern region} {
+  set names [lmap port [get_ports -quiet $pattern] {get_full_name $port}]
+  if {[llength $names] > 0} {
+    set_io_pin_constraint -pin_names $names -region $region
+  }
+}
+
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports }
+}
+if {$signal_ports > 0} {
+  set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+  set middle [expr {$die_width / 2}]
+  for {set index 0} {$index < $lane_count} {incr index} {
+    set lane_box [[$block findInst u_lane$index] getBBox]
+    set lane_left($index) [ord::dbu_to_microns [$lane_box xMin]]
+    set lane_right($index) [ord::dbu_to_microns [$lane_box xMax]]
+    constrain_pins lane${index}_* [format "top:%.3f-%.3f" [expr {$lane_left($index) + 1}] [expr {$lane_right($index) - 1}]]
+  }
+  set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+  set band_top [ord::dbu_to_microns [[[$block findInst u_lane0] getBBox] yMin]]
+  constrain_pins {trig_* core_clk core_rst_n} [format "bottom:%.3f-%.3f" [expr {$middle - 16}] [expr {$middle + 16}]]
+  set band_pins [format "%.3f-%.3f" [expr {$core_bottom + 0.5}] [expr {$band_top - 0.5}]]
+  constrain_pins {ring_in_* ring_clk ring_rst_n} left:$band_pins
+  constrain_pins {ring_out_*} right:$band_pins
+
+  # The top's own chains come first, then ten for each lane.
+  set top_scan {scan_en}
+  foreach port [get_ports -quiet {scan_in* scan_out*}] {
+    set name [get_full_name $port]
+    regexp {\[(\d+)\]} $name -> chain
+    if {$chain < $top_scan_chains} {
+      lappend top_scan $name
+    } else {
+      lappend lane_scan([expr {($chain - $top_scan_chains) / $lane_scan_chains}]) $name
+    }
+  }
+  set centre_left $lane_right([expr {$lane_count / 2 - 1}])
+  set_io_pin_constraint -pin_names $top_scan -region [format "bottom:%.3f-%.3f" $centre_left [expr {$middle - 20}]]
+  foreach index [array names lane_scan] {
+    set_io_pin_constraint -pin_names $lane_scan($index) \
+      -region [format "bottom:%.3f-%.3f" [expr {$lane_left($index) + 1}] [expr {$lane_right($index) - 1}]]
+  }
+
+  set excluded [supply_pin_exclusions M4 M5 $::env(PIN_SUPPLY_REACH) $::env(PIN_CLEARANCE) 0.024]
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0.5 -min_distance 0.096 {*}$excluded
+  check_pin_clearance $::env(PIN_CLEARANCE)
+}
+
 # BUMPS
 # Two rows, 50 um apart about the die's centre line. Along a row the sites
 # alternate VDD and VSS every 25 um, and the second row starts with the other

@@ -23,18 +23,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The partition's own wiring overhangs its outline by up to 23 nm at its lower and upper edges (M2 to M5, where its
-# edge pins' via stacks land), which its abstract, clipped to the outline, does not show. A top M3 wire that ended
-# under such an overhang broke the corner spacing of M3 (M3.S.6), so a strip of 40 nm along both edges stays closed
-# to M3 for good, and the ECO's route keeps it too.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $lane_cell} continue
-  set box [$inst getBBox]
-  set strip [ord::microns_to_dbu 0.04]
-  odb::dbObstruction_create $block [$tech findLayer M3] [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]
-  odb::dbObstruction_create $block [$tech findLayer M3] [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]
-}
-
 # GLOBAL ROUTE
 # The tree and the hold buffers leave a few gcell edges in the lower band short by a track or so, which the
 # detailed router may still settle, so the global route is allowed to overflow and the overflow is reported.

@@ -1,6 +1,7 @@
 # FLOORPLAN
 export LANE_WIDTH := 25.9
 export LANE_HEIGHT := 10.8
+export LANE_EDGE_MARGIN := 0.27
 
 # ROUTING
 export MIN_ROUTING_LAYER := M1
