@@ -458,14 +458,14 @@ views-$(LANE): $(foreach corner,$(VIEW_CORNERS),$(call view_kit_libs,$(corner)))
 
 # The banks have no layout, so they stay empty cells in the GDS.
 views-$(TOP): views-$(LANE)
-	@$(call view_inputs,$(addprefix $(TOP_OUT)/,6_final.odb 6_final.def 6_final.gds bumps.csv) \
+	@$(call view_inputs,$(addprefix $(TOP_OUT)/,6_final.odb 6_final.def 6_final.gds) \
 	  $(BUILD)/signoff/$(TOP)/report.json $(foreach corner,$(VIEW_CORNERS),$(BUILD)/signoff/$(TOP)/parasitics/$(corner).spef))
 	python3 scripts/views_check.py layout --layout $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds --signoff $(BUILD)/signoff/$(TOP)
 	@rm -rf $(call view_folder,$(TOP)) && mkdir -p $(call view_folder,$(TOP)) $(VIEW_WORK)/$(TOP)
 	cp $(TOP_OUT)/6_final.gds $(call view_folder,$(TOP))/$(TOP).gds
 	@for corner in $(VIEW_CORNERS); do \
 	  cp $(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef $(call view_folder,$(TOP))/$(TOP)_$$corner.spef; done
-	$(call layout,flow/views/physical.tcl,$(VIEW_WORK)/$(TOP)/physical.log,$(call view_env,$(TOP)) VIEW_BUMPS=$(TOP_OUT)/bumps.csv)
+	$(call layout,flow/views/physical.tcl,$(VIEW_WORK)/$(TOP)/physical.log,$(call view_env,$(TOP)) VIEW_ABSTRACT=1)
 	python3 flow/lane/abstract_edges.py $(call view_folder,$(TOP))/$(TOP).lef
 	@for corner in $(VIEW_CORNERS); do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory view-model-$$corner || exit 1; done

@@ -179,6 +179,12 @@ foreach net {VDD VSS} {
   set feeds($net) {}
 }
 
+# Each strap under a pad of its rail is also a supply pin of the die over the pad's height, so that the GDS carries
+# the pins and labels that the abstract gives the chip.
+foreach net {VDD VSS} {
+  if {[$block findBTerm $net] eq "NULL"} { error "no $net port on [$block getName]" }
+}
+set supply_pins 0
 set sites [open $results/bumps.csv w]
 puts $sites "net,x_um,y_um"
 foreach y $row_y row {0 1} {
@@ -190,6 +196,14 @@ foreach y $row_y row {0 1} {
     foreach strap $straps($net) {
       lassign $strap x_min y_min x_max y_max
       if {$x_min < $x - $bump_pad / 2 || $x_max > $x + $bump_pad / 2} continue
+      if {$y >= $y_min && $y <= $y_max} {
+        set pin [odb::dbBPin_create [$block findBTerm $net]]
+        odb::dbBox_create $pin [$tech findLayer M9] [ord::microns_to_dbu $x_min] \
+          [ord::microns_to_dbu [expr {max($y - $bump_pad / 2, $y_min)}]] [ord::microns_to_dbu $x_max] \
+          [ord::microns_to_dbu [expr {min($y + $bump_pad / 2, $y_max)}]]
+        $pin setPlacementStatus FIRM
+        incr supply_pins
+      }
       set width [expr {$x_max - $x_min}]
       set centre [expr {($x_min + $x_max) / 2}]
       set points [expr {int($bump_pad / $width)}]
@@ -212,7 +226,7 @@ foreach net {VDD VSS} {
   puts $sources "sources.$net = \[[join $feeds($net) ", "]\]"
 }
 close $sources
-puts "bumps: [expr {2 * $columns}] sites, feed points VDD [llength $feeds(VDD)], VSS [llength $feeds(VSS)]"
+puts "bumps: [expr {2 * $columns}] sites, feed points VDD [llength $feeds(VDD)], VSS [llength $feeds(VSS)], $supply_pins supply pins on M9"
 
 # PARTITION FEED POINTS
 # The partition's own IR run is fed where the stacks from the M8 straps land on its M5 supply pins, so that the drop
