@@ -549,6 +549,61 @@ views-check-selftest:
 	done
 	@echo "selftest: the views read-back failed as expected on every bad input"
 
+# DRC WINDOWS
+# The windows that the DRC deck judged in each of a level's sign-off runs, and their union, for example
+# make drc-windows LEVEL=bongo_trg DRC_RUNS="build/signoff/drc-top-seed1 build/signoff/drc-top-seed2". The seed is
+# read from a folder named seedN, or given as FOLDER=SEED.
+PYTHON_EXE ?= python3
+LEVEL ?= $(TOP)
+DRC_RUNS ?= $(BUILD)/signoff/$(LEVEL)
+DRC_DEF ?= $(BUILD)/$(LEVEL)/6_final.def
+DRC_WINDOWS_OUT := $(BUILD)/drc-windows
+
+.PHONY: drc-windows drc-windows-selftest
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(DRC_DEF) --out $(DRC_WINDOWS_OUT)/$(LEVEL).txt $(DRC_RUNS)
+
+# Copies of a partition run, with the window GDS files linked, must fail on a truncated and on a missing window log,
+# on a folder without report.json or drc/, on a failed drc check, on a marker of a rule that the report neither
+# judges nor counts, and on a window GDS moved by half a window, each for that reason. The unchanged copy must pass.
+DRC_SELFTEST := $(DRC_WINDOWS_OUT)/selftest
+DRC_SELFTEST_RUN ?= $(BUILD)/signoff/$(LANE)
+DRC_SELFTEST_DEF ?= $(LANE_OUT)/6_final.def
+
+drc-windows-selftest:
+	@rm -rf $(DRC_SELFTEST) && mkdir -p $(DRC_SELFTEST)
+	@for case in good truncated removed noreport nodrc failed marker moved; do \
+	  mkdir -p $(DRC_SELFTEST)/$$case/drc && \
+	  cp $(DRC_SELFTEST_RUN)/report.json $(DRC_SELFTEST)/$$case/ && \
+	  cp $(DRC_SELFTEST_RUN)/drc/violations.txt $(DRC_SELFTEST_RUN)/drc/window*.log $(DRC_SELFTEST)/$$case/drc/ && \
+	  ln -s $(abspath $(DRC_SELFTEST_RUN))/drc/window*.gds $(DRC_SELFTEST)/$$case/drc/ || exit 1; \
+	done
+	@truncate -s 6 $(DRC_SELFTEST)/truncated/drc/window0.log
+	@rm $(DRC_SELFTEST)/removed/drc/window1.log $(DRC_SELFTEST)/noreport/report.json
+	@rm -r $(DRC_SELFTEST)/nodrc/drc
+	@$(PYTHON_EXE) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["checks"]["drc"]["status"] = "fail"; \
+	  json.dump(report, open(sys.argv[1], "w"))' $(DRC_SELFTEST)/failed/report.json
+	@echo "M2.W.1 20.0 65.0 20.1 65.1" >> $(DRC_SELFTEST)/marker/drc/violations.txt
+	@rm $(DRC_SELFTEST)/moved/drc/window0.gds
+	@$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.transform(db.DCplxTrans(db.DVector(5.0, 0.0))); layout.write(sys.argv[2])' \
+	  $(DRC_SELFTEST_RUN)/drc/window0.gds $(DRC_SELFTEST)/moved/drc/window0.gds
+	@$(PYTHON_EXE) scripts/drc_windows.py --def $(DRC_SELFTEST_DEF) $(DRC_SELFTEST)/good > $(DRC_SELFTEST)/good.out 2>&1 || \
+	  { tail -5 $(DRC_SELFTEST)/good.out; echo "selftest: the unchanged copy failed"; exit 1; }
+	@echo "selftest: the unchanged copy passed: $$(grep -h '^union' $(DRC_SELFTEST)/good.out)"
+	@for case in "truncated|window0 at ([0-9]*, [0-9]*) not judged: its log does not say DECK FINISHED" \
+	  "removed|window1 at ([0-9]*, [0-9]*) not judged: no deck log" "noreport|no report.json" "nodrc|no drc/ folder" \
+	  "failed|the drc check did not pass (status fail)" "marker|judged markers cannot be determined" \
+	  "moved|window0: vias from .* fit no cell"; do \
+	  if $(PYTHON_EXE) scripts/drc_windows.py --def $(DRC_SELFTEST_DEF) $(DRC_SELFTEST)/$${case%%|*} \
+	      > $(DRC_SELFTEST)/$${case%%|*}.out 2>&1; then \
+	    echo "selftest: the copy '$${case%%|*}' passed"; exit 1; fi; \
+	  grep -q "^FAIL  .*$${case#*|}" $(DRC_SELFTEST)/$${case%%|*}.out || \
+	    { echo "selftest: the copy '$${case%%|*}' failed without '$${case#*|}'"; exit 1; }; \
+	  echo "selftest: '$${case%%|*}' failed: $$(grep -h -m1 "^FAIL  .*$${case#*|}" $(DRC_SELFTEST)/$${case%%|*}.out | cut -c1-150)"; \
+	done
+	@echo "selftest: the DRC window count failed as expected on every bad input"
+
 # CONTINUOUS INTEGRATION
 # Run with -k, so that every step reports even after one fails.
 ci: function-$(LANE) function-$(TOP) unit-eb place-lane equiv-lane early check-floorplan check-floorplan-selftest \
