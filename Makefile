@@ -549,6 +549,72 @@ views-check-selftest:
 	done
 	@echo "selftest: the views read-back failed as expected on every bad input"
 
+# GDS AGAINST OUTLINE AND LEF
+# Each level's final GDS, its own cells and every cell below, must lie within the DIEAREA of its final DEF. Every pin
+# rect of the level's LEF files must be covered in the GDS on its layer's pin and drawn datatypes, and each port must
+# carry a label of its pin's name. The layer numbers are the kit's LEF/DEF layer map. Nothing is rebuilt here.
+GDS_CHECK_OUT := $(BUILD)/gds_check
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+gds_check = $(PYTHON_EXE) scripts/gds_outline.py --level $(1) --gds $(2) --def $(3) --lef $(4) --layer-map $(5)
+gds_check_lefs = $(if $(filter $(LANE),$(1)),$(LANE_OUT)/$(LANE).lef) $(call view_folder,$(1))/$(1).lef
+
+.PHONY: check-gds check-gds-selftest
+check-gds:
+	@mkdir -p $(GDS_CHECK_OUT)
+	@status=0; $(foreach level,$(LANE) $(TOP), \
+	  $(call gds_check,$(level),$(BUILD)/$(level)/6_final.gds,$(BUILD)/$(level)/6_final.def,$(call gds_check_lefs,$(level)),$(LAYER_MAP)) \
+	    > $(GDS_CHECK_OUT)/$(level).log 2>&1 || status=1; cat $(GDS_CHECK_OUT)/$(level).log;) \
+	exit $$status
+
+# On inputs derived from the partition's layout: its GDS clipped to the outline with the LEF's pins clipped to the
+# SIZE must pass. The check must fail on one M3 wire of the top cell moved 100 nm beyond the upper edge, on the
+# clock pin moved 1 um inwards, on a missing GDS, DEF or LEF, on a polygon in a pin, on a layer map without M5 and
+# on a LEF without pins, each for its own reason alone.
+GDS_SELFTEST := $(GDS_CHECK_OUT)/selftest
+GDS_SELFTEST_DEF := $(LANE_OUT)/6_final.def
+
+check-gds-selftest:
+	@rm -rf $(GDS_SELFTEST) && mkdir -p $(GDS_SELFTEST)
+	$(PYTHON_EXE) scripts/gds_outline_cases.py --level $(LANE) --gds $(LANE_OUT)/6_final.gds --def $(GDS_SELFTEST_DEF) \
+	  --lef $(LANE_OUT)/$(LANE).lef --out $(GDS_SELFTEST)
+	@awk '$$1 == "PIN" { pin = $$2 } pin == "core_clk" && $$1 == "RECT" { $$3 += 1; $$5 += 1; pin = "" } { print }' \
+	  $(GDS_SELFTEST)/good.lef > $(GDS_SELFTEST)/moved.lef
+	@awk '{ print } $$1 == "PIN" { pin = $$2 } pin == "core_clk" && $$1 == "LAYER" { print "        POLYGON 1 0 1.024 0 1.024 0.084 1 0.084 ;"; pin = "" }' \
+	  $(GDS_SELFTEST)/good.lef > $(GDS_SELFTEST)/unread.lef
+	@awk '$$1 == "PIN" { skip = $$2 } !skip { print } skip && $$1 == "END" && $$2 == skip { skip = "" }' \
+	  $(GDS_SELFTEST)/good.lef > $(GDS_SELFTEST)/nopins.lef
+	@sed "s/'M5\(\.PIN\|\.LABEL\)\? : [0-9]*\/[0-9]*';//g" $(LAYER_MAP) > $(GDS_SELFTEST)/unmapped.lyt
+	@for pair in moved.lef:$(GDS_SELFTEST)/good.lef unread.lef:$(GDS_SELFTEST)/good.lef nopins.lef:$(GDS_SELFTEST)/good.lef \
+	    unmapped.lyt:$(LAYER_MAP); do \
+	  ! cmp -s $(GDS_SELFTEST)/$${pair%%:*} $${pair#*:} || { echo "selftest: $${pair%%:*} is the same as $${pair#*:}"; exit 1; }; \
+	done
+	@echo "good"; $(call gds_check,$(LANE),$(GDS_SELFTEST)/good.gds,$(GDS_SELFTEST_DEF),$(GDS_SELFTEST)/good.lef,$(LAYER_MAP)) \
+	  > $(GDS_SELFTEST)/good.out 2>&1 || { cat $(GDS_SELFTEST)/good.out; echo "selftest: the good inputs failed"; exit 1; }
+	@tail -1 $(GDS_SELFTEST)/good.out
+	@for case in \
+	  "moved_shape moved.gds $(GDS_SELFTEST_DEF) good.lef $(LAYER_MAP)|^FAIL  $(LANE) GDS: shapes beyond the outline: 1 shape on 1 layer, up to 100.0 nm" \
+	  "moved_pin good.gds $(GDS_SELFTEST_DEF) moved.lef $(LAYER_MAP)|^FAIL  $(LANE) LEF: .*, missing shapes 1, missing labels 1" \
+	  "missing_gds missing.gds $(GDS_SELFTEST_DEF) good.lef $(LAYER_MAP)|^FAIL  cannot read the inputs: missing input GDS" \
+	  "missing_def good.gds $(GDS_SELFTEST)/missing.def good.lef $(LAYER_MAP)|^FAIL  cannot read the inputs: missing input DEF" \
+	  "missing_lef good.gds $(GDS_SELFTEST_DEF) missing.lef $(LAYER_MAP)|^FAIL  cannot read the inputs: missing input LEF" \
+	  "unread_lef good.gds $(GDS_SELFTEST_DEF) unread.lef $(LAYER_MAP)|^FAIL  cannot read the inputs: .*line not understood in PIN core_clk: POLYGON" \
+	  "unmapped good.gds $(GDS_SELFTEST_DEF) good.lef $(GDS_SELFTEST)/unmapped.lyt|^FAIL  cannot read the inputs: no GDS layer for M5" \
+	  "no_pins good.gds $(GDS_SELFTEST_DEF) nopins.lef $(LAYER_MAP)|^FAIL  cannot read the inputs: .*no PIN read"; do \
+	  set -- $${case%%|*}; name=$$1; \
+	  if $(call gds_check,$(LANE),$(GDS_SELFTEST)/$$2,$$3,$(GDS_SELFTEST)/$$4,$$5) > $(GDS_SELFTEST)/$$name.out 2>&1; then \
+	    echo "selftest: '$$name' passed"; exit 1; fi; \
+	  grep -q "$${case#*|}" $(GDS_SELFTEST)/$$name.out || \
+	    { cat $(GDS_SELFTEST)/$$name.out; echo "selftest: '$$name' failed without '$${case#*|}'"; exit 1; }; \
+	  [ "$$(grep -c "^FAIL" $(GDS_SELFTEST)/$$name.out)" -eq 1 ] || \
+	    { grep "^FAIL" $(GDS_SELFTEST)/$$name.out; echo "selftest: '$$name' failed more than one check"; exit 1; }; \
+	  echo "selftest: '$$name' failed: $$(grep -h -m1 "$${case#*|}" $(GDS_SELFTEST)/$$name.out | cut -c1-140)"; \
+	done
+	@grep -h "core_clk M5 not covered on 50/251" $(GDS_SELFTEST)/moved_pin.out && \
+	  grep -h "core_clk on M5 without a label" $(GDS_SELFTEST)/moved_pin.out || \
+	  { echo "selftest: the moved pin's shape and label were not named"; exit 1; }
+	@echo "selftest: the GDS check failed as expected on every bad input"
+
 # CONTINUOUS INTEGRATION
 # Run with -k, so that every step reports even after one fails.
 ci: function-$(LANE) function-$(TOP) unit-eb place-lane equiv-lane early check-floorplan check-floorplan-selftest \
