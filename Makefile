@@ -568,7 +568,7 @@ check-gds:
 	exit $$status
 
 # On inputs derived from the partition's layout: its GDS clipped to the outline with the LEF's pins clipped to the
-# SIZE must pass. The check must fail on one M3 wire of the top cell moved 100 nm beyond the upper edge, on the
+# SIZE must pass. The check must fail on one M3 shape of the top cell moved 100 nm beyond the upper edge, on the
 # clock pin moved 1 um inwards, on a missing GDS, DEF or LEF, on a polygon in a pin, on a layer map without M5 and
 # on a LEF without pins, each for its own reason alone.
 GDS_SELFTEST := $(GDS_CHECK_OUT)/selftest

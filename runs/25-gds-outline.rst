@@ -50,8 +50,9 @@ Release 1.0
           VSS on M9 without a label: 49 ports, such as 39.000 10.875 41.000 26.875
     5 passed, 1 failed
 
-The partition's shapes beyond its outline, all at the lower and upper edge (none at the left or right), as the check
-gives them per layer:
+The partition's shapes beyond its outline are all at the lower and upper edge, none at the left or right. The counts
+and distances are the check's. What the shapes are was read from their cells and nets in a separate pass over the
+same shapes:
 
 ============= ======= ======== ====================================================================
 Layer         Shapes  Beyond   Shapes
@@ -115,7 +116,7 @@ clipped to the outline with KLayout, and the LEF with its 30 pin rects clipped t
 ============= ============================================== ======================================================
 Case          Input                                          Message
 ============= ============================================== ======================================================
-moved_shape   one M3 wire of the top cell moved up so that   ``GDS: shapes beyond the outline: 1 shape on 1 layer,
+moved_shape   one M3 shape of the top cell moved up so that  ``GDS: shapes beyond the outline: 1 shape on 1 layer,
               it ends 100 nm beyond the upper edge           up to 100.0 nm``
 moved_pin     ``core_clk`` moved 1 um inwards in the LEF     ``missing shapes 1, missing labels 1`` (not on 50/251,
                                                              no label)
@@ -134,6 +135,6 @@ Not checked
 
 * The pins are judged by cover: a GDS pin shape larger than its LEF rect passes, and pin shapes or labels in the
   GDS without a LEF pin are not looked for. One label of the pin's name is asked for each PORT, not for each rect.
-* The GDS is not checked against the layout's DEF beyond the outline, and the self-test has no case at the top,
-  whose inputs were read only in the run above.
+* The shapes inside the outline are not compared with the DEF or with the LEF's obstructions.
+* The self-test has no case at the top, whose inputs were read only in the run above.
 * Neither target is part of ``make signoff`` or ``make ci``.
