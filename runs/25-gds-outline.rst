@@ -103,8 +103,9 @@ Result                               4 passed, 2 failed              5 passed, 1
 Time                                 2.5 s                           6.3 s (4.8 s of it reading)
 ==================================== =============================== ===============================
 
-The whole target took 9 s. Once, for comparison, the partition's GDS was flattened whole into one region per layer
-and the outline subtracted. That took 49 s and gave the same 16 layers with the same largest distances.
+The whole target took 9 to 13 s in three runs. Once, for comparison, the partition's GDS was flattened whole into one
+region per layer and the outline subtracted. That took 49 s and gave the same 16 layers with the same largest
+distances.
 
 Self-test
 =========
@@ -128,7 +129,7 @@ unmapped      the kit's layer map without M5                 ``no GDS layer for 
 no_pins       the LEF without its PIN sections               ``no PIN read``
 ============= ============================================== ======================================================
 
-It passed and took 16 s.
+It passed in each of three runs, in 16 to 22 s.
 
 Not checked
 ===========
