@@ -327,10 +327,10 @@ metrics-selftest:
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, one level at a time, then the project's own checks of
-# what the command does not measure, and the hand-off views with their read-back. Run with -k, so that every check
-# reports after one fails.
+# what the command does not measure, and the hand-off views with their read-back and the GDS against its outline and
+# LEF. Run with -k, so that every check reports after one fails.
 signoff: signoff-lane signoff-top check-clock-tree check-clock-tree-top scan-lane scan-top xcheck metrics flat-timing \
-    views views-check
+    views views-check check-gds
 
 signoff-top: $(BUILD)/$(TOP)/6_final.gds views-lane
 	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP)
