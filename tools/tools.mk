@@ -52,14 +52,16 @@ define simulate_unit
 endef
 
 # EQUIVALENCE
-# $(call prove,TOP,RTL FILES,NETLIST,SYNTHESIS STAGES,WORK FOLDER,CLOCKS)
+# $(call equivalence_job,TOP,RTL FILES,NETLIST,SYNTHESIS STAGES,WORK FOLDER,CLOCKS,BLACK BOXES,MACRO LIBERTY,
+#   PORTS OFF,BUDGET S)
 # The checker refuses inputs reached through a link or lying in its working folder, so it runs in the real folder
-# with every input copied one level below.
-define prove
+# with every input copied one level below. Black boxes and macros are compared at their pins on both sides.
+define equivalence_job
 	@echo "equivalence: $(3) against the RTL, in $(5)"
 	@rm -rf $(5) && mkdir -p $(5)/in
-	@$(SYNTH) ref --top $(1) --names verilog $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  -o $(5)/in/reference.v $(2) > $(5)/reference.log 2>&1 || { tail -20 $(5)/reference.log; exit 1; }
+	@$(SYNTH) ref --top $(1) --names verilog $(addprefix --lib ,$(SLOW_LIBS) $(8)) $(addprefix --blackbox ,$(7)) \
+	  $(addprefix --remove-port ,$(9)) -o $(5)/in/reference.v $(2) > $(5)/reference.log 2>&1 || \
+	  { tail -20 $(5)/reference.log; exit 1; }
 	@cp $(3) $(5)/in/netlist.v
 	@cp -r $(4) $(5)/in/stages
 	@{ echo "input_paths:"; \
@@ -67,7 +69,7 @@ define prove
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
 	  echo "verilog_design1_top: $(1)"; \
 	  echo "verilog_design2_top: $(1)"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(8)))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
@@ -76,11 +78,34 @@ define prove
 	  echo "control_rule: off"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1500"; \
+	  echo "budget_wall_s: $(10)"; \
 	  echo "report_json: report.json"; } > $(5)/job.yaml
-	@dir=$$(realpath $(5)); cd $$dir && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
-	status=$$?; tail -5 $$dir/equiv.log; exit $$status
 endef
+
+# $(call prove_against_rtl,TOP,RTL FILES,NETLIST,SYNTHESIS STAGES,WORK FOLDER,CLOCKS,BLACK BOXES,MACRO LIBERTY,
+#   PORTS OFF,BUDGET S)
+# Only exit 0 counts as a proof, and the report must agree: every compare point compared and none left open.
+define prove_against_rtl
+$(call equivalence_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9),$(10))
+	@dir=$$(realpath $(5)); ( cd $$dir && $(EQUIV) --config job.yaml > equiv.log 2>&1 ); \
+	status=$$?; tail -5 $$dir/equiv.log; \
+	python3 tools/equiv_report.py $$dir/report.json --expect equivalent --exit $$status
+endef
+
+# $(call refute_against_rtl,TOP,RTL FILES,NETLIST,SYNTHESIS STAGES,WORK FOLDER,CLOCKS,BLACK BOXES,MACRO LIBERTY,
+#   PORTS OFF,BUDGET S)
+# The same job on a netlist with a known fault. Only exit 1 with a difference in the report passes, so no answer
+# within the budget fails too.
+define refute_against_rtl
+$(call equivalence_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9),$(10))
+	@dir=$$(realpath $(5)); ( cd $$dir && $(EQUIV) --config job.yaml > equiv.log 2>&1 ); \
+	status=$$?; grep -h "Found difference\|Verdict" $$dir/equiv.log; \
+	python3 tools/equiv_report.py $$dir/report.json --expect different --exit $$status
+endef
+
+# $(call prove,TOP,RTL FILES,NETLIST,SYNTHESIS STAGES,WORK FOLDER,CLOCKS)
+# A placed netlist, whose equivalence copy has no scan outputs.
+prove = $(call prove_against_rtl,$(1),$(2),$(3),$(4),$(5),$(6),,,scan_out,1500)
 
 comma := ,
 empty :=
