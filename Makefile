@@ -5,12 +5,13 @@ BUILD := build
 LANE := trg_lane
 TOP := bongo_trg
 LANE_CLOCKS := lane_clk core_clk ring_clk
+TOP_CLOCKS := core_clk $(foreach lane,0 1 2 3 4 5 6 7,lane$(lane)_clk) ring_clk
 
 design_files = $(shell python3 scripts/design_field.py designs/$(1).json files)
 LANE_RTL = $(call design_files,$(LANE))
 TOP_RTL = $(filter-out rtl/macro/%,$(call design_files,$(TOP)))
 
-.PHONY: all unit-eb synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane signoff-lane equiv-lane synth-top vectors bench early early-lane early-top \
+.PHONY: all unit-eb synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane signoff-lane equiv-lane equiv-top equiv-top-selftest synth-top vectors bench early early-lane early-top \
         check-floorplan check-floorplan-selftest check-clock-tree \
         check-clock-tree-selftest check-clock-tree-top scan-lane scan-lane-selftest scan-top scan-top-selftest xcheck xcheck-selftest metrics metrics-selftest ci signoff signoff-top function-$(LANE) function-$(TOP) clean
 
@@ -97,6 +98,23 @@ signoff-lane: $(LANE_OUT)/6_final.gds views-lane
 # EQUIVALENCE
 equiv-lane: $(LANE_OUT)/3_place.odb
 	$(call prove,$(LANE),$(LANE_RTL),$(LANE_OUT)/3_place.equiv.v,$(SYNTH_LANE)/stages,$(BUILD)/equiv/$(LANE),$(LANE_CLOCKS))
+
+# The synthesized top against its RTL, with the partition and the banks compared at their pins. The search stops at
+# 600 s, so that a point left open fails well inside a CI run.
+EQUIV_TOP := $(BUILD)/equiv/$(TOP)
+equiv_top = $(call $(1),$(TOP),$(TOP_RTL),$(2),$(SYNTH_TOP)/stages,$(3),$(TOP_CLOCKS),$(LANE),$(BANK_LIB),,600)
+
+equiv-top: $(SYNTH_TOP)/$(TOP).v
+	$(call equiv_top,prove_against_rtl,$(SYNTH_TOP)/$(TOP).v,$(EQUIV_TOP))
+
+# The same job on a copy of the netlist with the gate in front of one register of the CRC fold swapped for its
+# complement must end in a difference.
+EQUIV_FAULT := u_crc_check.folded_q[13]
+
+equiv-top-selftest: $(SYNTH_TOP)/$(TOP).v
+	@mkdir -p $(BUILD)/equiv
+	python3 scripts/fault_netlist.py $< $(EQUIV_TOP)_fault.v --register '$(EQUIV_FAULT)'
+	$(call equiv_top,refute_against_rtl,$(EQUIV_TOP)_fault.v,$(EQUIV_TOP)_fault)
 
 # TESTBENCH
 vectors:
