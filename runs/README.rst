@@ -62,6 +62,7 @@ Records:
 * ``20-late-leaves-utilization.rst``: delay buffers out of late leaves on extracted wires, placed utilization
 * ``22-release.rst``: the release run (run 21 at 8e7490b and run 22 at d073db4)
 * ``22-views-readback.rst``: the hand-off views of the release run and their read-back
+* ``27-equiv-top.rst``: the synthesized top proved equivalent to its RTL, and the self-test of that proof
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement,
