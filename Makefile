@@ -43,8 +43,9 @@ $(LANE_OUT)/2_pdn.odb: $(LANE_OUT)/1_floorplan.odb flow/lane/pdn.tcl
 	$(call layout,flow/lane/pdn.tcl,$(LANE_OUT)/2_pdn.log,$(lane_env))
 
 place-lane: $(LANE_OUT)/3_place.odb
-$(LANE_OUT)/3_place.odb: $(LANE_OUT)/2_pdn.odb flow/lane/place.tcl flow/scan.tcl
+$(LANE_OUT)/3_place.odb: $(LANE_OUT)/2_pdn.odb flow/lane/place.tcl flow/scan.tcl flow/spares.tcl
 	$(call layout,flow/lane/place.tcl,$(LANE_OUT)/3_place.log,$(lane_env))
+	@grep -h "^Spares" $(LANE_OUT)/3_place.log
 
 cts-lane: $(LANE_OUT)/4_cts.odb
 $(LANE_OUT)/4_cts.odb: $(LANE_OUT)/3_place.odb flow/lane/cts.tcl flow/lane/skew_schedule.txt
@@ -62,9 +63,9 @@ $(LANE_OUT)/5_eco.odb: $(LANE_OUT)/5_route.odb flow/lane/eco.tcl
 	@grep -h "^ECO" $(LANE_OUT)/5_eco.log
 
 final-lane: $(LANE_OUT)/6_final.gds
-$(LANE_OUT)/6_final.odb: $(LANE_OUT)/5_eco.odb flow/lane/finish.tcl
+$(LANE_OUT)/6_final.odb: $(LANE_OUT)/5_eco.odb flow/lane/finish.tcl flow/spares.tcl
 	$(call layout,flow/lane/finish.tcl,$(LANE_OUT)/6_final.log,$(lane_env))
-	@grep -h "^Routing check\|^Area\|^Early\|^  capture " $(LANE_OUT)/6_final.log
+	@grep -h "^Routing check\|^Area\|^Spares\|^Early\|^  capture " $(LANE_OUT)/6_final.log
 
 # The stream takes the cells' layouts from the kit and their LEF paths relative to the DEF's folder.
 $(LANE_OUT)/6_final.gds: $(LANE_OUT)/6_final.odb flow/lane/gds_pins.py

@@ -65,6 +65,12 @@ export MAX_ROUTING_LAYER := M5
 # PLACEMENT
 export PLACE_DENSITY := 0.62
 
+# Spare clusters on a grid over the core, one in the middle of each grid cell, and the distance along x plus y within
+# which every register has one.
+export SPARE_COLUMNS := 4
+export SPARE_ROWS := 5
+export SPARE_REACH := 15
+
 # CLOCK TREE
 # LVT buffers, clock wires on M4 and M5. The skew schedule names the groups that leave the balanced tree.
 export MIN_CLOCK_LAYER := M4

@@ -47,9 +47,9 @@ $(TOP_OUT)/2_pdn.odb: $(TOP_OUT)/1_floorplan.odb flow/top/pdn.tcl
 	grep -h "^bumps" $(TOP_OUT)/2_pdn.log
 
 place-top: $(TOP_OUT)/3_place.odb
-$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_pdn.odb $(SYNTH_TOP)/$(TOP).v flow/top/place.tcl flow/top/budgets.tcl
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_pdn.odb $(SYNTH_TOP)/$(TOP).v flow/top/place.tcl flow/top/budgets.tcl flow/spares.tcl
 	$(call layout,flow/top/place.tcl,$(TOP_OUT)/3_place.log,$(top_env))
-	grep -h "^utilization" $(TOP_OUT)/3_place.log
+	grep -h "^utilization\|^Spares" $(TOP_OUT)/3_place.log
 
 grt-top: $(TOP_OUT)/4_grt.odb
 $(TOP_OUT)/4_grt.odb: $(TOP_OUT)/3_place.odb flow/top/grt.tcl flow/top/budgets.tcl
@@ -74,9 +74,9 @@ $(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_route.odb flow/top/eco.tcl flow/top/clocks.tc
 	@grep -h "^ECO" $(TOP_OUT)/5_eco.log
 
 final-top: $(TOP_OUT)/6_final.gds
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_eco.odb flow/top/finish.tcl flow/top/clocks.tcl
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_eco.odb flow/top/finish.tcl flow/top/clocks.tcl flow/spares.tcl
 	$(call layout,flow/top/finish.tcl,$(TOP_OUT)/6_final.log,$(top_env))
-	@grep -h "^Routing check\|^Area\|^  [a-z0-9_]*_clk  *\(slow\|fast\) *balanced" $(TOP_OUT)/6_final.log
+	@grep -h "^Routing check\|^Area\|^Spares\|^  [a-z0-9_]*_clk  *\(slow\|fast\) *balanced" $(TOP_OUT)/6_final.log
 
 # The stream takes the cells' layouts from the kit and the partition's from its own GDS. The bank model has no
 # layout, so it stays an empty cell.

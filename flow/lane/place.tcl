@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 load_stage 2_pdn
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -12,6 +13,24 @@ stitch_scan_chains {lane_clk {0 1 2 3 4 5 6} core_clk {7 8} ring_clk {9}} 400
 
 # PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# SPARE CELLS
+# The grid of the settings puts every register within their reach of a cluster. Spare flip-flops take the lane or the
+# core clock.
+set core [[ord::get_db_block] getCoreArea]
+set columns $::env(SPARE_COLUMNS)
+set rows $::env(SPARE_ROWS)
+set spare_plan {}
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        lappend spare_plan r${row}c$column \
+            [ord::dbu_to_microns [expr {[$core xMin] + ($column * 2 + 1) * [$core dx] / (2 * $columns)}]] \
+            [ord::dbu_to_microns [expr {[$core yMin] + ($row * 2 + 1) * [$core dy] / (2 * $rows)}]]
+    }
+}
+place_spares $spare_plan {lane_clk core_clk}
+
+# REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 buffer_ports
 repair_design
@@ -20,6 +39,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 detailed_placement
 check_placement -verbose
+report_spares $::env(SPARE_REACH)
 save_stage 3_place
 write_verilog $results/3_place.v
 

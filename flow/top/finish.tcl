@@ -1,6 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/budgets.tcl
 source [file dirname [info script]]/clocks.tcl
+source flow/spares.tcl
 load_corners 5_eco
 set block [ord::get_db_block]
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
@@ -63,5 +64,6 @@ foreach inst [$block getInsts] {
 }
 puts [format "Area: utilization %.1f%%, cells %.0f um2, banks %.0f um2, hold buffers %d with %.1f um2, %.1f%% of the cell area" \
   [expr {100 * ($cell_area + $bank_area) / $free_area}] $cell_area $bank_area $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
+report_spares $spare_reach
 # Markers stop nothing here: the layout goes on to its GDS, and sign-off judges the routing.
 if {$markers} { puts "Routing check: $markers markers left, see $reports/6_final_drc.rpt" }

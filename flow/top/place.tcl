@@ -1,6 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/budgets.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 read_top_lefs
 read_libraries
@@ -91,10 +92,46 @@ repair_design
 hold_lane_budgets
 repair_timing -setup
 release_lane_budgets
+
+# SPARE CELLS
+# One cluster under the middle of each partition in the lower band, two rows below the pin strip and clear of the
+# trunks' rows, and the grid of the settings over the central region. Their flip-flops take the core or the ring
+# clock, and the clusters under partitions 1 to 6 join the band's group there. They come after the repair, so that
+# it works as without them. Created ahead of it in the first placement of run 26, they led it to add 36 um2 more,
+# and the placed utilization came to 54.39%.
+set core [$block getCoreArea]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set band_y [expr {[ord::dbu_to_microns [$core yMin]] + ($lower_band_rows - $pin_strip_rows - 3) * $row_height}]
+set die_centre [expr {[[$block getDieArea] xMax] / 2}]
+set centre_left [[$block getDieArea] xMin]
+set centre_right [[$block getDieArea] xMax]
+set spare_plan {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_cell} continue
+  regexp {(\d+)} [$inst getName] -> lane
+  set box [$inst getBBox]
+  lappend spare_plan b$lane [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $band_y
+  if {[$box xMax] <= $die_centre} {
+    set centre_left [expr {max($centre_left, [$box xMax])}]
+  } else {
+    set centre_right [expr {min($centre_right, [$box xMin])}]
+  }
+}
+for {set row 0} {$row < $spare_centre_rows} {incr row} {
+  for {set column 0} {$column < $spare_centre_columns} {incr column} {
+    lappend spare_plan r${row}c$column \
+      [ord::dbu_to_microns [expr {$centre_left + ($column * 2 + 1) * ($centre_right - $centre_left) / (2 * $spare_centre_columns)}]] \
+      [ord::dbu_to_microns [expr {[$core yMin] + ($row * 2 + 1) * [$core dy] / (2 * $spare_centre_rows)}]]
+  }
+}
+place_spares $spare_plan {core_clk ring_clk}
+
+# LEGALIZATION
 global_connect
 join_region_groups
 detailed_placement
 check_placement -verbose
+report_spares $spare_reach
 $block setDefUnits 1000
 save_stage 3_place
 write_verilog $results/3_place.v

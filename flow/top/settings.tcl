@@ -75,6 +75,13 @@ set top_ring_chains 3
 set top_scan_chains [expr {$top_core_chains + $top_ring_chains}]
 set lane_scan_chains 10
 
+# SPARE CELLS
+# One cluster in the lower band under each partition and a grid of clusters over the central region, so that every
+# register in the bands and the central region lies within the reach (along x plus y) of one.
+set spare_centre_columns 3
+set spare_centre_rows 3
+set spare_reach 40.0
+
 # BUMPS
 set bump_pitch 50.0                     ;# each rail
 set bump_pad 16.0
