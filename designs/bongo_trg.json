@@ -150,7 +150,8 @@
       "+test=pattern_rewrite",
       "+test=headers",
       "+test=precode",
-      "+test=sequence"
+      "+test=sequence",
+      "+test=recovery"
     ]
   },
   "spec": "doc/specification.rst",

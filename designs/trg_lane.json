@@ -81,7 +81,8 @@
       "+test=pattern_rewrite",
       "+test=headers",
       "+test=precode",
-      "+test=sequence"
+      "+test=sequence",
+      "+test=recovery"
     ],
     "instance": "dut.u_lane0"
   },
