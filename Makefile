@@ -10,7 +10,7 @@ design_files = $(shell python3 scripts/design_field.py designs/$(1).json files)
 LANE_RTL = $(call design_files,$(LANE))
 TOP_RTL = $(filter-out rtl/macro/%,$(call design_files,$(TOP)))
 
-.PHONY: all unit-eb synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane signoff-lane equiv-lane synth-top vectors bench early early-lane early-top \
+.PHONY: all unit-eb bench-lane bench-lane-selftest synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane signoff-lane equiv-lane synth-top vectors bench early early-lane early-top \
         check-floorplan check-floorplan-selftest check-clock-tree \
         check-clock-tree-selftest check-clock-tree-top scan-lane scan-lane-selftest scan-top scan-top-selftest xcheck xcheck-selftest metrics metrics-selftest ci signoff signoff-top function-$(LANE) function-$(TOP) clean
 
@@ -112,6 +112,28 @@ bench:
 	  ( $(call simulate,$(BENCH_OUT)/files.f,$$(cat $(BENCH_OUT)/top.txt),$$plusargs,$(BENCH_OUT)/$$name.log) ) || failed=1; \
 	  grep -h "^FIGURE\|^REASON" $(BENCH_OUT)/$$name.log || true; \
 	done < $(BENCH_OUT)/runs.txt; exit $$failed
+
+# PARTITION TESTBENCH
+# The partition alone on one lane's words, for what the top leaves unseen. The run with +corrupt expects wrong
+# words, sums, overflow and aligned levels and a buffer in use while the lane hunts, and must fail each check.
+LANE_BENCH_CHECKS := word sums hold overflow aligned hunt
+lane_bench_files = mkdir -p $(BENCH_OUT) && printf '%s\n' $(LANE_RTL) tb/trg_lane_tb.sv "-v $(CELL_MODELS)" \
+  > $(BENCH_OUT)/lane_files.f
+
+bench-lane:
+	@$(lane_bench_files)
+	@( $(call simulate,$(BENCH_OUT)/lane_files.f,trg_lane_tb,+test=lane_unit,$(BENCH_OUT)/lane_unit.log) ); \
+	status=$$?; grep -h "^SUMMARY" $(BENCH_OUT)/lane_unit.log; exit $$status
+
+bench-lane-selftest:
+	@$(lane_bench_files)
+	@if $(call simulate,$(BENCH_OUT)/lane_files.f,trg_lane_tb,+test=lane_unit +corrupt,$(BENCH_OUT)/lane_corrupt.log); then \
+	  echo "bench-lane-selftest: the corrupted run passed"; exit 1; fi
+	@for check in $(LANE_BENCH_CHECKS); do \
+	  grep -q "^ERROR .* $$check: " $(BENCH_OUT)/lane_corrupt.log || { echo "bench-lane-selftest: no '$$check' failure"; exit 1; }; \
+	  echo "selftest: $$(grep -h -m1 "^ERROR .* $$check: " $(BENCH_OUT)/lane_corrupt.log | cut -c1-120)"; \
+	done
+	@echo "selftest: the partition testbench failed every check as expected"
 
 # ELASTIC BUFFER UNIT TEST
 # Words in order across pointer wraps, one-bit Gray steps of both pointers and the overflow flag, at the smallest,
@@ -551,8 +573,8 @@ views-check-selftest:
 
 # CONTINUOUS INTEGRATION
 # Run with -k, so that every step reports even after one fails.
-ci: function-$(LANE) function-$(TOP) unit-eb place-lane equiv-lane early check-floorplan check-floorplan-selftest \
-    check-clock-tree-selftest xcheck xcheck-selftest metrics-selftest
+ci: function-$(LANE) function-$(TOP) bench-lane-selftest unit-eb place-lane equiv-lane early check-floorplan \
+    check-floorplan-selftest check-clock-tree-selftest xcheck xcheck-selftest metrics-selftest
 
 # The functional checks of a level: the lock, the design file, the testbench runs, line and branch coverage and the
 # mutants.

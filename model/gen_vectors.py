@@ -32,6 +32,13 @@ RING_ACROSS = 8
 DOMAIN_CORE = 8
 DOMAIN_RING = 9
 
+# PARTITION TESTBENCH
+STALL = 9                           # the core side stops reading for b ns
+UNIT_LANE = 2
+UNIT_STALL_NS = 60
+UNIT_MARGIN_BLOCKS = 16
+RESET_RELEASE_NS = 20
+
 # DISRUPTIONS WITHOUT A RESET
 OVERFLOW = "overflow"               # a slow spell of the core, so that the leading lane overflows
 TIMEOUT = "timeout"                 # no ordered set for OS_TIMEOUT blocks
@@ -1134,6 +1141,76 @@ def recovery(out):
     return run.finish(out)
 
 
+def lane_unit(out):
+    """One lane for the partition testbench: the words on its pins, the blocks that it writes in order,
+    and lane words at which it must or must not show aligned."""
+    run = Run("lane_unit", 23, [200] * LANES, seq_start=200)
+    run.wire.idle(40)
+    run.wire.ordered_set()
+    traffic = Traffic(run)
+    quiet_until(run, traffic, 600)
+
+    # reads stop in RUN for long enough to fill the buffer
+    stall_at = int(run.now())
+    actions = [(stall_at, STALL, 0, UNIT_STALL_NS, 0)]
+    quiet_until(run, traffic, stall_at + 400)
+
+    # lane reset in mid-traffic
+    reset_at = int(run.now()) + 20
+    actions.append((reset_at, RESET, 0, 12, 0))
+    run.disruption_requests.append((UNIT_LANE, reset_at, 12, None))
+    quiet_until(run, traffic, reset_at + 400)
+
+    # no ordered set for longer than OS_TIMEOUT blocks
+    while run.wire.since_os != 1:
+        traffic.background(1)
+    run.wire.os_interval = 2 * OS_TIMEOUT // 4
+    quiet_until(run, traffic, run.now() + (OS_TIMEOUT + 200) * run.period)
+    run.wire.os_interval = 32
+    quiet_through_os(run, traffic, run.now(), count=3)
+    run.wire.idle(DRAIN_FLITS)
+
+    lanes, positions = run.lane_words()
+    run.check_lanes(lanes, positions, run.wire.flit_items())
+    resets = [(int(time_ns // run.period), int(-(-(time_ns + length_ns) // run.period)) + 1)
+              for _, time_ns, length_ns, _ in run.disruption_requests]
+    result = receive.receive_lane(lanes[UNIT_LANE], UNIT_LANE, resets=resets)
+
+    # aligned from shortly after the first ordered set, and still for OS_TIMEOUT blocks without one
+    margin = UNIT_MARGIN_BLOCKS
+    starts = [position // 64 for position in result.ordered_sets]
+    checks = [(starts[0], 0), (starts[0] + 2 * margin, 1)]
+    hunts = [(int(RESET_RELEASE_NS + 2 * margin), starts[0] - 2)]
+    for first, second in zip(starts, starts[1:]):
+        if second - first - 2 > OS_TIMEOUT:
+            timeout = first + 2 + OS_TIMEOUT
+            checks += [(timeout - margin, 1), (timeout + 2 * margin, 0), (second + 2 * margin, 1)]
+            hunts.append((timeout + 4 * margin, second - 2))
+    for _, release in resets:
+        hunts.append((release + margin, next(start for start in starts if start > release) - 2))
+    if len(checks) != 5:
+        raise RuntimeError("lane_unit: expected one stretch without ordered sets")
+    for word, _ in checks:
+        if any(start - margin <= word < release + 4 * margin for start, release in resets):
+            raise RuntimeError("lane_unit: an aligned check falls near the lane reset")
+    if any(last - first < margin for first, last in hunts):
+        raise RuntimeError("lane_unit: a stretch in HUNT is too short to judge")
+
+    end_ns = int(np.ceil(len(lanes[UNIT_LANE]) * run.period))
+    actions.append((end_ns, END, 0, 0, 0))
+    folder = pathlib.Path(out) / run.name
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "lane.hex").write_text("\n".join([HEX_HEADER] + [f"{word:016x}" for word in lanes[UNIT_LANE]]) + "\n")
+    text = [HEADER] + [f"{block.data:016x} {int(block.sof)} {int(block.mark)}" for block in result.blocks]
+    (folder / "blocks.txt").write_text("\n".join(text) + "\n")
+    text = [HEADER] + [" ".join(str(field) for field in action) for action in actions]
+    (folder / "actions.txt").write_text("\n".join(text) + "\n")
+    text = ([HEADER, f"lane_index {UNIT_LANE}"] + [f"aligned {word} {value}" for word, value in checks]
+            + [f"hunt {first} {last}" for first, last in hunts])
+    (folder / "run.txt").write_text("\n".join(text) + "\n")
+    return f"{len(result.blocks)} blocks, {len(checks)} aligned checks, {len(hunts)} stretches in HUNT"
+
+
 RUNS = {
     "workload": workload,
     "peak": peak,
@@ -1147,6 +1224,7 @@ RUNS = {
     "precode": precode,
     "sequence": sequence,
     "recovery": recovery,
+    "lane_unit": lane_unit,
 }
 
 
@@ -1158,7 +1236,11 @@ def main():
     for name, build in RUNS.items():
         if arguments.only and name not in arguments.only:
             continue
-        merged, counters = build(arguments.out)
+        result = build(arguments.out)
+        if isinstance(result, str):
+            print(f"{name}: {result}")
+            continue
+        merged, counters = result
         flags = [flag for _, flag, _ in merged]
         print(f"{name}: {len(merged)} events ({flags.count(0)} always, {flags.count(1)} optional, "
               f"{flags.count(2)} restart points)")

@@ -10,6 +10,14 @@ synth = "build/synth/trg_lane/trg_lane.v"
 def = "build/trg_lane/$stage.def"
 gds = "build/trg_lane/6_final.gds"
 
+# PARTITION TESTBENCH
+# The partition alone on one lane's words, for what the top leaves unseen or flushes away: stat_overflow, the
+# partial sums between strobes, stat_aligned and an empty buffer while the lane hunts.
+[[extra_bench]]
+top = "trg_lane_tb"
+files = ["tb/trg_lane_tb.sv"]
+plusargs = ["+test=lane_unit"]
+
 # MODES
 [[mode]]
 name = "func"
