@@ -10,7 +10,7 @@ design_files = $(shell python3 scripts/design_field.py designs/$(1).json files)
 LANE_RTL = $(call design_files,$(LANE))
 TOP_RTL = $(filter-out rtl/macro/%,$(call design_files,$(TOP)))
 
-.PHONY: all unit-eb bench-lane bench-lane-selftest synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane signoff-lane equiv-lane synth-top vectors bench early early-lane early-top \
+.PHONY: all unit-eb bench-selftest bench-lane bench-lane-selftest synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane signoff-lane equiv-lane synth-top vectors bench early early-lane early-top \
         check-floorplan check-floorplan-selftest check-clock-tree \
         check-clock-tree-selftest check-clock-tree-top scan-lane scan-lane-selftest scan-top scan-top-selftest xcheck xcheck-selftest metrics metrics-selftest ci signoff signoff-top function-$(LANE) function-$(TOP) clean
 
@@ -112,6 +112,25 @@ bench:
 	  ( $(call simulate,$(BENCH_OUT)/files.f,$$(cat $(BENCH_OUT)/top.txt),$$plusargs,$(BENCH_OUT)/$$name.log) ) || failed=1; \
 	  grep -h "^FIGURE\|^REASON" $(BENCH_OUT)/$$name.log || true; \
 	done < $(BENCH_OUT)/runs.txt; exit $$failed
+
+# Each fault of tb/bench_faults.sv, planted beside the testbench, must fail its run, for the reason given.
+BENCH_FAULTS := "overflow recovery|unexpected" "reload recovery|node 4 address 02" "timeout recovery|unexpected" \
+  "ring_reset reset_ring|ring_out_frame 1 at ring edge 2" "armed sequence|node 0 address 00" \
+  "forward sequence|frame across the release"
+
+bench-selftest:
+	@mkdir -p $(BENCH_OUT)/selftest
+	python3 scripts/bench_runs.py designs/$(TOP).json $(BENCH_OUT)/selftest rtl/macro/$(BANK).sv
+	@printf '%s\n' "-v $(CELL_MODELS)" tb/bench_faults.sv >> $(BENCH_OUT)/selftest/files.f
+	@for case in $(BENCH_FAULTS); do \
+	  set -- $${case%%|*}; \
+	  if $(call simulate,$(BENCH_OUT)/selftest/files.f,$(TOP)_tb --top bench_faults,+test=$$2 +fault=$$1,$(BENCH_OUT)/selftest/$$1.log) > /dev/null; then \
+	    echo "selftest: the run $$2 passed with fault $$1"; exit 1; fi; \
+	  grep -q "^REASON .*$${case#*|}" $(BENCH_OUT)/selftest/$$1.log || \
+	    { echo "selftest: fault $$1 failed $$2 without '$${case#*|}'"; exit 1; }; \
+	  echo "selftest: fault $$1 failed $$2: $$(grep -h -m1 "^REASON" $(BENCH_OUT)/selftest/$$1.log | cut -c8-120)"; \
+	done
+	@echo "selftest: the testbench failed as expected on every fault"
 
 # PARTITION TESTBENCH
 # The partition alone on one lane's words, for what the top leaves unseen. The run with +corrupt expects wrong
@@ -573,7 +592,7 @@ views-check-selftest:
 
 # CONTINUOUS INTEGRATION
 # Run with -k, so that every step reports even after one fails.
-ci: function-$(LANE) function-$(TOP) bench-lane-selftest unit-eb place-lane equiv-lane early check-floorplan \
+ci: function-$(LANE) function-$(TOP) bench-selftest bench-lane-selftest unit-eb place-lane equiv-lane early check-floorplan \
     check-floorplan-selftest check-clock-tree-selftest xcheck xcheck-selftest metrics-selftest
 
 # The functional checks of a level: the lock, the design file, the testbench runs, line and branch coverage and the
