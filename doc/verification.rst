@@ -59,6 +59,8 @@ points carries no pattern hits. The model's unit tests run with
    6    end of run                   --
    7    ring read, masked compare    a node, b address, c = 256 x mask + expected
                                      (only the bits set in the mask are compared)
+   8    ring write across a release  a node, b address, c data
+   9    read stall (partition bench) b length in ns
    ==== ============================ ===============================================
 
    The lines are in time order. A ring action starts its frame at the first
@@ -69,7 +71,16 @@ points carries no pattern hits. The model's unit tests run with
    releases it after the length. Code 4 at time 0 sets the period from the
    lane's first clock edge on. A lane period equal to the core period
    rounded to whole picoseconds is taken as the core period itself, so that
-   lanes and core do not drift apart over a long window (``peak``).
+   lanes and core do not drift apart over a long window (``peak``). A new
+   period of any clock holds from that clock's next rising edge.
+
+   A write across a release (code 8) starts inside a ring reset. From its
+   time the host drives its three bytes over and over, with ``frame`` high,
+   until the fifth ring edge after the release. No node may take it, because
+   each node parses only from a frame start seen after its own release
+   (Bongo-TRG specification, section Configuration ring), and whatever comes
+   back of it at ``ring_out`` must be the bytes sent, unchanged. Code 9 is
+   played by the partition testbench only.
 
 ``events.txt``
    Expected events in order, one per line: ``<flag> <event hex>``. Flag 0:
@@ -134,9 +145,12 @@ vectors. Unless a run says otherwise, the lanes run at 1 ns with an ordered
 set after every 32 flits. The background traffic is random TLPs of four DWs
 or more that hit no enabled pattern, so every trigger comes from a TLP or
 DLLP placed on purpose and no background word holds more than four headers.
-Every run ends within 2.3 us of simulated time, except ``sequence``, which
-ends within 3.7 us. The testbench prints ``BENCH PASS`` or ``BENCH FAIL``
-last, and has a watchdog.
+Every run ends within 2.3 us of simulated time, except ``sequence`` (3.7 us)
+and ``recovery`` (7.2 us). The testbench samples ``ring_out`` at every ring
+edge after the power-on release. From the second ring edge of a later ring
+reset on, ``ring_out_frame`` must be low, because every node enters reset
+when ``ring_rst_n`` falls (Bongo-TRG specification, section Resets). The
+testbench prints ``BENCH PASS`` or ``BENCH FAIL`` last, and has a watchdog.
 
 ``workload``
    Line rate, lane skew across the whole deskew range (25 words, 800 symbols
@@ -173,7 +187,8 @@ last, and has a watchdog.
    and both patterns of the staging registers match again.
 ``reset_ring``
    Second commits of node 8 and lane 2, then a 40 ns ring reset in
-   mid-traffic. A pattern write in the first legal ring cycle after the
+   mid-traffic, which falls while a read frame passes the last two ring
+   nodes. A pattern write in the first legal ring cycle after the
    release is taken and read back, CplD no longer triggers, lane 2 reads its
    reset value, and a new configuration then works.
 ``lane_loss``
@@ -204,7 +219,10 @@ last, and has a watchdog.
 ``sequence``
    The ring is held in reset from 24 ns to 300 ns while the link comes up, so
    the lanes start on their reset options and the first deskew shows only its
-   ``resync`` event. Lane 2 locks at symbol offset 18. A four-stage sequence
+   ``resync`` event. A broadcast write of 0x07 to ``LANE_CTRL`` is driven
+   across the release, its command at the second ring edge after it, and
+   ``LANE_CTRL`` of lanes 0 and 7 then reads 0x02. Lane 2 locks at symbol
+   offset 18. A four-stage sequence
    follows (CplD, Cpl, MRd32, then a whole header with all 96 mask bits set)
    with a state-3 timeout of 16 flits. It fires when the last header follows
    the third within the timeout (10 background flits between them), and not
@@ -218,6 +236,23 @@ last, and has a watchdog.
    addresses, its ``COMMIT`` and address ``0xFF`` of lane 6 then read 0 while
    ``LANE_CTRL`` holds its reset value (0x02). Checked are the events of every
    word, the ring reads and the fail, corrected and header overflow counters.
+``recovery``
+   Lane 6 runs 24 words ahead of the latest lane, one word inside the deskew
+   range, and lane 4 is precoded and inverted (``LANE_CTRL`` 0x07) by two
+   commits, so that its request toggle is back at its reset level. Three
+   disturbances follow in mid-traffic, each of which costs a deskew and
+   never a wrong flit. A 12 ns reset of lane 4, after which the lane must
+   reload its options from the staging register to realign. A 12 ns spell
+   of the core clock at 4 ns, in which lane 6 overflows alone: the spell
+   reads 9 words fewer than the lanes write, and the next lane is ten words
+   behind lane 6, so it has ten words more room. Then no ordered set for longer
+   than ``OS_TIMEOUT`` blocks, after which every lane hunts and the link
+   restarts at the ordered sets that follow. Every flit from 60 ns before the
+   slow spell to 150 ns after it fires, and every third flit from 100 ns
+   before the timeout to 150 ns after it, so a flit that is read although
+   the flush should have dropped it shows as an unexpected event. Checked are the events, ``LANE_READY`` (0xFF),
+   lane 4's ``STATUS`` and ``LANE_CTRL`` and the resync counter (3). The
+   run has no latency references.
 
 Latency figures
 ---------------
@@ -264,6 +299,94 @@ S5     ``reset_core``,         core reset after two commits; ring reset after
 S6     ``pattern_rewrite``     commit before link-up, writes and commits while
                                busy, commit to an aligned lane
 ====== ======================= ==================================================
+
+Partition testbench
+===================
+
+The top leaves ``stat_overflow`` open, takes ``synd_s0``, ``synd_s1`` and
+``crc_rem`` only with their strobe, and flushes whatever a lane writes while
+it is not ready, so some faults of the partition never reach the event bus.
+``make bench-lane`` runs ``trg_lane`` alone on the words of one lane
+(``tests/cases/lane_unit``, lane index 2, 6.2 us), and sign-off runs the
+same testbench (``tb/trg_lane_tb.sv``) as an extra bench of the partition
+(``signoff/trg_lane.toml``). The testbench stands in for the top's deskew
+controller with this lane alone: FLUSH until the lane is ready and its
+buffer has been empty, SEEK until the mark is at the head, then RUN with a
+read of every readable word. The lane clock runs at 1 ns, the core clock at
+0.8889 ns and the ring clock at 4 ns, with the ring idle.
+
+The model writes the lane's words (``lane.hex``), the blocks that its own
+receive side decodes from them (``blocks.txt``, with ``sof`` and ``mark``),
+the actions (``actions.txt``) and the lane words at which the lane must or
+must not be aligned or must hold no word (``run.txt``). The run has a 60 ns
+stall of the reads in RUN, a 12 ns lane reset and a stretch of about 4,300
+blocks without an ordered set.
+
+========= ================================================== =========================
+Check     Rule                                               Specification, section
+========= ================================================== =========================
+word      after each deskew the words read are the lane's    Alignment and ordered
+          blocks in order from a marked one, with ``sof``    sets
+          on word 0 of every flit
+sums      at each ``synd_valid``, ``synd_s0``, ``synd_s1``   FEC, CRC
+          and ``crc_rem`` equal T0, T1 and L of the four
+          words just read, in codeword order
+hold      the three sums keep their value between strobes,   Flit store and read
+          also through the lane reset
+overflow  ``stat_overflow`` is low unless a word can have    Elastic buffer and deskew
+          been dropped since the last FLUSH, and
+          ``stat_ready`` is low with it; both show the
+          overflow at the end of the stall
+aligned   low when the first ordered set arrives and high    Alignment and ordered
+          32 blocks later; high 16 blocks before             sets
+          ``OS_TIMEOUT`` blocks without an ordered set and
+          low 32 blocks after them
+hunt      ``dsk_readable`` low from 32 lane words after the  Alignment and ordered
+          power-on release, 16 after the lane reset and 64   sets
+          after the timeout, until two words before the
+          next ordered set
+========= ================================================== =========================
+
+The run passes with 4 deskews, 4,943 words read, 1,233 sums checked, five
+aligned checks and 315 core edges in HUNT, in about 1 s in the simulator and
+0.2 s in Verilator. ``make bench-lane-selftest`` runs it with ``+corrupt``,
+which expects every word and every ``synd_s1`` one bit off, the other
+``stat_overflow`` level after the stall, the other aligned level at each
+check and a word in the buffer while the lane hunts, and each of the six
+checks must fail. Sign-off does not count an extra bench at a release
+(``signoff help function``), so a release run judges the partition's
+mutants on the top-level runs alone (section Known gaps).
+
+Testbench self-test
+===================
+
+``make bench-selftest`` plants one fault at a time beside the top-level
+testbench and requires the run given to fail for the reason given. The
+faults stand in ``tb/bench_faults.sv``, a second top that only this target
+compiles, because it forces signals inside the design, which the sign-off
+bench may not do.
+
+========== ============ ==================================================
+Fault      Run          Fails because
+========== ============ ==================================================
+overflow   recovery     lane 6 never reports an overflow, so flits after
+                        the overflow are read (unexpected event)
+reload     recovery     lane node 4 never holds for its reload, so the
+                        lane keeps its reset options and never realigns
+                        (``STATUS`` of lane 4 reads 0)
+timeout    recovery     no aligner returns to HUNT, so flits after the
+                        timeout are read (unexpected event)
+ring_reset reset_ring   node 4 enters the ring reset one edge late, and
+                        ``ring_out_frame`` is high at the second edge
+armed      sequence     every node parses from its release on, and lane 0
+                        takes the write across the release (``LANE_CTRL``
+                        reads 0x07)
+forward    sequence     the bytes at ``ring_out`` after the release are
+                        changed, and the write across it comes back as
+                        0xA5
+========== ============ ==================================================
+
+The six runs take about 20 s. Both self-tests are part of ``make ci``.
 
 Elastic buffer unit test
 ========================
@@ -336,29 +459,45 @@ times were not run.
 Known gaps
 ==========
 
-The mutant check passes at both levels: top 28 of 30 and 19 of 20, partition
-27 of 30 and 15 of 20, in ``signoff run --only lock,design,bench,mutants`` of
-each level with the lane-node reads of ``sequence``. Those reads catch the
-partition's read of an unused lane-node address, which survived before (26 of
-30). These survivors remain, each with the test that would catch it:
+The mutant check passes at both levels (run record 28). The top catches 30
+of 30 and 19 of 20, and the partition 29 of 30 and 19 of 20, in ``make
+function-bongo_trg`` and ``make function-trg_lane`` (lock, design, bench,
+coverage and mutants) at commit 95c6d28, with the same draw as in run 22
+(top 28 and 19, partition 27 and 15). The new stimulus is the
+``recovery`` run, the ring reset and the write across the release in
+``reset_ring`` and ``sequence``, and the partition testbench. A release run
+does not count the partition testbench, and on the top-level runs alone the
+partition catches 27 of 30 and 18 of 20, as the same run reports: its
+``stat_overflow``, the sums between strobes and the lock flag stuck at 1 are
+caught there alone. These survivors remain. As far as we can reason, none of
+them changes an output for any input sequence, so no testbench can catch
+them, and sign-off's proof left each of them undecided:
 
-* Top, the overflow synchronizer of one lane stuck: needs one lane to
-  overflow alone, as the earliest lane at the edge of the deskew range with
-  the core slowed just long enough. Slowing the core makes every lane
-  overflow, which hides the fault, and the model does not place that timing.
-* Top, the ring reset synchronizer of node 4 never reset: it delays the ring
-  reset of nodes 4 to 7 by at most one ring cycle. The testbench does not
-  sample ``ring_out`` during a ring reset.
-* Top control, ``sums_lost`` stuck at 0: needs a lane reset while the first
-  flit after a deskew has only part of its sums in, to within a core cycle.
-* Partition, ``stat_overflow`` inverted: the top leaves the port open.
-* Partition, the aligner's offset reset value, and the lock flag stuck at 1:
-  the first lock loads the offset, and the lock flag shows only after 4,096
-  blocks without an ordered set, longer than any run.
-* Partition control, the ring reset branches moved by a cycle, ``armed_q``
-  inverted (a frame already in flight when a node leaves reset, which no run
-  drives), ``synd_s1`` loaded between valid strobes, and the overflow
-  synchronizer as above.
+* Top control, ``sums_lost`` stuck at 0 where a waiting flit is dropped: the
+  restart mark of a flit that is dropped for lost sums is not passed on. A
+  lane's ``synd_valid`` and ``stat_ready`` are cleared by the same
+  synchronized reset at the same core edge, so the top starts its flush in
+  the cycle in which a lost share could first show, and the deskew after the
+  flush marks its own first flit again.
+* Partition, bit 0 of the aligner's offset reset value: the offset is loaded
+  at every lock, and blocks are taken only once locked, so the reset value
+  never reaches a written block.
+* Partition control, ``armed_q`` inverted: the register then holds the
+  complement of the flag and flips it with every frame byte, so an idle
+  cycle still arms the node for the third byte of the next frame, and a node
+  that leaves reset inside a frame still reaches that frame's third byte
+  disarmed. It parses exactly the frames that the design parses. The write
+  across the release in ``sequence`` would show a node that parses from its
+  release on (fault ``armed`` of the self-test).
+
+A trial of ``recovery`` with lane 6 the whole deskew range ahead (25 words,
+24.75 ns with the lane clock phases) overflowed lane 6 at a deskew after the
+slow spell, with the core back at its period: lane 6 held its mark from
+1,352 ns, lane 0's mark showed at 1,377 ns, RUN began at 1,378 ns and lane
+6's write side found the buffer full at 1,381 ns. The specification's range
+of 25 words at every clock phase does not allow that. The run now keeps lane
+6 one word inside the range. The range was not measured again at other
+phases, and this stays open.
 
 The derived worst-case latency of 33 core cycles includes a lost
 synchronizer edge, which simulation never produces, so the runs measure at

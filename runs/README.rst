@@ -36,6 +36,8 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
                                                                                                       stopped
 22   trg_lane    d073db4      sign-off     +49.5 / +271  0            +9.2       0     0            PASS, release 1.0
 22   bongo_trg   d073db4      sign-off     +53.8 / +160  0            +1.6       0     4            PASS, release 1.0
+28   testbench   95c6d28      RTL          --            --           --         --    --           top mutants 28 to 30 of 30,
+                                                                                                      partition 27 to 29
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
@@ -62,6 +64,8 @@ Records:
 * ``20-late-leaves-utilization.rst``: delay buffers out of late leaves on extracted wires, placed utilization
 * ``22-release.rst``: the release run (run 21 at 8e7490b and run 22 at d073db4)
 * ``22-views-readback.rst``: the hand-off views of the release run and their read-back
+* ``28-mutants.rst``: the survivors of the release run's mutant check, the ``recovery`` run and the partition
+  testbench
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement,
