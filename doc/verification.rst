@@ -348,8 +348,8 @@ hunt      ``dsk_readable`` low from 32 lane words after the  Alignment and order
 ========= ================================================== =========================
 
 The run passes with 4 deskews, 4,943 words read, 1,233 sums checked, five
-aligned checks and 315 core edges in HUNT, in about 1 s in the simulator and
-0.2 s in Verilator. ``make bench-lane-selftest`` runs it with ``+corrupt``,
+aligned checks and 315 core edges in HUNT, in about 1 s in the simulator
+(``make bench-lane`` at commit 95c6d28) and 0.2 s in Verilator (run 28). ``make bench-lane-selftest`` runs it with ``+corrupt``,
 which expects every word and every ``synd_s1`` one bit off, the other
 ``stat_overflow`` level after the stall, the other aligned level at each
 check and a word in the buffer while the lane hunts, and each of the six
@@ -386,7 +386,8 @@ forward    sequence     the bytes at ``ring_out`` after the release are
                         0xA5
 ========== ============ ==================================================
 
-The six runs take about 20 s. Both self-tests are part of ``make ci``.
+The six runs took 20 s on 4 threads at commit 95c6d28 (run 28). Both
+self-tests are part of ``make ci``.
 
 Elastic buffer unit test
 ========================
