@@ -36,6 +36,8 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
                                                                                                       stopped
 22   trg_lane    d073db4      sign-off     +49.5 / +271  0            +9.2       0     0            PASS, release 1.0
 22   bongo_trg   d073db4      sign-off     +53.8 / +160  0            +1.6       0     4            PASS, release 1.0
+28   testbench   95c6d28      RTL          --            --           --         --    --           top mutants 28 to 30 of 30,
+                                                                                                      partition 27 to 29
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
@@ -65,6 +67,8 @@ Records:
 * ``24-drc-windows.rst``: the windows that the DRC deck judged in the release runs (run 22) and their union
 * ``25-gds-outline.rst``: each level's GDS against its outline and its LEF, on the layouts of release 1.0 (run 22)
 * ``27-equiv-top.rst``: the synthesized top proved equivalent to its RTL, and the self-test of that proof
+* ``28-mutants.rst``: the survivors of the release run's mutant check, the ``recovery`` run and the partition
+  testbench
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement,
