@@ -31,6 +31,8 @@ $(SYNTH_TOP)/$(TOP).v: $(TOP_RTL) constraints/$(TOP).func.sdc tools/synth.tcl de
 
 # PARTITION LAYOUT
 LANE_OUT := $(BUILD)/$(LANE)
+LANE_THREADS := 8
+$(LANE_OUT)/%: THREADS := $(LANE_THREADS)
 lane_env = DESIGN_NAME=$(LANE) NETLIST=$(SYNTH_LANE)/$(LANE).v SDC_FILE=constraints/$(LANE).func.sdc \
 	RESULTS_DIR=$(LANE_OUT) REPORTS_DIR=$(LANE_OUT)/reports LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)"
 

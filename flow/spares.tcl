@@ -297,4 +297,5 @@ proc report_spares {reach} {
     foreach key [lsort [dict keys $functions]] {
         puts [format "  %-6s %-26s %4d" {*}$key [dict get $functions $key]]
     }
+    return $beyond
 }

@@ -58,5 +58,5 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($square)}]
 puts [format "Area: cells %.1f um2, taps %.1f um2, utilization %.1f%%, hold buffers %d with %.1f um2, %.1f%% of the cell area" \
     $cell_area $tap_area [expr {100 * ($cell_area + $tap_area) / $core_area}] $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
-report_spares $::env(SPARE_REACH)
+if {[report_spares $::env(SPARE_REACH)]} { error "registers beyond the spares' reach" }
 if {$markers} { error "$markers routing markers left, see $reports/6_final_drc.rpt" }

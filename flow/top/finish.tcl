@@ -64,5 +64,5 @@ foreach inst [$block getInsts] {
 }
 puts [format "Area: utilization %.1f%%, cells %.0f um2, banks %.0f um2, hold buffers %d with %.1f um2, %.1f%% of the cell area" \
   [expr {100 * ($cell_area + $bank_area) / $free_area}] $cell_area $bank_area $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
-report_spares $spare_reach
+if {[report_spares $spare_reach]} { error "registers beyond the spares' reach" }
 if {$markers} { error "$markers routing markers left, see $reports/6_final_drc.rpt" }

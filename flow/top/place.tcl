@@ -95,7 +95,8 @@ release_lane_budgets
 
 # SPARE CELLS
 # One cluster under the middle of each partition in the lower band, two rows below the pin strip and clear of the
-# trunks' rows, and the grid of the settings over the central region. Their flip-flops take the core or the ring
+# trunks' rows, one over it in the upper band, where placement leaves some bank write data registers, and the grid of
+# the settings over the central region. Their flip-flops take the core or the ring
 # clock, and the clusters under partitions 1 to 6 join the band's group there. They come after the repair, so that
 # it works as without them. Created ahead of it in the first placement of run 26, they led it to add 36 um2 more,
 # and the placed utilization came to 54.39%.
@@ -111,6 +112,8 @@ foreach inst [$block getInsts] {
   regexp {(\d+)} [$inst getName] -> lane
   set box [$inst getBBox]
   lappend spare_plan b$lane [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $band_y
+  lappend spare_plan t$lane [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [expr {[ord::dbu_to_microns [$box yMax]] + ($upper_band_rows - 4) * $row_height}]
   if {[$box xMax] <= $die_centre} {
     set centre_left [expr {max($centre_left, [$box xMax])}]
   } else {
