@@ -125,6 +125,74 @@ into equal runs, one a chain. SDFH has only QN, so each chain inverts at every s
 SE pins and is buffered into a tree by the repair step. The lane chains are within 6% of the limit, so a deeper
 elastic buffer needs an eighth lane chain.
 
+Spare cells
+===========
+
+The partition carries spare cells, so that a later functional fix can be made in metal only. The procedure is in the
+Bongo-TRG integration notes, section Spare cells. There are 20 clusters of 13 cells, one in the middle of each cell
+of a 4 x 5 grid over the core (``SPARE_COLUMNS``, ``SPARE_ROWS``). A grid cell is 11.66 x 16.09 um, so no point of
+the core is more than 5.83 + 8.05 = 13.9 um from the middle of its cell, measured along x plus y as a wire runs. We
+state the partition's reach as 15 um (``SPARE_REACH``), which leaves room for legalization to move a cluster.
+
+Every cluster holds the same cells, all RVT like the bulk of the netlist:
+
+============= ========================= ====== ============ ==========================================
+Function      Cell                      Count  Area (um2)   Inputs
+============= ========================= ====== ============ ==========================================
+inverter      INVx2_ASAP7_75t_R         2      0.117        tied low
+buffer        BUFx2_ASAP7_75t_R         1      0.073        tied low
+NAND2         NAND2x1_ASAP7_75t_R       1      0.087        tied low
+NOR2          NOR2x1_ASAP7_75t_R        1      0.087        tied low
+AOI21         AOI21x1_ASAP7_75t_R       1      0.117        tied low
+OAI21         OAI21x1_ASAP7_75t_R       1      0.117        tied low
+2:1 mux       AO22x1_ASAP7_75t_R        1      0.131        tied low
+XOR2          XOR2x2_ASAP7_75t_R        1      0.160        tied low
+flip-flop     DFFASRHQNx1_ASAP7_75t_R   1      0.379        D tied low, RESETN and SETN tied high
+tie low       TIELOx1_ASAP7_75t_R       2      0.087        --
+tie high      TIEHIx1_ASAP7_75t_R       1      0.044        --
+Cluster                                 13     1.400
+============= ========================= ====== ============ ==========================================
+
+The kit's 7.5-track library has no MUX2 cell, so the AO22 serves as the multiplexer, with one of the two inverters on
+its select: ``Y = A1 A2 + B1 B2`` with the select on B2 and its inverse on A2. XOR2x2 is taken over XOR2x1 because it
+is both stronger and smaller in this library. The weakest output, AOI21x1, may drive 23 fF at SS by its Liberty
+limit, the NAND2, NOR2, OAI21 and AO22 46 fF and the rest 92 fF. A wire of 15 um adds under 3 fF at the flow's 0.15
+to 0.19 fF/um on M2 to M4, so each spare can reach across its grid cell to several loads.
+
+Every output is left open. The kit's tie cells carry no fanout or capacitance limit, so the flow sets its own of 12
+loads a tie cell: each cluster has two TIELOx1, with 12 and 8 loads (the 19 logic inputs and the flip-flop's D), and
+one TIEHIx1 on the flip-flop's reset and set, which stay inactive.
+
+Each flip-flop takes the clock of most of the registers that lie nearest to its cluster. Its clock pin is connected
+to that clock's net before the tree is built, so the tree builder hangs it on a leaf like any other register. In run
+26 the four clusters of the lowest grid row took ``core_clk`` and the other 16 ``lane_clk``. The ring domain (48
+registers in the lower left corner) has no spare flip-flop. A fix there would move the nearest core spare onto
+``ring_clk`` and need a timing check of its own.
+
+The clusters are created by the flow's spare procedures after timing-driven global placement, ahead of the port
+buffers, the design repair and legalization, each in two rows centred on its grid point. The chains are stitched by
+then, and DFFASRHQNx1 has no scan twin, so no spare is on a chain. The combinational spares, the tie cells and their
+nets are dont_touch, so that no later repair resizes, removes or buffers them. The flip-flops stay free, because the
+tree builder must connect their clock pins and refuses to change a dont_touch cell. A spare is named
+``spare_<cluster>_<function>_<n>``, with the cluster as ``r<row>c<column>`` counted from the lower left (``r0c0``),
+and its tie nets ``spare_<cluster>_lo_<n>`` and ``spare_<cluster>_hi_0``. The placement and final stage logs count
+the spares by function, with their area and the largest distance from a register to the nearest cluster's middle.
+
+================================== ==================== ====================
+Figure (``make metrics``, logs)    Run 22               Run 26
+================================== ==================== ====================
+Spare cells                        --                   260 in 20 clusters
+Spare area                         --                   28.0 um2, 1.38% of
+                                                        the placed cells
+Placed utilization                 53.91%               54.66%
+Final utilization                  56.57%               57.30%
+Largest register distance          --                   14.0 um, placed and
+                                                        final
+================================== ==================== ====================
+
+The spares add 0.75 points at placement. Inset by one row at its lower and upper edges (296 rows, 79.92 um), the core
+is 3,728.7 um2, and the same 2,051.8 um2 of placed cells and taps would read 55.0%, a point under the 56% limit.
+
 Ports
 =====
 

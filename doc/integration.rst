@@ -270,6 +270,41 @@ that leaves out:
 The bank's 50 ps of input hold at every corner is met by clocking the banks early (Clocking, latency and power,
 section Clock trees and skew schedule), and it comes from the same typical model.
 
+Spare cells
+===========
+
+Both levels carry spare cells for a functional fix in metal only: 20 clusters in each partition and 17 at the top.
+Each cluster has two inverters, a buffer, a NAND2, a NOR2, an AOI21, an OAI21, an AO22 that serves as the 2:1
+multiplexer, an XOR2 and a flip-flop with reset and set (``DFFASRHQNx1_ASAP7_75t_R``). Their inputs are tied and
+their outputs open. Every register of a partition lies within 15 um of a cluster, and every register of the top's
+bands and central region within 40 um, measured along x plus y (run 26). The plans and figures are in the Partition
+floorplan notes and the Bongo-TRG top floorplan, sections Spare cells. A fix inside a partition uses the partition's
+spares and one in the top logic the top's, since each level is a layout of its own.
+
+A change uses them in these steps:
+
+1. Find the nearest spare of the function by name. Spares are named ``spare_<cluster>_<function>_<n>``, with the
+   functions ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``ao22``, ``xor2`` and ``dff``, and a
+   cluster's place is the mean of its cells' places.
+2. Clear dont_touch on the spares that the fix uses and on their tie nets (``spare_<cluster>_lo_<n>`` and
+   ``spare_<cluster>_hi_0``). The database refuses to change the connections of a dont_touch cell or net.
+3. Disconnect the inputs that the fix needs from their tie net, and connect them and the output to the logic. Inputs
+   that the fix does not use stay tied.
+4. Route only the touched nets again: start an incremental global route, destroy the wires of every net whose pins
+   changed, end the incremental route and route in detail. No cell moves, so the base layers stay as they are.
+5. Extract the layout, time it and run the level's sign-off again. A changed partition also needs its views written
+   again.
+
+A spare flip-flop connects D and QN and keeps the leaf clock that the tree gave it. RESETN and SETN stay tied high
+unless the fix needs a reset. The flip-flop has only an inverting output, so a function that needs Q also takes a
+spare inverter. As a multiplexer the AO22 takes the data on A1 and B1, the select on B2 and the select through an
+inverter of the same cluster on A2. In each partition the flip-flops of the lowest row of clusters are on
+``core_clk`` and the others on ``lane_clk``, and at the top cluster ``r2c0``'s is on ``ring_clk`` and the others on
+``core_clk``. No spare flip-flop is on a partition's ring clock.
+
+The layouts with spares (run 26) have passed the sign-off checks that spares could upset, but no whole sign-off run.
+The views and figures of these notes are those of run 22, without spares.
+
 Not signed off
 ==============
 
