@@ -36,6 +36,10 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
                                                                                                       stopped
 22   trg_lane    d073db4      sign-off     +49.5 / +271  0            +9.2       0     0            PASS, release 1.0
 22   bongo_trg   d073db4      sign-off     +53.8 / +160  0            +1.6       0     4            PASS, release 1.0
+26   trg_lane    13eee62      sign-off     +32.0         0            +8.6       0     0            260 spares;
+                                                                                                      13 checks
+26   bongo_trg   13eee62      sign-off     +68.4         0            +7.7       0     5            221 spares;
+                                                                                                      12 checks
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
@@ -62,6 +66,7 @@ Records:
 * ``20-late-leaves-utilization.rst``: delay buffers out of late leaves on extracted wires, placed utilization
 * ``22-release.rst``: the release run (run 21 at 8e7490b and run 22 at d073db4)
 * ``22-views-readback.rst``: the hand-off views of the release run and their read-back
+* ``26-spare-cells.rst``: spare cells at both levels, and the sign-off checks that they could upset
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement,
