@@ -157,6 +157,9 @@ Command                           Result                                        
 ``make check-clock-tree``         all passed, core skew 9.3 ps at SS over 452 registers, lane 24.2 ps     1 s
 ``make scan-top``                 100 chains, 1,122 shift cycles, 0 wrong bits                             7 s
 ``make check-clock-tree-top``     all passed, core skew 47.8 ps at SS over 6,466 registers, ring 42.9 ps  2 s
+``make check-floorplan``          all passed, utilization 54.7% (2,052 um2), 0 of 3,129 scan flops on no  2 s
+                                  chain
+``make early-lane``               5 checks passed (lock, placement, exceptions, constrained, sdc)          1 min 28 s
 ``make metrics``                  9 rows pass, the 6 IR rows fail: no whole sign-off folder, so no drop    15 s
                                   report (``no report build/signoff/trg_lane/ir/VDD.voltage.csv``)
 ================================= ======================================================================= ========
