@@ -36,6 +36,10 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
                                                                                                       stopped
 22   trg_lane    d073db4      sign-off     +49.5 / +271  0            +9.2       0     0            PASS, release 1.0
 22   bongo_trg   d073db4      sign-off     +53.8 / +160  0            +1.6       0     4            PASS, release 1.0
+26   trg_lane    13eee62      sign-off     +32.0         0            +8.6       0     0            260 spares;
+                                                                                                      13 checks
+26   bongo_trg   13eee62      sign-off     +68.4         0            +7.7       0     5            221 spares;
+                                                                                                      12 checks
 28   testbench   95c6d28      RTL          --            --           --         --    --           top mutants 28 to 30 of 30,
                                                                                                       partition 27 to 29
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
@@ -66,6 +70,7 @@ Records:
 * ``22-views-readback.rst``: the hand-off views of the release run and their read-back
 * ``24-drc-windows.rst``: the windows that the DRC deck judged in the release runs (run 22) and their union
 * ``25-gds-outline.rst``: each level's GDS against its outline and its LEF, on the layouts of release 1.0 (run 22)
+* ``26-spare-cells.rst``: spare cells at both levels, and the sign-off checks that they could upset
 * ``27-equiv-top.rst``: the synthesized top proved equivalent to its RTL, and the self-test of that proof
 * ``28-mutants.rst``: the survivors of the release run's mutant check, the ``recovery`` run and the partition
   testbench
