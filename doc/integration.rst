@@ -273,11 +273,11 @@ section Clock trees and skew schedule), and it comes from the same typical model
 Spare cells
 ===========
 
-Both levels carry spare cells for a functional fix in metal only: 20 clusters in each partition and 17 at the top.
+Both levels carry spare cells for a functional fix in metal only: 20 clusters in each partition and 25 at the top.
 Each cluster has two inverters, a buffer, a NAND2, a NOR2, an AOI21, an OAI21, an AO22 that serves as the 2:1
 multiplexer, an XOR2 and a flip-flop with reset and set (``DFFASRHQNx1_ASAP7_75t_R``). Their inputs are tied and
-their outputs open. Every register of a partition lies within 15 um of a cluster, and every register of the top's
-bands and central region within 40 um, measured along x plus y (run 26). The plans and figures are in the Partition
+their outputs open. Every register of a partition lies within 15 um of a cluster, and every register of the top
+within 40 um, measured along x plus y. Each level's finish stage fails on a register beyond that reach. The plans and figures are in the Partition
 floorplan notes and the Bongo-TRG top floorplan, sections Spare cells. A fix inside a partition uses the partition's
 spares and one in the top logic the top's, since each level is a layout of its own.
 

@@ -168,27 +168,26 @@ Spare cells
 ===========
 
 The top carries the partition's spare clusters (Partition floorplan notes, section Spare cells, gives their cells,
-ties and names), 17 of them:
+ties and names), 25 of them:
 
 * ``b0`` to ``b7``, one in the lower band under the middle of each partition, in the rows at 2.97 and 3.24 below
   the pin strip. That keeps them off the trunks' rows (1.35 and 2.43) and the core clock's zone taps (1.89). The
   clusters under partitions 1 to 6 join the band's region group there, tie cells included, since legalization keeps
   every other cell out of a region.
+* ``t0`` to ``t7``, one in the upper band over the middle of each partition, five rows above the partition. Placement
+  leaves some write data registers of the banks there, up to 89 um from the clusters below the partitions.
 * ``r0c0`` to ``r2c2``, a 3 x 3 grid over the central region at x = 212.2, 263.3 and 314.4 and y = 14.8, 43.9 and
   72.9. The outer columns stand just inside the bank groups and the middle row in the gap between the bank rows, so
   no cluster lands on a bank.
 
 In the bands a register is at most half a partition (23.3) along the band and about 3 across it from its cluster. A
 cell of the central grid is 51.1 x 29.1, which puts its corners 25.6 + 14.5 = 40.1 from the middle. The top's reach
-is therefore 40, along x plus y, for every register in the bands and the central region. Measured on the placed and
-final layouts of run 26, the farthest of them (``u_tlp_extract.stage2_exit_q[44]``) lies 40.0 from cluster
-``r2c2``. Nine registers lie further: the write data registers of banks 1 and 6 that placement leaves in the upper
-band over partitions 1, 4 and 6, up to 86.6 from the clusters below the partitions. A fix there has no spare
-within reach.
+is therefore 40, along x plus y, for every register, and the finish stage fails on a register beyond it. The
+release 1.1 layout (record 29) has its farthest register 39.8 from a cluster.
 
-Each flip-flop takes the clock of most of the registers nearest to its cluster. The ring clock wins no cluster by
-that rule, so it takes the one where its share is largest, ``r2c0``, and the other 16 take ``core_clk``. The
-trunk stage puts them under their zones' taps like the top's other registers.
+Each flip-flop takes the clock of most of the registers nearest to its cluster, and the trunk stage puts it under
+its zone's tap like the top's other registers. The ring clock wins no cluster by that rule, so it takes the one
+where its share is largest, and the others take ``core_clk``.
 
 The room for spares is small, because the placed utilization must stay under 54%:
 
@@ -199,15 +198,15 @@ Run 22                              53.58%         67 left under 54%
 Run 26 partition, no top spares     53.81%         the partition's new views, 36 more
                                                    cell area from the top's repair
 Run 26, 40 clusters before repair   54.39%         56.0 of spares, 36 more repair
-Run 26, 17 clusters after repair    53.96%         adopted, 23.8 of spares
+Run 26, 17 clusters after repair    53.96%         23.8 of spares
+Release 1.1, 25 clusters after      53.7%          35.0 of spares, 0.55% of the cells;
+repair                                             partition with its rows inset
 =================================== ============== ======================================
 
-The partition's rebuilt timing views changed the top's timing-driven placement and its repair, which kept 36 more
-cell area, so the room left under 54% shrank from 67 to 30. One percent of the top's cell area (63) would have read
-54.2%. The spares are created after the placement's repair, which then works exactly as without them. Created ahead
-of it, they led it to add another 36. The top therefore carries 23.8 of spares, 0.38% of its cell area, and its
-reach is 40 against the partition's 15. Any rebuild of the partition moves the top's figure again, by about as much
-as the whole spare area.
+The partition's rebuilt timing views change the top's timing-driven placement and its repair, so the room left
+under 54% moves with every rebuild of the partition, by about as much as the whole spare area. One percent of the
+top's cell area (63) read 54.2% in run 26. The spares are created after the placement's repair, which then works
+exactly as without them. Created ahead of it, they led it to add another 36.
 
 Pins
 ====

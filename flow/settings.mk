@@ -87,11 +87,12 @@ export CTS_CLUSTER_SIZE := 24
 export CTS_CLUSTER_DIAMETER := 30
 
 # TIMING REPAIR
-# Margins in ps after the tree and at global route. The routed database is repaired again only where extracted hold
-# falls under the ECO margin.
+# Margins in ps after the tree and at global route. The routed database is repaired again only where extracted slack
+# falls under the ECO margins.
 export SETUP_MARGIN := 20
 export HOLD_MARGIN := 10
 export ECO_HOLD_MARGIN := 5
+export ECO_SETUP_MARGIN := 15
 
 # GLOBAL ROUTE
 export ROUTING_ADJUSTMENT := 0.25

@@ -258,10 +258,12 @@ proc add_repeaters {} {
 # Only a miss on extracted wires reopens the routed database. The cells that the repair adds or resizes are placed,
 # and their nets lose their wires and are routed again. A second round follows only where a slew miss or a negative
 # slack is left on the new extraction: in run 20 a net that the first round routed again came out 160 um long and
-# missed the slew limit at one pin.
+# missed the slew limit at one pin. The first round also repairs setup under its own margin, because the router's
+# extraction read the slowest crossing (the lane 1 synd_s0 combine, commit 088b5ad) 8 ps better than sign-off's.
 for {set round 1} {$round <= 2} {incr round} {
+  set setup_floor [expr {$round == 1 ? $::env(ECO_SETUP_MARGIN) : 0}]
   set hold_floor [expr {$round == 1 ? $::env(ECO_HOLD_MARGIN) : 0}]
-  if {$setup_slack >= 0 && $hold_slack >= $hold_floor && $slew_misses == 0} break
+  if {$setup_slack >= $setup_floor && $hold_slack >= $hold_floor && $slew_misses == 0} break
   puts "ECO: round $round"
   set before {}
   foreach inst [$block getInsts] {
@@ -276,7 +278,7 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_placement
     check_repeaters
   }
-  if {$setup_slack < 0} { repair_timing -setup -setup_margin 0 }
+  if {$setup_slack < $setup_floor} { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   join_region_groups
   detailed_placement
