@@ -64,7 +64,8 @@ foreach line [split $text "\n"] {
     } else {
         error "annotation report names $name, which the netlist lacks"
     }
-    if {$net eq ""} continue
+    # An open output, such as a spare cell's, has no net, which the timer names NULL.
+    if {$net eq "" || $net eq "NULL"} continue
     if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
         lappend loaded_unannotated $name
     }
