@@ -59,8 +59,9 @@ Utilization
 
 Utilization counts all placed cells, taps and end caps included, over the core. The floorplan target is 54% for
 the cells of the scan netlist, and the placed figure must lie within 2 points of it (52% to 56%). The placement
-above gives 2,026 um2 over 3,753.9 um2, 54.0%. A point is 37.5 um2 of placed area, so the band leaves about 75 um2
-either way. The clock tree and hold repair of the later stages add to the figure, and the final figure is reported
+above gives 2,026 um2 over 3,753.9 um2, 54.0%. With the rows inset by one at each edge and the spare cells in, the
+release 1.1 placement (run 30) gives 2,048 um2 over 3,728.7 um2, 54.9%. A point is 37.3 um2 of placed area, so the
+band leaves about 40 um2 above and 110 um2 below. The clock tree and hold repair of the later stages add to the figure, and the final figure is reported
 beside the placed one without a limit.
 
 Pin plan

@@ -56,19 +56,19 @@ sign-off's FF figure (run 21). Use the file of the corner being timed. The SDC a
 that sign-off assumed.
 
 ``make views-check`` reads the netlist, SPEF and SDC of each level into a fresh session, with the partition's Liberty
-as its cells at the top, and compares worst setup and hold in both modes at SS and FF with sign-off (run 22):
+as its cells at the top, and compares worst setup and hold in both modes at SS and FF with sign-off (run 30):
 
 ========== ====== ====== ================ ================ ===============
 Level      Mode   Corner Setup, views     Hold, views      Largest gap
 ========== ====== ====== ================ ================ ===============
-trg_lane   func   SS     +49.5 ps         +18.7 ps         0.0 ps
-trg_lane   func   FF     +79.7 ps         +9.2 ps          0.0 ps
-trg_lane   shift  SS     +392.9 ps        +18.7 ps         0.0 ps
-trg_lane   shift  FF     +493.9 ps        +9.2 ps          0.0 ps
-bongo_trg  func   SS     +53.8 ps         +18.8 ps         0.0 ps
-bongo_trg  func   FF     +310.0 ps        +1.6 ps          0.0 ps
-bongo_trg  shift  SS     +305.6 ps        +18.8 ps         0.0 ps
-bongo_trg  shift  FF     +530.8 ps        +1.6 ps          0.0 ps
+trg_lane   func   SS     +46.3 ps         +22.7 ps         0.0 ps
+trg_lane   func   FF     +78.1 ps         +8.9 ps          0.0 ps
+trg_lane   shift  SS     +370.9 ps        +22.7 ps         0.0 ps
+trg_lane   shift  FF     +508.0 ps        +8.9 ps          0.0 ps
+bongo_trg  func   SS     +10.4 ps         +24.4 ps         0.0 ps
+bongo_trg  func   FF     +347.1 ps        +10.0 ps         0.0 ps
+bongo_trg  shift  SS     +297.8 ps        +24.4 ps         0.0 ps
+bongo_trg  shift  FF     +515.5 ps        +10.0 ps         0.0 ps
 ========== ====== ====== ================ ================ ===============
 
 A session must read the flops' Liberty without the condition that the kit puts on the clock gates' clock arc, as
@@ -85,35 +85,36 @@ at the ends. The LEF closes M1 to M9 over the whole outline and opens M4 and M5 
 so the chip routes to a pin from outside the outline on the pin's own layer and never over the block.
 
 Signal pins stand on M5 on the lower and upper edges and on M4 at the two ends, at least two tracks apart. The
-positions below are the pin centres in the views' LEF (run 22), along the edge.
+positions below are the pin centres in the views' LEF (run 30), along the edge. Every pin stands at least two
+tracks (0.096 um) from any supply shape on its layer.
 
 =============================== ======== ===== ====================== ===================== ======================
 Ports                           Edge     Layer Place (um)             Budget, func (ps)     Timed to
 =============================== ======== ===== ====================== ===================== ======================
 ``lane<i>_clk``                 upper    M5    over partition i,      clock                 --
-                                               18.108 for lane 0,
+                                               17.532 for lane 0,
                                                then 46.656 a lane,
-                                               358.044 for lane 4
+                                               357.660 for lane 4
 ``lane<i>_sym[63:0]``           upper    M5    24 um over partition   input 450 max, 30 min ``lane<i>_clk`` at its
-                                               i (lane 0: 9.4 to                            port
-                                               33.5)
+                                               i (lane 0: 10.1 to                           port
+                                               34.2)
 ``lane<i>_rst_n``               upper    M5    over partition i       800 max, no hold      asynchronous
-``core_clk``                    lower    M5    268.092                clock                 --
-``core_rst_n``                  lower    M5    253.212                800 max, no hold      asynchronous
+``core_clk``                    lower    M5    267.612                clock                 --
+``core_rst_n``                  lower    M5    253.116                800 max, no hold      asynchronous
 ``trig_event[47:0]``,           lower    M5    247.4 to 279.2         output 400 max, 0 min ``core_clk``, mean
 ``trig_strobe``                                                                             arrival
 ``ring_clk``                    left     M4    y = 3.996              clock                 --
-``ring_rst_n``                  left     M4    y = 3.036              800 max, no hold      asynchronous
-``ring_in_data``,               left     M4    y = 3.13 to 3.90       input 2000 max, 0 min ``ring_clk``, mean
+``ring_rst_n``                  left     M4    y = 1.980              800 max, no hold      asynchronous
+``ring_in_data``,               left     M4    y = 2.36 to 3.61       input 2000 max, 0 min ``ring_clk``, mean
 ``ring_in_frame``                                                                           arrival
-``ring_out_data``,              right    M4    y = 3.23 to 4.00       output 2000 max,      ``ring_clk``, mean
+``ring_out_data``,              right    M4    y = 2.65 to 4.00       output 2000 max,      ``ring_clk``, mean
 ``ring_out_frame``                                                    0 min                 arrival
-``scan_en``                     lower    M5    224.028                held in each mode     see `Scan`_
-``scan_in``, ``scan_out``,      lower    M5    20.2 to 452.4, each    300 max; 30 min in,   core (0 to 16) or ring
+``scan_en``                     lower    M5    223.452                held in each mode     see `Scan`_
+``scan_in``, ``scan_out``,      lower    M5    19.4 to 436.1, each    300 max; 30 min in,   core (0 to 16) or ring
 chains 0 to 19                                 under the flop it      0 min out             (17 to 19), mean
                                                meets                                        arrival
 ``scan_in``, ``scan_out``,      lower    M5    under partition i      300 max; 30 min in,   lane i (first seven),
-chains 20 + 10i to 29 + 10i                    (lane 0: 10.9 to 34.8) 0 min out             core (two), ring
+chains 20 + 10i to 29 + 10i                    (lane 0: 8.7 to 34.4)  0 min out             core (two), ring
                                                                                             (last), mean arrival
 =============================== ======== ===== ====================== ===================== ======================
 
@@ -134,17 +135,17 @@ latency and power, section Crossings). The chip delivers each at its port:
 Clock             Source       Period,    Uncertainty, Tree in the views, Tree in the views, Mean arrival,
                                func       setup / hold SS (ps)            FF (ps)            SS / FF (ps)
 ================= ============ ========== ============ ================== ================== ==================
-``core_clk``      chip PLL     888.9 ps   26.7 / 8 ps  230 to 379         132 to 235         318 / 183
-``lane<i>_clk``   forwarded    1,000 ps   30 / 8 ps    111 to 194         68 to 117          --
+``core_clk``      chip PLL     888.9 ps   26.7 / 8 ps  238 to 388         136 to 238         338 / 195
+``lane<i>_clk``   forwarded    1,000 ps   30 / 8 ps    112 to 193         69 to 117          --
                   with the
                   lane data
-``ring_clk``      host         4,000 ps   120 / 8 ps   463 to 541         278 to 345         480 / 285
+``ring_clk``      host         4,000 ps   120 / 8 ps   480 to 560         286 to 350         497 / 293
 ================= ============ ========== ============ ================== ================== ==================
 
 The tree delays are the top's Liberty views' shortest and longest clock-tree paths from the port at 20 ps of input
-slew, with the 5% derates (run 22). They take the partitions' own trees into account. The mean arrival is
-sign-off's, over the top's own registers (run 22). The banks are clocked about 88 ps early at SS on purpose, and the
-ring clock's trunk holds its registers within 54 ps at SS (Clocking, latency and power, section Clock trees and skew
+slew, with the 5% derates (run 30). They take the partitions' own trees into account. The mean arrival is
+sign-off's, over the top's own registers (run 30). The banks are clocked about 97 ps early at SS on purpose, and the
+ring clock's trunk holds its registers within 62 ps at SS (Clocking, latency and power, section Clock trees and skew
 schedule).
 
 The core clock's tree in the chip should reach ``core_clk`` earlier than the chip's own registers on the trigger bus
@@ -193,7 +194,8 @@ Scan
 ====
 
 The block has 100 chains, each within one clock domain, so none needs a lockup latch (Clocking, latency and power,
-section Scan). The lengths are those that ``make scan-top`` traced through the final netlists and shifted (run 22).
+section Scan). The lengths are those that ``make scan-top`` traced through the final netlists and shifted (run 30).
+The spare flip-flops are on no chain.
 
 ============================= =========== =============== ======================================================
 Chains                        Domain      Flops           Note
@@ -216,13 +218,13 @@ switching. The Liberty views keep its arcs, and over their range of slews they a
 ====== ============================================ ==============================
 Corner Setup before a clock edge                    Hold after a clock edge
 ====== ============================================ ==============================
-SS     up to 1,499 ps (lane 6), 1,115 ps (core),    up to 463 ps (ring), 295 ps
-       957 ps (ring)                                (core)
-FF     up to 781 ps (lane 6), 580 ps (core),        up to 279 ps (ring), 178 ps
-       465 ps (ring)                                (core)
+SS     up to 1,264 ps (lane 7), 1,080 ps (core),    up to 508 ps (ring), 426 ps
+       710 ps (ring)                                (core)
+FF     up to 703 ps (lane 7), 588 ps (core),        up to 301 ps (ring), 239 ps
+       362 ps (ring)                                (core)
 ====== ============================================ ==============================
 
-The figures are the largest values of the constraint tables of ``scan_en`` in the top's Liberty views (run 22), over
+The figures are the largest values of the constraint tables of ``scan_en`` in the top's Liberty views (run 30), over
 all slews. At a 10 ns shift clock they leave the test controller most of a cycle to switch it.
 
 Power
@@ -243,15 +245,15 @@ bump array is the chip's, outside those 3%.
 =========== =============== ============ ==================================================
 Level       Share           Measured     Run
 =========== =============== ============ ==================================================
-bongo_trg   2.5%, 17.5 mV   VDD 1.78%,   run 22, at the banks' pins (``u_bank7`` and ``u_bank2``)
+bongo_trg   2.5%, 17.5 mV   VDD 1.78%,   run 30, at the banks' pins (``u_bank7`` and ``u_bank2``)
                             VSS 1.91%
-trg_lane    0.5%, 3.5 mV    VDD 0.23%,   run 22, fed at the 143 VDD and 154 VSS points where the top's via
-                            VSS 0.17%    stacks land on its M5 supply pins
+trg_lane    0.5%, 3.5 mV    VDD 0.24%,   run 30, fed at the 143 VDD and 154 VSS points where the top's via
+                            VSS 0.18%    stacks land on its M5 supply pins
 =========== =============== ============ ==================================================
 
-The block draws 135.9 mW at TT on the workload run (run 22), with each partition counted at the 5.02 mW of its own
-run and each bank at the 3.5 mW of the locked limits. The two levels' worst drops add up to 2.08% of the 3% (VSS),
-which leaves 0.92%, 6.4 mV, unused inside the block. Activity comes from a run without cell delays, so glitch
+The block draws 136.4 mW at TT on the workload run (run 30), with each partition counted at the 5.08 mW of its own
+run and each bank at the 3.5 mW of the locked limits. The two levels' worst drops add up to 2.09% of the 3% (VSS),
+which leaves 0.91%, 6.4 mV, unused inside the block. Activity comes from a run without cell delays, so glitch
 power is left out.
 
 Banks
@@ -275,11 +277,11 @@ Spare cells
 
 Both levels carry spare cells for a functional fix in metal only: 20 clusters in each partition and 25 at the top.
 Each cluster has two inverters, a buffer, a NAND2, a NOR2, an AOI21, an OAI21, an AO22 that serves as the 2:1
-multiplexer, an XOR2 and a flip-flop with reset and set (``DFFASRHQNx1_ASAP7_75t_R``). Their inputs are tied and
-their outputs open. Every register of a partition lies within 15 um of a cluster, and every register of the top
-within 40 um, measured along x plus y. Each level's finish stage fails on a register beyond that reach. The plans and figures are in the Partition
-floorplan notes and the Bongo-TRG top floorplan, sections Spare cells. A fix inside a partition uses the partition's
-spares and one in the top logic the top's, since each level is a layout of its own.
+multiplexer, an XOR2 and a flip-flop with reset and set (``DFFASRHQNx1_ASAP7_75t_R``). Their inputs are tied and their
+outputs open. Every register of a partition lies within 15 um of a cluster, and every register of the top within 40
+um, measured along x plus y. Each level's finish stage fails on a register beyond that reach. The plans and figures
+are in the Partition floorplan notes and the Bongo-TRG top floorplan, sections Spare cells. A fix inside a partition
+uses the partition's spares and one in the top logic the top's, since each level is a layout of its own.
 
 A change uses them in these steps:
 
@@ -302,24 +304,30 @@ inverter of the same cluster on A2. In each partition the flip-flops of the lowe
 ``core_clk`` and the others on ``lane_clk``, and at the top cluster ``r2c0``'s is on ``ring_clk`` and the others on
 ``core_clk``. No spare flip-flop is on a partition's ring clock.
 
-The layouts with spares (run 26) have passed the sign-off checks that spares could upset, but no whole sign-off run.
-The views and figures of these notes are those of run 22, without spares.
+The views and figures of these notes are those of release 1.1 (run 30), with the spares, unless a figure names another
+run.
 
 Not signed off
 ==============
 
 Nothing is open: both levels pass the sign-off command whole with nothing pending, and every own check passes
-(run 22). What the figures rest on, and what no check covers:
+(release 1.1, run 30). What the figures rest on, and what no check covers:
 
 * The banks' typical-only model and missing layout (`Banks`_): their timing at SS and FF, their power beyond 3.5 mW,
   the drop inside them, and DRC and LVS inside their outlines.
-* The DRC deck ran on 96 of the top's 477 windows and 36 of the partition's 45, as sign-off samples them; the other
-  windows were not checked.
+* The DRC deck judges a sample of windows in each run. Over the release run and the further draws of record 24 it
+  judged DRC_SUMMARY The draw favours some windows heavily, and each draw of the top takes 50 minutes on five
+  threads, so the windows listed there were not judged. The router's own check covers every net of both levels and
+  ends with no marker.
 * LVS traces the GDS's metal and vias to the cells' pins; the kit has no LVS deck, so no device was extracted, and the
   partitions are traced to their pins at the top.
 * The static IR drop is judged with ideal supplies at the feed points; dynamic drop and electromigration were not
   analysed.
-* The hand-off LEF abstracts and the netlists with supply pins were written from the signed databases, and no layout
-  tool, design-rule check or LVS has read them back; the read-back covers the netlists, SPEF and SDC.
-* The tightest margin is the top's hold at FF, +1.6 ps at ``scan_in[89]`` into partition 6's ring-domain scan chain,
-  against a 30 ps minimum input budget; flat timing gives that path +12.1 ps.
+* The LEF abstracts are checked against the GDS (``make check-gds``: every pin shape and label, nothing beyond the
+  outline), and the netlists, SPEF and SDC are read back against sign-off. No layout tool, LVS or simulation has read
+  the abstracts or the netlists with supply pins back.
+* The tightest margins are the top's setup at SS, +10.4 ps on the syndrome combine from partition 0's ``synd_s1`` pins
+  into ``u_fec_locate`` (flat timing +13.5 ps), and the partition's hold at FF, +8.9 ps on a scan path in its elastic
+  buffer.
+* The top carries spares for 0.54% of its cell area, less than the usual 1 to 2%, because its placed utilization must
+  stay under 54% (Bongo-TRG top floorplan, section Spare cells).

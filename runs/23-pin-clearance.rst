@@ -72,4 +72,12 @@ Top, router's final markers          4                      0
 Partition, router's final markers    0                      0
 ==================================== ====================== ================
 
-The release 1.1 run (record 29) repeats these figures with the spare cells in.
+The release 1.1 runs (record 29, runs 29 and 30, with the spare cells in) gave the same figures at both levels::
+
+    Pin clearance: 0 of 300 pin shapes within 0.096 um of a supply shape
+    Pin clearance: 0 of 800 pin shapes within 0.096 um of a supply shape
+    Routing check: 0 markers
+    Routing check: 0 markers
+
+The right edge of the die, the place of the old markers, lies in DRC window (52, 0), which no draw of
+sign-off's deck has judged (record 24). The router's own check is the one that covers it.

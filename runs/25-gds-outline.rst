@@ -131,6 +131,49 @@ no_pins       the LEF without its PIN sections               ``no PIN read``
 
 It passed in each of three runs, in 16 to 22 s.
 
+Fix
+===
+
+The partition's overhang was the grid and the cells of its outer rows, not its signal pins:
+
+* The partition's rows stop one row (0.27 um) short of its lower and upper edge (``LANE_EDGE_MARGIN``), so the
+  outer rails, their vias, the ends of the M3 and M5 straps with their via stacks and the cells' own layers all lie
+  inside the outline. The core is 296 rows instead of 298, 3,728.7 um2 instead of 3,753.9 um2, and the floorplan check
+  now asks for the rows to stop one row short of each edge (its self-test fails a layout whose rows fill the die).
+* The views step writes the abstract without clipping. ``flow/lane/abstract_edges.py`` only opens M5 around the edge
+  pins, and fails on any pin or obstruction rect beyond the outline (on the layout of release 1.0 it stopped on the
+  VDD strap pin at -0.009 um).
+* The top no longer keeps a 40 nm strip of M3 clear along the partitions' edges. Nothing else needed it: the router
+  leaves no marker at the top without it (record 23).
+* The top's M9 supply pins under the bump pads are made by the grid stage, in the database from which the GDS is
+  streamed and the abstract written, so each has its pin shape and label in the GDS.
+* ``make check-gds`` runs in ``make signoff`` after the views.
+
+Release 1.1
+===========
+
+Run 29 (record 29), both levels::
+
+    PASS  trg_lane GDS: shapes beyond the outline: none
+    PASS  trg_lane LEF: pin rects beyond the SIZE: 0 of 1510
+    PASS  trg_lane LEF: obstruction rects beyond the SIZE: 0 of 505
+    PASS  trg_lane LEF: pins read 302 (2 supply), ports 302, rects 1510, rects matched 1510, missing shapes 0, missing labels 0
+    6 passed, 0 failed
+    PASS  bongo_trg GDS: shapes beyond the outline: none
+    PASS  bongo_trg LEF: pin rects beyond the SIZE: 0 of 1069
+    PASS  bongo_trg LEF: obstruction rects beyond the SIZE: 0 of 1501
+    PASS  bongo_trg LEF: pins read 802 (2 supply), ports 900, rects 1069, rects matched 1069, missing shapes 0, missing labels 0
+    6 passed, 0 failed
+
+==================================== =============================== ===============================
+Check, release 1.1                   ``trg_lane``                    ``bongo_trg``
+==================================== =============================== ===============================
+GDS shapes beyond the outline        none (7,594 in release 1.0)     none
+Pin rects beyond the SIZE            0 of 1,510 (30 of 1,518)        0 of 1,069
+Pin rects matched                    1,510 of 1,510                  1,069 of 1,069 (971)
+Ports without a label                0 of 302                        0 of 900 (98)
+==================================== =============================== ===============================
+
 Not checked
 ===========
 
@@ -138,4 +181,5 @@ Not checked
   GDS without a LEF pin are not looked for. One label of the pin's name is asked for each PORT, not for each rect.
 * The shapes inside the outline are not compared with the DEF or with the LEF's obstructions.
 * The self-test has no case at the top, whose inputs were read only in the run above.
-* Neither target is part of ``make signoff`` or ``make ci``.
+* ``make check-gds`` runs in ``make signoff``. Its self-test runs in neither ``make signoff`` nor ``make ci``, and was
+  run by hand on the layouts of release 1.0.

@@ -206,3 +206,32 @@ Top sign-off checks (constrained and clocks the longest)        26 min 13 s
 
 Editing ``flow/top.mk`` makes the top's synthesis out of date, since the synthesis target lists it, so the copied
 netlist was touched after the edit, and ``make -n`` showed only layout steps.
+
+Release 1.1
+===========
+
+Run 26 built the spares on the partition of release 1.0's floorplan. Merged with the partition's inset rows and the
+pins of record 23 (commit 088b5ad and later), the top's placement read 53.6% with the 17 clusters, which left room,
+and its nine far registers stayed beyond the reach. Eight more clusters, ``t0`` to ``t7`` in the upper band over each
+partition, took every register within 40 um, and both finish stages now fail on a register beyond the reach:
+
+============================ ============================ ============================
+Figure, run 30               trg_lane                     bongo_trg
+============================ ============================ ============================
+Clusters                     20                           25
+Spare cells                  260, 28.0 um2                325, 35.0 um2
+Share of the cell area       1.38% placed, 1.32% final    0.55% placed, 0.54% final
+Largest register distance    13.8 um (reach 15)           39.8 um (reach 40)
+Registers beyond the reach   0                            0
+Placed utilization           54.93% (band 52 to 56%)      53.92% (band 50 to 54%)
+============================ ============================ ============================
+
+The placement log of run 30::
+
+    Spares: 260 cells in 20 clusters, 28.0 um2, 1.38% of cell area, largest register distance 13.8 um (u_eb.g_entry\[6\].word_q\[62\]$_DFF_P_, cluster r1c2)
+    Spares: 0 registers further than 15 um from a cluster
+    Spares: 325 cells in 25 clusters, 35.0 um2, 0.55% of cell area, largest register distance 39.7 um (u_trig_cfg.g_pattern\[3\].g_byte\[6\].mask_byte_q\[4\]$_SDFF_PP0_, cluster r1c1)
+    Spares: 0 registers further than 40 um from a cluster
+
+The top's share stays at half the usual 1%. At 53.92% placed, the 54% limit leaves 13 um2, under ten clusters' area.
+Both levels pass sign-off whole with their spares, and the own checks with them (record 29).
