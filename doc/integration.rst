@@ -316,8 +316,9 @@ Nothing is open: both levels pass the sign-off command whole with nothing pendin
 * The banks' typical-only model and missing layout (`Banks`_): their timing at SS and FF, their power beyond 3.5 mW,
   the drop inside them, and DRC and LVS inside their outlines.
 * The DRC deck judges a sample of windows in each run. Over the release run and the further draws of record 24 it
-  judged DRC_SUMMARY The draw favours some windows heavily, and each draw of the top takes 50 minutes on five
-  threads, so the windows listed there were not judged. The router's own check covers every net of both levels and
+  judged 44 of the partition's 45 windows and 168 of the top's 477, with no marker in a judged rule. The draw favours
+  some windows heavily, and each draw of the top takes 50 minutes on five threads, so the windows listed there were
+  not judged, most of the top's over the partitions. The router's own check covers every net of both levels and
   ends with no marker.
 * LVS traces the GDS's metal and vias to the cells' pins; the kit has no LVS deck, so no device was extracted, and the
   partitions are traced to their pins at the top.

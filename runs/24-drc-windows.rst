@@ -100,9 +100,74 @@ unchanged copy passed, and each bad copy failed for its own reason::
     selftest: 'marker' failed: FAIL  .../marker: judged markers cannot be determined: the report leaves 16667 ...
     selftest: 'moved' failed: FAIL  .../moved: window0: vias from (23.045, 62.010) to (33.611, 72.144) fit no cell ...
 
-Not done
-========
+Release 1.0 left 9 windows of the partition and 381 of the top never judged, since no run with another seed was
+made then.
 
-No run with another seed has been made, so 9 windows of the partition and 381 of the top have never been judged by
-the deck, and the release record of DRC stays incomplete until seeded runs cover them. A window that fits two grid
-cells fails in the script but is not among the self-test's inputs.
+Release 1.1
+===========
+
+The layouts of release 1.1 were judged by the release run's own draw (run 29) and by runs of the drc check alone
+with seeds 1 to 6 at the partition and 1 and 2 at the top, each with its own folder::
+
+    signoff run signoff/trg_lane.toml --only drc --seed N -j 5 --out build/signoff/drc-lane-seedN
+    signoff run signoff/bongo_trg.toml --only drc --seed N -j 5 --out build/signoff/drc-top-seedN
+
+Seeds 1 to 4 and the top's seeds ran on the build of run 29, seeds 5 and 6 of the partition (on two threads) on a
+working build whose final DEF has the same bytes. Every draw passed, with no marker in a judged rule:
+
+========= ============ ======== ======= ===== ================== ==============
+Level     Run          Windows  Judged  New   Markers, judged    Union
+========= ============ ======== ======= ===== ================== ==============
+trg_lane  run 29       36       36      36    0                  36 of 45
+trg_lane  seed 1       36       36      7     0                  43 of 45
+trg_lane  seed 2       36       36      0     0                  43 of 45
+trg_lane  seed 3       36       36      1     0                  44 of 45
+trg_lane  seeds 4 to 6 36 each  36 each 0     0                  44 of 45
+bongo_trg run 29       96       96      96    0                  96 of 477
+bongo_trg seed 1       96       96      47    0                  143 of 477
+bongo_trg seed 2       96       96      25    0                  168 of 477
+========= ============ ======== ======= ===== ================== ==============
+
+The stock rules that the deck counts but does not judge held 16,490 to 16,935 markers in each partition draw and
+about 130,000 in each top draw.
+
+Windows judged at the partition, by the number of the seven draws that took each (column 0 at the left, row 8 at
+the top)::
+
+      row  8 3676.
+      row  7 77562
+      row  6 56444
+      row  5 66766
+      row  4 47767
+      row  3 75775
+      row  2 57673
+      row  1 57477
+      row  0 47657
+
+and at the top, over three draws::
+
+      row  8 ..........1.........1..1..1131................1..1...
+      row  7 ...1................1.32323223..21...................
+      row  6 .......1.............2333332223.....1................
+      row  5 ...1.1.............121333133112111......1............
+      row  4 ...................1..221233.21211...................
+      row  3 ......1....1.....1..212212332322.1..................1
+      row  2 ...........1.....1...11312111321..1.1...1..........1.
+      row  1 ....1....1.1........222131322212121111..11.11........
+      row  0 ..122212212.21212212122323123221113322211213.2.2311..
+
+The draw is not uniform. At the partition, window (4, 8), the upper right corner, came in none of seven draws,
+though a uniform draw of 36 in 45 would leave it out of all seven once in 78,000 sets of seven. At the top, the
+windows over the partitions (rows 1 to 8, columns 0 to 18 and 34 to 52) were drawn rarely, and the central region
+and the lower band often. The top's seeds took 50 minutes each on five threads beside the release runs, and a third
+draw added 25 new windows, so further seeds would add fewer each.
+
+Not judged
+==========
+
+* The partition's window (4, 8) (x 37.3 to 46.7 um, y 71.5 to 80.5 um) was never judged at the partition.
+* 309 of the top's 477 windows were never judged, most of them over the partitions, where the top's own shapes are
+  the M6 to M9 grid, its via stacks onto the partitions' supply pins and the top's routing on M6 and M7 above the
+  partitions. The partitions inside them were judged at their own level, 44 of 45 windows.
+* The router's own check covers every net of both levels and ends with no marker (record 23).
+* A window that fits two grid cells fails in the script but is not among the self-test's inputs.

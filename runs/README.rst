@@ -42,6 +42,11 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
                                                                                                       12 checks
 28   testbench   95c6d28      RTL          --            --           --         --    --           top mutants 28 to 30 of 30,
                                                                                                       partition 27 to 29
+29   trg_lane    e40616e      sign-off     +46.3 / +261  0            +8.9       0     0            PASS; views read-back
+                                                                                                      stopped on its script
+29   bongo_trg   e40616e      sign-off     +10.4 / +186  0            +10.0      0     0            PASS, 325 spares
+30   trg_lane    22ae630      sign-off     RUN30_LANE
+30   bongo_trg   22ae630      sign-off     RUN30_TOP
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
@@ -68,14 +73,16 @@ Records:
 * ``20-late-leaves-utilization.rst``: delay buffers out of late leaves on extracted wires, placed utilization
 * ``22-release.rst``: the release run (run 21 at 8e7490b and run 22 at d073db4)
 * ``22-views-readback.rst``: the hand-off views of the release run and their read-back
-* ``24-drc-windows.rst``: the windows that the DRC deck judged in the release runs (run 22) and their union
-* ``25-gds-outline.rst``: each level's GDS against its outline and its LEF, on the layouts of release 1.0 (run 22)
+* ``23-pin-clearance.rst``: pins clear of the supply grid, and no routing marker at either level
+* ``24-drc-windows.rst``: the windows that the DRC deck judged in the release runs and further draws, and their union
+* ``25-gds-outline.rst``: each level's GDS against its outline and its LEF, releases 1.0 and 1.1
 * ``26-spare-cells.rst``: spare cells at both levels, and the sign-off checks that they could upset
 * ``27-equiv-top.rst``: the synthesized top proved equivalent to its RTL, and the self-test of that proof
 * ``28-mutants.rst``: the survivors of the release run's mutant check, the ``recovery`` run and the partition
   testbench
+* ``29-release-1.1.rst``: release 1.1 (runs 29 and 30), with ``signoff run --release``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
-The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement,
-run 04) and ``bongo_trg_final.png`` (routed top, run 22, drawn by ``make image-top``), with the partitions drawn as
-abstracts.
+The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement, run 04)
+and ``bongo_trg_final.png`` (routed top, release 1.1, run 30, drawn by ``make image-top``), with the partitions drawn
+as abstracts.
