@@ -29,9 +29,29 @@ func SS session on run 29's build then passed. Run 30 repeats the whole release 
 Run 30
 ======
 
-Commit 22ae630, RUN30_TIMES.
+Commit 22ae630, 17:32 to 19:27 (115 minutes, beside the DRC draws of record 24, a CI run and the ``--release``
+runs on run 29's build).
 
-RUN30_RESULT
+Sign-off passed whole at both levels with the same figures as run 29 (``runs/signoff.csv``), and every own check
+passed::
+
+    SIGNOFF PASS trg_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bongo_trg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    all clock tree checks passed                                          (partition, then top)
+    SUMMARY 10 chains, pattern 443 bits, 852 shift cycles, 0 wrong bits
+    SUMMARY 100 chains, pattern 443 bits, 1122 shift cycles, 0 wrong bits
+    SUMMARY tests/cases/workload, 149 control and data outputs, 0 failures
+    all 15 targets met
+       mode  corner  setup WNS  ...  hold WNS  ...  crossing setup  crossing hold  ...  flat run
+       func      SS       13.5  ...      22.5  ...            13.5           53.5  ...      pass
+       func      FF      342.1  ...       8.9  ...           342.1           18.6  ...      pass
+      shift      SS      369.9  ...      22.5  ...           421.1           87.9  ...      pass
+      shift      FF      585.9  ...       8.9  ...           585.9           33.5  ...      pass
+    Read-back of the views against sign-off: 8 passed, 0 failed (16 comparisons, 0.0 ps apart at most)
+    check-gds: 6 passed, 0 failed at each level
+    equiv-top: 2409 of 2409 compared, 0 undecided, 0 differences; PASS  expected equivalent
+
+``make -k signoff`` ended with exit 0.
 
 Both runs built the same layouts: the final DEF of each level has the same bytes in runs 29 and 30 and in the
 working build that the DRC draws of record 24 read (md5 ecc3c0ae... at the top, 9d6ac5cb... at the partition).

@@ -45,8 +45,8 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
 29   trg_lane    e40616e      sign-off     +46.3 / +261  0            +8.9       0     0            PASS; views read-back
                                                                                                       stopped on its script
 29   bongo_trg   e40616e      sign-off     +10.4 / +186  0            +10.0      0     0            PASS, 325 spares
-30   trg_lane    22ae630      sign-off     RUN30_LANE
-30   bongo_trg   22ae630      sign-off     RUN30_TOP
+30   trg_lane    22ae630      sign-off     +46.3 / +261  0            +8.9       0     0            PASS, release 1.1
+30   bongo_trg   22ae630      sign-off     +10.4 / +186  0            +10.0      0     0            PASS, release 1.1
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
