@@ -183,7 +183,7 @@ ties and names), 25 of them:
 In the bands a register is at most half a partition (23.3) along the band and about 3 across it from its cluster. A
 cell of the central grid is 51.1 x 29.1, which puts its corners 25.6 + 14.5 = 40.1 from the middle. The top's reach
 is therefore 40, along x plus y, for every register, and the finish stage fails on a register beyond it. The
-release 1.1 layout (record 29) has its farthest register 39.8 from a cluster.
+release 1.1 layout (run 30) has its farthest register 39.8 from a cluster.
 
 Each flip-flop takes the clock of most of the registers nearest to its cluster, and the trunk stage puts it under
 its zone's tap like the top's other registers. The ring clock wins no cluster by that rule, so it takes the one
@@ -199,7 +199,7 @@ Run 26 partition, no top spares     53.81%         the partition's new views, 36
                                                    cell area from the top's repair
 Run 26, 40 clusters before repair   54.39%         56.0 of spares, 36 more repair
 Run 26, 17 clusters after repair    53.96%         23.8 of spares
-Release 1.1, 25 clusters after      53.7%          35.0 of spares, 0.55% of the cells;
+Release 1.1, 25 clusters after      53.92%         35.0 of spares, 0.55% of the cells;
 repair                                             partition with its rows inset
 =================================== ============== ======================================
 

@@ -56,9 +56,18 @@ passed::
 Both runs built the same layouts: the final DEF of each level has the same bytes in runs 29 and 30 and in the
 working build that the DRC draws of record 24 read (md5 ecc3c0ae... at the top, 9d6ac5cb... at the partition).
 
-``signoff run --release`` on the build of run 30::
+``signoff run --release`` ran on the build of run 29, each level with its own folder, beside run 30::
 
-RELEASE_LINES
+    signoff run signoff/trg_lane.toml --release -j 4 --out build/signoff/trg_lane-release
+    PASS  mutants      2 of 2 items passed, 2154 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS trg_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    signoff run signoff/bongo_trg.toml --release -j 6 --out build/signoff/bongo_trg-release
+    (not finished when this record was written)
+
+At a release the partition's mutant check counts the top-level testbench alone: 27 of 30 and 18 of 20 caught,
+against 29 and 19 with the partition testbench (record 28).
 
 Figures
 =======
