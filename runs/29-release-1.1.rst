@@ -64,7 +64,10 @@ working build that the DRC draws of record 24 read (md5 ecc3c0ae... at the top, 
     SIGNOFF PASS trg_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
     signoff run signoff/bongo_trg.toml --release -j 6 --out build/signoff/bongo_trg-release
-    (not finished when this record was written)
+    PASS  drc          3 of 3 items passed, 4096 s
+    PASS  mutants      2 of 2 items passed, 4105 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bongo_trg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 At a release the partition's mutant check counts the top-level testbench alone: 27 of 30 and 18 of 20 caught,
 against 29 and 19 with the partition testbench (record 28).
