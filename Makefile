@@ -153,6 +153,71 @@ bench-selftest:
 	done
 	@echo "selftest: the testbench failed as expected on every fault"
 
+# DESKEW SWEEP
+# The deskew range over skew, lane clock phase, leading lane, lane period and the condition before the deskew, on the
+# RTL in DESKEW_RTL, which can be a patched copy. Timeouts and overflows are results. The target fails only on a run
+# whose deskews cannot be read.
+.PHONY: deskew-sweep deskew-sweep-selftest
+DESKEW_RTL := rtl
+DESKEW_OUT := $(BUILD)/deskew_sweep
+DESKEW_JOBS := 6
+DESKEW_PHASES := 15
+deskew_files = mkdir -p $(DESKEW_OUT) && \
+  printf '%s\n' $(patsubst rtl/%,$(DESKEW_RTL)/%,$(TOP_RTL) rtl/macro/$(BANK).sv) tb/bongo_trg_tb.sv tb/deskew_monitor.sv \
+  "-v $(CELL_MODELS)" > $(DESKEW_OUT)/files.f
+deskew_cases = TRG_PACKAGE=$(DESKEW_RTL)/trg_pkg.sv python3 model/deskew_sweep.py --jobs $(DESKEW_JOBS) --out $(1)
+
+# $(call deskew_run,FILE LIST,MORE TOPS)
+deskew_run = python3 scripts/deskew_sweep.py run --files $(1) --design designs/$(TOP).json --jobs $(DESKEW_JOBS) \
+  --command '$(call simulate,$(1),$(TOP)_tb --top deskew_monitor$(2),{plusargs},{log})'
+
+deskew-sweep deskew-sweep-selftest: THREADS := 1
+
+deskew-sweep:
+	@$(deskew_files)
+	$(call deskew_cases,$(DESKEW_OUT)/cases)
+	$(call deskew_run,$(DESKEW_OUT)/files.f) --cases $(DESKEW_OUT)/cases --out $(DESKEW_OUT) --phases $(DESKEW_PHASES)
+
+# One case at one phase must be read. Its log without the deskew lines of one condition, the same with the count
+# mended, with a garbled verdict and cut off before its end must each fail, and so must a run without vectors. With
+# lane 6's overflow flag held low (fault overflow of the testbench self-test), the reads after the drops of the slow
+# spell must count as misaligned.
+DESKEW_SELFTEST := $(DESKEW_OUT)/selftest
+DESKEW_SELFTEST_CASE := lead6_p1000_s0800
+DESKEW_SELFTEST_LOG := $(DESKEW_SELFTEST)/logs/$(DESKEW_SELFTEST_CASE)_ph00.log
+
+deskew-sweep-selftest:
+	@$(deskew_files)
+	@rm -rf $(DESKEW_SELFTEST) && mkdir -p $(DESKEW_SELFTEST)/missing
+	$(call deskew_cases,$(DESKEW_SELFTEST)/cases) --only $(DESKEW_SELFTEST_CASE)
+	$(call deskew_run,$(DESKEW_OUT)/files.f) --cases $(DESKEW_SELFTEST)/cases --out $(DESKEW_SELFTEST) --phases 1
+	@sed '/^DESKEW condition=lane_reset /d' $(DESKEW_SELFTEST_LOG) > $(DESKEW_SELFTEST)/dropped.log
+	@count=$$(grep -c "^DESKEW " $(DESKEW_SELFTEST)/dropped.log); \
+	  sed "s/^DESKEW_RUN deskews=[0-9]*/DESKEW_RUN deskews=$$count/" $(DESKEW_SELFTEST)/dropped.log \
+	  > $(DESKEW_SELFTEST)/counted.log
+	@sed 's/^\(DESKEW condition=slow attempt=1 verdict=\)[a-z]*/\1deskewd/' $(DESKEW_SELFTEST_LOG) \
+	  > $(DESKEW_SELFTEST)/garbled.log
+	@sed '/^SUMMARY/,$$d' $(DESKEW_SELFTEST_LOG) > $(DESKEW_SELFTEST)/cut.log
+	@for case in "dropped|DESKEW_RUN counts [0-9]* deskews, the log has" "counted|no deskew after lane_reset" \
+	    "garbled|unknown verdict deskewd" "cut|no BENCH line"; do \
+	  log=$(DESKEW_SELFTEST)/$${case%%|*}.log; \
+	  ! cmp -s $$log $(DESKEW_SELFTEST_LOG) || { echo "selftest: $$log is the good log"; exit 1; }; \
+	  if python3 scripts/deskew_sweep.py check $$log > $$log.out; then echo "selftest: $$log was read"; exit 1; fi; \
+	  grep -q "$${case#*|}" $$log.out || { cat $$log.out; echo "selftest: $$log failed without '$${case#*|}'"; exit 1; }; \
+	  echo "selftest: $$(cat $$log.out)"; \
+	done
+	@echo "missing lead6 6 0 1000 800" > $(DESKEW_SELFTEST)/missing/cases.txt
+	@if $(call deskew_run,$(DESKEW_OUT)/files.f) --cases $(DESKEW_SELFTEST)/missing --out $(DESKEW_SELFTEST)/missing \
+	    --phases 1 > $(DESKEW_SELFTEST)/missing.out; then echo "selftest: the run without vectors was read"; exit 1; fi
+	@grep -h "no deskew after reset" $(DESKEW_SELFTEST)/missing.out || \
+	  { cat $(DESKEW_SELFTEST)/missing.out; echo "selftest: the run without vectors failed for another reason"; exit 1; }
+	@{ cat $(DESKEW_OUT)/files.f; echo tb/bench_faults.sv; } > $(DESKEW_SELFTEST)/faults.f
+	@$(call deskew_run,$(DESKEW_SELFTEST)/faults.f, --top bench_faults) --cases $(DESKEW_SELFTEST)/cases \
+	  --out $(DESKEW_SELFTEST)/fault --phases 1 --plusargs +fault=overflow > $(DESKEW_SELFTEST)/fault.out; \
+	grep -h "over the whole run [1-9][0-9]* misaligned reads" $(DESKEW_SELFTEST)/fault.out || \
+	  { cat $(DESKEW_SELFTEST)/fault.out; echo "selftest: no misaligned read with lane 6's overflow flag held low"; exit 1; }
+	@echo "selftest: the deskew sweep failed as expected on every bad log"
+
 # PARTITION TESTBENCH
 # The partition alone on one lane's words, for what the top leaves unseen. The run with +corrupt expects wrong
 # words, sums, overflow and aligned levels and a buffer in use while the lane hunts, and must fail each check.

@@ -1,7 +1,10 @@
+import os
 import pathlib
 import re
 
-PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "trg_pkg.sv"
+# TRG_PACKAGE names another copy of the package, such as that of a patched RTL folder
+DEFAULT_PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "trg_pkg.sv"
+PACKAGE = pathlib.Path(os.environ.get("TRG_PACKAGE") or DEFAULT_PACKAGE)
 
 NUMBER = re.compile(r"(?:(\d+)?'([hdb]))?([0-9A-Fa-f_]+)")
 
@@ -47,8 +50,13 @@ RING_NODE_TOP = PKG["RING_NODE_TOP"]
 RING_NODE_BROADCAST = PKG["RING_NODE_BROADCAST"]
 OS_TIMEOUT = PKG["OS_TIMEOUT"]
 
+# The package gives the deskew range as EB_DEPTH less a number of words
+RANGE_FORM = re.fullmatch(r"EB_DEPTH\s*-\s*(\d+)", str(PKG["DESKEW_RANGE"]))
+if not RANGE_FORM:
+    raise ValueError(f"{PACKAGE}: cannot read DESKEW_RANGE = {PKG['DESKEW_RANGE']}")
+DESKEW_RANGE_WORDS = EB_DEPTH - int(RANGE_FORM.group(1))
+
 # Values that the specification gives in its text
 FLIT_BYTES = 256
-DESKEW_RANGE_WORDS = EB_DEPTH - 7
 COUNTER_MAX = (1 << 18) - 1
 SKIP_LIMIT = 64
