@@ -17,6 +17,54 @@ TOP_RTL = $(filter-out rtl/macro/%,$(call design_files,$(TOP)))
 
 all: place-lane synth-top
 
+# RELEASE BASE
+# Release 1.2 is a metal-only change on the layouts of release 1.1 (commit 22ae630, run 30), which this checkout
+# rebuilds from its own RTL and scripts. A base whose final DEF differs from run 30's stops the patch.
+BASE_TOP_MD5 := ecc3c0ae57b319e996dc1c1678d95aca
+BASE_LANE_MD5 := 9d6ac5cb7174a7cc9f02bb4cb427178e
+
+# The top's final stage is the patch on the base; the partition is the base's.
+TOP_FINAL := 7_patch
+final_stage = $(if $(filter $(TOP),$(1)),$(TOP_FINAL),6_final)
+
+# $(call check_base,DEF,MD5)
+check_base_quiet = [ "$$(md5sum < $(1) | cut -c1-32)" = "$(2)" ]
+define check_base
+	@digest=$$(md5sum < $(1) | cut -c1-32); if [ "$$digest" != "$(2)" ]; then \
+	  echo "base: $(1) has digest $$digest, release 1.1 has $(2)"; exit 1; fi; echo "base: $(1) is release 1.1's ($(2))"
+endef
+
+# RELEASE 1.2 SOURCES
+# The change of release 1.2 stands as patches to a copy of the RTL, testbench, model and cases. The base layouts are
+# built from the sources as they stand, sign-off reads the copy, and the cases that the patched model changes are
+# written again there.
+ECO_OUT := $(BUILD)/eco
+ECO_SRC := $(ECO_OUT)/src
+ECO_PATCHES := eco/deskew_range.patch
+ECO_CASES := recovery workload
+ECO_SYNTH_TOP := $(ECO_OUT)/synth/$(TOP)
+ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+.PHONY: eco-src synth-eco
+eco-src: $(ECO_OUT)/designs/$(TOP).json $(ECO_OUT)/designs/$(LANE).json
+
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/macro/*.sv tb/*.sv model/*.py tests/cases/*/*)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	cd $(ECO_SRC) && python3 model/gen_vectors.py --out tests/cases --only $(ECO_CASES)
+	touch $@
+
+$(ECO_OUT)/designs/%.json: designs/%.json $(ECO_SRC)/.patched scripts/eco_design.py
+	mkdir -p $(dir $@)
+	python3 scripts/eco_design.py $< $@ --source $(ECO_SRC)
+
+synth-eco: $(ECO_SYNTH_TOP)/$(TOP).v
+$(ECO_SYNTH_TOP)/$(TOP).v: DONT_USE += FAx1_*
+$(ECO_SYNTH_TOP)/$(TOP).v: $(ECO_SRC)/.patched constraints/$(TOP).func.sdc tools/synth.tcl
+	$(call synthesize,$(TOP),$(ECO_TOP_RTL),$(LANE),constraints/$(TOP).func.sdc,$(ECO_SYNTH_TOP),$(BANK_LIB))
+
 # SYNTHESIS
 SYNTH_LANE := $(BUILD)/synth/$(LANE)
 SYNTH_TOP := $(BUILD)/synth/$(TOP)
@@ -95,7 +143,8 @@ $(LANE_OUT)/6_final.png: $(LANE_OUT)/6_final.odb flow/lane/image.tcl
 	IMAGE_DEF=$(LANE_OUT)/6_final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/lane/image.tcl \
 	  > $(LANE_OUT)/image.log 2>&1 || { tail -20 $(LANE_OUT)/image.log; exit 1; }
 
-signoff-lane: $(LANE_OUT)/6_final.gds views-lane
+signoff-lane: $(LANE_OUT)/6_final.gds views-lane eco-src
+	$(call check_base,$(LANE_OUT)/6_final.def,$(BASE_LANE_MD5))
 	signoff run signoff/$(LANE).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(LANE)
 
 # EQUIVALENCE
@@ -105,16 +154,16 @@ equiv-lane: $(LANE_OUT)/3_place.odb
 # The synthesized top against its RTL, with the partition and the banks compared at their pins. The search stops at
 # 600 s, so that a point left open fails well inside a CI run.
 EQUIV_TOP := $(BUILD)/equiv/$(TOP)
-equiv_top = $(call $(1),$(TOP),$(TOP_RTL),$(2),$(SYNTH_TOP)/stages,$(3),$(TOP_CLOCKS),$(LANE),$(BANK_LIB),,600)
+equiv_top = $(call $(1),$(TOP),$(ECO_TOP_RTL),$(2),$(ECO_SYNTH_TOP)/stages,$(3),$(TOP_CLOCKS),$(LANE),$(BANK_LIB),,600)
 
-equiv-top: $(SYNTH_TOP)/$(TOP).v
-	$(call equiv_top,prove_against_rtl,$(SYNTH_TOP)/$(TOP).v,$(EQUIV_TOP))
+equiv-top: $(ECO_SYNTH_TOP)/$(TOP).v
+	$(call equiv_top,prove_against_rtl,$(ECO_SYNTH_TOP)/$(TOP).v,$(EQUIV_TOP))
 
 # The same job on a copy of the netlist with the gate in front of one register of the CRC fold swapped for its
 # complement must end in a difference.
 EQUIV_FAULT := u_crc_check.folded_q[13]
 
-equiv-top-selftest: $(SYNTH_TOP)/$(TOP).v
+equiv-top-selftest: $(ECO_SYNTH_TOP)/$(TOP).v
 	@mkdir -p $(BUILD)/equiv
 	python3 scripts/fault_netlist.py $< $(EQUIV_TOP)_fault.v --register '$(EQUIV_FAULT)'
 	$(call equiv_top,refute_against_rtl,$(EQUIV_TOP)_fault.v,$(EQUIV_TOP)_fault)
@@ -218,6 +267,31 @@ deskew-sweep-selftest:
 	  { cat $(DESKEW_SELFTEST)/fault.out; echo "selftest: no misaligned read with lane 6's overflow flag held low"; exit 1; }
 	@echo "selftest: the deskew sweep failed as expected on every bad log"
 
+# DESKEW TRACE
+# One sweep case again, with the leading lane's buffer, the marks, the window, RUN and the reads printed at every core
+# and lane edge from TRACE_FROM to TRACE_TO ns, for example the worst case of the sweep on release 1.1's RTL:
+# make deskew-trace TRACE_CASE=lead6_p1000_s0784 TRACE_PHASE=118.5 TRACE_FROM=1740 TRACE_TO=1775
+.PHONY: deskew-trace
+TRACE_CASE ?= lead6_p1000_s0784
+TRACE_PHASE ?= 118.5
+TRACE_LEAD ?= 6
+TRACE_LAST ?= 0
+TRACE_FROM ?= 1740
+TRACE_TO ?= 1775
+TRACE_LOG := $(DESKEW_OUT)/trace_$(TRACE_CASE).log
+
+deskew-trace: THREADS := 2
+deskew-trace:
+	@$(deskew_files)
+	@{ cat $(DESKEW_OUT)/files.f; echo tb/deskew_trace.sv; } > $(DESKEW_OUT)/trace_files.f
+	@[ -d $(DESKEW_OUT)/cases/$(TRACE_CASE) ] || $(call deskew_cases,$(DESKEW_OUT)/cases) --only $(TRACE_CASE)
+	-@$(call simulate,$(DESKEW_OUT)/trace_files.f,$(TOP)_tb --top deskew_monitor --top deskew_trace,+cases=$(DESKEW_OUT)/cases \
+	  +test=$(TRACE_CASE) +period_ns=0.8889 +lane_phase_ps=$(TRACE_PHASE) +deskew_lead=$(TRACE_LEAD) \
+	  +deskew_late=$(TRACE_LAST) +trace_lead=$(TRACE_LEAD) +trace_last=$(TRACE_LAST) +trace_from_ns=$(TRACE_FROM) \
+	  +trace_to_ns=$(TRACE_TO),$(TRACE_LOG))
+	@grep -q "^TRACE " $(TRACE_LOG) || { echo "deskew-trace: no trace lines in $(TRACE_LOG)"; exit 1; }
+	@grep -h "^TRACE \|^DESKEW " $(TRACE_LOG)
+
 # PARTITION TESTBENCH
 # The partition alone on one lane's words, for what the top leaves unseen. The run with +corrupt expects wrong
 # words, sums, overflow and aligned levels and a buffer in use while the lane hunts, and must fail each check.
@@ -265,23 +339,25 @@ unit-eb:
 XCHECK_OUT := $(BUILD)/xcheck
 XCHECK_THREADS := 2
 xcheck_files = mkdir -p $(XCHECK_OUT) && \
-  printf '%s\n' $(TOP_RTL) rtl/macro/$(BANK).sv tb/xcheck_tb.sv "-v $(CELL_MODELS)" > $(XCHECK_OUT)/files.f
+  printf '%s\n' $(ECO_TOP_RTL) $(ECO_SRC)/rtl/macro/$(BANK).sv $(ECO_SRC)/tb/xcheck_tb.sv "-v $(CELL_MODELS)" \
+  > $(XCHECK_OUT)/files.f
+XCHECK_CASE := +case=$(ECO_SRC)/tests/cases/workload
 
-xcheck:
+xcheck: eco-src
 	@$(xcheck_files)
-	@( $(call simulate_xcheck,$(XCHECK_OUT)/files.f,xcheck_tb,,$(XCHECK_OUT)/workload.log) ); \
+	@( $(call simulate_xcheck,$(XCHECK_OUT)/files.f,xcheck_tb,$(XCHECK_CASE),$(XCHECK_OUT)/workload.log) ); \
 	status=$$?; grep -h "^FAIL\|^CHECK [a-z_]*:\|^SUMMARY" $(XCHECK_OUT)/workload.log; exit $$status
 
 # Each fault must fail on its own output: the flit slot register without its reset on the strobe, one X frame flag
 # from the host on the ring output, and X seq fields on the event bus. A missing run folder must fail too.
 XCHECK_FAULTS := slot:trig_strobe frame:ring_out_frame seq:trig_event
 
-xcheck-selftest:
+xcheck-selftest: eco-src
 	@$(xcheck_files)
 	@for entry in $(XCHECK_FAULTS); do \
 	  fault=$${entry%%:*}; output=$${entry#*:}; \
 	  echo "fault $$fault"; \
-	  if $(call simulate_xcheck,$(XCHECK_OUT)/files.f,xcheck_tb,+fault=$$fault,$(XCHECK_OUT)/fault_$$fault.log); then \
+	  if $(call simulate_xcheck,$(XCHECK_OUT)/files.f,xcheck_tb,$(XCHECK_CASE) +fault=$$fault,$(XCHECK_OUT)/fault_$$fault.log); then \
 	    echo "xcheck-selftest: the run with fault $$fault passed"; exit 1; fi; \
 	  grep -m 3 "^FAIL" $(XCHECK_OUT)/fault_$$fault.log; \
 	  grep -q "^FAIL .* $$output \(unknown\|changed\)" $(XCHECK_OUT)/fault_$$fault.log || \
@@ -332,10 +408,10 @@ scan-lane-selftest: $(SCAN_OUT)/$(LANE).v
 # netlist and matched against both placement logs. Cells are renamed to their RVT twins as for scan-lane.
 SCAN_TOP_OUT := $(BUILD)/scan_top
 SCAN_TOP_FILES = $(SCAN_TOP_OUT)/$(TOP).v $(SCAN_TOP_OUT)/$(LANE).v rtl/macro/$(BANK).sv -D SCAN_TOP tb/scan_shift_tb.sv
-scan_top_chains = python3 scripts/scan_chains.py --netlist $(BUILD)/$(TOP)/6_final.v --report $(1) \
+scan_top_chains = python3 scripts/scan_chains.py --netlist $(BUILD)/$(TOP)/$(TOP_FINAL).v --report $(1) \
   --block $(LANE_OUT)/6_final.v:$(2) --out $(3) $(4)
 
-$(SCAN_TOP_OUT)/$(TOP).v: $(BUILD)/$(TOP)/6_final.v
+$(SCAN_TOP_OUT)/$(TOP).v: $(BUILD)/$(TOP)/$(TOP_FINAL).v
 	@mkdir -p $(SCAN_TOP_OUT)
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $< > $@
 
@@ -365,8 +441,8 @@ scan-top-selftest: $(SCAN_TOP_OUT)/$(TOP).v $(SCAN_TOP_OUT)/$(LANE).v
 	    echo "selftest: the trace passed with $$reports as chain reports"; exit 1; fi; \
 	  grep -h "^FAIL" $(SCAN_TOP_OUT)/unread.log; \
 	done
-	@if grep -q "^ *assign scan_out" $(BUILD)/$(TOP)/6_final.v; then \
-	  sed -E 's/^( *assign scan_out\[[0-9]+\] = )[^;]+;/\1no_such_net;/' $(BUILD)/$(TOP)/6_final.v > $(SCAN_TOP_OUT)/unassigned.v; \
+	@if grep -q "^ *assign scan_out" $(BUILD)/$(TOP)/$(TOP_FINAL).v; then \
+	  sed -E 's/^( *assign scan_out\[[0-9]+\] = )[^;]+;/\1no_such_net;/' $(BUILD)/$(TOP)/$(TOP_FINAL).v > $(SCAN_TOP_OUT)/unassigned.v; \
 	  if python3 scripts/scan_chains.py --netlist $(SCAN_TOP_OUT)/unassigned.v --report $(BUILD)/$(TOP)/3_place.log \
 	      --block $(LANE_OUT)/6_final.v:$(LANE_OUT)/3_place.log --out $(SCAN_TOP_OUT)/chains_unread.f > $(SCAN_TOP_OUT)/unread.log; then \
 	    echo "selftest: the trace passed with a scan output assigned from an undriven net"; exit 1; fi; \
@@ -377,11 +453,11 @@ scan-top-selftest: $(SCAN_TOP_OUT)/$(TOP).v $(SCAN_TOP_OUT)/$(LANE).v
 # SIGN-OFF, EARLY CHECKS
 early: early-lane early-top
 
-early-lane: $(LANE_OUT)/3_place.odb
+early-lane: $(LANE_OUT)/3_place.odb eco-src
 	signoff run signoff/$(LANE).toml --early $(LANE_OUT)/3_place.def --out $(BUILD)/signoff/early-$(LANE)
 
-early-top: $(SYNTH_TOP)/$(TOP).v
-	signoff run signoff/$(TOP).toml --early $(SYNTH_TOP)/$(TOP).v --out $(BUILD)/signoff/early-$(TOP)
+early-top: $(ECO_SYNTH_TOP)/$(TOP).v eco-src
+	signoff run signoff/$(TOP).toml --early $(ECO_SYNTH_TOP)/$(TOP).v --out $(BUILD)/signoff/early-$(TOP)
 
 check-floorplan: $(LANE_OUT)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(LANE_OUT)/3_place.def --lef $(SC_LEF) --settings flow/settings.mk
@@ -416,9 +492,9 @@ check-clock-tree: $(LANE_OUT)/6_final.odb
 	  --def $(LANE_OUT)/6_final.def --lef $(SC_LEF)
 
 # The top's arrivals count each partition's own tree into its clock pins, so the tree is judged across the hierarchy.
-check-clock-tree-top: $(BUILD)/$(TOP)/6_final.odb
-	python3 scripts/clock_tree.py --arrivals $(BUILD)/$(TOP)/reports/6_final_clock.tsv --schedule flow/top/skew_schedule.txt \
-	  --def $(BUILD)/$(TOP)/6_final.def --lef $(SC_LEF) $(BANK_LEF) $(LANE_OUT)/$(LANE).lef
+check-clock-tree-top: $(BUILD)/$(TOP)/$(TOP_FINAL).odb
+	python3 scripts/clock_tree.py --arrivals $(BUILD)/$(TOP)/reports/$(TOP_FINAL)_clock.tsv --schedule flow/top/skew_schedule.txt \
+	  --def $(BUILD)/$(TOP)/$(TOP_FINAL).def --lef $(SC_LEF) $(BANK_LEF) $(LANE_OUT)/$(LANE).lef
 
 # The check must fail on arrivals and cells with known faults, naming each, and on inputs that it cannot read.
 CLOCK_CASE := tests/cases/clock_tree
@@ -443,7 +519,7 @@ check-clock-tree-selftest:
 METRICS_OUT := $(BUILD)/metrics
 metrics:
 	python3 scripts/level_metrics.py --lef $(TECH_LEF) $(SC_LEF) $(BANK_LEF) --partition-lef $(LANE_OUT)/$(LANE).lef \
-	  --lane-def $(LANE_OUT)/6_final.def --top-def $(BUILD)/$(TOP)/6_final.def \
+	  --lane-def $(LANE_OUT)/6_final.def --top-def $(BUILD)/$(TOP)/$(TOP_FINAL).def \
 	  --lane-place-def $(LANE_OUT)/3_place.def --top-place-def $(BUILD)/$(TOP)/3_place.def \
 	  --lane-ir $(BUILD)/signoff/$(LANE) --top-ir $(BUILD)/signoff/$(TOP) --out $(METRICS_OUT)
 
@@ -457,9 +533,9 @@ metrics-selftest:
 # what the command does not measure, and the hand-off views with their read-back and the GDS against its outline and
 # LEF. Run with -k, so that every check reports after one fails.
 signoff: signoff-lane signoff-top check-clock-tree check-clock-tree-top scan-lane scan-top xcheck metrics flat-timing \
-    views views-check check-gds equiv-top
+    views views-check check-gds equiv-top patch-selftest
 
-signoff-top: $(BUILD)/$(TOP)/6_final.gds views-lane
+signoff-top: $(BUILD)/$(TOP)/$(TOP_FINAL).gds $(ECO_SYNTH_TOP)/$(TOP).v views-lane eco-src
 	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP)
 
 # FLAT TIMING
@@ -476,7 +552,7 @@ flat_top_sdc = constraints/$(TOP).$(1).sdc
 flat_lane_spef = $(LANE_SIGNOFF)/parasitics/$(1).spef
 flat_env = FLAT_MODE=$(call flat_mode,$(1)) FLAT_CORNER=$(call flat_corner,$(1)) FLAT_OUT=$(FLAT_OUT)/$(1) \
 	LIB_FILES="$(call corner_lib_files,$(call flat_corner,$(1))) $(BANK_LIB)" \
-	TOP_NETLIST=$(BUILD)/$(TOP)/6_final.v LANE_NETLIST=$(LANE_OUT)/6_final.v \
+	TOP_NETLIST=$(BUILD)/$(TOP)/$(TOP_FINAL).v LANE_NETLIST=$(LANE_OUT)/6_final.v \
 	TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(call flat_corner,$(1)).spef LANE_SPEF=$(call flat_lane_spef,$(call flat_corner,$(1))) \
 	TOP_SDC=$(call flat_top_sdc,$(call flat_mode,$(1))) LANE_SDC=constraints/$(LANE).$(call flat_mode,$(1)).sdc
 
@@ -538,7 +614,7 @@ VIEW_WORK := $(VIEWS_OUT)/work
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 view_folder = $(VIEWS_OUT)/$(1)
-view_env = DESIGN_NAME=$(1) VIEW_OUT=$(call view_folder,$(1)) VIEW_DB=$(BUILD)/$(1)/6_final.odb \
+view_env = DESIGN_NAME=$(1) VIEW_OUT=$(call view_folder,$(1)) VIEW_DB=$(BUILD)/$(1)/$(call final_stage,$(1)).odb \
 	RESULTS_DIR=$(VIEW_WORK)/$(1) REPORTS_DIR=$(VIEW_WORK)/$(1)
 view_inputs = for file in $(1); do [ -s $$file ] || { echo "views: missing input $$file"; exit 1; }; done
 
@@ -585,11 +661,11 @@ views-$(LANE): $(foreach corner,$(VIEW_CORNERS),$(call view_kit_libs,$(corner)))
 
 # The banks have no layout, so they stay empty cells in the GDS.
 views-$(TOP): views-$(LANE)
-	@$(call view_inputs,$(addprefix $(TOP_OUT)/,6_final.odb 6_final.def 6_final.gds) \
+	@$(call view_inputs,$(addprefix $(TOP_OUT)/$(TOP_FINAL).,odb def gds) \
 	  $(BUILD)/signoff/$(TOP)/report.json $(foreach corner,$(VIEW_CORNERS),$(BUILD)/signoff/$(TOP)/parasitics/$(corner).spef))
-	python3 scripts/views_check.py layout --layout $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds --signoff $(BUILD)/signoff/$(TOP)
+	python3 scripts/views_check.py layout --layout $(TOP_OUT)/$(TOP_FINAL).def $(TOP_OUT)/$(TOP_FINAL).gds --signoff $(BUILD)/signoff/$(TOP)
 	@rm -rf $(call view_folder,$(TOP)) && mkdir -p $(call view_folder,$(TOP)) $(VIEW_WORK)/$(TOP)
-	cp $(TOP_OUT)/6_final.gds $(call view_folder,$(TOP))/$(TOP).gds
+	cp $(TOP_OUT)/$(TOP_FINAL).gds $(call view_folder,$(TOP))/$(TOP).gds
 	@for corner in $(VIEW_CORNERS); do \
 	  cp $(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef $(call view_folder,$(TOP))/$(TOP)_$$corner.spef; done
 	$(call layout,flow/views/physical.tcl,$(VIEW_WORK)/$(TOP)/physical.log,$(call view_env,$(TOP)) VIEW_ABSTRACT=1)
@@ -691,7 +767,7 @@ views-check-selftest:
 PYTHON_EXE ?= python3
 LEVEL ?= $(TOP)
 DRC_RUNS ?= $(BUILD)/signoff/$(LEVEL)
-DRC_DEF ?= $(BUILD)/$(LEVEL)/6_final.def
+DRC_DEF ?= $(BUILD)/$(LEVEL)/$(call final_stage,$(LEVEL)).def
 DRC_WINDOWS_OUT := $(BUILD)/drc-windows
 
 .PHONY: drc-windows drc-windows-selftest
@@ -753,7 +829,7 @@ gds_check_lefs = $(if $(filter $(LANE),$(1)),$(LANE_OUT)/$(LANE).lef) $(call vie
 check-gds:
 	@mkdir -p $(GDS_CHECK_OUT)
 	@status=0; $(foreach level,$(LANE) $(TOP), \
-	  $(call gds_check,$(level),$(BUILD)/$(level)/6_final.gds,$(BUILD)/$(level)/6_final.def,$(call gds_check_lefs,$(level)),$(LAYER_MAP)) \
+	  $(call gds_check,$(level),$(BUILD)/$(level)/$(call final_stage,$(level)).gds,$(BUILD)/$(level)/$(call final_stage,$(level)).def,$(call gds_check_lefs,$(level)),$(LAYER_MAP)) \
 	    > $(GDS_CHECK_OUT)/$(level).log 2>&1 || status=1; cat $(GDS_CHECK_OUT)/$(level).log;) \
 	exit $$status
 
@@ -809,14 +885,15 @@ check-gds-selftest:
 # Run with -k, so that every step reports even after one fails.
 ci: function-$(LANE) function-$(TOP) bench-selftest bench-lane-selftest unit-eb place-lane equiv-lane equiv-top early \
     check-floorplan check-floorplan-selftest pin-clearance-selftest check-clock-tree-selftest xcheck xcheck-selftest \
-    metrics-selftest
+    metrics-selftest deskew-sweep-selftest
 
 # The functional checks of a level: the lock, the design file, the testbench runs, line and branch coverage and the
 # mutants.
-function-$(LANE) function-$(TOP): function-%:
+function-$(LANE) function-$(TOP): function-%: eco-src
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function-$*
 
 clean:
 	rm -rf $(BUILD)/synth $(LANE_OUT) $(BUILD)/equiv $(BENCH_OUT)
 
 -include flow/top.mk
+-include flow/patch.mk

@@ -20,7 +20,7 @@ top_env = DESIGN_NAME=$(TOP) NETLIST=$(SYNTH_TOP)/$(TOP).v SDC_FILE=constraints/
 
 lane_view_env = $(top_env) LANE_LIB_FILES="$(SLOW_LIBS)" LANE_SDC=constraints/$(LANE).func.sdc
 
-.PHONY: abstract-lane floorplan-top pdn-top place-top grt-top cts-top route-top eco-top final-top image-top congestion-top
+.PHONY: abstract-lane floorplan-top pdn-top place-top grt-top cts-top route-top eco-top final-top patch-top image-top congestion-top
 
 $(ABSTRACT_OUT)/% $(TOP_OUT)/%: THREADS := $(TOP_THREADS)
 
@@ -80,17 +80,22 @@ $(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_eco.odb flow/top/finish.tcl flow/top/clocks
 
 # The stream takes the cells' layouts from the kit and the partition's from its own GDS. The bank model has no
 # layout, so it stays an empty cell.
-$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(LANE_OUT)/6_final.gds flow/lane/gds_pins.py
+# $(call top_stream,STAGE)
+define top_stream
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP_OUT)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(BANK_LEF) $(LANE_OUT)/$(LANE).lef \
 	  --reference-dir $(TOP_OUT)
-	GDS_ALLOW_EMPTY='$(BANK)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_OUT)/6_final.def \
-	  -rd in_files="$(CELL_GDS) $(LANE_OUT)/6_final.gds" -rd seal_file= -rd out_file=$(TOP_OUT)/6_final.part.gds \
+	GDS_ALLOW_EMPTY='$(BANK)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_OUT)/$(1).def \
+	  -rd in_files="$(CELL_GDS) $(LANE_OUT)/6_final.gds" -rd seal_file= -rd out_file=$(TOP_OUT)/$(1).part.gds \
 	  -rd tech_file=$(TOP_OUT)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_OUT)/6_final_gds.log 2>&1 || { tail -20 $(TOP_OUT)/6_final_gds.log; exit 1; }
-	@! grep -h "ERROR" $(TOP_OUT)/6_final_gds.log
-	klayout -zz -rd gds=$(TOP_OUT)/6_final.part.gds -r flow/lane/gds_pins.py
-	mv $(TOP_OUT)/6_final.part.gds $@
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_OUT)/$(1)_gds.log 2>&1 || { tail -20 $(TOP_OUT)/$(1)_gds.log; exit 1; }
+	@! grep -h "ERROR" $(TOP_OUT)/$(1)_gds.log
+	klayout -zz -rd gds=$(TOP_OUT)/$(1).part.gds -r flow/lane/gds_pins.py
+	mv $(TOP_OUT)/$(1).part.gds $@
+endef
+
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(LANE_OUT)/6_final.gds flow/lane/gds_pins.py
+	$(call top_stream,6_final)
 
 # PICTURES
 # One picture of the cells and blocks alone and one of the grid above M4, of

@@ -1,14 +1,24 @@
 include = "signoff/bongo_trg.limits.toml"
-design = "designs/bongo_trg.json"
 
-# The layout's last stage; -D stage=3_place judges the placed partition while work goes on.
+# Release 1.2: the patched copy of the sources and its synthesis, on the base layout of release 1.1 with the
+# metal-only patch.
+design = "build/eco/designs/bongo_trg.json"
+
 [vars]
-stage = "6_final"
+stage = "7_patch"
 
 [files]
-synth = "build/synth/bongo_trg/bongo_trg.v"
+synth = "build/eco/synth/bongo_trg/bongo_trg.v"
 def = "build/bongo_trg/$stage.def"
-gds = "build/bongo_trg/6_final.gds"
+gds = "build/bongo_trg/$stage.gds"
+
+# The patch moves one input pin of the deskew window's decode and routes the two nets whose pins changed on M1 to M3.
+# Every cell, fill cell and pin stays where release 1.1 put it.
+[frozen]
+start = "build/bongo_trg/6_final.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.2 changes only the deskew window's decode, in metal on the layout of release 1.1"
 
 # MODES
 [[mode]]

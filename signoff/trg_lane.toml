@@ -1,5 +1,7 @@
 include = "signoff/trg_lane.limits.toml"
-design = "designs/trg_lane.json"
+# Release 1.2 reads the patched copy of the sources, whose partition RTL differs from release 1.1's only in the
+# package's deskew range, which the partition does not use.
+design = "build/eco/designs/trg_lane.json"
 
 # The layout's last stage; -D stage=3_place judges the placed partition while work goes on.
 [vars]
@@ -15,7 +17,7 @@ gds = "build/trg_lane/6_final.gds"
 # partial sums between strobes, stat_aligned and an empty buffer while the lane hunts.
 [[extra_bench]]
 top = "trg_lane_tb"
-files = ["tb/trg_lane_tb.sv"]
+files = ["build/eco/src/tb/trg_lane_tb.sv"]
 plusargs = ["+test=lane_unit"]
 
 # MODES
