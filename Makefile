@@ -42,6 +42,7 @@ ECO_OUT := $(BUILD)/eco
 ECO_SRC := $(ECO_OUT)/src
 ECO_PATCHES := eco/deskew_range.patch
 ECO_CASES := recovery workload
+ECO_RUNS :=
 ECO_SYNTH_TOP := $(ECO_OUT)/synth/$(TOP)
 ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
@@ -58,7 +59,7 @@ $(ECO_SRC)/.patched: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/macro/*.sv tb/*.sv m
 
 $(ECO_OUT)/designs/%.json: designs/%.json $(ECO_SRC)/.patched scripts/eco_design.py
 	mkdir -p $(dir $@)
-	python3 scripts/eco_design.py $< $@ --source $(ECO_SRC)
+	python3 scripts/eco_design.py $< $@ --source $(ECO_SRC) $(addprefix --run ,$(ECO_RUNS))
 
 synth-eco: $(ECO_SYNTH_TOP)/$(TOP).v
 $(ECO_SYNTH_TOP)/$(TOP).v: DONT_USE += FAx1_*
@@ -172,12 +173,18 @@ equiv-top-selftest: $(ECO_SYNTH_TOP)/$(TOP).v
 vectors:
 	python3 model/gen_vectors.py --out tests/cases
 
+# The testbench, the cases and the RTL are release 1.2's patched copy. Each run reads its case from the copy, and its
+# log is named without that folder.
 BENCH_OUT := $(BUILD)/bench
-bench:
+ECO_DESIGN := $(ECO_OUT)/designs/$(TOP).json
+ECO_CASES_PLUSARG := +cases=$(ECO_SRC)/tests/cases
+
+bench: eco-src
 	mkdir -p $(BENCH_OUT)
-	python3 scripts/bench_runs.py designs/$(TOP).json $(BENCH_OUT) rtl/macro/$(BANK).sv
+	python3 scripts/bench_runs.py $(ECO_DESIGN) $(BENCH_OUT) $(ECO_SRC)/rtl/macro/$(BANK).sv
 	echo "-v $(CELL_MODELS)" >> $(BENCH_OUT)/files.f
 	@failed=0; while read -r name plusargs; do \
+	  name=$${name%%,cases=*}; \
 	  echo "run $$name"; \
 	  ( $(call simulate,$(BENCH_OUT)/files.f,$$(cat $(BENCH_OUT)/top.txt),$$plusargs,$(BENCH_OUT)/$$name.log) ) || failed=1; \
 	  grep -h "^FIGURE\|^REASON" $(BENCH_OUT)/$$name.log || true; \
@@ -186,15 +193,15 @@ bench:
 # Each fault of tb/bench_faults.sv, planted beside the testbench, must fail its run, for the reason given.
 BENCH_FAULTS := "overflow recovery|unexpected" "reload recovery|node 4 address 02" "timeout recovery|unexpected" \
   "ring_reset reset_ring|ring_out_frame 1 at ring edge 2" "armed sequence|node 0 address 00" \
-  "forward sequence|frame across the release"
+  "forward sequence|frame across the release" "window recovery|node 8 address 9b"
 
-bench-selftest:
+bench-selftest: eco-src
 	@mkdir -p $(BENCH_OUT)/selftest
-	python3 scripts/bench_runs.py designs/$(TOP).json $(BENCH_OUT)/selftest rtl/macro/$(BANK).sv
-	@printf '%s\n' "-v $(CELL_MODELS)" tb/bench_faults.sv >> $(BENCH_OUT)/selftest/files.f
+	python3 scripts/bench_runs.py $(ECO_DESIGN) $(BENCH_OUT)/selftest $(ECO_SRC)/rtl/macro/$(BANK).sv
+	@printf '%s\n' "-v $(CELL_MODELS)" $(ECO_SRC)/tb/bench_faults.sv >> $(BENCH_OUT)/selftest/files.f
 	@for case in $(BENCH_FAULTS); do \
 	  set -- $${case%%|*}; \
-	  if $(call simulate,$(BENCH_OUT)/selftest/files.f,$(TOP)_tb --top bench_faults,+test=$$2 +fault=$$1,$(BENCH_OUT)/selftest/$$1.log) > /dev/null; then \
+	  if $(call simulate,$(BENCH_OUT)/selftest/files.f,$(TOP)_tb --top bench_faults,+test=$$2 +fault=$$1 $(ECO_CASES_PLUSARG),$(BENCH_OUT)/selftest/$$1.log) > /dev/null; then \
 	    echo "selftest: the run $$2 passed with fault $$1"; exit 1; fi; \
 	  grep -q "^REASON .*$${case#*|}" $(BENCH_OUT)/selftest/$$1.log || \
 	    { echo "selftest: fault $$1 failed $$2 without '$${case#*|}'"; exit 1; }; \
@@ -296,17 +303,17 @@ deskew-trace:
 # The partition alone on one lane's words, for what the top leaves unseen. The run with +corrupt expects wrong
 # words, sums, overflow and aligned levels and a buffer in use while the lane hunts, and must fail each check.
 LANE_BENCH_CHECKS := word sums hold overflow aligned hunt
-lane_bench_files = mkdir -p $(BENCH_OUT) && printf '%s\n' $(LANE_RTL) tb/trg_lane_tb.sv "-v $(CELL_MODELS)" \
-  > $(BENCH_OUT)/lane_files.f
+lane_bench_files = mkdir -p $(BENCH_OUT) && printf '%s\n' $(addprefix $(ECO_SRC)/,$(LANE_RTL)) $(ECO_SRC)/tb/trg_lane_tb.sv \
+  "-v $(CELL_MODELS)" > $(BENCH_OUT)/lane_files.f
 
-bench-lane:
+bench-lane: eco-src
 	@$(lane_bench_files)
-	@( $(call simulate,$(BENCH_OUT)/lane_files.f,trg_lane_tb,+test=lane_unit,$(BENCH_OUT)/lane_unit.log) ); \
+	@( $(call simulate,$(BENCH_OUT)/lane_files.f,trg_lane_tb,+test=lane_unit $(ECO_CASES_PLUSARG),$(BENCH_OUT)/lane_unit.log) ); \
 	status=$$?; grep -h "^SUMMARY" $(BENCH_OUT)/lane_unit.log; exit $$status
 
-bench-lane-selftest:
+bench-lane-selftest: eco-src
 	@$(lane_bench_files)
-	@if $(call simulate,$(BENCH_OUT)/lane_files.f,trg_lane_tb,+test=lane_unit +corrupt,$(BENCH_OUT)/lane_corrupt.log); then \
+	@if $(call simulate,$(BENCH_OUT)/lane_files.f,trg_lane_tb,+test=lane_unit +corrupt $(ECO_CASES_PLUSARG),$(BENCH_OUT)/lane_corrupt.log); then \
 	  echo "bench-lane-selftest: the corrupted run passed"; exit 1; fi
 	@for check in $(LANE_BENCH_CHECKS); do \
 	  grep -q "^ERROR .* $$check: " $(BENCH_OUT)/lane_corrupt.log || { echo "bench-lane-selftest: no '$$check' failure"; exit 1; }; \

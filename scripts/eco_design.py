@@ -16,6 +16,8 @@ def main():
     parser.add_argument("design")
     parser.add_argument("out")
     parser.add_argument("--source", required=True, help="folder of the patched copy, relative to the project")
+    parser.add_argument("--run", action="append", default=[], metavar="PLUSARGS",
+                        help="another bench run, such as +test=NAME on a case of the patched copy")
     arguments = parser.parse_args()
 
     design = json.load(open(arguments.design))
@@ -26,6 +28,13 @@ def main():
     bench["files"] = [moved(path, arguments.source) for path in bench["files"]]
     bench["data"] = [moved(path, arguments.source) for path in bench.get("data", [])]
     cases = os.path.join(arguments.source, "tests/cases")
+    for plusargs in arguments.run:
+        if plusargs in bench["plusargs"]:
+            sys.exit(f"{arguments.design}: the bench already has the run {plusargs}")
+        tests = [word.split("=", 1)[1] for word in plusargs.split() if word.startswith("+test=")]
+        if len(tests) != 1 or not os.path.isdir(os.path.join(cases, tests[0])):
+            sys.exit(f"{arguments.design}: the run {plusargs} names no case of {cases}")
+        bench["plusargs"].append(plusargs)
     bench["plusargs"] = [f"{plusargs} +cases={cases}" for plusargs in bench["plusargs"]]
     for key in ("model",):
         if key in design:
