@@ -165,9 +165,9 @@ figures includes step 10, which simulation never produces, so the worst case of 
 Deskew range
 ============
 
-The usable deskew range is ``EB_DEPTH - 7`` lane words, 25 at the depth of 32, and ``DESKEW_WINDOW`` covers it in
-core cycles, 29. Both are derived in the Bongo-TRG specification, section Elastic buffer and deskew, and set in
-``trg_pkg``.
+The usable deskew range is ``EB_DEPTH - 8`` lane words at every clock phase, 24 at the depth of 32, and
+``DESKEW_WINDOW`` covers it in core cycles with one more cycle, 28. Both are derived in the Bongo-TRG specification,
+section Deskew range, and set in ``trg_pkg`` (release 1.2; release 1.1 gave 25 words and 29 cycles).
 
 Clock trees and skew schedule
 =============================

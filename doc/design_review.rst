@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed against the statement of work before design work
 started, and again later on a second reading. Rows C1 and C2 come from the
-top's crossing check in its first sign-off runs. Each row gives a case that
+top's crossing check in its first sign-off runs, and row D1 from a testbench
+trial after release 1.1. Each row gives a case that
 fails the plan as first written, its severity, what changed and the test or
 run that covers it. Runs are those of the testbench (Bongo-TRG verification,
 section Runs) unless a row says otherwise.
@@ -63,6 +64,12 @@ C2      After a core reset node 8 reloaded its       high     The reload after a
         release while ring writes went on, so a               ``hold_q`` and back); the node is busy and     ``pattern_rewrite``
         shadow could catch a byte as it changed               drops staging writes meanwhile, as the
                                                               specification's Commit section asks
+D1      A lane 25 words ahead overflowed at a        high     The range is ``EB_DEPTH - 8`` (24 words) at    ``make deskew-sweep`` (record 30);
+        deskew at some clock phases: the range of             every phase and the window 28 core cycles,     ``recovery`` and ``workload`` at
+        ``EB_DEPTH - 7`` missed the first                     one more than the range needs, since each      24 words at the worst phase;
+        synchronizer cycle and the mark register,             mark crosses on its own synchronizer. A        ``recovery`` one word beyond
+        and the window of 29 cycles could time out            metal-only change of the window decode on
+        at 25 words                                           release 1.1's layout (release 1.2)
 ======= ============================================ ======== ============================================== ==================================
 
 Checked and not found faulty on the first reading: bank input hold with

@@ -190,6 +190,36 @@ drive the first byte of a frame from the third rising edge of ``ring_clk`` after
 and busy are described in the Bongo-TRG specification, section Configuration ring, and the registers in the Bongo-TRG
 interface, section Ring registers.
 
+Deskew range
+============
+
+The block deskews the eight lanes in its elastic buffers. Release 1.2 corrects the range to 24 lane words (768
+symbols, 24 ns at the nominal lane clock) at every phase of the lane clocks against the core clock, and the deskew
+window to 28 core cycles (``DESKEW_RANGE`` and ``DESKEW_WINDOW`` in ``trg_pkg``). Release 1.1 claimed 25 words and a
+window of 29 cycles, and overflowed at some phases from 24.5 words. The chip must keep the lane-to-lane skew at the
+block's lane pins within 24 words, the skew of the channel front ends included. The derivation is in the Bongo-TRG
+specification, section Deskew range, and the measurement in record 30 in ``runs/``.
+
+No register, port or status bit changed. Software sees a skew beyond the range as follows (node 8 registers):
+
+=================== ==================== ================== ===================================================
+Outcome             ``STATUS`` bit 2     ``LANE_READY``     ``CNT_RESYNC``
+                    (``running``)
+=================== ==================== ================== ===================================================
+Deskewed            1                    0xFF               unchanged
+Overflow in RUN     1 for a short time   0xFF, the leading  one more at every ordered set at which RUN is
+                    after each ordered   lane's bit low for entered and the leading lane overflows
+                    set, else 0          a few cycles
+SEEK timed out      0                    0xFF               unchanged
+=================== ==================== ================== ===================================================
+
+In both failing cases no flit from a misaligned buffer is read or raises an event. Software cannot read the skew
+itself, and it cannot tell a skew beyond the range from other causes with these registers alone. A steady
+``running`` of 0 with every lane ready and a steady ``CNT_RESYNC`` is also what a link without ordered sets shows, and
+``CNT_RESYNC`` also counts when a lane loses its alignment. Between 24 and about 25.8 words the outcome changes with
+the clock phases, so such a link can deskew for a while and then fail after a lane reset or a change of the core
+clock.
+
 Scan
 ====
 

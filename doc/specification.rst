@@ -236,7 +236,7 @@ the same flit, and a lane that was late to the previous mark holds at the
 next one. A lane reports ``stat_aligned`` from the first flit word after its
 first ordered set, so the mark of that set is normally flushed and the first
 deskew after a reset takes place at the second ordered set, or at the third
-after a lane reset at full skew, because draining 25 words takes about
+after a lane reset at full skew, because draining 24 words takes about
 200 ns.
 
 With the lanes as fast as the core (the throughput measurement), the read
@@ -244,15 +244,63 @@ side has no spare rate, so a backlog left by a held mark never drains. A
 deskew that times out in that condition does not recover until the lane
 clocks slow to their nominal period.
 
-Deskew range. A lane that shows its mark first holds it while the others
-arrive. Its buffer fills at one word per lane clock, and it must not fill
-before the last lane's mark is at its head. The write side sees the read
-pointer one synchronizer (two lane cycles) late and the read side sees the
-write pointer late by the same amount, so one more entry is lost than the
-read side alone suggests. The usable range is ``EB_DEPTH - 7`` words,
-measured as 9, 17 and 25 words at depths 16, 24 and 32 at every clock phase.
-``DESKEW_WINDOW`` must cover that range in core cycles, so it is
-``ceil(1.125 x (EB_DEPTH - 7))`` core cycles, 29 at the chosen depth of 32.
+Deskew range
+------------
+
+A lane that shows its mark first holds it while the others arrive. Its
+buffer fills at one word per lane clock, and the word that arrives
+``EB_DEPTH`` lane cycles after the mark is dropped unless the write side has
+seen the first read by then. The read pointer takes two lane cycles through
+its synchronizer to the write side, so the first read must come within
+``EB_DEPTH - 2`` lane cycles of the leading lane's mark. From the last lane's
+mark to that read there are up to six core cycles:
+
+* up to one cycle until the core edge that takes the write pointer into its
+  synchronizer, and one more through the synchronizer,
+* the readable and mark registers (``dsk_mark``),
+* the mode register, which enters RUN,
+* the lanes' RUN register (``lane_run_q``), which raises ``dsk_read``,
+* the read itself, which steps the read pointers.
+
+The usable skew is therefore ``EB_DEPTH - 2 - 6 x 0.8889`` = ``EB_DEPTH -
+7.33`` lane words at the worst clock phase, 24.67 words at the chosen depth
+of 32 with the lane clock at 1.0 ns and 24.69 at the slow end of spread
+spectrum. The deskew range is the whole words below that, ``DESKEW_RANGE =
+EB_DEPTH - 8``, 24 words (768 symbols) at the chosen depth. Release 1.1 gave
+``EB_DEPTH - 7`` from a count that missed the first cycle and the mark
+register, and it held only at some clock phases (see Bongo-TRG design
+review, row D1).
+
+``DESKEW_WINDOW`` counts core cycles from the first mark that the top sees.
+Each lane's mark crosses on its own synchronizer, so the last mark can show
+up to one core cycle later than the skew alone gives. The window is
+``ceil(1.125 x DESKEW_RANGE + 1)``, that is ``(9 x DESKEW_RANGE + 15) / 8``
+in integer arithmetic, 28 core cycles at the chosen depth. At 24 words and
+the slow end of spread spectrum the last mark shows at most 28.1 core cycles
+after the first, so in the 28th cycle of the window.
+
+Beyond the range the outcome depends on the skew and on the clock phases:
+
+=================== =========================================================
+Leading lane ahead  Outcome of each deskew
+=================== =========================================================
+up to 24 words      RUN at the first whole ordered set, no overflow
+24 to 25.8 words    RUN without overflow at some phases; at others RUN and
+                    the leading lane overflows, or SEEK times out
+25.8 words and more SEEK always times out (the last mark shows after the
+                    window's 28 cycles)
+=================== =========================================================
+
+A lane that overflows drops the word, and its overflow flag holds its
+``stat_ready`` low, so the controller leaves RUN for FLUSH, counts a resync
+and seeks again at the next ordered set. The flag reaches the controller
+before the read reaches the word after the drop, and a flush discards every
+flit whose eight partial sums have not all arrived, so no flit from a
+misaligned buffer is read or raises an event. Flits completed before the
+drop are read and are correct. A timed-out SEEK flushes and seeks again at
+the next ordered set without counting a resync, and RUN is never entered. The
+register view of both cases is given in the Bongo-TRG integration notes,
+section Deskew range.
 
 Flit store and read
 ===================

@@ -208,6 +208,14 @@ under 54% moves with every rebuild of the partition, by about as much as the who
 top's cell area (63) read 54.2% in run 26. The spares are created after the placement's repair, which then works
 exactly as without them. Created ahead of it, they led it to add another 36.
 
+Release 1.2 first tried to set the deskew controller's RUN register together with its mode from a spare AO22 (record
+31). The nearest one, in cluster ``r0c1`` 19 um away, had to take an input from a weak AND4 of the mode logic, and
+the wire to it slowed that gate by about 50 ps, so ``u_flit_ctrl.restart_pending_q`` missed setup by 13.9 ps at SS.
+A fix that taps a late net of the central region needs a spare buffer within a few microns of the net's driver,
+which clusters 51 um apart cannot give. For the next layout the plan should add single spare buffers among the
+deskew controller's and the other late decodes' cells, within the utilization room above. Release 1.2 itself needed
+no spare (record 31).
+
 Pins
 ====
 

@@ -146,15 +146,16 @@ set after every 32 flits. The background traffic is random TLPs of four DWs
 or more that hit no enabled pattern, so every trigger comes from a TLP or
 DLLP placed on purpose and no background word holds more than four headers.
 Every run ends within 2.3 us of simulated time, except ``sequence`` (3.7 us)
-and ``recovery`` (7.2 us). The testbench samples ``ring_out`` at every ring
+and ``recovery`` (9.9 us). The testbench samples ``ring_out`` at every ring
 edge after the power-on release. From the second ring edge of a later ring
 reset on, ``ring_out_frame`` must be low, because every node enters reset
 when ``ring_rst_n`` falls (Bongo-TRG specification, section Resets). The
 testbench prints ``BENCH PASS`` or ``BENCH FAIL`` last, and has a watchdog.
 
 ``workload``
-   Line rate, lane skew across the whole deskew range (25 words, 800 symbols
-   between lanes 0 and 1), and a three-stage sequence with timeouts of 24 and
+   Line rate, lane skew across the whole deskew range (24 words, 768 symbols
+   between lanes 6 and 0) at the sweep's worst phase (lane clocks moved by
+   533.3 ps), and a three-stage sequence with timeouts of 24 and
    40 flits whose last stage takes a TLP or a DLLP. The triggers come from
    stages in one word and in three flits, a last header across words 1 and 2,
    across words 2 and 3 and across two flits, a DLLP after word-3 headers,
@@ -237,8 +238,8 @@ testbench prints ``BENCH PASS`` or ``BENCH FAIL`` last, and has a watchdog.
    ``LANE_CTRL`` holds its reset value (0x02). Checked are the events of every
    word, the ring reads and the fail, corrected and header overflow counters.
 ``recovery``
-   Lane 6 runs 24 words ahead of the latest lane, one word inside the deskew
-   range, and lane 4 is precoded and inverted (``LANE_CTRL`` 0x07) by two
+   Lane 6 runs 24 words ahead of the latest lane, the whole deskew range, at
+   the sweep's worst phase (lane clocks moved by 118.5 ps), and lane 4 is precoded and inverted (``LANE_CTRL`` 0x07) by two
    commits, so that its request toggle is back at its reset level. Three
    disturbances follow in mid-traffic, each of which costs a deskew and
    never a wrong flit. A 12 ns reset of lane 4, after which the lane must
@@ -251,8 +252,17 @@ testbench prints ``BENCH PASS`` or ``BENCH FAIL`` last, and has a watchdog.
    slow spell to 150 ns after it fires, and every third flit from 100 ns
    before the timeout to 150 ns after it, so a flit that is read although
    the flush should have dropped it shows as an unexpected event. Checked are the events, ``LANE_READY`` (0xFF),
-   lane 4's ``STATUS`` and ``LANE_CTRL`` and the resync counter (3). The
-   run has no latency references.
+   lane 4's ``STATUS`` and ``LANE_CTRL`` and the resync counter (3). Then
+   lane 2 is reset and takes 402 extra symbols while it hunts, so that it
+   locks again 25 words behind lane 6, one word beyond the range, with the
+   marks written 25.5 ns apart. Ordered sets come only where placed, and the
+   five seeks that follow land where the deskew sweep gives a fixed outcome:
+   timeout, timeout, overflow, timeout, overflow (the last mark written 394,
+   135, 765, 506 and 692 ps after a core edge). 100 ns after each set the
+   ring reads the resync counter (4, 4, 5, 5, 6), ``STATUS`` of node 8
+   (0x00) and ``LANE_READY`` (0xFF). The only events allowed are an optional
+   resync event after each overflowing set, so a flit read from a
+   misaligned buffer fails the run. The run has no latency references.
 
 Latency figures
 ---------------
@@ -290,7 +300,7 @@ Case   Runs                    Stimulus
 S1     every run, ``precode``  lane data scrambled by the model's own
                                transmitter; lane 0 of ``precode`` unscrambled
 S2     ``reset_lane``,         lane 7 reset with lane 0 ten words ahead; every
-       ``workload``            deskew of ``workload`` across 25 words of skew
+       ``workload``            deskew of ``workload`` across 24 words of skew
 S3     ``fec_crc``,            replay after each failed flit; flits that
        ``reset_lane``          continue a TLP after the deskew of lane 5
 S4     ``headers``             several hits in one word, in and out of order
@@ -384,9 +394,15 @@ armed      sequence     every node parses from its release on, and lane 0
 forward    sequence     the bytes at ``ring_out`` after the release are
                         changed, and the write across it comes back as
                         0xA5
+window     recovery     the deskew window lasts one core cycle longer, as
+                        release 1.1's did, so the first seek one word
+                        beyond the range enters RUN and overflows, and the
+                        resync counter reads 5 where 4 is expected
 ========== ============ ==================================================
 
-The six runs took 20 s on 4 threads at commit 95c6d28 (run 28). Both
+The first six runs took 20 s on 4 threads at commit 95c6d28 (run 28). With
+the ``window`` fault every other run passes, so only the beyond-range part of
+``recovery`` catches it. Both
 self-tests are part of ``make ci``.
 
 Elastic buffer unit test
@@ -406,6 +422,36 @@ lowest bit inverted, and the target requires each of the three checks to
 fail in it. The checks were assertions inside ``lane_eb`` at first. The
 top's gate-level runs start from random states, where those assertions fired
 before the reset had acted, so they moved into this testbench.
+
+Deskew sweep
+============
+
+``make deskew-sweep`` measures the deskew range on the RTL of ``DESKEW_RTL``
+(``rtl`` by default, ``build/eco/src/rtl`` for release 1.2's patched copy).
+The model writes 68 short cases: the leading lane's skew ahead of the
+latest lane from two words inside to two words beyond the range in steps
+of a quarter word, two lane layouts (lane 6 ahead of lane 0, lane 1 ahead of
+lane 5) and lane clocks at 1,000 and 1,005 ps (the slow end of spread
+spectrum). Each case runs at 15 phases of the lane clocks against the core
+clock (``+lane_phase_ps``, 7.4 ps apart over the 111 ps pattern that nine
+core and eight lane cycles repeat) and has three deskews: after reset,
+after a lane reset and after the slow spell of ``recovery``. A monitor
+(``tb/deskew_monitor.sv``, compiled only into the sweep) judges each deskew
+as deskewed, timed out or overflowed, counts reads from a misaligned
+buffer, and prints one line per deskew, which the driver
+(``scripts/deskew_sweep.py``) reads. A run whose lines cannot be read fails
+the target; a timeout or an overflow is a result. ``make
+deskew-sweep-selftest`` makes the driver fail on a log with a condition's
+lines removed, with a garbled verdict, cut before its end and without
+vectors, and counts misaligned reads with lane 6's overflow flag held low.
+``make deskew-trace`` runs one case with a trace of every core and lane
+edge (``tb/deskew_trace.sv``).
+
+On release 1.1's RTL every case deskews up to 24.25 words, and on release
+1.2's too, which holds the corrected range of 24 words at every phase that
+the sweep reaches. No run read a misaligned buffer. The tables are in
+run record 30. The sweep runs the RTL only, with two lane layouts whose
+lanes keep fixed phases against each other.
 
 Four-state run after reset
 ==========================
@@ -491,14 +537,17 @@ them, and sign-off's proof left each of them undecided:
   across the release in ``sequence`` would show a node that parses from its
   release on (fault ``armed`` of the self-test).
 
-A trial of ``recovery`` with lane 6 the whole deskew range ahead (25 words,
-24.75 ns with the lane clock phases) overflowed lane 6 at a deskew after the
-slow spell, with the core back at its period: lane 6 held its mark from
-1,352 ns, lane 0's mark showed at 1,377 ns, RUN began at 1,378 ns and lane
-6's write side found the buffer full at 1,381 ns. The specification's range
-of 25 words at every clock phase does not allow that. The run now keeps lane
-6 one word inside the range. The range was not measured again at other
-phases, and this stays open.
+Release 1.1's specification gave a deskew range of 25 words at every clock
+phase, and a trial of ``recovery`` 25 words wide overflowed. The deskew sweep
+then measured 24.25 words at every phase, and release 1.2 corrects the range
+to 24 words and the window to 28 core cycles (run record 30). ``recovery``
+and ``workload`` now run at the edge of the range at the sweep's worst
+phases, and ``recovery`` one word beyond it. The sweep covers two lane
+layouts only, and the beyond-range part of ``recovery`` rests on phases
+that everything earlier in the run fixes; an upstream change that moves them
+fails the resync reads rather than passing. On release 1.1's RTL the new
+``recovery`` fails at its beyond-range part (every seek enters RUN and
+overflows, the resync counter reads 5 where 4 is expected).
 
 The derived worst-case latency of 33 core cycles includes a lost
 synchronizer edge, which simulation never produces, so the runs measure at
