@@ -16,7 +16,7 @@ bongo_trg,synth_cells,33023
 bongo_trg,timed_endpoints,32740
 bongo_trg,wire_length_um,496981
 trg_lane,bench_cycles_per_flit,4
-trg_lane,bench_latency_cycles,32
+trg_lane,bench_latency_cycles,31
 trg_lane,bench_latency_cycles_header_start,33
 trg_lane,cell_area_um2,2115.97
 trg_lane,core_area_um2,3728.75
@@ -26,7 +26,7 @@ trg_lane,exceptions,26
 trg_lane,hold_slack_ns,0.008857
 trg_lane,max_delays_ns,2.8
 trg_lane,period_ns,0.8889
-trg_lane,power_mw,5.07555
+trg_lane,power_mw,5.0721
 trg_lane,setup_slack_ns,0.04633
 trg_lane,synth_cells,9348
 trg_lane,timed_endpoints,13054
