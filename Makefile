@@ -551,6 +551,7 @@ signoff-top: $(BUILD)/$(TOP)/$(TOP_FINAL).gds $(ECO_SYNTH_TOP)/$(TOP).v views-la
 # after the comparison if any of them failed.
 FLAT_OUT := $(BUILD)/flat
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+FLAT_LAYOUTS = --top-layout $(BUILD)/$(TOP)/$(TOP_FINAL).def --lane-layout $(LANE_OUT)/6_final.def
 TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
 LANE_SIGNOFF := $(BUILD)/signoff/$(LANE)
 flat_mode = $(word 1,$(subst _, ,$(1)))
@@ -569,7 +570,7 @@ flat-timing:
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-run-$$run || status=1; \
 	done; \
 	python3 scripts/flat_timing.py --flat $(FLAT_OUT) --top-signoff $(TOP_SIGNOFF) --lane-signoff $(LANE_SIGNOFF) \
-	  --runs $(FLAT_RUNS) --out $(FLAT_OUT)/comparison.txt || status=1; \
+	  $(FLAT_LAYOUTS) --runs $(FLAT_RUNS) --out $(FLAT_OUT)/comparison.txt || status=1; \
 	exit $$status
 
 flat-run-%: THREADS := 4
@@ -604,10 +605,15 @@ flat-timing-selftest:
 	@grep -h "^Unconstrained endpoints: [0-9]*, [1-9][0-9]* of them" $(FLAT_SELFTEST)/held/func_SS/flat.log || \
 	  { echo "selftest: no register behind the held ring clock counted as explained"; exit 1; }
 	@if python3 scripts/flat_timing.py --flat $(FLAT_SELFTEST)/missing --top-signoff $(TOP_SIGNOFF) \
-	    --lane-signoff $(LANE_SIGNOFF) --runs func_SS > $(FLAT_SELFTEST)/compare.out 2>&1; then \
+	    --lane-signoff $(LANE_SIGNOFF) $(FLAT_LAYOUTS) --runs func_SS > $(FLAT_SELFTEST)/compare.out 2>&1; then \
 	  echo "selftest: the comparison passed without a flat result"; exit 1; fi
 	@grep -h "^FAIL  func_SS: no result" $(FLAT_SELFTEST)/compare.out || \
 	  { echo "selftest: the comparison failed without naming the missing result"; exit 1; }
+	@if python3 scripts/flat_timing.py --flat $(FLAT_OUT) --top-signoff $(TOP_SIGNOFF) --lane-signoff $(LANE_SIGNOFF) \
+	    --top-layout $(LANE_OUT)/6_final.def --lane-layout $(LANE_OUT)/6_final.def --runs $(FLAT_RUNS) \
+	    > $(FLAT_SELFTEST)/layout.out 2>&1; then echo "selftest: the comparison passed on a layout not judged"; exit 1; fi
+	@grep -h "^FAIL  .* is not among its inputs" $(FLAT_SELFTEST)/layout.out || \
+	  { echo "selftest: the comparison failed without naming the layout not judged"; exit 1; }
 	@echo "selftest: flat timing failed as expected on every bad input"
 
 # VIEWS

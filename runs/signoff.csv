@@ -1,6 +1,6 @@
 name,figure,value
 bongo_trg,bench_cycles_per_flit,4
-bongo_trg,bench_latency_cycles,32
+bongo_trg,bench_latency_cycles,31
 bongo_trg,bench_latency_cycles_header_start,33
 bongo_trg,cell_area_um2,6450.21
 bongo_trg,core_area_um2,45925.5
@@ -10,11 +10,11 @@ bongo_trg,exceptions,14
 bongo_trg,hold_slack_ns,0.009996
 bongo_trg,max_delays_ns,5.8
 bongo_trg,period_ns,0.8889
-bongo_trg,power_mw,136.406
+bongo_trg,power_mw,136.389
 bongo_trg,setup_slack_ns,0.010423
-bongo_trg,synth_cells,33023
+bongo_trg,synth_cells,33017
 bongo_trg,timed_endpoints,32740
-bongo_trg,wire_length_um,496981
+bongo_trg,wire_length_um,496982
 trg_lane,bench_cycles_per_flit,4
 trg_lane,bench_latency_cycles,31
 trg_lane,bench_latency_cycles_header_start,33

@@ -76,8 +76,9 @@ def read_signoff(path):
     return worst, endpoints, starts
 
 
-def signoff_layout(run):
-    """The layout that a sign-off run judged, and whether the build folder still holds it."""
+def signoff_layout(run, layout=None):
+    """The layout that a sign-off run judged, and whether the build folder still holds it. A run with a frozen table
+    also reads its start layout, so the judged one can be named."""
     report = os.path.join(run, "report.json")
     try:
         with open(report) as handle:
@@ -85,6 +86,10 @@ def signoff_layout(run):
     except (OSError, ValueError, KeyError) as error:
         raise ParseError(f"cannot read the inputs of {report}: {error}")
     layouts = [path for path in inputs if path.endswith(".def")]
+    if layout is not None:
+        if layout not in layouts:
+            raise ParseError(f"{report}: {layout} is not among its inputs")
+        layouts = [layout]
     if len(layouts) != 1:
         raise ParseError(f"{report}: {len(layouts)} layouts among the inputs, expected 1")
     try:
@@ -115,8 +120,8 @@ def compare(args):
     lines = []
     failed = []
 
-    for run in (args.top_signoff, args.lane_signoff):
-        layout, same = signoff_layout(run)
+    for run, named in ((args.top_signoff, args.top_layout), (args.lane_signoff, args.lane_layout)):
+        layout, same = signoff_layout(run, named)
         lines.append(f"Sign-off run {run}: {'the same' if same else 'ANOTHER'} layout as {layout} now")
         if not same:
             failed.append(f"the sign-off run {run} judged another layout than {layout}")
@@ -198,6 +203,8 @@ def main():
     parser.add_argument("--top-signoff", required=True, help="folder of the top's sign-off run")
     parser.add_argument("--lane-signoff", required=True, help="folder of the partition's sign-off run")
     parser.add_argument("--runs", required=True, nargs="+", help="MODE_CORNER of each flat run")
+    parser.add_argument("--top-layout", help="the top's DEF that its sign-off run judged, if it read more than one")
+    parser.add_argument("--lane-layout", help="the same for the partition")
     parser.add_argument("--paths", type=int, default=5, help="worst crossing paths listed per side")
     parser.add_argument("--out", help="file for a copy of the comparison")
     args = parser.parse_args()
