@@ -334,22 +334,30 @@ inverter of the same cluster on A2. In each partition the flip-flops of the lowe
 ``core_clk`` and the others on ``lane_clk``, and at the top cluster ``r2c0``'s is on ``ring_clk`` and the others on
 ``core_clk``. No spare flip-flop is on a partition's ring clock.
 
-The views and figures of these notes are those of release 1.1 (run 30), with the spares, unless a figure names another
-run.
+Release 1.2 used no spare: its change moved one input pin of the deskew window's decode to a net beside it (record
+31). The spares of both levels are all still free.
+
+The views of these notes are those of release 1.2 (run 35). Release 1.2 changed two nets of the top and no cell. Its
+LEF and Liberty views have the same bytes as release 1.1's, its netlists differ in one pin of ``_35904_``, its GDS and
+SPEF in the two nets, and every figure that names run 30 was measured again in runs 34 and 35 and is the same.
 
 Not signed off
 ==============
 
-Nothing is open: both levels pass the sign-off command whole with nothing pending, and every own check passes
-(release 1.1, run 30). What the figures rest on, and what no check covers:
+Nothing is open: both levels pass the sign-off command whole with nothing pending, the top with its frozen table
+against release 1.1, and every own check passes (release 1.2, run 35). What the figures rest on, and what no check
+covers:
 
 * The banks' typical-only model and missing layout (`Banks`_): their timing at SS and FF, their power beyond 3.5 mW,
   the drop inside them, and DRC and LVS inside their outlines.
 * The DRC deck judges a sample of windows in each run. Over the release run and the further draws of record 24 it
   judged 44 of the partition's 45 windows and 168 of the top's 477, with no marker in a judged rule. The draw favours
   some windows heavily, and each draw of the top takes 50 minutes on five threads, so the windows listed there were
-  not judged, most of the top's over the partitions. The router's own check covers every net of both levels and
-  ends with no marker.
+  not judged, most of the top's over the partitions. Release 1.2's changed shapes lie in a window that the deck
+  judged in run 34 and run 35 (record 31). The router's own check covers every net of both levels and ends with no
+  marker.
+* The deskew range of 24 words rests on a sweep of the RTL over two lane layouts, 15 phases of the lane clocks
+  against the core clock and two lane periods (record 30), not on the netlists.
 * LVS traces the GDS's metal and vias to the cells' pins; the kit has no LVS deck, so no device was extracted, and the
   partitions are traced to their pins at the top.
 * The static IR drop is judged with ideal supplies at the feed points; dynamic drop and electromigration were not

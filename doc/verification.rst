@@ -506,7 +506,8 @@ times were not run.
 Known gaps
 ==========
 
-The mutant check passes at both levels (run record 28). The top catches 30
+The mutant check passes at both levels (run record 28), and on release
+1.2's patched copy with the same figures (run 34). The top catches 30
 of 30 and 19 of 20, and the partition 29 of 30 and 19 of 20, in ``make
 function-bongo_trg`` and ``make function-trg_lane`` (lock, design, bench,
 coverage and mutants) at commit 95c6d28, with the same draw as in run 22

@@ -47,6 +47,15 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
 29   bongo_trg   e40616e      sign-off     +10.4 / +186  0            +10.0      0     0            PASS, 325 spares
 30   trg_lane    22ae630      sign-off     +46.3 / +261  0            +8.9       0     0            PASS, release 1.1
 30   bongo_trg   22ae630      sign-off     +10.4 / +186  0            +10.0      0     0            PASS, release 1.1
+31   testbench   a17a65e      RTL          --            --           --         --    --           deskew sweep, release
+                                                                                                      1.1: 24.25 words
+32   testbench   1ba7610      RTL          --            --           --         --    --           deskew sweep, release
+                                                                                                      1.2: 24.25 words
+33   bongo_trg   1ba7610      patch        +18.2 (flow)  0            --         --    0            window decode, 2 nets
+34   trg_lane    8c101cd      sign-off     +46.3 / +261  0            +8.9       0     0            PASS, base digest
+34   bongo_trg   8c101cd      sign-off     +10.4 / +186  0            +10.0      0     0            PASS, frozen 17 of 17
+35   trg_lane    8bee472      sign-off     +46.3 / +261  0            +8.9       0     0            PASS, release 1.2
+35   bongo_trg   8bee472      sign-off     +10.4 / +186  0            +10.0      0     0            PASS, release 1.2
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
@@ -81,8 +90,13 @@ Records:
 * ``28-mutants.rst``: the survivors of the release run's mutant check, the ``recovery`` run and the partition
   testbench
 * ``29-release-1.1.rst``: release 1.1 (runs 29 and 30), with ``signoff run --release``
+* ``30-deskew-range.rst``: the deskew sweep on release 1.1's and 1.2's RTL (runs 31 and 32), the worst case's
+  trace and the derivation that missed two cycles
+* ``31-metal-patch.rst``: release 1.2's change in metal on release 1.1's top (run 33), the two spare-cell attempts
+  that missed setup, and the patched top's sign-off, frozen table and DRC window
+* ``32-release-1.2.rst``: release 1.2 (runs 34 and 35), with ``signoff run --release``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement, run 04)
-and ``bongo_trg_final.png`` (routed top, release 1.1, run 30, drawn by ``make image-top``), with the partitions drawn
+and ``bongo_trg_final.png`` (routed top, release 1.2, run 35, drawn by ``make image-top``), with the partitions drawn
 as abstracts.
