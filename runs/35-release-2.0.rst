@@ -47,8 +47,8 @@ beside a run of CI's 1.2 GHz part, two timing runs (stopped) and the ``--release
     figures: period_ns=0.8333 setup_slack_ns=0.040997 hold_slack_ns=0.009217     (trg_lane_1200)
 
 The lock check is not applicable in a clone outside the project's folder; the ``--release`` runs ran in a checkout
-beside it (``/work/rel40`` on this machine, commits 79999c0 and e23dbab, which add run 40's rows to
-``runs/signoff.csv``) on run 40's build.
+of the project beside the clone (commits 79999c0 and e23dbab, which add run 40's rows to ``runs/signoff.csv``) on run
+40's build.
 
 Own checks of the same run::
 
@@ -75,7 +75,7 @@ caught at 1.125 GHz by ``pattern_rewrite`` only, whose cases stay those of 1.125
 signoff run --release
 =====================
 
-In ``/work/rel40`` (commit 79999c0 for the partition, e23dbab for the top) on run 40's build, each grade's pair side
+In a checkout of commit 79999c0 for the partition and of e23dbab for the top, on run 40's build, each grade's pair side
 by side at four and six threads::
 
     PASS  lock         3 of 3 items passed, 0 s
