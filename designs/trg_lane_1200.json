@@ -78,7 +78,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=lane_loss",
-      "+test=pattern_rewrite",
+      "+test=pattern_rewrite +cases=tests/cases/grade_1200",
       "+test=headers",
       "+test=precode",
       "+test=sequence",

@@ -57,13 +57,15 @@ class Grade:
     sweep of the grade found worst (DESKEW RANGE EDGE below). beyond_sets are recovery's seeks beyond the range (BEYOND
     THE DESKEW RANGE below). lane_restarts counts the ordered sets after a lane reset's release at which the deskew
     can restart for certain: at 1.2 GHz the flush can end before the reset lane's first mark is popped, so that the
-    first seek holds it alone until its window ends, and the deskew restarts one ordered set later."""
+    first seek holds it alone until its window ends, and the deskew restarts one ordered set later.
+    rewrite_release_ns ends pattern_rewrite's core reset (PATTERN REWRITE below)."""
     mhz: int
     edge_lane_period_ps: int
     workload_phase_ps: float
     recovery_phase_ps: float
     beyond_sets: list
     lane_restarts: int
+    rewrite_release_ns: int
 
     @property
     def core_period_ps(self):
@@ -899,13 +901,28 @@ def lane_loss(out):
     return run.finish(out)
 
 
+# PATTERN REWRITE
+# The core leaves reset at the grade's rewrite_release_ns with every lane aligned, and the deskew must restart at the
+# first or the second ordered set after the release (the model's startup), which reach the lanes at 430 to 437 ns and
+# 560 to 567 ns, before the first hits at REWRITE_TRAFFIC_NS, which keep their times at both grades. If the first seek
+# after the release goes wrong, as where a lane shows a mark on a word that carries none, the top enters RUN on words
+# that do not line up and flushes. That flush drains the leading lanes, a few words ahead, at about the core's read rate
+# less the lanes' write rate: 0.125 words a nanosecond at 1.125 GHz and 0.2 at 1.2 GHz, with the lanes at 1.0 ns. The
+# release of each grade puts the seek after that flush where the first set arrives, as 360 ns does at 1.125 GHz: some
+# lanes have popped their marks in the flush, the seek's window ends, the flush after it outlasts the second set, and
+# reading restarts only at the third set, after the first hits, which the run then misses. At 1.2 GHz a release at
+# 360 ns would end that flush about 40 ns before the first set, and the deskew would restart there as if nothing had
+# gone wrong.
+REWRITE_TRAFFIC_NS = 660
+
+
 def pattern_rewrite(out):
     run = Run("pattern_rewrite", 18, [70, 20, 150, 0, 230, 110, 45, 190], seq_start=900)
     run.wire.idle(10)
     run.wire.ordered_set()
 
     # commit while the core is in reset, node 8 stays busy and drops the writes after it
-    core_release = 360
+    core_release = GRADE.rewrite_release_ns
     run.reset(DOMAIN_CORE, 24, core_release - 24)
     single_stage(run, 0, CPLD_VALUE, CPLD_MASK, commit=False)
     run.commit_top()
@@ -925,7 +942,7 @@ def pattern_rewrite(out):
     run.link_up_after = core_release
     traffic = Traffic(run, run.ring.config().patterns + [Pattern(vector(0x0A << 24), TYPE_MASK, True),
                                                          Pattern(vector(0x03 << 24), TYPE_MASK, True)])
-    quiet_until(run, traffic, core_release + 300)
+    quiet_until(run, traffic, REWRITE_TRAFFIC_NS)
     hits_until(run, traffic, run.now() + 100, cpl_data)
 
     # rewrite in mid-traffic, Cpl with tag 0x77 and MRd32 at 0x4000xxxx replace CplD
@@ -1194,8 +1211,8 @@ BEYOND_SETS_1125 = [(352, "overflow"), (72, "overflow"), (73, "overflow"), (72, 
 BEYOND_SETS_1200 = [(82, "timeout"), (77, "timeout"), (77, "timeout"), (77, "timeout"), (77, "timeout")]
 
 GRADE_SETTINGS = {
-    1125: Grade(1125, LANE_PERIOD_PS, 533.3, 118.5, BEYOND_SETS_1125, lane_restarts=2),
-    1200: Grade(1200, SLOW_LANE_PERIOD_PS, 0.0, 714.3, BEYOND_SETS_1200, lane_restarts=3),
+    1125: Grade(1125, LANE_PERIOD_PS, 533.3, 118.5, BEYOND_SETS_1125, lane_restarts=2, rewrite_release_ns=360),
+    1200: Grade(1200, SLOW_LANE_PERIOD_PS, 0.0, 714.3, BEYOND_SETS_1200, lane_restarts=3, rewrite_release_ns=404),
 }
 GRADE = GRADE_SETTINGS[DEFAULT_GRADE]
 
@@ -1387,11 +1404,12 @@ RUNS = {
 
 
 # The runs whose cases depend on the speed grade: peak runs its lanes at the core period, workload and recovery run at
-# the edge of the deskew range at the grade's worst phase, recovery with a slow spell that ends at the core period, and
-# reset_lane restarts after its lane resets at the ordered sets that the grade allows (Grade.lane_restarts). At
+# the edge of the deskew range at the grade's worst phase, recovery with a slow spell that ends at the core period,
+# reset_lane restarts after its lane resets at the ordered sets that the grade allows (Grade.lane_restarts), and
+# pattern_rewrite ends its core reset where the grade's flush needs it (PATTERN REWRITE). At
 # another grade than the default only these are written, by default into tests/cases/grade_<MHz>; the other runs take
 # the default grade's cases at every grade.
-GRADE_RUNS = ("workload", "peak", "reset_lane", "recovery")
+GRADE_RUNS = ("workload", "peak", "reset_lane", "pattern_rewrite", "recovery")
 
 
 def main():
