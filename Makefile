@@ -549,6 +549,23 @@ metrics:
 metrics-selftest:
 	python3 scripts/level_metrics.py --selftest tests/cases/level_metrics --lef $(TECH_LEF) $(SC_LEF) --out $(METRICS_OUT)/selftest
 
+# POWER BREAKDOWN
+# Sign-off's power figures of the last whole sign-off run of each configuration, and its instances by clock domain,
+# unit and cell class, the largest groups, the flip-flops with a load enable and the clock gating candidates. Every
+# run is read in full; a run that cannot be read fails the target after the others have reported.
+POWER_OUT := $(BUILD)/power
+POWER_RUNS := $(LANE) $(LANE)_1200 $(TOP) $(TOP)_1200
+.PHONY: power-breakdown power-breakdown-selftest
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	@status=0; for run in $(POWER_RUNS); do \
+	  python3 scripts/power_breakdown.py $(BUILD)/signoff/$$run --out $(POWER_OUT)/$$run.txt || status=1; \
+	done; exit $$status
+
+# The hand-made run folders must pass with their expected figures, and each bad copy must fail for its own reason.
+power-breakdown-selftest:
+	python3 scripts/power_breakdown.py --selftest tests/cases/power_breakdown --out $(POWER_OUT)/selftest
+
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, one level at a time, then the project's own checks of
 # what the command does not measure, and the hand-off views with their read-back and the GDS against its outline and
@@ -939,7 +956,7 @@ check-gds-selftest:
 # Run with -k, so that every step reports even after one fails.
 ci: function-$(LANE) function-$(TOP) bench-selftest bench-lane-selftest unit-eb place-lane equiv-lane equiv-top early \
     check-floorplan check-floorplan-selftest pin-clearance-selftest check-clock-tree-selftest xcheck xcheck-selftest \
-    metrics-selftest deskew-sweep-selftest ci-1200
+    metrics-selftest power-breakdown-selftest deskew-sweep-selftest ci-1200
 
 # The 1.2 GHz grade's configurations: the lock, the design file and the bench at that grade, and the early checks;
 # the testbench's self-test and the partition testbench at that grade.
