@@ -19,6 +19,8 @@ name = "trg_lane"
 lef = "build/trg_lane/trg_lane.lef"
 gds = "build/trg_lane/6_final.gds"
 lib = { slow = "build/trg_lane/trg_lane_SS.lib", typical = "build/trg_lane/trg_lane_TT.lib", fast = "build/trg_lane/trg_lane_FF.lib" }
+# The partition's run at the same speed grade, which each grade's file names: its power counts in the top's.
+report = "build/signoff/$lane_run/report.json"
 
 # POWER
 # Feed points along each M9 strap of a bump's rail that lies under its 16 um pad, one strap width apart, as the grid
