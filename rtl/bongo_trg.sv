@@ -431,6 +431,7 @@ module bongo_trg
   trg_bank u_bank0 (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[0 +: 64]),
@@ -443,6 +444,7 @@ module bongo_trg
   trg_bank u_bank1 (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[64 +: 64]),
@@ -455,6 +457,7 @@ module bongo_trg
   trg_bank u_bank2 (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[128 +: 64]),
@@ -467,6 +470,7 @@ module bongo_trg
   trg_bank u_bank3 (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[192 +: 64]),
@@ -479,6 +483,7 @@ module bongo_trg
   trg_bank u_bank4 (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[256 +: 64]),
@@ -491,6 +496,7 @@ module bongo_trg
   trg_bank u_bank5 (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[320 +: 64]),
@@ -503,6 +509,7 @@ module bongo_trg
   trg_bank u_bank6 (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[384 +: 64]),
@@ -515,6 +522,7 @@ module bongo_trg
   trg_bank u_bank7 (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[448 +: 64]),
@@ -547,6 +555,7 @@ module bongo_trg
   crc_check u_crc_check (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .crc_rem        (lane_crc_rem),
     .start          (locate_start),
     .error_valid    (error_valid),

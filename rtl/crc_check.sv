@@ -4,6 +4,7 @@ module crc_check
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // lane shares, held until the next flit
   input  logic [511:0]    crc_rem,           // lane i at [64i +: 64]
@@ -138,12 +139,72 @@ module crc_check
 
   assign share = crc_rem;
 
-  always_ff @(posedge clk) begin
-    left_q[0]  <= matrix_product(TIMES_X8, share[0]) ^ share[1];
-    left_q[1]  <= matrix_product(TIMES_X8, left_q[0]) ^ share[2];
-    left_q[2]  <= matrix_product(TIMES_X8, left_q[1]) ^ share[3];
+  // CLOCK GATES
+  // The check reads the combine's last hops, the fold table and the fold only at fixed cycles after start (start + 3
+  // for the hops and the table, start + 4 for the fold), and each of these is loaded from the stage before it one cycle
+  // earlier. So hop n of each half is clocked only in cycle start + n, the table in cycle start + 2 as the last hops, and the fold with
+  // located_valid_q: the values read are those of the free-running clock, and between flits the registers hold
+  // (Bongo-TRG specification, section Power recovery). The hops of the two halves lie at opposite ends of the band, so
+  // each half has its own gates. Each gate is also opened by the core reset and by scan_en.
+  logic [2:0] hop_enable;
+  logic [2:0] left_clk;
+  logic [2:0] right_clk;
+  logic       table_clk;
+  logic       fold_clk;
+
+  assign hop_enable = {combined_valid_q, combine_valid_q, start};
+
+  for (genvar hop = 0; hop < 3; hop++) begin : g_hop_gate
+    trg_clock_gate u_left_gate (
+      .clk         (clk),
+      .enable      (hop_enable[hop] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (left_clk[hop])
+    );
+
+    trg_clock_gate u_right_gate (
+      .clk         (clk),
+      .enable      (hop_enable[hop] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (right_clk[hop])
+    );
+  end
+
+  trg_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (combined_valid_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  trg_clock_gate u_fold_gate (
+    .clk         (clk),
+    .enable      (located_valid_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fold_clk)
+  );
+
+  always_ff @(posedge left_clk[0]) begin
+    left_q[0] <= matrix_product(TIMES_X8, share[0]) ^ share[1];
+  end
+
+  always_ff @(posedge left_clk[1]) begin
+    left_q[1] <= matrix_product(TIMES_X8, left_q[0]) ^ share[2];
+  end
+
+  always_ff @(posedge left_clk[2]) begin
+    left_q[2] <= matrix_product(TIMES_X8, left_q[1]) ^ share[3];
+  end
+
+  always_ff @(posedge right_clk[0]) begin
     right_q[0] <= matrix_product(TIMES_INVERSE8, share[7]) ^ share[6];
+  end
+
+  always_ff @(posedge right_clk[1]) begin
     right_q[1] <= matrix_product(TIMES_INVERSE8, right_q[0]) ^ share[5];
+  end
+
+  always_ff @(posedge right_clk[2]) begin
     right_q[2] <= matrix_product(TIMES_INVERSE16, right_q[1]) ^ matrix_product(TIMES_INVERSE8, share[4]);
   end
 
@@ -163,7 +224,7 @@ module crc_check
   logic [2:0][63:0] fold_power_q;
   logic [2:0][7:0]  fold_value_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     fold_power_q[0] <= FOLD_TABLE0[error_position[0]];
     fold_power_q[1] <= FOLD_TABLE1[error_position[1]];
     fold_power_q[2] <= FOLD_TABLE2[error_position[2]];
@@ -186,7 +247,7 @@ module crc_check
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fold_clk) begin
     folded_q <= left_q[2] ^ right_q[2]
               ^ byte_product(fold_value_q[0], fold_power_q[0])
               ^ byte_product(fold_value_q[1], fold_power_q[1])

@@ -4,6 +4,7 @@ module lane_accum
 (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [2:0]  lane_index,
   input  logic        flit_valid,
   input  logic        flit_sof,
@@ -203,24 +204,34 @@ module lane_accum
   // in that time must not clear the shares of a flit whose sums have all arrived. They change only
   // with synd_valid: a reset at the edge that would raise it holds them too, since synd_valid stays
   // low there.
-  always_ff @(posedge core_clk) begin
-    if (rst_n && term_valid_q && term_last_q) begin
-      crc_rem <= crc_next;
-      case (rotation)
-        2'd1: begin
-          synd_s0 <= {sum_t0_next[2], sum_t0_next[0], sum_t0_next[1]};
-          synd_s1 <= {sum_t1_next[2], sum_t1_next[0], sum_t1_next[1]};
-        end
-        2'd2: begin
-          synd_s0 <= {sum_t0_next[0], sum_t0_next[1], sum_t0_next[2]};
-          synd_s1 <= {sum_t1_next[0], sum_t1_next[1], sum_t1_next[2]};
-        end
-        default: begin
-          synd_s0 <= {sum_t0_next[1], sum_t0_next[2], sum_t0_next[0]};
-          synd_s1 <= {sum_t1_next[1], sum_t1_next[2], sum_t1_next[0]};
-        end
-      endcase
-    end
+  // The load enable is a clock gate, opened by that condition and by scan_en: the output registers load once a flit
+  // and hold in the other cycles (Bongo-TRG specification, section Power recovery). The gate keeps rst_n in its
+  // enable, so that the sums hold through a lane reset as above; unlike the top's gates it is not opened by the reset.
+  logic output_clk;
+
+  trg_clock_gate u_output_gate (
+    .clk         (core_clk),
+    .enable      (rst_n && term_valid_q && term_last_q),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    crc_rem <= crc_next;
+    case (rotation)
+      2'd1: begin
+        synd_s0 <= {sum_t0_next[2], sum_t0_next[0], sum_t0_next[1]};
+        synd_s1 <= {sum_t1_next[2], sum_t1_next[0], sum_t1_next[1]};
+      end
+      2'd2: begin
+        synd_s0 <= {sum_t0_next[0], sum_t0_next[1], sum_t0_next[2]};
+        synd_s1 <= {sum_t1_next[0], sum_t1_next[1], sum_t1_next[2]};
+      end
+      default: begin
+        synd_s0 <= {sum_t0_next[1], sum_t0_next[2], sum_t0_next[0]};
+        synd_s1 <= {sum_t1_next[1], sum_t1_next[2], sum_t1_next[0]};
+      end
+    endcase
   end
 
 endmodule

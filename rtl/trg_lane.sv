@@ -160,6 +160,7 @@ module trg_lane
   lane_accum u_accum (
     .core_clk   (core_clk),
     .rst_n      (core_rst_sync),
+    .scan_en    (scan_en),
     .lane_index (lane_index),
     .flit_valid (flit_valid),
     .flit_sof   (flit_sof),
