@@ -142,10 +142,10 @@ module crc_check
   // CLOCK GATES
   // The check reads the combine's last hops, the fold table and the fold only at fixed cycles after start (start + 3
   // for the hops and the table, start + 4 for the fold), and each of these is loaded from the stage before it one cycle
-  // earlier. So hop n of each half is clocked only in cycle start + n, the table in cycle start + 2 as the last hops, and the fold with
-  // located_valid_q: the values read are those of the free-running clock, and between flits the registers hold
-  // (Bongo-TRG specification, section Power recovery). The hops of the two halves lie at opposite ends of the band, so
-  // each half has its own gates. Each gate is also opened by the core reset and by scan_en.
+  // earlier. So hop n of each half is clocked only in cycle start + n, the table in cycle start + 2 as the last hops,
+  // and the fold with located_valid_q: the values read are those of the free-running clock, and between flits the
+  // registers hold (Bongo-TRG specification, section Power recovery). The hops of the two halves lie at opposite ends
+  // of the band, so each half has its own gates. Each gate is also opened by the core reset and by scan_en.
   logic [2:0] hop_enable;
   logic [2:0] left_clk;
   logic [2:0] right_clk;
