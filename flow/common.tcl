@@ -360,3 +360,138 @@ proc check_pin_clearance {clearance} {
     }
     if {[llength $close]} { error "pin clearance: [llength $close] pins too close to the supply grid" }
 }
+
+# POWER RECOVERY BY THRESHOLD
+# On the routed and repaired database, cells on paths with setup slack to spare move to the regular threshold, which
+# draws less internal power (about 7% less than LVT and 25% less than SLVT for the same cell at TT). Only the
+# threshold changes: no cell is resized, removed or added, so every cell keeps its outline and the wires stay. The
+# clock network (tree buffers, delay cells and clock gates), the cells on a port's net and the synchronizer and reset
+# synchronizer flops stay as they are, as do the spare cells. The margin is the setup slack that every changed path
+# keeps at the flow's grade (1.2 GHz); it is set before the run (Bongo-TRG specification, section Power recovery).
+proc recover_power_by_threshold {margin} {
+    set block [ord::get_db_block]
+    set kept 0
+    set held {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        set name [$inst getName]
+        set keep [expr {[string match ICG* [$master getName]] || [regexp {^(clkbuf|clkdelay|clkload|spare_)} $name]
+            || [regexp {(^|\.)u_(sync|reset|[a-z_]*_reset|reset_sync|sync_[a-z_]*)\.} $name]}]
+        if {!$keep} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} { set keep 1; break }
+            }
+        }
+        if {$keep && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+        if {$keep} { incr kept }
+    }
+    set before {}
+    set counts {L 0 R 0 SL 0}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        dict set before [$inst getName] [list [$master getName] [$master getWidth]]
+        if {[regexp {_75t_(SL|L|R)$} [$master getName] -> vt]} { dict incr counts $vt }
+    }
+    puts [format "Power recovery: %d cells held (clock network, port nets, synchronizers, spares); before: %d RVT, %d LVT, %d SLVT" \
+        $kept [dict get $counts R] [dict get $counts L] [dict get $counts SL]]
+    # Each candidate whose pins keep the margin and a guard for its own slower delay moves to RVT, the cells with the
+    # most slack first; the timer then reads the paths again, and every moved cell on a pin under the margin goes
+    # back, until no such cell is left.
+    set guard 15.0
+    set setup_before [sta::worst_slack -max]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+        if {![regexp {^(.*)_75t_(SL|L)$} [$master getName] -> base vt]} continue
+        set twin [[ord::get_db] findMaster ${base}_75t_R]
+        if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} continue
+        lappend candidates [list $inst [$master getName] ${base}_75t_R]
+    }
+    proc cell_slack {inst} {
+        set worst 1e9
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+        }
+        return $worst
+    }
+    set ranked {}
+    foreach candidate $candidates {
+        set slack [cell_slack [lindex $candidate 0]]
+        if {$slack >= $margin + $guard} { lappend ranked [list $slack {*}$candidate] }
+    }
+    set moved {}
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+        lassign $entry slack inst old new
+        $inst swapMaster [[ord::get_db] findMaster $new]
+        lappend moved [list $inst $old]
+    }
+    puts [format "Power recovery: %d candidates, %d moved to RVT (worst setup before %.1f ps)" [llength $candidates] \
+        [llength $moved] $setup_before]
+    for {set round 1} {$round <= 6} {incr round} {
+        set kept {}
+        set reverted 0
+        foreach entry $moved {
+            lassign $entry inst old
+            if {[cell_slack $inst] < $margin} {
+                $inst swapMaster [[ord::get_db] findMaster $old]
+                incr reverted
+            } else {
+                lappend kept $entry
+            }
+        }
+        set moved $kept
+        puts [format "Power recovery, round %d: %d moved back under the margin, worst setup %.1f ps" $round $reverted [sta::worst_slack -max]]
+        if {$reverted == 0} break
+    }
+    set changed 0
+    set counts {L 0 R 0 SL 0}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        if {[regexp {_75t_(SL|L|R)$} [$master getName] -> vt]} { dict incr counts $vt }
+        if {![dict exists $before [$inst getName]]} { error "power recovery: cell [$inst getName] was added" }
+        lassign [dict get $before [$inst getName]] old_master old_width
+        if {$old_master eq [$master getName]} continue
+        if {$old_width != [$master getWidth]} {
+            error "power recovery: [$inst getName] changed outline ($old_master to [$master getName])"
+        }
+        incr changed
+    }
+    set after 0
+    foreach inst [$block getInsts] { if {[[$inst getMaster] getType] eq "CORE"} { incr after } }
+    if {$after != [dict size $before]} { error "power recovery: [expr {[dict size $before] - $after}] cells removed" }
+    puts [format "Power recovery: %d cells changed threshold; after: %d RVT, %d LVT, %d SLVT" $changed \
+        [dict get $counts R] [dict get $counts L] [dict get $counts SL]]
+    foreach inst $held { $inst setDoNotTouch 0 }
+}
+
+# PORT BUFFERS
+# A repair may not take a port's buffer out: with the clock gates of the power recovery, the top's setup repair
+# removed core_rst_n's and drove the reset synchronizer from the port, which sign-off fails (every digital port needs
+# a buffer). The buffers that buffer_ports made are held while a repair runs and released after it.
+proc hold_port_buffers {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(input|output)\d+$} [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    return $held
+}
+
+proc release_port_buffers {held} {
+    foreach inst $held { $inst setDoNotTouch 0 }
+}

@@ -105,3 +105,10 @@ export ROUTING_ADJUSTMENT := 0.25
 # FINISH
 # Plain fillers of every flavour, no decap.
 export FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# POWER RECOVERY
+# Setup slack in ps at the flow's grade (1.2 GHz) that every path keeps when the ECO stage moves cells to the regular
+# threshold, set before the first run: the top's flat timing at 1.2 GHz read 19.4 ps under its own figure in run 40
+# (the partitions' paths and the combine across the pin strip), and 10 ps more stand for coupling, which extraction
+# for timing leaves out. The value off leaves the stage out.
+export RECOVER_SETUP_MARGIN := 30

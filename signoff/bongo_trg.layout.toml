@@ -86,7 +86,7 @@ load_ff = 5
 # The top's skew schedule lists the group, its path and its measured offset.
 [[timing.offset]]
 name = ["u_bank*.u_macro"]
-reason = "the banks' clock pins hang on taps of their own ahead of the subtrees that clock the top's flops, about 88 ps early at SS and 51 ps at FF (run 20), because the bank model asks 50 ps of input hold at every corner and padding its 8 x 144 inputs would near the buffer limit"
+reason = "the banks' clock pins hang on their clock gates on the trunk's first level, which the balancing aims 90 ps ahead of the other leaves at SS (skew schedule, row banks), because the bank model asks 50 ps of input hold at every corner and padding its 8 x 144 inputs would near the buffer limit"
 
 # SCAN
 [[inserted]]

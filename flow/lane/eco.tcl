@@ -47,3 +47,16 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
     report_clock_slack
     report_hold_slack
 }
+
+# POWER RECOVERY
+# Cells with setup slack to spare at 1.2 GHz move to the regular threshold (flow/common.tcl); the wires stay, so the
+# stage is saved again and its timing read on the same extraction.
+# RECOVER_SETUP_MARGIN=off leaves the stage out, as in the attempts that measured the other levers alone.
+if {$::env(RECOVER_SETUP_MARGIN) ne "off"} {
+  recover_power_by_threshold $::env(RECOVER_SETUP_MARGIN)
+  save_stage 5_eco
+  extract_for_timing $results/5_eco.spef
+  report_clock_slack
+  report_hold_slack
+  puts [format "ECO: after power recovery, worst setup %.1f ps, worst hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+}

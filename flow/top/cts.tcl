@@ -253,6 +253,37 @@ proc build_trunk {clock trunk_y gates_on_trunk} {
   return $tap_nets
 }
 
+# CLOCK GATES AT THEIR REGISTERS
+# A clock gate has few pins, and the placer left the core's gates near the trunk or the centre, up to 250 um from
+# registers that stand in the combine's band or beside the banks: the tree builder then ran their subtrees over that
+# distance, and their registers were clocked up to 500 ps after the others (first layout of the power recovery). So
+# each gate on the core clock moves to the middle of the registers it clocks before the trunk is built, and hangs on
+# the trunk's first level by where it then stands; it joins the region it stands in before legalization.
+proc place_gates_at_registers {clock} {
+  set clock_net [[$::block findBTerm $clock] getNet]
+  set moved 0
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set loads {}
+    foreach load [$gated getITerms] {
+      if {![$load isOutputSignal]} { lappend loads $load }
+    }
+    if {![llength $loads]} continue
+    lassign [centroid $loads] x y
+    set box [$inst getBBox]
+    $inst setLocation [expr {[dbu $x] - [$box dx] / 2}] [expr {[dbu $y] - [$box dy] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}
+puts "Clock gates moved to their registers: [place_gates_at_registers core_clk]"
+join_region_groups
+detailed_placement
+
 # The two trunks run in rows of their own, with the core's zone taps between them.
 set tap_nets [build_trunk core_clk $trunk_y 1]
 lappend tap_nets {*}[build_trunk ring_clk [expr {$trunk_y + 4 * $row_height}] 0]
@@ -415,6 +446,12 @@ proc balance_trunk {clock} {
     set arrivals [lmap leaf $leaves { leaf_arrival $clock $leaf }]
     set offsets [lmap leaf $leaves { leaf_offset $clock $leaf }]
     if {$round == 1} {
+      # The latest leaves set the target that every other leaf is delayed to.
+      set order [lsort -real -decreasing -indices $arrivals]
+      foreach index [lrange $order 0 9] {
+        puts [format "Balance %s, round 1: leaf %s arrives %.1f ps at SS, %d clock pins" $clock \
+          [lindex $leaves $index 0] [lindex $arrivals $index] [llength [lindex $leaves $index 3]]]
+      }
       set free {}
       foreach arrival $arrivals offset $offsets { if {$offset == 0} { lappend free $arrival } }
       if {![llength $free]} { error "balance $clock: every trunk leaf belongs to a scheduled group" }
@@ -470,10 +507,12 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 
 # REPAIR
 # Setup at the slow corner, hold at both.
+set port_buffers [hold_port_buffers]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+release_port_buffers $port_buffers
 set square [expr {[$block getDbUnitsPerMicron] ** 2}]
 set hold_area 0.0
 set hold_count 0

@@ -278,8 +278,10 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_placement
     check_repeaters
   }
+  set port_buffers [hold_port_buffers]
   if {$setup_slack < $setup_floor} { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  release_port_buffers $port_buffers
   join_region_groups
   detailed_placement
   check_repeaters
@@ -300,6 +302,64 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "ECO: [dict size $touched] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  # A hold buffer beside a bank's pins left one short that further calls on the same wires kept (first layout of the
+  # power recovery). While markers are left, up to three times, the signal nets that they name lose their wires and
+  # are routed again from the global route.
+  for {set call 1} {$call <= 3} {incr call} {
+    set channel [open $reports/5_eco_drc.rpt]
+    set text [read $channel]
+    close $channel
+    set markers [regexp -all -line {^violation type:} $text]
+    if {$markers == 0} break
+    set named {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      if {$name ni {VDD VSS}} { dict set named $name 1 }
+    }
+    # A net that ends at a bank's pin has its driver moved 2 um further from the bank, with every net of that
+    # driver routed again.
+    set moved 0
+    foreach name [dict keys $named] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      set bank ""
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} { set bank [$iterm getInst] }
+      }
+      set driver [$net getFirstOutput]
+      if {$bank eq "" || $driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+      set bank_box [$bank getBBox]
+      set box [$inst getBBox]
+      set step [ord::microns_to_dbu 2.0]
+      set x [expr {[$box xMin] < [$bank_box xMin] ? [$box xMin] - $step : [$box xMin] + $step}]
+      $inst setLocation $x [$box yMin]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { dict set named [[$iterm getNet] getName] 1 }
+      }
+      incr moved
+    }
+    if {$moved} {
+      set placed {}
+      foreach inst [$block getInsts] { dict set placed [$inst getName] [$inst getLocation] }
+      join_region_groups
+      detailed_placement
+      foreach inst [$block getInsts] {
+        if {[dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { dict set named [[$iterm getNet] getName] 1 }
+        }
+      }
+    }
+    puts "ECO: $markers router markers left, call $call: $moved drivers moved from a bank, [dict size $named] nets routed again ([join [dict keys $named] {, }])"
+    global_route -start_incremental
+    foreach name [dict keys $named] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  }
   save_stage 5_eco
   extract_for_timing $results/5_eco.spef
   report_clock_slack
@@ -308,4 +368,17 @@ for {set round 1} {$round <= 2} {incr round} {
   set hold_slack [sta::worst_slack -min]
   set slew_misses [sta::max_slew_violation_count]
   puts [format "ECO: after repair, %d slew and %d load misses" $slew_misses [sta::max_capacitance_violation_count]]
+}
+
+# POWER RECOVERY
+# Cells with setup slack to spare at 1.2 GHz move to the regular threshold (flow/common.tcl); the wires stay, so the
+# stage is saved again and its timing read on the same extraction.
+# RECOVER_SETUP_MARGIN=off leaves the stage out, as in the attempts that measured the other levers alone.
+if {$::env(RECOVER_SETUP_MARGIN) ne "off"} {
+  recover_power_by_threshold $::env(RECOVER_SETUP_MARGIN)
+  save_stage 5_eco
+  extract_for_timing $results/5_eco.spef
+  report_clock_slack
+  report_hold_slack
+  puts [format "ECO: after power recovery, worst setup %.1f ps, worst hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 }

@@ -150,10 +150,12 @@ for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
 global_placement -timing_driven -keep_resize_below_overflow 0.2 -density $density
 estimate_parasitics -placement
 buffer_ports
+set port_buffers [hold_port_buffers]
 repair_design
 hold_lane_budgets
 repair_timing -setup
 release_lane_budgets
+release_port_buffers $port_buffers
 
 # SPARE CELLS
 # One cluster under the middle of each partition in the lower band, two rows below the pin strip and clear of the
