@@ -405,6 +405,9 @@ proc recover_power_by_threshold {margin} {
     # most slack first; the timer then reads the paths again, and every moved cell on a pin under the margin goes
     # back, until no such cell is left.
     set guard 15.0
+    # A moved cell also goes back where a pin it drives reaches 260 ps of slew at SS: the kit's limit is 320 ps, and
+    # RVT drivers left three pins of the top over it at sign-off (attempt 3 of the power recovery).
+    set ::recover_slew_limit 260.0
     set setup_before [sta::worst_slack -max]
     set candidates {}
     foreach inst [$block getInsts] {
@@ -414,6 +417,21 @@ proc recover_power_by_threshold {margin} {
         set twin [[ord::get_db] findMaster ${base}_75t_R]
         if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} continue
         lappend candidates [list $inst [$master getName] ${base}_75t_R]
+    }
+    # The worst slew at the pins that a cell drives, in ps at SS.
+    proc driven_slew {inst} {
+        set worst 0.0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal]} continue
+                set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                if {$pin eq ""} continue
+                set slew [get_property $pin slew_max]
+                if {$slew ne "" && $slew > $worst} { set worst $slew }
+            }
+        }
+        return $worst
     }
     proc cell_slack {inst} {
         set worst 1e9
@@ -444,7 +462,7 @@ proc recover_power_by_threshold {margin} {
         set reverted 0
         foreach entry $moved {
             lassign $entry inst old
-            if {[cell_slack $inst] < $margin} {
+            if {[cell_slack $inst] < $margin || [driven_slew $inst] > $::recover_slew_limit} {
                 $inst swapMaster [[ord::get_db] findMaster $old]
                 incr reverted
             } else {
@@ -452,7 +470,8 @@ proc recover_power_by_threshold {margin} {
             }
         }
         set moved $kept
-        puts [format "Power recovery, round %d: %d moved back under the margin, worst setup %.1f ps" $round $reverted [sta::worst_slack -max]]
+        puts [format "Power recovery, round %d: %d moved back under the margin or over the slew, worst setup %.1f ps, %d slew misses" \
+            $round $reverted [sta::worst_slack -max] [sta::max_slew_violation_count]]
         if {$reverted == 0} break
     }
     set changed 0
