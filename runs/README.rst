@@ -64,6 +64,13 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
 39   bongo_trg   76cb5bb      final        +80.7 (flow)  0            +10.8      0     0            53.0%, 27 spare clusters
 40   trg_lane    76cb5bb      sign-off     +41.0 / +48.9 0            +9.2       0     0            PASS, both grades
 40   bongo_trg   76cb5bb      sign-off     +88.0/+123.8  0            +10.5      0     0            PASS, both grades
+41   trg_lane    bd7e3b7      sign-off     +41.0 / +48.9 0            +9.2       0     0            5.13 / 5.025 mW
+41   bongo_trg   bd7e3b7      power        --            --           --         --    --           137.42 / 139.95 mW
+42   bongo_trg   (work tree)  CTS, ECO     --            --           -43.2 FF   --    3            3,488 hold buffers
+43   bongo_trg   (work tree)  sign-off     +39.1/+93.0   0            +9.7       0     0            124.29 / 119.99 mW
+                              timing
+44   bongo_trg   (work tree)  sign-off     --            --           --         0     0            124.14 / 119.85 mW
+                              power
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
@@ -108,6 +115,9 @@ Records:
 * ``34-grade-bench.rst``: the deskew sweep, the cases and the testbench at both grades (run 38), and the partition
   testbench's finding at 1.2 GHz
 * ``35-release-2.0.rst``: release 2.0 (runs 39 and 40), with ``signoff run --release`` of all four configurations
+* ``36-power-breakdown.rst``: where release 2.0's power goes (run 41), the partitions' run counted at each grade, and
+  the levers' estimates
+* ``37-power-attempts.rst``: the power recovery's three attempts (runs 42 to 44)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement, run 04)
