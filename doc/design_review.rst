@@ -7,8 +7,9 @@ work, and those that the project's checks found later. Rows C1 and C2 come from 
 top's crossing check in its first sign-off runs, row D1 from a testbench
 trial after release 1.1, rows G1 to G5 from the review of the 1.2 GHz
 speed grade, which one RTL and one layout serve together with the
-specification's 1.125 GHz, and row G6 from the partition testbench at
-1.2 GHz. Each row gives a case that
+specification's 1.125 GHz, row G6 from the partition testbench at
+1.2 GHz, and rows P1 to P8 from the review of the power recovery of
+release 2.1. Each row gives a case that
 fails the plan as first written, its severity, what changed and the test or
 run that covers it. Runs are those of the testbench (Bongo-TRG verification,
 section Runs) unless a row says otherwise.
@@ -119,6 +120,51 @@ G6      A lane reset that lands on the core edge at  medium   The update of the 
         The partition testbench at 1.2 GHz found it;
         at 1.125 GHz its lane reset never met that
         edge
+P1      The gating rule of the plan (registers that  high     Candidates named by the power breakdown of     ``make power-breakdown`` (record
+        hold through a feedback multiplexer) picks            release 2.0 (clock part in the cycles where    36); record 37
+        registers that release 2.0 already gates or           the data holds, less the gate's own); what 2.0
+        that load every word; it misses the                   gates listed; the idle share at streaming
+        registers clocked while their data is                 counted. The breakdown found the banks' write
+        unchanged, and the banks' own clock pins              and read clock pins, 48.4 of 137.4 mW at 1.125
+                                                              GHz, clocked in every cycle; their gates are
+                                                              the main lever
+P2      Holding the inputs of the correction and     medium   No data isolation built: the breakdown shows   record 36
+        extraction cones saves nothing that sign-off          no cone whose inputs toggle while its result
+        counts, and adds logic on a worst path                is unused that an existing stage register
+                                                              could hold (specification, section Power
+                                                              recovery)
+P3      Shortening the top's core subtrees alone     high     The top's tree is not shortened. The core's    ``make check-clock-tree-top``;
+        makes the partitions the latest leaves, and           gates move to their registers and hang on the  sign-off hold at FF (record 38)
+        the banks' early group shrinks                        trunk's first level; the partitions stay a
+                                                              scheduled row at -25 ps and the banks at -90
+                                                              ps; the banks' input hold is read again at FF
+P4      A sizing stage that reads each level's own   high     The recovery step only changes the threshold,  ``make flat-timing`` at both
+        slack downsizes port drivers, synchronizer            holds the clock network, port nets,            grades (record 38)
+        flops or tree cells, or eats the flat margin          synchronizers and spares, and keeps 30 ps of
+                                                              setup at 1.2 GHz (the flat gap of 19.4 ps and
+                                                              10 ps for coupling); flat timing at both
+                                                              grades and hold at FF run again
+P5      The levers as first estimated fall short of  high     Estimates from the breakdown before the levers record 36; specification, section
+        13.7 and 14.0 mW                                      were built: 14.3 mW at 1.125 GHz and 20.9 mW   Power recovery
+                                                              at 1.2 GHz; at 1.125 GHz they reach the target
+                                                              of 122.9 mW only from release 2.0's figure as
+                                                              recorded, which counted each partition at the
+                                                              1.2 GHz run. The largest contributors that no
+                                                              lever touches are named
+P6      ``mask_q`` is the correction mask loaded     medium   Counted with ``read_data`` at the read side's  records 36 and 37
+        with every read, not a configuration copy             idle share; gated in the first layout, left on
+                                                              the free-running clock after it (hold buffers)
+P7      A gate opened by a valid alone stays shut    high     Every new gate at the top is also opened by    ``reset_core``, ``reset_lane``,
+        through a synchronous reset, and a gated              the core reset; valid and write enable         ``reset_ring`` at both grades;
+        write enable never falls                              registers stay on the free-running clock; the  ``make xcheck``; sign-off's gate-
+                                                              partition's gate keeps ``rst_n`` in its enable level runs
+P8      New gates deepen the trees and move the      high     The core's gates hang on the trunk's first     ``make check-clock-tree``,
+        partitions' and banks' scheduled offsets              level and are balanced as trunk leaves; the    ``check-clock-tree-top``; sign-
+                                                              write data and extraction stage gates, whose   off's scheduled offsets (record
+                                                              registers spread along the bus or mixed with   38)
+                                                              free registers, were taken out after the first
+                                                              layout; the banks' offset measured against 100
+                                                              ps
 ======= ============================================ ======== ============================================== ==================================
 
 Checked and not found faulty on the first reading: bank input hold with

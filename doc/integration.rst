@@ -362,6 +362,31 @@ run and each bank at the 3.5 mW of the locked limits. The two levels' worst drop
 which leaves 0.91%, 6.4 mV, unused inside the block. Activity comes from a run without cell delays, so glitch
 power is left out. These figures are at 1.125 GHz; section `Speed grades`_ gives the 1.2 GHz grade.
 
+Power recovery
+==============
+
+Release 2.1 lowers the block's power on the workload (Bongo-TRG specification, section Power recovery). What changes
+for the chip:
+
+* Power at TT on the workload: 124.51 mW at 1.125 GHz and 120.22 mW at 1.2 GHz (run 45), against 137.42
+  and 139.95 mW of release 2.0 counted the same way (136.6 mW as recorded at 1.125 GHz, which counted the partitions
+  at their 1.2 GHz run). Each partition draws 4.988 and 4.868 mW. The target of the release, 122.9 mW at
+  1.125 GHz, is not met (open item); 125.9 mW at 1.2 GHz is.
+* Static IR drop, judged again on each grade's workload (run 45): at the top VDD 1.540% and VSS 1.652% at 1.125 GHz, 1.462% and 1.571% at 1.2 GHz; both levels together VSS 1.865% and 1.782% (``make metrics``).
+* Clock gates in the views. The top holds 24 more ``ICGx1`` clock gates than release 2.0 (129), each opened by
+  ``scan_en``: two in front of each bank's macro (write clock opened by the registered write enable, read clock by
+  the read enable), and eight in the CRC check. Each partition holds one more (34), on its output registers
+  (``crc_rem``, ``synd_s0``, ``synd_s1``). The partition's ports, pins and budgets are unchanged, so its LEF has the
+  same pins and its Liberty the same arcs; the top's Liberty views are written from the new layout. The banks' clock
+  pins now arrive through their gates, 90 ps ahead of the core clock's other leaves at SS, as before through their
+  taps.
+* Scan: ``scan_en`` opens every gate, so the chains shift as before; the chains keep their domains and lengths, and
+  both scan shift tests pass on the routed netlists (run 45).
+* The SDC of both grades is unchanged; the clock gates' enable checks are timed by sign-off at both grades and in
+  both modes.
+* A core reset opens every gate of the top, so a synchronous reset acts as before; a lane reset does not open the
+  partition's gate, which keeps the sums through it as release 2.0 did.
+
 Banks
 =====
 
@@ -371,7 +396,8 @@ that leaves out:
 * SS and FF timing. The top's constraints give the banks a 10% derate on cell delay and checks, both ways, at every
   corner, and the top's Liberty views are estimates for that reason.
 * A layout. Each bank is an empty cell in the GDS, so DRC and LVS see only its LEF pins and obstructions.
-* Power beyond the locked 3.5 mW a bank, and so the true drop at the banks' pins, where the top's drop is worst.
+* Power beyond the locked 3.5 mW a bank and the energy that the Liberty model charges on each edge of the clock pins
+  (1.345 pJ), and so the true drop at the banks' pins, where the top's drop is worst.
 * A simulation model with the macro's ports. The kit's Verilog model has one port, against the two of its LEF and
   Liberty, so the testbench and the gate-level runs use the project's own model (``rtl/macro/fakeregfile_128x64.sv``).
 
@@ -422,7 +448,13 @@ Not signed off
 
 Release 1.2 passed the sign-off command whole at both levels with nothing pending, and every own check passed
 (run 35). Release 2.0's sign-off of both levels at both grades, from a clean checkout in run 40: ``SIGNOFF PASS`` in all four
-configurations with nothing pending, and every own check passed (the README's targets table).
+configurations with nothing pending, and every own check passed (the README's targets table). Release 2.1's run 45
+(a clean checkout of commit 005dee1): ``SIGNOFF PASS`` in all four configurations, and two own checks failed on its
+layout, the top's placed utilization (54.45% against 50% to 54%) and the banks' scheduled offset (-106.6 ps at SS
+against 100 ps); its power at 1.125 GHz, 124.51 mW, misses the release's target of 122.9 mW (Bongo-TRG
+specification, section Open items). The tightest margins of run 45: the top's setup at 1.2 GHz +24.3 ps (flat
+timing +28.6 ps, ``synd_s1`` from partition 1 into ``u_fec_locate.s1_q``), the top's hold at FF +6.3 ps (flat
++9.4 ps), the partition's setup at 1.2 GHz +38.5 ps and hold +9.6 ps.
 What the figures rest on, and what no check covers:
 
 * The banks' typical-only model and missing layout (`Banks`_): their timing at SS and FF, their power beyond 3.5 mW,

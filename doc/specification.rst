@@ -703,7 +703,14 @@ neither ``tau`` nor ``T_w``, so the change is stated and not an absolute
 figure. The write pointers carry most of ``f_data``: a pointer changes one
 bit for each word written, at most 8 x 1 GHz over the block. The lane-domain
 synchronizers keep their resolution time, because the lane period does not
-change.
+change. Release 2.1's layout (run 45) was read again at SS and 833.3 ps, with
+sign-off's parasitics, from each first stage to its second: the least
+resolution time is 654.9 ps in the partition (``u_eb.u_sync_overflow``;
+663.4 ps on ``u_sync_aligned``, 666.1 ps on the write pointer) and 659.6 ps
+at the top (``u_trig_cfg.u_sync_request``), and about 55 ps more at 1.125 GHz.
+None is under the 654.5 ps derived above, so the MTBF is no lower than
+release 2.0's derivation gives; the threshold recovery holds the
+synchronizer flops (section Power recovery).
 
 Power and IR drop. Dynamic power rises with the core clock. A first
 estimate scales the whole of the block's 136.4 mW at TT on the workload
@@ -754,6 +761,120 @@ What does not move
   utilization, outline, routing layers, IR-drop shares, SLVT share and hold
   buffers.
 
+Power recovery
+==============
+
+Release 2.1 lowers the block's power on the workload with every target of
+both grades still met, on a new set of base layers. The figure is
+sign-off's ``power_mw`` of the top at TT on the workload of each grade: the
+top's own cells, each bank's macro as its Liberty view gives it from the
+workload's activity plus the fixed 3.5 mW a bank, and each partition at the
+figure of its own sign-off run of the same grade.
+
+========== ===================== ===================== ===================
+Grade      Release 2.0           Target of 2.1         Release 2.1
+========== ===================== ===================== ===================
+1.125 GHz  137.42 mW (136.6 mW   at most 122.9 mW      124.51 mW
+           as recorded)
+1.2 GHz    139.95 mW             at most 125.9 mW      120.22 mW
+========== ===================== ===================== ===================
+
+The target is 10% below release 2.0's recorded figures. Release 2.0's
+1.125 GHz figure of 136.6 mW (run 40) counted each partition with the
+1.2 GHz partition run's 5.025 mW, the last partition run that sign-off
+found; each top configuration now names the partition run of its own grade,
+and the same layout then reads 137.42 mW (run 41). The target is not moved:
+from 137.42 mW it asks 14.5 mW at 1.125 GHz. The testbench, the workload
+cases, the banks' fixed figure, the power check's settings, every clock,
+function and layout target stay as they were.
+
+Where the power goes. ``make power-breakdown`` groups sign-off's power of
+release 2.0 by level, clock domain, unit and cell class (run 41, record
+36). At 1.125 GHz the top's 137.42 mW are 41.04 mW in the partitions,
+28.0 mW of the banks' fixed figure, 49.84 mW of the banks' macros and
+18.53 mW in the top's own cells (flip-flops 9.21, clock tree 4.47, repair
+buffers 2.94, logic 1.52). Of the macros' 49.84 mW, 48.42 mW are their two
+clock pins, which the Liberty view charges 1.345 pJ on every edge: both
+ran in every cycle, while the workload writes in 76.6% of the cycles and
+reads in 76.3% (65.2% and 64.9% at 1.2 GHz). In the partition (5.13 mW) the
+lane domain takes 2.80 mW, the core domain 2.25 mW.
+
+Levers. Each was estimated from the breakdown before it was built (record
+36), as the clock part of the registers or pins in the cycles where their
+data holds, less the gate's own power; an estimate at 1.2 GHz uses that
+grade's run:
+
+=================================== =========== =========== ===============================
+Lever                               Estimate    Estimate    Built
+                                    1.125 GHz   1.2 GHz
+=================================== =========== =========== ===============================
+Banks' macro write and read clocks  11.40 mW    18.05 mW    yes: ``trg_bank``, one gate a
+gated by their enables                                      pin, aimed 90 ps early
+Partition's output registers        0.98 mW     1.08 mW     yes: ``lane_accum``
+(``crc_rem``, ``synd_s0/1``)
+CRC check's hops, fold table, fold  0.73 mW     0.81 mW     yes: ``crc_check``, each half
+                                                            its own gates
+Extraction's three stages           0.81 mW     1.28 mW     no: hold, see below
+Banks' mask and read registers      0.33 mW     0.52 mW     no: hold, see below
+Banks' write data registers         0.16 mW     0.26 mW     no: tree, see below
+Threshold recovery on the routed    0.5 mW      0.5 mW      yes: ECO stage, 30 ps margin
+layout (half of the LVT and SLVT
+cells' saving)
+Gates' own clock pins               -0.08 mW    -0.08 mW
+Sum                                 14.83 mW    22.42 mW
+=================================== =========== =========== ===============================
+
+The estimates reach 14.5 mW at 1.125 GHz only with the levers that were
+left out. What was built and measured (records 37 and 38):
+
+* The banks' clock gates saved 10.87 mW at 1.125 GHz and 17.48 mW at
+  1.2 GHz on the macros (run 43), close to the estimate; the macros'
+  clock pins now toggle only with a write or a read.
+* The partition's output gate saved 0.136 mW a partition at 1.125 GHz and
+  0.151 mW at 1.2 GHz (1.09 and 1.21 mW over eight).
+* The threshold recovery moved 296 cells of the partition and 3,520 of the
+  top to RVT, but saved only 0.007 mW a partition and 0.11 mW at the top
+  (run 44): the cells with 30 ps to spare at 1.2 GHz draw little.
+* The extraction's stages and the banks' mask, read and write data
+  registers were gated in the first layout (run 42). Their gated branches
+  were clocked 15 to 25 ps after the free registers around them at FF,
+  where the tree is balanced at SS, and the paths between them, register
+  copies with no logic among them, took 3,488 hold buffers (4.3% of the
+  top's cell area, against 0.6%) and left router markers at a bank's
+  pins. One bank's write data registers stand beside several partitions,
+  up to 160 um apart, and their gate's subtree clocked them up to 250 ps
+  late. These gates were taken out.
+* Data isolation was not built: the banks hold their read data between
+  reads, so the correction and extraction cones show no toggles there, and
+  the breakdown shows no other cone whose inputs toggle while its result is
+  unused and which an existing stage register could hold.
+
+Largest contributors that no lever touches: the banks' clock pins in the
+cycles they write or read (37.0 mW at 1.125 GHz), the banks' fixed 28 mW,
+the partitions' lane domain (22.4 mW over eight: the elastic buffer's
+entries, whose inputs toggle with every lane word, the aligner, the decoder
+and the descrambler), the top's core clock tree (4.2 mW), the 512-bit write
+and read buses' repeaters (1.4 mW) and the top's free-running registers on
+the write and read path.
+
+Result (run 45, ``make signoff`` from a clean checkout of commit 005dee1):
+sign-off's figure is 124.51 mW at 1.125 GHz and 120.22 mW at 1.2 GHz, each
+partition 4.988 and 4.868 mW. The 1.2 GHz target is met by 5.7 mW (14.1%
+below release 2.0). The 1.125 GHz target is missed by 1.6 mW: the figure is
+9.4% below 137.42 mW and 8.9% below the recorded 136.6 mW. Three
+attempts, each a different set of levers, missed it at 1.125 GHz (record
+37); it stands as an open item (section Open items). What limits it: the
+gates that the estimate's last 1.3 mW needs (the extraction's stages and
+the banks' mask, read and write data registers) cost hold buffers beyond
+the area target with the top's tree balanced at SS, and the largest
+contributors above no lever touches. The static drop falls with the power:
+the top's worst rail reads 1.652% (VSS) at 1.125 GHz and 1.571% at 1.2 GHz,
+and both levels 1.865% and 1.782% (1.909%, 1.986%, 2.075% and 2.146% in
+release 2.0).
+
+The latency, throughput and every target of both grades are unchanged, and
+no stage was added (design review, rows P1 to P8).
+
 Size and floorplan
 ==================
 
@@ -801,6 +922,12 @@ partition's sums held through a lane reset, each with its reason in the
 design review (rows G4 and G6). No stage was added; the outlines are
 unchanged.
 
+The RTL of release 2.1 (section `Power recovery`_) is frozen at commit
+3184772: the clock gates of the banks' macro clocks, the partition's output
+registers and the CRC check's hops, fold table and fold, each with its
+reason from the power breakdown (record 36) and the design review (rows P1,
+P7 and P8). No stage was added; the outlines are unchanged.
+
 Placement
 ---------
 
@@ -815,6 +942,17 @@ die.
 Open items
 ==========
 
+* Power recovery at 1.125 GHz: 124.51 mW against the target of 122.9 mW
+  (section Power recovery, run 45). Release 2.1's layout of run 45 also
+  misses two of the project's own layout checks while sign-off passes:
+  placed utilization 54.45% against 52% (50% to 54%), because the held
+  port buffers made the setup repair add 132 um2 of buffers (attempt 2,
+  without the hold, placed 53.5%), and the banks' offset of -106.6 ps at SS
+  against 100 ps. A trial to the tree stage (run 46: the repair told to
+  take no buffer out instead of the hold, the banks aimed 70 ps early) cured
+  neither: ``core_rst_n``'s buffer was still taken out, 54.58% placed, and
+  the banks stood 93.6 ps ahead at the tree stage. Both stay open with
+  release 2.1.
 * The CRC polynomial and initial value, the FEC field polynomial and
   interleave, the DLP byte layout, the ordered-set words and the scrambler
   seeds are this design's choices and must be confirmed against the PCIe

@@ -99,3 +99,16 @@ second attempt on. What limits 1.125 GHz: the levers that reach the estimate's l
 and the banks' register gates, cost hold buffers over the area target with the top's tree balanced at SS; the
 banks' clock pins in their busy cycles (37 mW), the fixed 28 mW and the partitions' lane domain (22 mW) no lever
 touches. The release is built with attempt 3's levers (record 38).
+
+Run 46: a trial against the two own checks that run 45 failed
+==============================================================
+
+Release 2.1's layout (run 45, record 38) passed sign-off in all four configurations but failed two own checks: the
+top's placed utilization, 54.45% against 50% to 54%, and the banks' scheduled offset, -106.6 ps at SS against
+100 ps. Placed cell area by kind against attempt 2 (``3_place.def``, um2): repair buffers 706.8 against 574.7, port
+buffers 54.9 against 45.9, the rest alike. Holding the port buffers through the repairs kept them from being sized,
+and the setup repair buffered around them. A trial to the tree stage on run 45's synthesis and partition, with the
+hold replaced by ``repair_timing -skip_buffer_removal`` and the banks aimed 70 ps early, cured neither:
+``core_rst_n`` again drove the reset synchronizer without its buffer, the placed cell area was 6,386.3 um2
+(54.58%), and the banks, which arrive about 95 ps ahead before the balancing and which it can only delay, took one
+buffer and stood 93.6 ps ahead at the tree stage. The trial's flow changes were not kept; both misses stay open.

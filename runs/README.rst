@@ -71,6 +71,10 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
                               timing
 44   bongo_trg   (work tree)  sign-off     --            --           --         0     0            124.14 / 119.85 mW
                               power
+45   trg_lane    005dee1      sign-off     +38.5 / +50.9 0            +9.6       0     0            PASS, 4.988 / 4.868 mW
+45   bongo_trg   005dee1      sign-off     +24.3/+78.2   0            +6.3       0     0            PASS, 124.51 / 120.22 mW;
+                                                                                                     54.45% placed
+46   bongo_trg   (work tree)  CTS          --            --           --         --    --           54.58% placed, banks -93.6
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
@@ -117,7 +121,9 @@ Records:
 * ``35-release-2.0.rst``: release 2.0 (runs 39 and 40), with ``signoff run --release`` of all four configurations
 * ``36-power-breakdown.rst``: where release 2.0's power goes (run 41), the partitions' run counted at each grade, and
   the levers' estimates
-* ``37-power-attempts.rst``: the power recovery's three attempts (runs 42 to 44)
+* ``37-power-attempts.rst``: the power recovery's three attempts (runs 42 to 44), and a trial against two own checks
+  (run 46)
+* ``38-release-2.1.rst``: release 2.1's sign-off from a clean checkout (run 45), with ``signoff run --release``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement, run 04)

@@ -153,7 +153,9 @@ def read_instances(folder):
                 values = [float(fields[i]) for i in index[2:]]
             except ValueError:
                 raise CheckError(f"{INSTANCES} line {number}: unparsed line (a power is not a number): {text!r}")
-            if not name or not cell or not all(math.isfinite(v) and v >= 0 for v in values):
+            # Internal power may be slightly negative: a Liberty arc may give a negative internal energy (run 45
+            # has -4.5e-15 W on one AND3). Switching and leakage power may not.
+            if not name or not cell or not all(math.isfinite(v) for v in values) or values[1] < 0 or values[2] < 0:
                 raise CheckError(f"{INSTANCES} line {number}: unparsed line: {text!r}")
             if abs(values[0] + values[1] + values[2] - values[3]) > 1e-9 + 1e-6 * abs(values[3]):
                 raise CheckError(f"{INSTANCES} line {number}: total_w is not internal + switching + leakage: {text!r}")
