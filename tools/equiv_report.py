@@ -6,6 +6,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("report")
 parser.add_argument("--expect", choices=["equivalent", "different"], required=True)
 parser.add_argument("--exit", type=int, required=True, dest="status")
+parser.add_argument("--opened-gates", action="store_true",
+                    help="under clock_gates: as_enables with paired registers, the clock gates that the checker read "
+                         "as enables stay one-sided; these alone may be one-sided")
 args = parser.parse_args()
 
 # READ
@@ -23,6 +26,9 @@ try:
     differences = comparison["differences_found"]
     undecided = sum(points["open"] + points["broken"] + points["one_sided"] + sum(points["skipped"].values())
                     for points in (golden, candidate))
+    opened = report.get("opened") or [[], []]
+    opened_gates = sum(len(names) for names in opened)
+    one_sided = sum(points["one_sided"] for points in (golden, candidate))
     outputs = counted["outputs_compared"]
     box_pins = counted["box_pins_compared"]
     wall = resources["wall_s"]
@@ -30,6 +36,15 @@ try:
 except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
     print(f"FAIL  equivalence report {args.report} unreadable: {error!r}")
     sys.exit(1)
+
+# OPENED CLOCK GATES
+# With paired registers, a clock gate that the checker reads as the enable of its registers has no partner and counts
+# as a one-sided point. Those are let off only if asked, only as many as the report lists as opened, and only where
+# no other point is undecided.
+if args.opened_gates and opened_gates and one_sided == opened_gates and undecided == one_sided:
+    print(f"clock gates read as enables: {opened_gates} ({', '.join(name for names in opened for name in names)[:300]})"
+          f", one-sided as such")
+    undecided -= one_sided
 
 # SUMMARY
 if comparable:

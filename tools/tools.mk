@@ -107,6 +107,30 @@ endef
 # A placed netlist, whose equivalence copy has no scan outputs.
 prove = $(call prove_against_rtl,$(1),$(2),$(3),$(4),$(5),$(6),,,scan_out,1500)
 
+# $(call prove_against_release,TOP,NEW RTL FILES,RELEASE RTL FILES,WORK FOLDER,CLOCKS,CLAIM,WRAPPER OPTIONS,CHAIN,
+#   MACRO LIBERTY,BUDGET S)
+# The new RTL of a module against a release's RTL (release_equiv.py): the new RTL in generic gates, proved against its
+# own reference first, then against the release's reference with each clock gate standing for the enable of its
+# registers, in the steps of the chain. CLAIM is strict (register by register) or replace, with a reset input after
+# it where the run starts from a reset. Every job must pass.
+define prove_against_release
+	@echo "equivalence: $(1) against the release, in $(4)"
+	@python3 tools/release_equiv.py --synth $(SYNTH) --equiv $(EQUIV) --top $(1) --new "$(strip $(2))" \
+	  --release "$(strip $(3))" --work $(4) --clocks "$(5)" --claim "$(6)" --wrapper "$(7)" --chain "$(8)" \
+	  --libs "$(SLOW_LIBS) $(9)" --budget $(10) --threads $(THREADS)
+endef
+
+# $(call refute_against_release,TOP,NEW RTL FILES,RELEASE RTL FILES,WORK FOLDER,CLOCKS,CLAIM,WRAPPER OPTIONS,CHAIN,
+#   MACRO LIBERTY,BUDGET S,FAULT)
+# The same steps on a copy of the generic gates with a known fault (options of scripts/gate_netlist.py): only a step
+# that ends in a difference passes.
+define refute_against_release
+	@echo "equivalence: $(1) with a fault against the release, in $(4)"
+	@python3 tools/release_equiv.py --synth $(SYNTH) --equiv $(EQUIV) --top $(1) --new "$(strip $(2))" \
+	  --release "$(strip $(3))" --work $(4) --clocks "$(5)" --claim "$(6)" --wrapper "$(7)" --chain "$(8)" \
+	  --libs "$(SLOW_LIBS) $(9)" --budget $(10) --threads $(THREADS) --fault "$(11)"
+endef
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
