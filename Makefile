@@ -134,6 +134,93 @@ equiv-top-selftest: $(SYNTH_TOP)/$(TOP).v
 	python3 scripts/fault_netlist.py $< $(EQUIV_TOP)_fault.v --register '$(EQUIV_FAULT)'
 	$(call equiv_top,refute_against_rtl,$(EQUIV_TOP)_fault.v,$(EQUIV_TOP)_fault)
 
+# EQUIVALENCE WITH RELEASE 2.0
+# The power recovery's RTL against release 2.0's, module by module, with each clock gate standing for the load enable
+# of its registers (tools/README.rst). Release 2.0's RTL is read from its commit into the build folder at run time.
+# Each job names its files (the same names in both releases), its clocks, its claim (strict: register by register;
+# replace: the outputs, registers free, from a reset if one is named), the outputs that are compared only while a
+# qualifier is high (scripts/equiv_wrapper.py), the chain of middle designs that split the proof into steps (each the
+# new design with the clock gates named in one entry opened, from the release's end) and the budget of each step in
+# s. Its self-test runs the same steps on the new design with a fault (scripts/gate_netlist.py) and passes only on a
+# difference. Every job runs, and the target fails after all have reported if one fails.
+RELEASE_COMMIT := 76cb5bb
+EQREL_OUT := $(BUILD)/equiv-release
+RELEASE_RTL := $(EQREL_OUT)/release
+# Two threads: the equivalence checker's processes use more cores than its thread setting, and these jobs keep to four.
+EQREL_THREADS := 2
+EQREL_JOBS := lane_accum $(LANE) crc_check tlp_extract trg_bank
+
+eqrel_files.lane_accum := rtl/trg_pkg.sv rtl/trg_clock_gate.sv rtl/lane_accum.sv
+eqrel_clocks.lane_accum := core_clk
+eqrel_claim.lane_accum := strict
+eqrel_budget.lane_accum := 300
+eqrel_fault.lane_accum := --invert u_output_gate.u_icg:ENA
+
+eqrel_files.$(LANE) = $(LANE_RTL)
+eqrel_clocks.$(LANE) := $(LANE_CLOCKS)
+eqrel_claim.$(LANE) := replace
+eqrel_budget.$(LANE) := 600
+eqrel_fault.$(LANE) := --invert u_accum.u_output_gate.u_icg:ENA
+
+# The check reads the hops, the fold table and the fold only in fixed cycles after start, so the registers agree with
+# release 2.0's only in those cycles, and the proof follows the outputs from the reset on. The chain takes up the
+# gates from the fold back to the first hops, one stage in each step. A listed miss: the steps of the first two hops
+# (4 and 5) end with no answer, as the checker finds no relation between the registers within the budget, so this job
+# fails; the fold, the table and the last hops (steps 1 to 3) are proved.
+eqrel_files.crc_check := rtl/trg_pkg.sv rtl/trg_clock_gate.sv rtl/crc_check.sv
+eqrel_clocks.crc_check := clk
+eqrel_claim.crc_check := replace rst_n
+eqrel_chain.crc_check := u_table_gate+g_hop_gate g_hop_gate g_hop_gate[1]+g_hop_gate[0] g_hop_gate[0]
+eqrel_budget.crc_check := 600
+eqrel_fault.crc_check := --enable-of u_fold_gate=u_table_gate
+
+# The extraction is release 2.0's again, so it is compared at every output in every cycle. Were its data registers
+# gated, the outputs would be compared only under their valids, with eqrel_wrapper.tlp_extract holding --qualify
+# match_word=match_valid (and the other match fields), slot_vector=slot_valid (a slot for each bit) and
+# dllp_vector=dllp_valid.
+eqrel_files.tlp_extract := rtl/trg_pkg.sv rtl/trg_clock_gate.sv rtl/tlp_extract.sv
+eqrel_clocks.tlp_extract := clk
+eqrel_claim.tlp_extract := replace
+eqrel_budget.tlp_extract := 600
+eqrel_fault.tlp_extract := --invert match_seq[0]:D
+
+# The bank with the macro's simulation model in place of the macro, since a macro compared at its pins sees the gated
+# clocks as a difference: the proof holds for a macro that acts on a clock edge as the model does.
+eqrel_files.trg_bank := rtl/trg_clock_gate.sv rtl/macro/$(BANK).sv rtl/trg_bank.sv
+eqrel_clocks.trg_bank := clk
+eqrel_claim.trg_bank := strict
+eqrel_budget.trg_bank := 600
+eqrel_fault.trg_bank := --enable-of u_macro_read_gate=u_macro_write_gate
+
+eqrel_release_files = $(patsubst rtl/%,$(RELEASE_RTL)/rtl/%,$(eqrel_files.$(1)))
+eqrel_prove = $(call prove_against_release,$(1),$(eqrel_files.$(1)),$(call eqrel_release_files,$(1)),\
+  $(EQREL_OUT)/$(1),$(eqrel_clocks.$(1)),$(eqrel_claim.$(1)),$(eqrel_wrapper.$(1)),$(eqrel_chain.$(1)),,\
+  $(eqrel_budget.$(1)))
+eqrel_refute = $(call refute_against_release,$(1),$(eqrel_files.$(1)),$(call eqrel_release_files,$(1)),\
+  $(EQREL_OUT)/$(1)_fault,$(eqrel_clocks.$(1)),$(eqrel_claim.$(1)),$(eqrel_wrapper.$(1)),$(eqrel_chain.$(1)),,\
+  $(eqrel_budget.$(1)),$(eqrel_fault.$(1)))
+
+.PHONY: equiv-release equiv-release-selftest release-rtl
+equiv-release:
+	@$(MAKE) --no-print-directory -k $(addprefix equiv-release-,$(EQREL_JOBS))
+
+equiv-release-selftest:
+	@$(MAKE) --no-print-directory -k $(addprefix equiv-release-selftest-,$(EQREL_JOBS))
+
+release-rtl:
+	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
+	@for file in $$(git ls-tree -r --name-only $(RELEASE_COMMIT) rtl); do \
+	  mkdir -p $(RELEASE_RTL)/$$(dirname $$file) && git show $(RELEASE_COMMIT):$$file > $(RELEASE_RTL)/$$file || exit 1; \
+	done
+
+equiv-release-selftest-%: THREADS := $(EQREL_THREADS)
+equiv-release-selftest-%: release-rtl
+	$(call eqrel_refute,$*)
+
+equiv-release-%: THREADS := $(EQREL_THREADS)
+equiv-release-%: release-rtl
+	$(call eqrel_prove,$*)
+
 # TESTBENCH
 # The model writes the cases of every run at the specification's grade into tests/cases, and the cases of the runs
 # that depend on the core period (workload, peak, reset_lane and recovery) at the 1.2 GHz grade into
