@@ -1,6 +1,6 @@
-==============================================
+===============================================
 38: Release 2.1, sign-off from a clean checkout
-==============================================
+===============================================
 
 Run 45: ``make -k signoff THREADS=8`` in a clean clone of commit 005dee1 with an empty build folder and an empty
 HOME, started at 20:44; it ended at 22:55 with status 2, the two own checks below failing and every other target made. The RTL is frozen at 3184772; 005dee1 adds the layout scripts of attempt 3 (record 37) and
