@@ -243,12 +243,12 @@ The ring runs on ``ring_clk`` from ``ring_in`` at the left end through nodes 0 t
 top's trigger core in the central region) and nodes 4 to 7 (lanes 4 to 7) to ``ring_out`` at the right end. Each node
 registers the ring twice, so a byte takes two ring cycles a node and 18 from ``ring_in`` to ``ring_out``.
 
-A frame is three consecutive bytes with ``frame`` high: the command (bit 7 write, bits 3 to 0 the node, 15 for every
-node), the register address and the data. Frames need at least one idle cycle between them. A read returns the value
-in the third byte of the frame at ``ring_out``. The ring reset travels with the data, node by node, and the host may
-drive the first byte of a frame from the third rising edge of ``ring_clk`` after it releases ``ring_rst_n``. Commit
-and busy are described in the Bongo-TRG specification, section Configuration ring, and the registers in the Bongo-TRG
-interface, section Ring registers.
+A frame is three consecutive bytes with ``frame`` high: the command (bit 7 write, bits 3 to 0 the node, 15 for a write
+to every node), the register address and the data. Frames need at least one idle cycle between them. A read returns
+the value in the third byte of the frame at ``ring_out``. The ring reset travels with the data, node by node, and the
+host may drive the first byte of a frame from the third rising edge of ``ring_clk`` after it releases ``ring_rst_n``.
+Commit and busy are described in the Bongo-TRG specification, section Configuration ring, and the registers in the
+Bongo-TRG interface, section Ring registers.
 
 Deskew range
 ============

@@ -84,6 +84,10 @@ edge after ``core_rst_n`` falls, and for four cycles after the release.
 Ring registers
 ==============
 
+Bits that a register's row does not name read 0, and writes to them are
+ignored (``LANE_CTRL[7:3]``, ``PAT<p>_CTRL[7:2]``, ``SEQ<s>_ADVANCE[7:4]``,
+``SEQ<s>_FIRE[7:1]``).
+
 Lane node (node = ``lane_index``)
 ---------------------------------
 
@@ -104,28 +108,29 @@ to 0xFF are ignored, also while the node is busy, and leave
 Top node (node 8)
 -----------------
 
-Pattern ``p`` (0 to 3) lies at ``0x20p``. Byte ``n`` of a vector is
-``fv[95-8n:88-8n]``.
+Pattern ``p`` (0 to 3) lies at ``0x20 x p`` (0x00, 0x20, 0x40, 0x60). Byte
+``n`` of a vector is ``fv[95-8n:88-8n]``.
 
-============== =================== ====== ===== ==================================
-Address        Name                Access Reset Bits
-============== =================== ====== ===== ==================================
-0x20p + n      PAT<p>_VALUE[n]     rw     0x00  value byte n (n = 0 to 11)
-0x20p + 12 + n PAT<p>_MASK[n]      rw     0x00  mask byte n, 1 = compare
-0x20p + 24     PAT<p>_CTRL         rw     0x00  [0] enable, [1] kind (1 = DLLP)
-0x80 + 4s      SEQ<s>_ADVANCE      rw     0x00  [3:0] patterns that advance state s
-0x81 + 4s      SEQ<s>_FIRE         rw     0x00  [0] advancing from s raises a trigger
-0x82 + 4s      SEQ<s>_TIMEOUT_HI   rw     0x00  timeout[15:8], in flits
-0x83 + 4s      SEQ<s>_TIMEOUT_LO   rw     0x00  timeout[7:0]
-0x90           COMMIT              w      --    any write commits the staging registers
-0x91           STATUS              r/w1c  0x00  [0] busy, [1] write_dropped, [2] running
-0x92           LANE_READY          r      --    [i] ``stat_ready`` of lane i
-0x94, 0x95     CNT_FAIL            r      0     flits failing FEC or CRC, high byte first
-0x96, 0x97     CNT_CORR            r      0     flits with a corrected byte
-0x98, 0x99     CNT_HDR_OVER        r      0     headers beyond the fourth of a word
-0x9A, 0x9B     CNT_RESYNC          r      0     deskew restarts
-0x9C, 0x9D     CNT_SKIP            r      0     good payload flits skipped
-============== =================== ====== ===== ==================================
+================== =================== ====== ===== ==================================
+Address            Name                Access Reset Bits
+================== =================== ====== ===== ==================================
+0x20 x p + n       PAT<p>_VALUE[n]     rw     0x00  value byte n (n = 0 to 11)
+0x20 x p + 12 + n  PAT<p>_MASK[n]      rw     0x00  mask byte n, 1 = compare
+0x20 x p + 24      PAT<p>_CTRL         rw     0x00  [0] enable, [1] kind (1 = DLLP)
+0x80 + 4s          SEQ<s>_ADVANCE      rw     0x00  [3:0] patterns that advance state s
+0x81 + 4s          SEQ<s>_FIRE         rw     0x00  [0] advancing from s raises a trigger
+0x82 + 4s          SEQ<s>_TIMEOUT_HI   rw     0x00  timeout[15:8], in flits
+0x83 + 4s          SEQ<s>_TIMEOUT_LO   rw     0x00  timeout[7:0]
+0x90               COMMIT              w      --    any write commits the staging registers
+0x91               STATUS              r/w1c  0x00  [0] busy, [1] write_dropped, [2] running
+0x92               LANE_READY          r      --    [i] ``stat_ready`` of lane i
+0x94, 0x95         CNT_FAIL            r      0     flits failing FEC or CRC, high byte first
+0x96, 0x97         CNT_CORR            r      0     flits with a corrected byte,
+                                                    failed flits included
+0x98, 0x99         CNT_HDR_OVER        r      0     headers beyond the fourth of a word
+0x9A, 0x9B         CNT_RESYNC          r      0     deskew restarts
+0x9C, 0x9D         CNT_SKIP            r      0     good payload flits skipped
+================== =================== ====== ===== ==================================
 
 Reads of other addresses return 0 and writes to them are ignored. Counters
 are 16 bits, wrap, clear on a core reset and cross to the ring domain in Gray

@@ -72,8 +72,9 @@ consecutive decoded words, the aligned block at symbol offset ``o`` is
 ``{d[t], d[t-1]}[2o+63:2o]``.
 
 An ordered set is two consecutive blocks, ``OS_WORD0`` then ``OS_WORD1``
-(package ``trg_pkg``). They are sent unscrambled, in all lanes in the same
-block, always between two flits. The aligner states are:
+(package ``trg_pkg``, values in section `CRC`_). They are sent unscrambled,
+in all lanes in the same block, always between two flits. The aligner states
+are:
 
 ========= =================================================================
 State     Behaviour
@@ -102,9 +103,10 @@ Descrambling
 
 Flit data is scrambled per lane by a 23-bit LFSR, polynomial
 ``x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1``, state ``S[22:0]``. The LFSR is
-loaded with the lane's seed (``SCRAMBLE_SEED[lane_index]``) for the first
-bit after each ordered set, and steps once for every flit bit in stream
-order (bit 0 of byte 0 first, that is ``d[0]`` to ``d[63]`` of each block).
+loaded with the lane's seed (``SCRAMBLE_SEED[lane_index]``, values in
+section `CRC`_) for the first bit after each ordered set, and steps once for
+every flit bit in stream order (bit 0 of byte 0 first, that is ``d[0]`` to
+``d[63]`` of each block).
 For each bit, the key bit is ``S[22]``, the data bit is XORed with it, and
 the next state is ``{S[21:0], S[22]^S[20]^S[15]^S[7]^S[4]^S[1]}``. Ordered
 sets do not step the LFSR. With ``descramble`` cleared the data passes
@@ -188,6 +190,23 @@ Correction fold. A correction of value ``e`` at byte ``k <= 249`` changes
 ``V`` by ``e x^(8(249-k)) mod G``. The flit passes when ``V`` with the
 folds of its located corrections equals ``K0``. A flit fails when any
 codeword is uncorrectable or the CRC does not pass.
+
+The constants of package ``trg_pkg`` are:
+
+================= ================================ ================================
+Constant          Value                            Bit order
+================= ================================ ================================
+``OS_WORD0``      0xF2A74DE452E6B438               bit 0 first in time (bit 0 of
+                                                   the aligned block)
+``OS_WORD1``      0x6513270E269E0D37               as ``OS_WORD0``
+``SCRAMBLE_SEED`` lanes 0 to 7: 0x1DBFBC,          ``S[22:0]``
+                  0x0607BB, 0x1EC760, 0x18C0DB,
+                  0x010F12, 0x19CFC9, 0x0277CE,
+                  0x1BB807
+``CRC_POLY``      0x42F0E1EBA9EA3693               bit ``k`` the coefficient of
+                                                   ``x^k`` (``x^64`` implicit)
+``CRC_INIT``      0xFFFFFFFFFFFFFFFF               as ``CRC_POLY``
+================= ================================ ================================
 
 The generator values, the byte order and the FEC interleave above are the
 ones that this design uses. They were chosen without the link
@@ -468,9 +487,9 @@ in word 3, the DLLP are taken one at a time in link order. For each:
 
 After each flit (accepted, skipped, failed or idle), the counter advances by
 one (saturating at 2^18 - 1); then, if the state is not 0, ``timeout[state]``
-is not 0 and the counter has reached it, the state becomes 0 and the counter
-clears. A resync and a core reset return the sequencer to state 0 with the
-counter clear.
+is not 0 and the counter is at least ``timeout[state]``, the state becomes 0
+and the counter clears. A resync and a core reset return the sequencer to
+state 0 with the counter clear.
 
 The implementation combines the hits of a word into one next-state map
 before the state register, so each header still takes exactly one step.
@@ -492,10 +511,12 @@ Bits      Field          Meaning
 9:6       hits           patterns that hit any field vector of this word
 12:10     first_slot     slot of the first trigger (4 for the DLLP)
 15:13     trig_count     triggers in this word (0 to 5)
-17:16     state          sequencer state after this word
+17:16     state          sequencer state after this word (in word 3, after
+                         the flit's counter step and timeout)
 19:18     word           word index in the flit
 29:20     seq            the flit's ``seq``
-47:30     flit_count     the sequencer's counter after this word
+47:30     flit_count     the sequencer's counter after this word (in word
+                         3, after the flit's counter step and timeout)
 ========= ============== ==================================================
 
 The strobe is raised for a word with a trigger, ``flit_fail``,
@@ -523,12 +544,13 @@ top, and nodes 4 to 7 follow. Each node registers the ring twice, so data
 takes two ring cycles a node.
 
 A frame is three consecutive bytes with ``frame`` high: the command
-(``[7]`` write, ``[3:0]`` node, 15 for a write to every node), the register
-address and the data. A node forwards every byte. For a read addressed to
-it, it replaces the data byte with the register's value, so the host finds
-the value in the frame's third byte at ``ring_out``. Bytes after the third
-are forwarded unchanged. A frame shorter than three bytes is ignored.
-Frames need at least one idle cycle between them.
+(``[7]`` write, ``[3:0]`` node, 15 for a write to every node, ``[6:4]``
+ignored), the register address and the data. A node forwards every byte.
+For a read addressed to it, it replaces the data byte with the register's
+value, so the host finds the value in the frame's third byte at
+``ring_out``. No node answers a read with node 15, so its data byte returns
+as sent. Bytes after the third are forwarded unchanged. A frame shorter than
+three bytes is ignored. Frames need at least one idle cycle between them.
 
 Every node decodes all eight address bits. A read of an address that holds
 no readable register returns 0 and has no side effect, and a write to an
