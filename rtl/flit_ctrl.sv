@@ -68,6 +68,8 @@ module flit_ctrl
   logic [1:0] mode_q;
   logic       lane_run_q;                    // the lanes' registered view of RUN
   logic [4:0] window_q;
+  logic [4:0] quiet_q;                       // seek cycles without a mark
+  logic       dropping_q;                    // one flush cycle pops the marks of a quiet seek
   logic [7:0] drained_q;                     // lanes seen empty while ready
   logic       sof_mismatch;
 
@@ -75,33 +77,50 @@ module flit_ctrl
   wire all_mark    = &dsk_mark;
   wire some_mark   = |dsk_mark;
   wire all_drained = &(drained_q | ~dsk_readable);
+  wire quiet       = quiet_q == 5'(DESKEW_WINDOW);
+  wire run_start   = mode_q == DSK_SEEK && all_ready && quiet && all_mark;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode_q     <= DSK_FLUSH;
       lane_run_q <= 1'b0;
       window_q   <= '0;
+      quiet_q    <= '0;
+      dropping_q <= 1'b0;
       drained_q  <= '0;
       resync     <= 1'b0;
     end else begin
-      lane_run_q <= mode_q == DSK_RUN;
+      // RUN reaches the lanes with the mode, so the first read of a deskew is as early as a read in traffic.
+      lane_run_q <= mode_q == DSK_RUN || run_start;
       resync     <= 1'b0;
       case (mode_q)
         // Flush until every ready lane has shown an empty buffer, so that no skew or old mark is
         // left. A lane counts from its own ready cycle, because with lanes as fast as the core a
-        // buffer is empty only across an ordered set.
+        // buffer is empty only across an ordered set. A flush that only drops marks lasts one cycle.
         DSK_FLUSH: begin
-          window_q <= '0;
-          if (all_ready && all_drained) begin
+          window_q   <= '0;
+          quiet_q    <= '0;
+          dropping_q <= 1'b0;
+          if (all_ready && (all_drained || dropping_q)) begin
             mode_q    <= DSK_SEEK;
             drained_q <= '0;
           end else begin
             drained_q <= (drained_q | ~dsk_readable) & stat_ready;
           end
         end
+        // A seek counts marks only after a window without any, because the flush can end between the
+        // marks of one ordered set. A mark in that time belongs to a set that some lanes have passed,
+        // so it is popped and the quiet time starts again.
         DSK_SEEK: begin
           if (!all_ready) begin
             mode_q <= DSK_FLUSH;
+          end else if (!quiet) begin
+            if (some_mark) begin
+              mode_q     <= DSK_FLUSH;
+              dropping_q <= 1'b1;
+            end else begin
+              quiet_q <= quiet_q + 5'd1;
+            end
           end else if (all_mark) begin
             mode_q <= DSK_RUN;
           end else if (some_mark) begin
@@ -178,7 +197,7 @@ module flit_ctrl
         word_q <= word_q + 2'd1;
       end
 
-      if (mode_q == DSK_SEEK && all_ready && all_mark) begin
+      if (run_start) begin
         restart_pending_q <= 1'b1;
       end else if (new_flit) begin
         restart_pending_q <= 1'b0;

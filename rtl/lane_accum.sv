@@ -192,26 +192,23 @@ module lane_accum
     endcase
   end
 
+  // The sums have no reset. The top takes them in the cycles after synd_valid, and a lane reset in that time must not
+  // clear the shares of a flit whose sums have all arrived, so they change only with synd_valid. The reset reaches
+  // both through term_valid_q alone, because a reset that falls close to a core edge can reach two registers at
+  // different edges: a flit whose last word was taken before the reset still completes, and one cut by it leaves
+  // both unchanged. The load enable is a clock gate, opened by that condition and by scan_en, so the output registers
+  // load once a flit and hold in the other cycles (Bongo-TRG specification, section Power recovery).
+  wire output_load = term_valid_q && term_last_q;
+
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      synd_valid <= 1'b0;
-    end else begin
-      synd_valid <= term_valid_q && term_last_q;
-    end
+    synd_valid <= output_load;
   end
 
-  // The sums have no reset. The top takes them in the cycles after synd_valid, and a lane reset
-  // in that time must not clear the shares of a flit whose sums have all arrived. They change only
-  // with synd_valid: a reset at the edge that would raise it holds them too, since synd_valid stays
-  // low there.
-  // The load enable is a clock gate, opened by that condition and by scan_en: the output registers load once a flit
-  // and hold in the other cycles (Bongo-TRG specification, section Power recovery). The gate keeps rst_n in its
-  // enable, so that the sums hold through a lane reset as above; unlike the top's gates it is not opened by the reset.
   logic output_clk;
 
   trg_clock_gate u_output_gate (
     .clk         (core_clk),
-    .enable      (rst_n && term_valid_q && term_last_q),
+    .enable      (output_load),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );

@@ -193,15 +193,23 @@ module trig_cfg (
     end
   end
 
+  // RING DOWN
+  // The ring reset reaches the staging registers at one ring edge or the next, so the core is told two edges after
+  // it first sees the reset, once every staging register holds its reset value.
+  logic [1:0] ring_down_q;
+
+  always_ff @(posedge ring_clk) begin
+    ring_down_q <= {ring_down_q[0], !ring_rst_n};
+  end
+
   // CORE LOAD
   // After a core reset, and while the ring is in reset, the shadows load once
   // more whatever the toggles say. The ring reset then needs no commit of its
   // own: the staging registers hold their reset values until it ends, and no
-  // write comes before the first legal frame. The reload after a core reset
-  // waits for the ring's hold, which drops staging writes as a commit does, so
-  // the staging registers are stable whenever they are sampled. The hold is
-  // asked for only once the core has left its reset, so that a commit during
-  // the reset is still taken. The ring state crosses as "down", so that the
+  // write comes before the first legal frame. The core asks for the ring's hold
+  // from its reset until the reload after it, and the hold drops staging writes
+  // and commits as a pending commit does, so the staging registers are stable
+  // whenever they are sampled. The ring state crosses as "down", so that the
   // synchronizer's reset value after a core reset does not pass for a ring
   // reset.
   logic request_core;
@@ -210,13 +218,13 @@ module trig_cfg (
   logic acknowledge_q;
   logic reload_q;
   logic ring_reload_q;                     // the reload follows a ring reset
-  logic unloaded_q;                        // asks the ring to hold, from the release on
+  logic unloaded_q;                        // asks the ring to hold until the reload
   logic load;
 
   trg_sync #(.WIDTH(3)) u_sync_request (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     ({!ring_rst_n, request_q, hold_q}),
+    .d     ({ring_down_q[1], request_q, hold_q}),
     .q     ({ring_down_core, request_core, hold_core})
   );
 
@@ -227,7 +235,7 @@ module trig_cfg (
       acknowledge_q <= 1'b0;
       reload_q      <= 1'b1;
       ring_reload_q <= 1'b0;
-      unloaded_q    <= 1'b0;
+      unloaded_q    <= 1'b1;
     end else begin
       unloaded_q <= reload_q && !ring_reload_q && !ring_down_core && !load;
       if (load) begin

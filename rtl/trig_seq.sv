@@ -222,31 +222,35 @@ module trig_seq (
     raise         = map_valid_q && (trigger_count != 3'd0 || flit_fail || map_header_over_q != 2'd0 || resync);
   end
 
+  // Only the strobe takes the reset. An event launched at the edge where the reset lands must carry a whole record,
+  // and a reset that falls close to that edge can reach the strobe and the record's registers at different edges.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trig_strobe       <= 1'b0;
-      trig_event        <= '0;
       count_fail        <= 1'b0;
       count_corrected   <= 1'b0;
       count_header_over <= '0;
     end else begin
       trig_strobe       <= raise;
-      trig_event[0]     <= trigger_count != 3'd0;
-      trig_event[1]     <= flit_fail;
-      trig_event[2]     <= map_corrected_q;
-      trig_event[3]     <= resync;
-      trig_event[5:4]   <= map_header_over_q;
-      trig_event[9:6]   <= map_hits_q;
-      trig_event[12:10] <= (trigger_count != 3'd0) ? map_first_q[start_state] : 3'd0;
-      trig_event[15:13] <= trigger_count;
-      trig_event[17:16] <= state_next;
-      trig_event[19:18] <= map_word_q;
-      trig_event[29:20] <= map_seq_q;
-      trig_event[47:30] <= counter_next;
       count_fail        <= map_valid_q && flit_fail;
       count_corrected   <= map_valid_q && last_word && map_corrected_q;
       count_header_over <= map_valid_q ? map_header_over_q : 2'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    trig_event[0]     <= trigger_count != 3'd0;
+    trig_event[1]     <= flit_fail;
+    trig_event[2]     <= map_corrected_q;
+    trig_event[3]     <= resync;
+    trig_event[5:4]   <= map_header_over_q;
+    trig_event[9:6]   <= map_hits_q;
+    trig_event[12:10] <= (trigger_count != 3'd0) ? map_first_q[start_state] : 3'd0;
+    trig_event[15:13] <= trigger_count;
+    trig_event[17:16] <= state_next;
+    trig_event[19:18] <= map_word_q;
+    trig_event[29:20] <= map_seq_q;
+    trig_event[47:30] <= counter_next;
   end
 
 endmodule
