@@ -86,7 +86,7 @@ load_ff = 5
 # The top's skew schedule lists the group, its path and its measured offset.
 [[timing.offset]]
 name = ["u_bank*.u_macro"]
-reason = "the banks' clock pins hang on their clock gates on the trunk's first level, which the balancing aims 90 ps ahead of the other leaves at SS (skew schedule, row banks), because the bank model asks 50 ps of input hold at every corner and padding its 8 x 144 inputs would near the buffer limit"
+reason = "the banks' clock pins hang on their clock gates on the trunk's first level, which the balancing aims 70 ps ahead of the other leaves at SS (skew schedule, row banks), because the bank model asks 50 ps of input hold at every corner and padding its 8 x 144 inputs would near the buffer limit"
 
 # SCAN
 [[inserted]]
@@ -98,8 +98,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_trig_cfg.acknowledge_q", "u_trig_cfg.request_q", "u_trig_cfg.hold_q", "u_trig_cfg.unloaded_q"]
-reason = "node 8's commit request and acknowledge toggles and its reload hold handshake (unloaded_q asks, hold_q answers), each from its own register into a trg_sync (u_sync_request in the core domain, u_sync_status in the ring domain)"
+from = ["u_trig_cfg.acknowledge_q", "u_trig_cfg.request_q", "u_trig_cfg.hold_q", "u_trig_cfg.unloaded_q", "u_trig_cfg.ring_down_q"]
+reason = "node 8's commit request and acknowledge toggles, its reload hold handshake (unloaded_q asks, hold_q answers) and its ring-down flag, each from its own register into a trg_sync (u_sync_request in the core domain, u_sync_status in the ring domain)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -110,7 +110,7 @@ reason = "the deskew run status is a register of the core domain and enters u_sy
 scheme = "qualified"
 from = ["u_trig_cfg.g_pattern[*].g_byte[*].value_byte_q", "u_trig_cfg.g_pattern[*].g_byte[*].mask_byte_q", "u_trig_cfg.g_pattern[*].g_timeout[*].timeout_byte_q", "u_trig_cfg.control_q", "u_trig_cfg.advance_q", "u_trig_cfg.fire_q"]
 to = ["u_trig_cfg.pattern_value", "u_trig_cfg.pattern_mask", "u_trig_cfg.pattern_enable", "u_trig_cfg.pattern_kind", "u_trig_cfg.sequence_timeout", "u_trig_cfg.sequence_advance", "u_trig_cfg.sequence_fire"]
-reason = "the shadows load only through u_shadow_gate, whose enable follows the synchronized commit request, the reload after a core reset once the ring's hold is seen, or a ring reset. Staging writes are dropped while node 8 is busy (commit pending or hold), and a ring reset loads constants, so the staging registers are stable at every load (Bongo-TRG specification, section Commit)"
+reason = "the shadows load only through u_shadow_gate, whose enable follows the synchronized commit request, the reload after a core reset, or the ring-down flag. Staging writes and commits are dropped while node 8 is busy, from the request until the acknowledge and from the core reset until its reload, and the ring-down flag is registered two ring edges after the node's ring reset is first seen, when every staging register holds its reset value, and falls two edges after the release, before the first frame can write. So the staging registers are stable at every load, and the shortest time from a staging change to a load, two core cycles, is longer than the 800 ps bound on these paths (Bongo-TRG specification, section Commit)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -133,4 +133,4 @@ reason = "inside trg_lane these pins reach only trg_reset_sync chains (u_lane_re
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "u_node8.u_reset_sync.rst_n_sync"]
-reason = "the core reset enters u_core_reset, a trg_reset_sync with asynchronous assertion and synchronous release. Node 8's synchronized ring reset reaches the core domain only as a level through u_sync_request"
+reason = "the core reset enters u_core_reset, a trg_reset_sync with asynchronous assertion and synchronous release. Node 8's synchronized ring reset reaches the core domain only as the ring-down flag, two ring registers and u_sync_request"
