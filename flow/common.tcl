@@ -499,20 +499,18 @@ proc recover_power_by_threshold {margin} {
 # PORT BUFFERS
 # A repair may not take a reset port's buffer out: with the clock gates of the power recovery, the top's setup repair
 # removed core_rst_n's and drove the reset synchronizer from the port, which sign-off fails (every digital port needs
-# a buffer). The buffers that buffer_ports made on the reset ports are held while a repair runs and released after it.
+# a buffer). The buffers on the reset ports' nets are held while a repair runs and released after it.
 # Holding every port's buffer kept the repair from sizing them and made it buffer around them, 132 um2 more at the
 # top's placement (run 45).
 proc hold_port_buffers {} {
     set held {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^input\d+$} [$inst getName]] || [$inst isDoNotTouch]} continue
-        set net [[$inst findITerm A] getNet]
-        if {$net eq "NULL"} continue
-        foreach bterm [$net getBTerms] {
-            if {[string match *rst_n [$bterm getName]]} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match *rst_n [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
                 $inst setDoNotTouch 1
                 lappend held $inst
-                break
             }
         }
     }
