@@ -132,5 +132,5 @@ reason = "inside trg_lane these pins reach only trg_reset_sync chains (u_lane_re
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n", "u_node8.u_reset_sync.rst_n_sync"]
-reason = "the core reset enters u_core_reset, a trg_reset_sync with asynchronous assertion and synchronous release. Node 8's synchronized ring reset reaches the core domain only as the ring-down flag, two ring registers and u_sync_request"
+from = ["core_rst_n"]
+reason = "the core reset enters u_core_reset, a trg_reset_sync with asynchronous assertion and synchronous release. Node 8's synchronized ring reset stays in the ring domain: the core sees it only as the ring-down flag, a ring register that enters u_sync_request"
