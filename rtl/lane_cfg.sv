@@ -55,15 +55,35 @@ module lane_cfg (
 
   assign busy = hold_q || request_q != acknowledge_ring;
 
+  // RING DOWN
+  // The ring reset reaches the staging register at one ring edge or the next, so the lane is told two edges after
+  // the node first sees the reset, once the register holds its reset value.
+  logic [1:0] ring_down_q;
+
+  always_ff @(posedge ring_clk) begin
+    ring_down_q <= {ring_down_q[0], !ring_rst_n};
+  end
+
   // STAGING AND COMMIT
+  // The request toggle and the hold start loads in the lane, so they clear with the ring-down flag and keep their
+  // levels in the ring edges before it.
+  always_ff @(posedge ring_clk) begin
+    if (ring_down_q[1]) begin
+      request_q <= 1'b0;
+      hold_q    <= 1'b0;
+    end else if (ring_rst_n) begin
+      hold_q <= unloaded_ring;
+      if (reg_write && reg_addr == ADDR_COMMIT && !busy) begin
+        request_q <= !request_q;
+      end
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       staging_q <= LANE_CTRL_RESET;
-      request_q <= 1'b0;
       dropped_q <= 1'b0;
-      hold_q    <= 1'b0;
     end else begin
-      hold_q <= unloaded_ring;
       if (reg_write) begin
         case (reg_addr)
           ADDR_LANE_CTRL: begin
@@ -76,8 +96,6 @@ module lane_cfg (
           ADDR_COMMIT: begin
             if (busy) begin
               dropped_q <= 1'b1;
-            end else begin
-              request_q <= !request_q;
             end
           end
           ADDR_STATUS: begin
@@ -106,13 +124,13 @@ module lane_cfg (
   trg_sync #(.WIDTH(3)) u_sync_lane (
     .clk   (lane_clk),
     .rst_n (lane_rst_n),
-    .d     ({request_q, hold_q, !ring_rst_n}),
+    .d     ({request_q, hold_q, ring_down_q[1]}),
     .q     ({request_lane, hold_lane, ring_reset_lane})
   );
 
   // SHADOW LOAD
   // A ring reset returns the staging register to the reset values, so the lane loads those
-  // constants itself and the node is never busy after it. A lane reset loads the staging
+  // constants itself and the node is not busy after it. A lane reset loads the staging
   // register under the ring's hold, which drops staging writes as a commit does, so the
   // register is stable whenever a synchronized request or hold lets it be sampled.
   assign load_point  = !lane_aligned || lane_os_start;

@@ -172,27 +172,6 @@ module trig_cfg (
     end
   end
 
-  // COMMIT REQUEST
-  always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      request_q <= 1'b0;
-      dropped_q <= 1'b0;
-      hold_q    <= 1'b0;
-    end else begin
-      hold_q <= unloaded_ring;
-      if (reg_write) begin
-        if (reg_addr == ADDRESS_COMMIT && !busy) begin
-          request_q <= ~request_q;
-        end
-        if ((reg_addr == ADDRESS_COMMIT || staging_hit) && busy) begin
-          dropped_q <= 1'b1;
-        end else if (reg_addr == ADDRESS_STATUS && reg_wdata[1]) begin
-          dropped_q <= 1'b0;
-        end
-      end
-    end
-  end
-
   // RING DOWN
   // The ring reset reaches the staging registers at one ring edge or the next, so the core is told two edges after
   // it first sees the reset, once every staging register holds its reset value.
@@ -200,6 +179,35 @@ module trig_cfg (
 
   always_ff @(posedge ring_clk) begin
     ring_down_q <= {ring_down_q[0], !ring_rst_n};
+  end
+
+  // COMMIT REQUEST
+  // The request toggle and the hold start loads in the core, so they clear with the ring-down flag, after every
+  // staging register has taken its reset value, and keep their levels in the ring edges before it.
+  always_ff @(posedge ring_clk) begin
+    if (ring_down_q[1]) begin
+      request_q <= 1'b0;
+      hold_q    <= 1'b0;
+    end else if (ring_rst_n) begin
+      hold_q <= unloaded_ring;
+      if (reg_write && reg_addr == ADDRESS_COMMIT && !busy) begin
+        request_q <= ~request_q;
+      end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      dropped_q <= 1'b0;
+    end else begin
+      if (reg_write) begin
+        if ((reg_addr == ADDRESS_COMMIT || staging_hit) && busy) begin
+          dropped_q <= 1'b1;
+        end else if (reg_addr == ADDRESS_STATUS && reg_wdata[1]) begin
+          dropped_q <= 1'b0;
+        end
+      end
+    end
   end
 
   // CORE LOAD
