@@ -56,22 +56,27 @@ module lane_cfg (
   assign busy = hold_q || request_q != acknowledge_ring;
 
   // RING DOWN
-  // The ring reset reaches the staging register at one ring edge or the next, so the lane is told two edges after
-  // the node first sees the reset, once the register holds its reset value.
-  logic [1:0] ring_down_q;
+  // The node's reset falls asynchronously, so three registers order what it does. The lane takes its ring-reset
+  // branch, which loads constants only, from the first ring edge that sees the reset, the staging register clears two
+  // edges later, and the request and hold clear after that.
+  logic stop_q;
+  logic clear_q;
+  logic down_q;
 
   always_ff @(posedge ring_clk) begin
-    ring_down_q <= {ring_down_q[0], !ring_rst_n};
+    stop_q  <= !ring_rst_n;
+    clear_q <= stop_q;
+    down_q  <= clear_q && !ring_rst_n;
   end
 
   // STAGING AND COMMIT
-  // The request toggle and the hold start loads in the lane, so they clear with the ring-down flag and keep their
-  // levels in the ring edges before it.
+  // The request toggle and the hold start loads in the lane, so they clear only once the lane has taken its
+  // ring-reset branch. No write is taken in the ring edges before.
   always_ff @(posedge ring_clk) begin
-    if (ring_down_q[1]) begin
+    if (down_q) begin
       request_q <= 1'b0;
       hold_q    <= 1'b0;
-    end else if (ring_rst_n) begin
+    end else begin
       hold_q <= unloaded_ring;
       if (reg_write && reg_addr == ADDR_COMMIT && !busy) begin
         request_q <= !request_q;
@@ -80,8 +85,15 @@ module lane_cfg (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (clear_q) begin
       staging_q <= LANE_CTRL_RESET;
+    end else if (reg_write && reg_addr == ADDR_LANE_CTRL && !busy) begin
+      staging_q <= reg_wdata[2:0];
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
       dropped_q <= 1'b0;
     end else begin
       if (reg_write) begin
@@ -89,8 +101,6 @@ module lane_cfg (
           ADDR_LANE_CTRL: begin
             if (busy) begin
               dropped_q <= 1'b1;
-            end else begin
-              staging_q <= reg_wdata[2:0];
             end
           end
           ADDR_COMMIT: begin
@@ -124,7 +134,7 @@ module lane_cfg (
   trg_sync #(.WIDTH(3)) u_sync_lane (
     .clk   (lane_clk),
     .rst_n (lane_rst_n),
-    .d     ({request_q, hold_q, ring_down_q[1]}),
+    .d     ({request_q, hold_q, stop_q}),
     .q     ({request_lane, hold_lane, ring_reset_lane})
   );
 

@@ -37,6 +37,21 @@ module trig_cfg (
   localparam logic [7:0] ADDRESS_COUNTERS   = 8'h94;
   localparam int         COUNTERS           = 5;   // fail, corrected, header over, resync, skip
 
+  // RING DOWN
+  // The node's reset falls asynchronously, so three registers order what it does. The core stops taking commits
+  // and holds from the first ring edge that sees the reset, the staging registers clear two edges later, and the core
+  // loads them from that edge on, through its synchronizer. The core so has two ring cycles to see the stop, and no
+  // load meets the change. At the release the loads end one ring edge later, well before a frame can write.
+  logic stop_q;
+  logic clear_q;
+  logic down_q;
+
+  always_ff @(posedge ring_clk) begin
+    stop_q  <= !ring_rst_n;
+    clear_q <= stop_q;
+    down_q  <= clear_q && !ring_rst_n;
+  end
+
   // STAGING REGISTERS
   // Pattern p at 0x20p: value bytes 0 to 11, mask bytes 12 to 23, control 24.
   // Sequencer state s at 0x80 + 4s. Each byte register has its own clock
@@ -78,10 +93,10 @@ module trig_cfg (
   assign busy          = hold_q || (request_q ^ acknowledge_ring);
   assign staging_write = reg_write && staging_hit && !busy;
 
-  // Gated byte registers load this value, which is zero in ring reset.
+  // Gated byte registers load this value, which is zero while they clear.
   logic [7:0] staging_data;
 
-  assign staging_data = ring_rst_n ? reg_wdata : 8'h00;
+  assign staging_data = clear_q ? 8'h00 : reg_wdata;
 
   logic [3:0][11:0] value_enable;
   logic [3:0][11:0] mask_enable;
@@ -93,13 +108,13 @@ module trig_cfg (
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       for (int byte_index = 0; byte_index < 12; byte_index++) begin
-        value_enable[index][byte_index] = !ring_rst_n || (staging_write && !reg_addr[7]
+        value_enable[index][byte_index] = clear_q || (staging_write && !reg_addr[7]
                                           && pattern == 2'(index) && pattern_byte == 5'(byte_index));
-        mask_enable[index][byte_index]  = !ring_rst_n || (staging_write && !reg_addr[7]
+        mask_enable[index][byte_index]  = clear_q || (staging_write && !reg_addr[7]
                                           && pattern == 2'(index) && pattern_byte == 5'(byte_index + 12));
       end
       for (int half = 0; half < 2; half++) begin
-        timeout_enable[index][half] = !ring_rst_n || (staging_write && reg_addr[7]
+        timeout_enable[index][half] = clear_q || (staging_write && reg_addr[7]
                                       && state == 2'(index) && field == 2'(3 - half));
       end
     end
@@ -155,7 +170,7 @@ module trig_cfg (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (clear_q) begin
       control_q <= '0;
       advance_q <= '0;
       fire_q    <= '0;
@@ -172,23 +187,14 @@ module trig_cfg (
     end
   end
 
-  // RING DOWN
-  // The ring reset reaches the staging registers at one ring edge or the next, so the core is told two edges after
-  // it first sees the reset, once every staging register holds its reset value.
-  logic [1:0] ring_down_q;
-
-  always_ff @(posedge ring_clk) begin
-    ring_down_q <= {ring_down_q[0], !ring_rst_n};
-  end
-
   // COMMIT REQUEST
-  // The request toggle and the hold start loads in the core, so they clear with the ring-down flag, after every
-  // staging register has taken its reset value, and keep their levels in the ring edges before it.
+  // The request toggle and the hold clear while the core loads the cleared staging registers. No write is taken in
+  // the ring edges before.
   always_ff @(posedge ring_clk) begin
-    if (ring_down_q[1]) begin
+    if (down_q) begin
       request_q <= 1'b0;
       hold_q    <= 1'b0;
-    end else if (ring_rst_n) begin
+    end else begin
       hold_q <= unloaded_ring;
       if (reg_write && reg_addr == ADDRESS_COMMIT && !busy) begin
         request_q <= ~request_q;
@@ -221,6 +227,7 @@ module trig_cfg (
   // synchronizer's reset value after a core reset does not pass for a ring
   // reset.
   logic request_core;
+  logic ring_stop_core;
   logic ring_down_core;
   logic hold_core;
   logic acknowledge_q;
@@ -229,14 +236,15 @@ module trig_cfg (
   logic unloaded_q;                        // asks the ring to hold until the reload
   logic load;
 
-  trg_sync #(.WIDTH(3)) u_sync_request (
+  trg_sync #(.WIDTH(4)) u_sync_request (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     ({ring_down_q[1], request_q, hold_q}),
-    .q     ({ring_down_core, request_core, hold_core})
+    .d     ({stop_q, down_q, request_q, hold_q}),
+    .q     ({ring_stop_core, ring_down_core, request_core, hold_core})
   );
 
-  assign load = config_idle && ((reload_q && (ring_reload_q || hold_core)) || request_core != acknowledge_q);
+  assign load = config_idle && ((reload_q && (ring_reload_q || hold_core && !ring_stop_core))
+                                || request_core != acknowledge_q && !ring_stop_core);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

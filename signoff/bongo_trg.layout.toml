@@ -98,8 +98,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_trig_cfg.acknowledge_q", "u_trig_cfg.request_q", "u_trig_cfg.hold_q", "u_trig_cfg.unloaded_q", "u_trig_cfg.ring_down_q"]
-reason = "node 8's commit request and acknowledge toggles, its reload hold handshake (unloaded_q asks, hold_q answers) and its ring-down flag, each from its own register into a trg_sync (u_sync_request in the core domain, u_sync_status in the ring domain)"
+from = ["u_trig_cfg.acknowledge_q", "u_trig_cfg.request_q", "u_trig_cfg.hold_q", "u_trig_cfg.unloaded_q", "u_trig_cfg.stop_q", "u_trig_cfg.down_q"]
+reason = "node 8's commit request and acknowledge toggles, its reload hold handshake (unloaded_q asks, hold_q answers) and its ring reset's stop and down levels, each from its own register into a trg_sync (u_sync_request in the core domain, u_sync_status in the ring domain)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -110,7 +110,7 @@ reason = "the deskew run status is a register of the core domain and enters u_sy
 scheme = "qualified"
 from = ["u_trig_cfg.g_pattern[*].g_byte[*].value_byte_q", "u_trig_cfg.g_pattern[*].g_byte[*].mask_byte_q", "u_trig_cfg.g_pattern[*].g_timeout[*].timeout_byte_q", "u_trig_cfg.control_q", "u_trig_cfg.advance_q", "u_trig_cfg.fire_q"]
 to = ["u_trig_cfg.pattern_value", "u_trig_cfg.pattern_mask", "u_trig_cfg.pattern_enable", "u_trig_cfg.pattern_kind", "u_trig_cfg.sequence_timeout", "u_trig_cfg.sequence_advance", "u_trig_cfg.sequence_fire"]
-reason = "the shadows load only through u_shadow_gate, whose enable follows the synchronized commit request, the reload after a core reset, or the ring-down flag. Staging writes and commits are dropped while node 8 is busy, from the request until the acknowledge and from the core reset until its reload, and the ring-down flag is registered two ring edges after the node's ring reset is first seen, when every staging register holds its reset value, and falls two edges after the release, before the first frame can write. So the staging registers are stable at every load, and the shortest time from a staging change to a load, two core cycles, is longer than the 800 ps bound on these paths (Bongo-TRG specification, section Commit)"
+reason = "the shadows load only through u_shadow_gate, whose enable follows the synchronized commit request, the reload after a core reset, or the ring reset's down level. Staging writes and commits are dropped while node 8 is busy, from the request until the acknowledge and from the core reset until its reload. A ring reset first stops commits and reloads in the core (stop_q, one ring edge after the reset is first seen), clears the staging registers two ring edges later and only then starts the loads (down_q, at that edge, through the synchronizer's two core cycles, longer than the 800 ps bound on these paths), which end one ring edge after the release, before a frame can write. So the staging registers are stable at every load (Bongo-TRG specification, section Commit)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -133,4 +133,4 @@ reason = "inside trg_lane these pins reach only trg_reset_sync chains (u_lane_re
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-reason = "the core reset enters u_core_reset, a trg_reset_sync with asynchronous assertion and synchronous release. Node 8's synchronized ring reset stays in the ring domain: the core sees it only as the ring-down flag, a ring register that enters u_sync_request"
+reason = "the core reset enters u_core_reset, a trg_reset_sync with asynchronous assertion and synchronous release. Node 8's synchronized ring reset stays in the ring domain: the core sees it only as the stop and down levels, ring registers that enter u_sync_request"

@@ -91,14 +91,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.acknowledge_q", "u_cfg.hold_q", "u_cfg.loaded_q", "u_cfg.request_q", "u_cfg.ring_down_q", "u_eb.overflow_toggle_q", "u_eb.read_code_q", "u_eb.write_code_q", "u_os_strip.aligned_q"]
-reason = "Gray pointers of the elastic buffer, the overflow, commit and acknowledge toggles, the ring-down flag and the aligned flag, each into a trg_sync"
+from = ["u_cfg.acknowledge_q", "u_cfg.hold_q", "u_cfg.loaded_q", "u_cfg.request_q", "u_cfg.stop_q", "u_eb.overflow_toggle_q", "u_eb.read_code_q", "u_eb.write_code_q", "u_os_strip.aligned_q"]
+reason = "Gray pointers of the elastic buffer, the overflow, commit and acknowledge toggles, the ring reset's stop level and the aligned flag, each into a trg_sync"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "lane_rst_n", "ring_in_rst_n"]
-reason = "every reset enters trg_reset_sync (asynchronous assertion, synchronous release); the ring node's synchronized reset stays in the ring domain, and the lane sees it only as the ring-down flag, a ring register that enters a trg_sync"
+reason = "every reset enters trg_reset_sync (asynchronous assertion, synchronous release); the ring node's synchronized reset stays in the ring domain, and the lane sees it only as the stop level, a ring register that enters a trg_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -110,7 +110,7 @@ reason = "an entry is read only once the synchronized write pointer shows it wri
 scheme = "qualified"
 from = ["u_cfg.staging_q"]
 to = ["u_cfg.shadow_q"]
-reason = "the staging register is held while the node is busy, from the commit until the acknowledge and from the lane reset until its reload, and the lane loads it only on the synchronized commit request or hold; after a ring reset the lane loads its reset constants, and the request and hold clear only with the ring-down flag, two ring edges after the staging register has taken its reset value"
+reason = "the staging register is held while the node is busy, from the commit until the acknowledge and from the lane reset until its reload, and the lane loads it only on the synchronized commit request or hold; a ring reset puts the lane into its ring-reset branch, which loads constants only, one ring edge after the reset is first seen (the stop level), and clears the staging register two ring edges later, and the request and hold after that"
 
 [[crossing]]
 scheme = "static"
