@@ -11,7 +11,7 @@ design_files = $(shell python3 scripts/design_field.py designs/$(1).json files)
 LANE_RTL = $(call design_files,$(LANE))
 TOP_RTL = $(filter-out rtl/macro/%,$(call design_files,$(TOP)))
 
-.PHONY: all unit-eb bench-selftest bench-lane bench-lane-selftest synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane signoff-lane equiv-lane equiv-top equiv-top-selftest synth-top vectors bench early early-lane early-top \
+.PHONY: all unit-eb bench-selftest bench-deskew bench-deskew-selftest deskew-vectors bench-lane bench-lane-selftest synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane final-lane views-lane image-lane signoff-lane equiv-lane equiv-top equiv-top-selftest synth-top vectors bench early early-lane early-top \
         check-floorplan check-floorplan-selftest pin-clearance-selftest check-clock-tree \
         check-clock-tree-selftest check-clock-tree-top scan-lane scan-lane-selftest scan-top scan-top-selftest xcheck xcheck-selftest metrics metrics-selftest ci signoff signoff-top function-$(LANE) function-$(TOP) clean
 
@@ -315,7 +315,8 @@ deskew-sweep:
 	$(call deskew_run,$(DESKEW_OUT)/files.f) --cases $(DESKEW_OUT)/cases --out $(DESKEW_OUT) --phases $(DESKEW_PHASES)
 
 # One case at one phase must be read. Its log without the deskew lines of one condition, the same with the count
-# mended, with a garbled verdict and cut off before its end must each fail, and so must a run without vectors, cases
+# mended, with a garbled verdict, cut off before its end and with every seek of one condition ended in the quiet phase
+# must each fail, and so must a run without vectors, cases
 # whose grade line gives another core period than the design, cases without a grade line and a phase count that puts
 # two offsets at one phase. With lane 6's overflow flag held low (fault overflow of the testbench self-test), the
 # reads after the drops of the slow spell must count as misaligned, also where the design then stays in RUN and the
@@ -336,8 +337,10 @@ deskew-sweep-selftest:
 	@sed 's/^\(DESKEW condition=slow attempt=1 verdict=\)[a-z]*/\1deskewd/' $(DESKEW_SELFTEST_LOG) \
 	  > $(DESKEW_SELFTEST)/garbled.log
 	@sed '/^SUMMARY/,$$d' $(DESKEW_SELFTEST_LOG) > $(DESKEW_SELFTEST)/cut.log
+	@sed '/^DESKEW condition=lane_reset /{s/verdict=[a-z]*/verdict=interrupted/;s/entered_run=1/entered_run=0/;s/seek_exit=[a-z-]*/seek_exit=other/;s/overflow_lanes=[0-9a-f]*/overflow_lanes=00/;}' \
+	  $(DESKEW_SELFTEST_LOG) > $(DESKEW_SELFTEST)/quiet.log
 	@for case in "dropped|DESKEW_RUN counts [0-9]* deskews, the log has" "counted|no deskew after lane_reset" \
-	    "garbled|unknown verdict deskewd" "cut|no BENCH line"; do \
+	    "garbled|unknown verdict deskewd" "cut|no BENCH line" "quiet|besides the drops of the quiet phase"; do \
 	  log=$(DESKEW_SELFTEST)/$${case%%|*}.log; \
 	  ! cmp -s $$log $(DESKEW_SELFTEST_LOG) || { echo "selftest: $$log is the good log"; exit 1; }; \
 	  if python3 scripts/deskew_sweep.py check $$log > $$log.out; then echo "selftest: $$log was read"; exit 1; fi; \
@@ -396,6 +399,116 @@ deskew-trace:
 	  +trace_to_ns=$(TRACE_TO),$(TRACE_LOG))
 	@grep -q "^TRACE " $(TRACE_LOG) || { echo "deskew-trace: no trace lines in $(TRACE_LOG)"; exit 1; }
 	@grep -h "^TRACE \|^DESKEW " $(TRACE_LOG)
+
+# DESKEW TESTBENCH RUNS
+# The top testbench outside sign-off, on the cases of model/deskew_cases.py in tests/cases/deskew_interval, at the core
+# period of the grade's design file (GRADE), in build/bench_deskew at 1125 and build/bench_deskew_1200 at 1200. Each
+# interval case, one lane late by up to the deskew range and an ordered set after a fixed number of flits, 14 at the
+# least, must deskew at the second ordered set after the reset and read every flit from then on. In first_flit_latency
+# every flit fires, and every trigger, the first flit of each deskew included, must come within 33 core cycles (the
+# testbench's deskew figures). It runs at two lane phases: a run is CASE or CASE:PHASE, with PHASE in ps for
+# +lane_phase_ps.
+# The short runs put an ordered set after 10 flits with lane 0 18 words late, and after 8 flits with 12 words, closer
+# than the link must keep them. Every event of the model is optional there, and any other event fails the run, a failed
+# flit's among them, as does a CNT_FAIL or CNT_RESYNC other than 0 at the end. This RTL deskews neither at either
+# grade, so the two runs show that it reads no flit with the lanes apart at these intervals and skews, at the
+# testbench's own lane phase. They show nothing of a deskew below the interval that completes, or of other intervals,
+# skews and phases, and a block that never reads passes them. Release 2.1's deskew joins the lanes of
+# short_os8_lane0_12w one interval apart and fails the flits it reads, which the self-test requires. It deskews
+# short_os10_lane0_18w at the second ordered set, so that run does not tell the two apart.
+.PHONY: deskew-vectors bench-deskew bench-deskew-selftest
+DESKEW_CASES := tests/cases/deskew_interval
+DESKEW_BENCH_OUT := $(BUILD)/bench_deskew$(G)
+DESKEW_BENCH_RUNS := os39_lane4_18w os18_lane3_24w os44_lane3_19w os17_lane5_12w os17_lane0_21w os20_lane6_24w \
+  os23_lane1_24w os29_lane0_12w os31_lane5_6w os44_lane1_24w os57_lane1_24w os62_lane5_12w os14_lane7_24w \
+  os14_lane2_24w first_flit_latency first_flit_latency:500
+DESKEW_BENCH_SHORT := short_os10_lane0_18w short_os8_lane0_12w
+DESKEW_BENCH_PERIOD = $(shell python3 -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['clocks'][0]['period_ns'])")
+
+# $(call deskew_bench_files,RTL FILES,FILE LIST)
+deskew_bench_files = mkdir -p $(dir $(2)) && printf '%s\n' $(1) rtl/macro/$(BANK).sv tb/bongo_trg_tb.sv \
+  tb/deskew_monitor.sv "-v $(CELL_MODELS)" > $(2) && \
+  { [ -n "$(DESKEW_BENCH_PERIOD)" ] || { echo "no core period in $(BENCH_DESIGN)"; exit 1; }; }
+
+# $(call deskew_bench_run,FILE LIST,CASES,MORE TOPS)
+# The run named by the shell's run into the shell's log. Every case but a short one has a deskew_latency line, so every
+# run must print the figure of its first flits unless the shell's short is set.
+deskew_bench_run = case=$$(echo $$run | cut -d: -f1); phase=$$(echo $$run | cut -s -d: -f2); \
+  ( $(call simulate,$(1),$(TOP)_tb$(3),+cases=$(2) +test=$$case +period_ns=$(DESKEW_BENCH_PERIOD)$${phase:+ +lane_phase_ps=$$phase},$$log) ) && \
+  { [ -n "$$short" ] || grep -q "^FIGURE latency_cycles_deskew_first " $$log || \
+    { echo "no figure of the first flits in $$log"; false; }; }
+
+# The cases are generated files, committed with their generator.
+deskew-vectors:
+	python3 model/deskew_cases.py --out $(DESKEW_CASES)
+
+bench-deskew:
+	@$(call deskew_bench_files,$(TOP_RTL),$(DESKEW_BENCH_OUT)/files.f)
+	@status=0; for entry in $(DESKEW_BENCH_RUNS) $(addprefix short/,$(DESKEW_BENCH_SHORT)); do \
+	  run=$${entry#short/}; short=$$([ $$run = $$entry ] || echo 1); \
+	  log=$(DESKEW_BENCH_OUT)/$$(echo $$run | tr : _).log; \
+	  printf '%s: ' $$run; \
+	  { $(call deskew_bench_run,$(DESKEW_BENCH_OUT)/files.f,$(DESKEW_CASES)); } || status=1; \
+	  grep -h "^REASON\|^NOTE deskews" $$log; \
+	  [ -z "$$short" ] || grep -h "^SUMMARY" $$log; \
+	done; exit $$status
+
+# On release 2.1's deskew, flit_ctrl.sv of DESKEW_RELEASE_COMMIT beside the rest of the RTL, each run of the grade's
+# lists must fail for its reason: the interval runs on their events, because the deskew comes late or never,
+# first_flit_latency at 1.2 GHz on the latency of a first flit, and short_os8_lane0_12w at both grades on a failed
+# flit's event. The deskew monitor runs beside the testbench and counts the seeks that timed out. At 1.125 GHz the
+# release's first flits stay within 33 cycles (up to 32.90 in first_flit_latency at four lane phases), so
+# first_flit_latency is not listed there. The interval runs missing from a grade's list deskew at the second ordered
+# set on the release at that grade too. A copy of first_flit_latency without its latency_ref lines must fail for them,
+# and one without its deskew_latency line, which the testbench passes, must fail for its missing figures.
+DESKEW_RELEASE_COMMIT := 77ea1e6
+DESKEW_BENCH_SELFTEST := $(DESKEW_BENCH_OUT)/selftest
+DESKEW_SELFTEST_EVENTS_1125 := os18_lane3_24w os17_lane5_12w os23_lane1_24w os29_lane0_12w os44_lane1_24w \
+  os57_lane1_24w os62_lane5_12w os14_lane2_24w
+DESKEW_SELFTEST_EVENTS_1200 := os39_lane4_18w os44_lane3_19w os17_lane0_21w os20_lane6_24w os23_lane1_24w \
+  os29_lane0_12w os31_lane5_6w os44_lane1_24w
+DESKEW_SELFTEST_LATENCY_1125 :=
+DESKEW_SELFTEST_LATENCY_1200 := first_flit_latency first_flit_latency:500
+DESKEW_SELFTEST_FLITS := short_os8_lane0_12w
+
+bench-deskew-selftest:
+	@rm -rf $(DESKEW_BENCH_SELFTEST) && mkdir -p $(DESKEW_BENCH_SELFTEST)/rtl $(DESKEW_BENCH_SELFTEST)/cases
+	@git show $(DESKEW_RELEASE_COMMIT):rtl/flit_ctrl.sv > $(DESKEW_BENCH_SELFTEST)/rtl/flit_ctrl.sv
+	@! cmp -s rtl/flit_ctrl.sv $(DESKEW_BENCH_SELFTEST)/rtl/flit_ctrl.sv || { echo "selftest: rtl/flit_ctrl.sv is the release's"; exit 1; }
+	@$(call deskew_bench_files,$(patsubst rtl/flit_ctrl.sv,$(DESKEW_BENCH_SELFTEST)/rtl/flit_ctrl.sv,$(TOP_RTL)),$(DESKEW_BENCH_SELFTEST)/release.f)
+	@for entry in $(foreach run,$(DESKEW_SELFTEST_EVENTS_$(GRADE)),"$(run)|events") \
+	    $(foreach run,$(DESKEW_SELFTEST_LATENCY_$(GRADE)),"$(run)|latency") \
+	    $(foreach run,$(DESKEW_SELFTEST_FLITS),"$(run)|flits"); do \
+	  run=$${entry%%|*}; short=; log=$(DESKEW_BENCH_SELFTEST)/$$(echo $$run | tr : _).log; \
+	  case $${entry#*|} in \
+	    events) reason="^REASON event: ";; \
+	    flits) short=1; reason="^ERROR .* event: event [0-9]* unexpected: [0-9a-f]* (trig [01] fail 1 ";; \
+	    *) reason="^REASON figure: latency [0-9]* core cycles at seq [0-9]* (first flit of a deskew) exceeds 33";; \
+	  esac; \
+	  if { $(call deskew_bench_run,$(DESKEW_BENCH_SELFTEST)/release.f,$(DESKEW_CASES), --top deskew_monitor); } > /dev/null; then \
+	    echo "selftest: $$run passed on the release's deskew"; exit 1; fi; \
+	  grep -q "$$reason" $$log || { echo "selftest: $$run failed on the release's deskew without '$$reason'"; exit 1; }; \
+	  echo "selftest: $$run failed, seek timeouts $$(grep -c "^DESKEW .* verdict=timeout" $$log): $$(grep -h -m1 "$$reason" $$log | cut -c1-150)"; \
+	done
+	@cp -r $(DESKEW_CASES)/first_flit_latency $(DESKEW_BENCH_SELFTEST)/cases/unreferenced
+	@cp -r $(DESKEW_CASES)/first_flit_latency $(DESKEW_BENCH_SELFTEST)/cases/unmeasured
+	@sed -i '/^latency_ref /d' $(DESKEW_BENCH_SELFTEST)/cases/unreferenced/run.txt
+	@sed -i '/^deskew_latency$$/d' $(DESKEW_BENCH_SELFTEST)/cases/unmeasured/run.txt
+	@for name in unreferenced unmeasured; do \
+	  ! cmp -s $(DESKEW_CASES)/first_flit_latency/run.txt $(DESKEW_BENCH_SELFTEST)/cases/$$name/run.txt || \
+	    { echo "selftest: the copy $$name is unchanged"; exit 1; }; \
+	done
+	@$(call deskew_bench_files,$(TOP_RTL),$(DESKEW_BENCH_SELFTEST)/files.f)
+	@for entry in "unreferenced|^REASON figure: run.txt gives no latency_ref for the first flit of a deskew" \
+	    "unmeasured|^no figure of the first flits in"; do \
+	  run=$${entry%%|*}; log=$(DESKEW_BENCH_SELFTEST)/$$run.log; \
+	  if { $(call deskew_bench_run,$(DESKEW_BENCH_SELFTEST)/files.f,$(DESKEW_BENCH_SELFTEST)/cases); } > $$log.out; then \
+	    echo "selftest: the copy $$run passed"; exit 1; fi; \
+	  cat $$log >> $$log.out; \
+	  grep -q "$${entry#*|}" $$log.out || { echo "selftest: the copy $$run failed without '$${entry#*|}'"; exit 1; }; \
+	  echo "selftest: the copy $$run failed: $$(grep -h -m1 "$${entry#*|}" $$log.out | cut -c1-150)"; \
+	done
+	@echo "selftest: the deskew runs failed as expected on every bad input"
 
 # PARTITION TESTBENCH
 # The partition alone on one lane's words, for what the top leaves unseen, with the core clock of the grade's
@@ -621,6 +734,18 @@ check-clock-tree-selftest:
 	done
 	@echo "selftest: the clock tree check failed as expected on every bad input"
 
+# RESET AND LOAD PATHS
+# The cones of the endpoints that several registers must see at the same reset edge, and of node 8's load, in both
+# levels' synthesized netlists against the rules in constraints/reset_paths.txt. The self-test's netlists must each
+# fail for the reason its case table gives.
+.PHONY: check-reset-paths check-reset-paths-selftest
+RESET_PATHS := python3 scripts/reset_paths.py --rules constraints/reset_paths.txt --liberty $(SLOW_LIBS) $(BANK_LIB)
+check-reset-paths: $(SYNTH_LANE)/$(LANE).v $(SYNTH_TOP)/$(TOP).v
+	$(RESET_PATHS) --netlist $(SYNTH_LANE)/$(LANE).v $(SYNTH_TOP)/$(TOP).v
+
+check-reset-paths-selftest:
+	$(RESET_PATHS) --selftest tests/cases/reset_paths
+
 # LAYOUT TARGETS
 # The targets that sign-off does not measure, on the placed and final layouts and the IR reports of the last whole
 # sign-off runs.
@@ -658,6 +783,7 @@ power-breakdown-selftest:
 # what the command does not measure, and the hand-off views with their read-back and the GDS against its outline and
 # LEF. Run with -k, so that every check reports after one fails.
 signoff: signoff-lanes signoff-tops check-clock-tree check-clock-tree-top scan-lane scan-top xcheck metrics flat-timing \
+    check-reset-paths check-reset-paths-selftest \
     signoff-1200 views views-check check-gds equiv-top
 
 # Both grades' sign-off runs of a level side by side, each at THREADS, then the status of each.
@@ -1042,14 +1168,15 @@ check-gds-selftest:
 # CONTINUOUS INTEGRATION
 # Run with -k, so that every step reports even after one fails.
 ci: function-$(LANE) function-$(TOP) bench-selftest bench-lane-selftest unit-eb place-lane equiv-lane equiv-top early \
+    check-reset-paths check-reset-paths-selftest \
     check-floorplan check-floorplan-selftest pin-clearance-selftest check-clock-tree-selftest xcheck xcheck-selftest \
-    metrics-selftest power-breakdown-selftest deskew-sweep-selftest ci-1200
+    metrics-selftest power-breakdown-selftest deskew-sweep-selftest bench-deskew bench-deskew-selftest ci-1200
 
 # The 1.2 GHz grade's configurations: the lock, the design file and the bench at that grade, and the early checks;
-# the testbench's self-test and the partition testbench at that grade.
+# the testbench's self-test, the partition testbench and the deskew testbench runs with their self-test at that grade.
 .PHONY: ci-1200 signoff-1200
 ci-1200: function-1200-$(LANE) function-1200-$(TOP)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) GRADE=1200 early bench-selftest bench-lane
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) GRADE=1200 early bench-selftest bench-lane bench-deskew bench-deskew-selftest
 
 function-1200-$(LANE) function-1200-$(TOP): function-1200-%:
 	signoff run signoff/$*_1200.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/function-$*_1200

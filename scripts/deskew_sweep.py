@@ -57,7 +57,9 @@ def parse_pairs(line, fields):
 def parse_log(path):
     """Deskew records of one run, checked for a whole run: after each condition a deskew that saw a whole ordered set
     and ended in a result, the run line with the same count, and the testbench's verdict line. A seek that began after
-    a lane's mark of the ordered set was flushed (missed lanes) is the design's retry, and the next one is judged."""
+    a lane's mark of the ordered set was flushed (missed lanes) is the design's retry, and the next one is judged. So is
+    a seek that the controller left for a one-cycle flush in its quiet phase, which the monitor ends as interrupted
+    with the exit 'other' (every other seek ends on its window or a lane's ready)."""
     try:
         lines = pathlib.Path(path).read_text(errors="replace").splitlines()
     except OSError as error:
@@ -96,7 +98,10 @@ def parse_log(path):
         numbers = [record["attempt"] for record in attempts]
         if numbers != list(range(1, len(attempts) + 1)):
             raise Unreadable(f"the deskews after {condition} are numbered {numbers}")
-        whole = [record for record in attempts if int(record["missed_lanes"], 16) == 0]
+        seeks = [record for record in attempts if not (record["verdict"] == "interrupted" and record["seek_exit"] == "other")]
+        if not seeks:
+            raise Unreadable(f"no deskew after {condition} besides the drops of the quiet phase")
+        whole = [record for record in seeks if int(record["missed_lanes"], 16) == 0]
         if not whole:
             raise Unreadable(f"no deskew after {condition} saw a whole ordered set")
         if whole[0]["verdict"] not in RESULTS:
