@@ -249,8 +249,8 @@ bench:
 # reason given. The window fault lets a seek hold its marks one core cycle longer, which only a seek whose last mark
 # shows in the cycle after the window can tell. At 1.2 GHz each of recovery's seeks one word beyond the deskew range
 # is such a seek: with the fault it enters RUN, and its resync event comes after the last expected one. At 1.125 GHz
-# the window (30 cycles, 26.7 ns) outlasts the 25.5 ns between the marks of those seeks, every one of them enters RUN
-# and overflows with or without the fault, and no run has a seek that the fault changes, so the fault is planted at
+# the window (30 cycles, 26.7 ns) outlasts the 25.5 ns between the marks of those seeks, the first of them enters RUN
+# and holds it with or without the fault, and no run has a seek that the fault changes, so the fault is planted at
 # 1.2 GHz only.
 BENCH_FAULTS := "overflow recovery|unexpected" "reload recovery|node 4 address 02" "timeout recovery|unexpected" \
   "ring_reset reset_ring|ring_out_frame 1 at ring edge 2" "armed sequence|node 0 address 00" \

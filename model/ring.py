@@ -46,6 +46,11 @@ def top_register_bits(address):
     return None
 
 
+def top_takes(address):
+    """A write that node 8 drops while busy: a staging register or COMMIT."""
+    return top_register_bits(address) is not None or address == TOP_COMMIT
+
+
 class RingModel:
     """Staging registers of all nine nodes as the ring host sees them."""
 
@@ -55,17 +60,24 @@ class RingModel:
     def reset(self):
         self.lane_ctrl = [LANE_CTRL_RESET] * LANES
         self.top = {}
+        self.top_dropped = False        # write_dropped of node 8
 
-    def write(self, node, address, data, dropped=False):
-        if dropped:
-            return
+    def write(self, node, address, data, dropped=False, top_held=False):
+        """A write as the nodes take it. dropped: every addressed node is busy. top_held: node 8 holds for the reload
+        after a core reset. Node 8 drops a staging write or a commit while busy and sets write_dropped, and a write of
+        STATUS with bit 1 clears the flag whether busy or not."""
         nodes = list(range(LANES)) + [RING_NODE_TOP] if node == RING_NODE_BROADCAST else [node]
         for target in nodes:
             if target == RING_NODE_TOP:
                 bits = top_register_bits(address)
-                if bits is not None:
+                if dropped or top_held:
+                    if top_takes(address):
+                        self.top_dropped = True
+                elif bits is not None:
                     self.top[address] = data & bits
-            elif address == LANE_CTRL:
+                if address == TOP_STATUS and data & STATUS_DROPPED:
+                    self.top_dropped = False
+            elif address == LANE_CTRL and not dropped:
                 self.lane_ctrl[target] = data & LANE_CTRL_BITS
 
     def read(self, node, address):

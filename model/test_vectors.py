@@ -1,7 +1,7 @@
 import pytest
 
-from model import flit, gen_vectors, timeline
-from model.constants import LANES
+from model import flit, gen_vectors, ring, timeline
+from model.constants import LANES, RING_NODE_TOP
 from model.trigger import Config, Pattern
 
 
@@ -159,3 +159,146 @@ def test_straddling_trigger_with_a_later_one_keeps_one_reference():
     assert seq == second_seq and (first_word, second_word) == (0, 2)
     assert references[seq]["flit_start"] == [str(value) for value in timings[position].first_word]
     assert references[seq]["header_start"] == [str(value) for value in timings[position - 1].first_word]
+
+
+# NODE 8 DURING A CORE RESET
+TOP = RING_NODE_TOP
+HELD_AT = 400 + gen_vectors.HOLD_RISE_NS - gen_vectors.TOP_ACCESS_NS    # first frame time that reaches the hold
+ADDRESS = ring.pattern_address(0, 5)
+
+
+def held_run():
+    """A small run with a taken write of 0x11 and a core reset from 400 to 800 ns."""
+    run, _ = small_run()
+    run.write(TOP, ADDRESS, 0x11)
+    run.reset(gen_vectors.DOMAIN_CORE, 400, 400)
+    return run
+
+
+def last_status_read(run):
+    time_ns, code, _, _, data = run.actions[-1]
+    assert code in (gen_vectors.RING_READ, gen_vectors.RING_READ_MASKED)
+    return (data & 0xFF, 0xFF) if code == gen_vectors.RING_READ else (data & 0xFF, data >> 8)
+
+
+def test_node_8_drops_writes_and_commits_while_it_holds_for_a_core_reset():
+    run = held_run()
+    run.read(TOP, ring.TOP_STATUS, at=HELD_AT)
+    assert last_status_read(run) == (ring.STATUS_BUSY, 0xFF)
+    run.write(TOP, ADDRESS, 0x33)
+    run.commit_top()
+    assert run.ring.read(TOP, ADDRESS) == 0x11
+    assert run.commit_requests == [] and run.top_commits == []
+    run.read(TOP, ring.TOP_STATUS)
+    assert last_status_read(run) == (ring.STATUS_BUSY | ring.STATUS_DROPPED, 0xFF)
+
+    # the same after a commit
+    run, _ = small_run()
+    run.write(TOP, ADDRESS, 0x11)
+    run.commit_top()
+    run.reset(gen_vectors.DOMAIN_CORE, 400, 400)
+    run.write(TOP, ADDRESS, 0x33, at=HELD_AT)
+    assert run.ring.read(TOP, ADDRESS) == 0x11 and run.ring.top_dropped and len(run.commit_requests) == 1
+
+
+def test_node_8_takes_writes_again_after_the_release_and_the_reload():
+    run = held_run()
+    run.write(TOP, ADDRESS, 0x33, at=HELD_AT)
+    after = 800 + gen_vectors.HOLD_FALL_NS
+    run.read(TOP, ring.TOP_STATUS, at=after)
+    value, mask = last_status_read(run)
+    assert value == ring.STATUS_DROPPED and mask & ring.STATUS_BUSY and not mask & ring.STATUS_RUNNING
+    run.write(TOP, ring.TOP_STATUS, ring.STATUS_DROPPED)
+    run.write(TOP, ADDRESS, 0x44)
+    assert run.ring.read(TOP, ADDRESS) == 0x44 and not run.ring.top_dropped
+
+
+def test_frames_at_the_edges_of_a_hold_are_refused():
+    for at in (400 - gen_vectors.TOP_ACCESS_NS, 800 - gen_vectors.TOP_ACCESS_NS + 8):
+        run = held_run()
+        with pytest.raises(RuntimeError, match="edge of a hold"):
+            run.write(TOP, ADDRESS, 0x33, at=at)
+        with pytest.raises(RuntimeError, match="edge of a hold"):
+            run.read(TOP, ring.TOP_STATUS, at=at)
+
+    # a write to an unused address is ignored whatever the hold, so it may come at any time
+    run = held_run()
+    run.write(TOP, ring.pattern_address(1, 25), 0x5A, at=400 - gen_vectors.TOP_ACCESS_NS)
+    assert not run.ring.top_dropped
+
+
+def test_a_status_expectation_that_the_model_contradicts_is_refused():
+    run = held_run()
+    with pytest.raises(RuntimeError, match="expected as 00"):
+        run.read(TOP, ring.TOP_STATUS, 0, mask=0x03, at=HELD_AT)
+
+
+def test_a_write_before_a_core_reset_that_was_placed_first_is_refused():
+    run, _ = small_run()
+    run.reset(gen_vectors.DOMAIN_CORE, 600, 100)
+    with pytest.raises(RuntimeError, match="placed first"):
+        run.write(TOP, ADDRESS, 0x33, at=100)
+
+
+def test_a_status_write_clears_write_dropped_while_node_8_holds():
+    model = ring.RingModel()
+    model.write(TOP, ring.TOP_COMMIT, 1, top_held=True)
+    assert model.top_dropped
+    model.write(TOP, ring.TOP_STATUS, ring.STATUS_DROPPED, top_held=True)
+    assert not model.top_dropped
+    model.write(TOP, ring.pattern_address(1, 25), 0x5A, top_held=True)
+    assert not model.top_dropped
+    model.write(ring.RING_NODE_BROADCAST, ring.LANE_CTRL, 0x03, top_held=True)
+    assert model.top_dropped and model.read(TOP, ring.LANE_CTRL) == 0 and model.read(3, ring.LANE_CTRL) == 0x03
+
+
+# DESKEW RESTARTS
+def planned(run):
+    """Disruptions of a run, as its generation plans them."""
+    run.wire.idle(gen_vectors.DRAIN_FLITS)
+    _, positions = run.lane_words()
+    flit_items = run.wire.flit_items()
+    timings = [timeline.FlitTiming([int(positions[lane][item.block] // 32) for lane in range(LANES)],
+                                   [int((positions[lane][item.block + 3] + 31) // 32) for lane in range(LANES)],
+                                   run.period) for item in flit_items]
+    disruptions, _ = run.plan(flit_items, timings, positions)
+    set_flits = [index for index, item in enumerate(flit_items) if run.wire.items[run.wire.items.index(item) - 1].kind
+                 == "os"]
+    return disruptions, set_flits
+
+
+def test_a_lane_reset_can_restart_one_ordered_set_later_for_the_quiet_phase():
+    run, traffic = small_run()
+    traffic.background(40)
+    release = run.now() + 42
+    run.reset(3, release - 12, 12)
+    traffic.background(6 * 33)
+    disruptions, set_flits = planned(run)
+    lane = next(disruption for disruption in disruptions if disruption.kind == "lane")
+
+    # the lane relocks at the first set, the flush can end in the marks of the second, and the quiet phase drops them
+    later = [flit for flit, item in zip(set_flits, run.os_items()) if run.os_time(item, 3) >= release + 30]
+    assert gen_vectors.GRADE.lane_restarts == 2 + gen_vectors.QUIET_SETS
+    assert lane.restarts[-3:] == later[:3]
+
+
+def test_a_core_reset_restarts_at_one_ordered_set_after_the_quiet_phase():
+    run, traffic = small_run()
+    traffic.background(40)
+    release = run.now() + 50
+    run.reset(gen_vectors.DOMAIN_CORE, release - 200, 200)
+    traffic.background(4 * 33)
+    disruptions, set_flits = planned(run)
+    core = next(disruption for disruption in disruptions if disruption.kind == "core")
+    assert 1 <= len(core.restarts) <= 2 and set(core.restarts) <= set(set_flits)
+
+    # where the run's phase fixes it, the deskew comes at the first ordered set after the release
+    run, traffic = small_run()
+    traffic.background(40)
+    release = run.now() + 50
+    run.reset(gen_vectors.DOMAIN_CORE, release - 200, 200)
+    run.first_set_deskews.add(len(run.disruption_requests) - 1)
+    traffic.background(4 * 33)
+    disruptions, set_flits = planned(run)
+    core = next(disruption for disruption in disruptions if disruption.kind == "core")
+    assert len(core.restarts) == 1 and core.restarts[0] in set_flits
