@@ -254,6 +254,40 @@ proc add_repeaters {} {
   return $added
 }
 
+# USEFUL SKEW
+# A setup path under the round's floor that the repair leaves, on a register whose own paths keep a delay unit and
+# the ECO margin to spare, gets delay buffers ahead of its clock pin, beside the register: as many as bring it to the
+# floor, two at most. The repair cannot mend such a miss where the path is wire from a partition: in run 47 the flit
+# controller's waiting registers missed by up to 15.6 ps at 1.2 GHz, on a leaf clocked 18 ps before the mean, and
+# their own paths kept over 400 ps. The hold repair after it pads what the later clock costs.
+proc delay_late_captures {floor} {
+  set added 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $floor] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $clock_pin] != 1 || [llength $output] != 1} continue
+    set slack [get_property $path slack]
+    set count [expr {min(2, int(ceil(($floor - $slack) / $::delay_unit)))}]
+    if {[get_property $output slack_max] < $count * $::delay_unit + $::env(ECO_SETUP_MARGIN)} continue
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    lassign [$inst getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set load $clock_pin
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins $load -location [list $x $y] \
+        -buffer_name clkskew -net_name clkskew_net]
+      place_at $buffer $x $y
+      set load [get_pins [$buffer getName]/A]
+    }
+    puts [format "ECO: %s has %.1f ps, its own paths keep %.1f: %d delay buffers on its clock" \
+      [get_full_name $cell] $slack [get_property $output slack_max] $count]
+    incr added $count
+  }
+  return $added
+}
+
 # REPAIR
 # Only a miss on extracted wires reopens the routed database. The cells that the repair adds or resizes are placed,
 # and their nets lose their wires and are routed again. A second round follows only where a slew miss or a negative
@@ -280,6 +314,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   set port_buffers [hold_port_buffers]
   if {$setup_slack < $setup_floor} { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) }
+  if {$setup_slack < $setup_floor} { puts "ECO: [delay_late_captures $setup_floor] delay buffers on clock pins" }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   release_port_buffers $port_buffers
   join_region_groups
