@@ -37,17 +37,20 @@ lane to core ``lane_eb``  buffer entries                           none, see bel
 lane to core ``lane_eb``  overflow                                 toggle through ``trg_sync``, edge detect
 lane to core ``trg_lane`` ``aligned``                              level through ``trg_sync``
 core to lane ``lane_eb``  read pointer, for the full check         Gray code, ``trg_sync``
-ring to lane ``lane_cfg`` commit request, reload hold, ring reset  toggle and levels through ``trg_sync``
+ring to lane ``lane_cfg`` commit request, reload hold, ring stop   toggle and levels through ``trg_sync``
 lane to ring ``lane_cfg`` acknowledge, not loaded, ``aligned``     toggle and levels through ``trg_sync``
-ring to core ``trig_cfg`` commit request, ring reset               toggle and level through ``trg_sync``
-core to ring ``trig_cfg`` acknowledge, five 16-bit counters, lane  toggle, counters in Gray code stepping by one,
-                          ready, running                           levels, all through ``trg_sync``
+ring to core ``trig_cfg`` commit request, reload hold, ring stop,  toggle and levels through ``trg_sync``
+                          ring down
+core to ring ``trig_cfg`` acknowledge, hold request, five 16-bit   toggle, counters in Gray code stepping by one,
+                          counters, lane ready, running            levels, all through ``trg_sync``
 ============ ============ ======================================== ==================================================
 
 An entry of the elastic buffer is written at the lane edge that moves the write pointer past it. The read side
 selects it only after that pointer has passed both synchronizer stages, at least two core cycles later, so the data
 bits need no synchronizer of their own. The staging registers of a ring node cross in the same way: the destination
 loads its shadows only after the request toggle has arrived, and the node drops writes until the acknowledge returns.
+A ring reset clears them two ring edges after the destination has been told to stop loading, and the destination loads
+them only from then on (Bongo-TRG specification, section Configuration ring).
 
 Each reset port enters a ``trg_reset_sync`` in every instance and domain that uses it. In a partition both sides of
 the elastic buffer take the AND of the lane and core resets, so either reset clears both pointers. The ring reset
@@ -69,11 +72,11 @@ every other crossing                        800 ps  keeps the bits of a word, a 
                                                     grades (833.3 ps)
 =========================================== ======= ==============================================================
 
-With 800 ps on the two pointer crossings the deskew range would be 23.1 words at 1.125 GHz, below its 24 words. With
-300 ps on each it is at least 24.07 words at 1.125 GHz and 24.40 at 1.2 GHz (Bongo-TRG specification, section Deskew
-range). Both pointers leave a register for a first synchronizer stage in the same partition. On release 1.2's layout
-these crossings took 152.5 ps and 183.0 ps at SS (run 35, Bongo-TRG verification, section Known gaps), inside the
-300 ps bound.
+With 800 ps on the two pointer crossings the usable skew would be 23.96 words at 1.125 GHz, below the deskew range of
+24 words. With 300 ps on each it is at least 24.96 words at 1.125 GHz and 25.23 at 1.2 GHz (Bongo-TRG specification,
+section Deskew range). Both pointers leave a register for a first synchronizer stage in the same partition. On release
+1.2's layout these crossings took 152.5 ps and 183.0 ps at SS (run 35, Bongo-TRG verification, section Known gaps),
+inside the 300 ps bound.
 
 The partition constraints carry lane to core, core to lane, ring to lane and lane to ring. The top constraints carry
 ring to core and core to ring for node 8. The two pointer bounds stand in the partition's functional constraints only,
@@ -157,21 +160,31 @@ they take the most core cycles: 11.31 at 1.125 GHz and 12.06 at 1.2 GHz (11.25 a
 Step 5 always takes its block from ``word2_q``, so a flit that starts in the last symbol of a word costs no extra
 cycle. After the wait of step 9 the core part is 19 cycles, or 16 for a trigger in word 0, at both speed grades.
 
+The first flit of a deskew is read one cycle later. Its word 0 is read only after the mode register has entered RUN on
+the eight marks, which adds one register between steps 12 and 13, and words 1 to 3 then follow one a cycle, so word 3
+is read three cycles after word 0, or as soon as it is readable if that is later. With three lane cycles between the
+writes of words 0 and 3 (3.39 core cycles at 1.125 GHz, 3.62 at 1.2 GHz), word 3 is readable by then. Such a flit is
+therefore counted from the write of word 0, 7 lane cycles (steps 1 to 7, 7.91 core cycles at 1.125 GHz and 8.44 at
+1.2 GHz), and after the wait of step 9 its core part is 20 cycles for a trigger in word 0 and 23 for one in word 3.
+
 Step 10 never occurs in simulation. In silicon it covers a pointer code that reaches the first stage after the edge or
 resolves there to the old code, and the next edge then takes it cleanly. The write pointer's crossing is bounded at
 300 ps, less than a core cycle, so steps 9 and 10 together cover that bound plus one core cycle. The deskew range
 counts the same crossing in the same way (Bongo-TRG specification, section Deskew range). In the next table the core
 column leaves out the wait of step 9, which adds up to one cycle.
 
-=============================================== =========== ============== ======= ============== =======
-Case                                            Lane + core 1.125 GHz      Counted 1.2 GHz        Counted
-=============================================== =========== ============== ======= ============== =======
-trigger in word 0, simulation                   10 + 16     27.31 to 28.31 29      28.06 to 29.06 30
-trigger in word 3, simulation                   10 + 19     30.31 to 31.31 32      31.06 to 32.06 33
-trigger in word 3, lost synchronizer edge       10 + 20     up to 32.31    33      up to 33.06    34
-straddling header, lost edge                    10 + 17     up to 29.31    30      up to 30.06    31
-the same, counted from the flit where it starts 14 + 17     up to 33.83    34      up to 34.88    35
-=============================================== =========== ============== ======= ============== =======
+==================================================== =========== ============== ======= ============== =======
+Case                                                 Lane + core 1.125 GHz      Counted 1.2 GHz        Counted
+==================================================== =========== ============== ======= ============== =======
+trigger in word 0, simulation                        10 + 16     27.31 to 28.31 29      28.06 to 29.06 30
+trigger in word 3, simulation                        10 + 19     30.31 to 31.31 32      31.06 to 32.06 33
+trigger in word 3, lost synchronizer edge            10 + 20     up to 32.31    33      up to 33.06    34
+deskew's first flit, trigger in word 0, simulation   7 + 20      27.91 to 28.91 29      28.44 to 29.44 30
+deskew's first flit, trigger in word 3, simulation   7 + 23      30.91 to 31.91 32      31.44 to 32.44 33
+deskew's first flit, word 3, lost synchronizer edge  7 + 24      up to 32.91    33      up to 33.44    34
+straddling header, lost edge                         10 + 17     up to 29.31    30      up to 30.06    31
+the same, counted from the flit where it starts      14 + 17     up to 33.83    34      up to 34.88    35
+==================================================== =========== ============== ======= ============== =======
 
 The figures are in core cycles, with the lane clock at 1.005 ns. Counted is the figure rounded up, as the testbench
 counts it.
@@ -180,13 +193,14 @@ A straddling header starts in word 3 of one flit and ends in word 0 of the next.
 to the word that holds its DW 2 (Bongo-TRG specification, section TLP and DLLP extraction), and the event carries the
 ``seq`` of that later flit. The latency is counted from the later flit, whose bytes complete the header, so the event
 costs what any trigger in word 0 costs. The earlier flit and any ordered-set blocks that the link sends between the
-two flits are link time, which no design can recover. The worst case is therefore a trigger in word 3 with the lost
-edge, 33 cycles at 1.125 GHz and 34 at 1.2 GHz, against the limit of 34.
+two flits are link time, which no design can recover. The worst case is therefore a trigger in word 3 of a deskew's
+first flit with the lost edge, 32.91 cycles at 1.125 GHz and 33.44 at 1.2 GHz, counted 33 and 34 as in steady traffic,
+against the limit of 34.
 
 At 1.2 GHz the worst case is at the limit. No stage may be added anywhere from the pointer synchronizers (step 9) to
 the event register (step 26), and none in the lane part either, where one lane stage costs 1.21 core cycles. The
 simulation rows would not show such a stage, because simulation never loses the edge: with one stage more the word-3
-row at 1.2 GHz still counts 34 and passes, while the derived worst case reaches 35.
+rows at 1.2 GHz still count 34 and pass, while the derived worst case reaches 35.
 
 The last row is given for comparison only. Counted from the flit where the header starts, the same header takes four
 lane cycles more and three core cycles less than a word-3 trigger and reaches 34 cycles at 1.125 GHz and 35 at
@@ -204,6 +218,14 @@ Measured figures
 The testbench's figures for both readings are tabulated in the verification notes (Bongo-TRG verification, section
 Latency figures). The worst figure under the specified reading comes from a trigger in word 3 and does not exceed the
 counted simulation row of that case above.
+
+The deskew testbench runs measure the first flit of every deskew (Bongo-TRG verification, section Deskew testbench
+runs). Over ``first_flit_latency`` and twelve of the interval runs, each at ten lane phases from 50 to 950 ps (run
+48), word 0 of a first flit came at most 28.90 core cycles after its first symbol at 1.125 GHz and 29.44 at 1.2 GHz,
+and a trigger in its word 3 at most 31.90 and 32.44, at the top of the simulation rows. The flits right behind a first
+flit carry part of its delay until the backlog drains, up to 31.37 cycles at 1.125 GHz against the steady word-3 row's
+31.31, and stay within the first-flit rows. Every other trigger of these runs, those flits included, came within 31.37
+cycles at 1.125 GHz and 32.06 at 1.2 GHz.
 
 To confirm the stage counts, a probe outside the testbench traced an earlier version of the workload vectors (six trigger events); it follows one flit through the registers of its latest lane (lane 1). For that run's
 ``seq`` 1023 the first symbol is in lane word 741, driven at 741.425 ns:
@@ -232,9 +254,10 @@ Deskew range
 
 The usable deskew range is ``EB_DEPTH - 8`` lane words at every clock phase and at both speed grades, 24 at the depth
 of 32, with each pointer crossing at its 300 ps bound. ``DESKEW_WINDOW`` covers the range in core cycles at 1.2 GHz
-with the lane clock at 1.005 ns, with one more cycle, 30 (26.7 ns at 1.125 GHz, 25.0 ns at 1.2 GHz). Both are
-derived in the Bongo-TRG specification, section Deskew range, and set in ``trg_pkg``. Release 1.2 had 24 words and
-28 cycles, and release 1.1 25 words and 29 cycles.
+with the lane clock at 1.005 ns, with one more cycle, 30 (26.7 ns at 1.125 GHz, 25.0 ns at 1.2 GHz), and each seek
+starts with a quiet phase of the same length, which asks for ordered sets at least 14 flits apart. All three are
+derived in the Bongo-TRG specification, section Elastic buffer and deskew, and the range and window are set in
+``trg_pkg``.
 
 Clock trees and skew schedule
 =============================

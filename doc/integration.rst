@@ -199,9 +199,10 @@ What the grade changes for the chip:
   part of the path does not change. Inside the block they have 462.2 ps at 1.125 GHz and 408.3 ps at 1.2 GHz, and
   sign-off of each grade judges them. The registers behind the core ports stand within 5% of the period of the
   core clock's mean arrival, 44.4 ps at 1.125 GHz and 41.7 ps at 1.2 GHz.
-* The deskew window. It is 30 core cycles at both grades, 26.7 ns at 1.125 GHz and 25.0 ns at 1.2 GHz, and the
-  range is 24 lane words at both. Beyond the range the outcome differs: at 1.125 GHz the leading lane overflows in
-  RUN, at 1.2 GHz the seek times out (section `Deskew range`_).
+* The deskew window. It is 30 core cycles at both grades, 26.7 ns at 1.125 GHz and 25.0 ns at 1.2 GHz, the range is
+  24 lane words at both, and the ordered sets must be at least 14 flits apart at both. Beyond the range the outcome
+  differs: at 1.125 GHz the deskew enters RUN and the leading lane can overflow, at 1.2 GHz the seek times out (section
+  `Deskew range`_).
 * Power and IR drop. Dynamic power rises with the core clock. Scaled from 136.4 mW at 1.125 GHz (section `Power`_)
   by 1.2 / 1.125, the block draws about 145 mW, and the static drop grows to about 2.04% of the top's 2.5% share and
   2.23% of the 3% over both levels (Bongo-TRG specification, section Speed grades). The estimate is high, because the
@@ -226,15 +227,21 @@ Reset               What it does alone
                     buffer pointers. The top then flushes and deskews again. A flit whose share the lane
                     lost is discarded without an event, and the lane's shadow registers reload.
 ``core_rst_n``      restarts the core logic of the top and of every partition. ``trig_strobe`` is low from
-                    the first core edge after assertion, node 8's shadows reload, and the first event after
-                    release carries ``resync``.
+                    the first core edge after assertion, and an event launched before that edge keeps its
+                    whole record. Node 8 is busy from the reset until the reload after it, so ring writes
+                    to it in that time are dropped. Its shadows reload, and the first event after release
+                    carries ``resync``.
 ``ring_rst_n``      returns every node's staging registers to their reset values, which the shadows then
-                    load, so the patterns are disabled. Frames during reset are ignored.
+                    load, so the patterns are disabled. Each node clears its staging registers only after
+                    its destination has stopped loading, so no match sees a mix of old and reset values.
+                    Frames during reset are ignored.
 =================== ====================================================================================
 
 A reset reaches its synchronizers within 800 ps of its port in functional mode, and within 5 ns in shift. It has no
-hold check. The partitions and the top may leave the core reset one cycle apart, which no interface between them
-notices.
+hold check. Where several registers must agree at a reset (a partition's ``synd_valid`` and its sums, the event strobe
+and its record, a ring node's staging registers and its destination's loads), one register takes the reset and the
+others follow it, so the design does not rely on the reset reaching them at one edge. The partitions and the top may
+leave the core reset one cycle apart, which no interface between them notices.
 
 Configuration ring
 ==================
@@ -248,7 +255,10 @@ to every node), the register address and the data. Frames need at least one idle
 the value in the third byte of the frame at ``ring_out``. The ring reset travels with the data, node by node, and the
 host may drive the first byte of a frame from the third rising edge of ``ring_clk`` after it releases ``ring_rst_n``.
 Commit and busy are described in the Bongo-TRG specification, section Configuration ring, and the registers in the
-Bongo-TRG interface, section Ring registers.
+Bongo-TRG interface, section Ring registers. A node is busy while the domain behind it is in reset and until the
+reload after the release, at most six ring cycles after it. This holds for node 8 during a core reset and for a lane
+node during its lane's reset. The host should wait for ``STATUS`` busy to clear after a core or lane reset before it
+writes to that node, or check ``write_dropped``.
 
 Deskew range
 ============
@@ -256,13 +266,17 @@ Deskew range
 The block deskews the eight lanes in its elastic buffers. The range is 24 lane words (768 symbols, 24 ns at the
 nominal lane clock) at every phase of the lane clocks against the core clock and at both speed grades, and the deskew
 window is 30 core cycles at both grades, 26.7 ns at 1.125 GHz and 25.0 ns at 1.2 GHz (``DESKEW_RANGE`` and
-``DESKEW_WINDOW`` in ``trg_pkg``). Release 1.2 had the same range and a window of 28 cycles, which at 1.2 GHz would
-last less than 24 words of skew. Release 1.1 claimed 25 words and a window of 29 cycles, and overflowed at some phases
-from 24.5 words. The chip must keep the lane-to-lane skew at the block's lane pins within 24 words, the skew of the
-channel front ends included. The derivation is in the Bongo-TRG specification, section Deskew range, and the
-measurement at both grades in run 38 (Bongo-TRG verification, section Deskew sweep).
+``DESKEW_WINDOW`` in ``trg_pkg``). The chip must keep the lane-to-lane skew at the block's lane pins within 24 words,
+the skew of the channel front ends included.
 
-No register, port or status bit changed. Software sees a skew beyond the range as follows (node 8 registers):
+The link must send its ordered sets at least 14 flits apart (58 lane words from mark to mark). Each seek starts with a
+quiet phase as long as the window, which must fit between the marks of two ordered sets. With closer ordered sets the
+deskew may never complete, and the block then reads no flit and raises no event. With closer ordered sets and a skew
+beyond the range the block can join the lanes one interval apart, and every flit then fails. The derivations are in
+the Bongo-TRG specification, section Elastic buffer and deskew, and the measurements in run 48 (Bongo-TRG
+verification, section Deskew sweep).
+
+Software sees a skew beyond the range as follows (node 8 registers):
 
 =================== ==================== ================== ===================================================
 Outcome             ``STATUS`` bit 2     ``LANE_READY``     ``CNT_RESYNC``
@@ -275,26 +289,15 @@ Overflow in RUN     1 for a short time   0xFF, the leading  one more at every or
 SEEK timed out      0                    0xFF               unchanged
 =================== ==================== ================== ===================================================
 
-Which of them a skew beyond the range gives depends on the speed grade, the skew and the clock phases. The deskew
-sweep of the RTL measured (run 38):
-
-=========== ===================== ================================================ ==========================
-Grade       Every deskew enters   Beyond that                                      Every seek times out
-            RUN up to                                                              from
-=========== ===================== ================================================ ==========================
-1.125 GHz   24.25 words           overflow in RUN from 24.5 words, at some phases; 27.75 words
-                                  timeouts from 26.5 words
-1.2 GHz     24.5 words            SEEK timed out from 24.75 words, at some phases; 26.5 words
-                                  no overflow up to 28 words
-=========== ===================== ================================================ ==========================
-
-So just beyond the range a block at 1.125 GHz shows overflows and a ``CNT_RESYNC`` that counts up at each ordered set,
-and a block at 1.2 GHz a steady ``running`` of 0 with a steady ``CNT_RESYNC``. In both failing cases no flit from a
-misaligned buffer is read or raises an event. Software cannot read the skew itself, and it cannot tell a skew beyond
-the range from other causes with these registers alone. A steady ``running`` of 0 with every lane ready and a steady
-``CNT_RESYNC`` is also what a link without ordered sets shows, and ``CNT_RESYNC`` also counts when a lane loses its
-alignment. Between the range and the skew at which every seek times out the outcome changes with the clock phases, so
-such a link can deskew for a while and then fail after a lane reset or a change of the core clock.
+Which of them a skew beyond the range gives depends on the speed grade, the skew and the clock phases, and the deskew
+sweep's outcomes by skew are tabled in the Bongo-TRG specification, section Deskew range. Just beyond the range a
+block at 1.125 GHz deskews, or at some phases shows overflows and a ``CNT_RESYNC`` that counts up at each ordered set,
+and a block at 1.2 GHz deskews or shows a steady ``running`` of 0 with a steady ``CNT_RESYNC``. In the failing cases
+no flit from a misaligned buffer is read or raises an event. Software cannot read the skew itself, and it cannot tell
+a skew beyond the range from other causes with these registers alone. A steady ``running`` of 0 with every lane ready
+and a steady ``CNT_RESYNC`` is also what a link without ordered sets, or with ordered sets closer than 14 flits, shows,
+and ``CNT_RESYNC`` also counts when a lane loses its alignment. Beyond the range the outcome changes with the clock
+phases, so such a link can deskew for a while and then fail after a lane reset or a change of the core clock.
 
 Scan
 ====
@@ -385,7 +388,7 @@ for the chip:
 * The SDC of both grades is unchanged; the clock gates' enable checks are timed by sign-off at both grades and in
   both modes.
 * A core reset opens every gate of the top, so a synchronous reset acts as before; a lane reset does not open the
-  partition's gate, which keeps the sums through it as release 2.0 did.
+  partition's gate, and the sums hold through it.
 
 Banks
 =====
@@ -467,9 +470,13 @@ What the figures rest on, and what no check covers:
   drew the same windows), with no marker in a judged rule (``make drc-windows`` on run 40's sign-off folders). The router's own check covers every net of both
   levels and ends with no marker.
 * The deskew range of 24 words rests on a sweep of the RTL at both grades over two lane layouts, two lane periods and
-  15 phases of the lane clocks against the core clock at 1.125 GHz and 21 at 1.2 GHz (run 38), in which the pointer
-  crossings take no time, and on the 300 ps bounds of those crossings, which sign-off times. It was not simulated on
-  the netlists.
+  15 phases of the lane clocks against the core clock at 1.125 GHz and 21 at 1.2 GHz (run 48), in which the pointer
+  crossings take no time, and on the 300 ps bounds of those crossings, which sign-off times. The interval of 14 flits
+  rests on the derivation and on an interval sweep of the RTL with one late lane at four phases (run 48). Neither was
+  simulated on the netlists.
+* The reset and load paths that must not depend on where a reset falls against a clock edge (the partition's
+  ``synd_valid`` and sums, the event record, each ring node's staging registers and loads) are checked in structure
+  on the synthesized netlists (``make check-reset-paths``), not on the routed netlists, and not in timing.
 * LVS traces the GDS's metal and vias to the cells' pins; the kit has no LVS deck, so no device was extracted, and the
   partitions are traced to their pins at the top.
 * The static IR drop is judged with ideal supplies at the feed points; dynamic drop and electromigration were not

@@ -79,7 +79,9 @@ Event bus
 =========
 
 See the specification's event table. The strobe is low from the first core
-edge after ``core_rst_n`` falls, and for four cycles after the release.
+edge after ``core_rst_n`` falls, and for four cycles after the release. The
+record takes no reset, so an event launched before that edge keeps its
+whole record.
 
 Ring registers
 ==============
@@ -145,7 +147,16 @@ Case                               Outcome
 ================================== ===============================================
 Staging write while busy           dropped, ``write_dropped`` set
 Commit while busy                  dropped, ``write_dropped`` set
+Staging write or commit while the  dropped, ``write_dropped`` set; the node is
+destination is in reset            busy until the reload after the release, with
+                                   the bounds of the Bongo-TRG specification,
+                                   section Configuration ring, and a commit
+                                   taken before the hold is answered by that
+                                   reload
 Commit against a flit in flight    node 8 loads between flits, so a match sees
+                                   either the old or the new set, never a mix
+Ring reset against a flit in       node 8 loads the reset values only once every
+flight                             staging register holds them, so a match sees
                                    either the old or the new set, never a mix
 Lane options against traffic       loaded at once while unaligned, else at the
                                    next ordered set; a change of precoding or

@@ -245,19 +245,38 @@ The top's deskew controller (``flit_ctrl``):
 1. FLUSH while any lane's ``stat_ready`` is low, and after all are ready
    until every lane has shown ``dsk_readable`` low at least once since it
    became ready, so every buffer has been empty once.
-2. SEEK once all are ready and have been empty. When all eight ``dsk_mark`` flags are set, go to
-   RUN. If some but not all are set for more than ``DESKEW_WINDOW`` core
-   cycles, FLUSH and SEEK again.
-3. RUN until a lane's ``stat_ready`` falls, or the eight lanes disagree on
+2. SEEK once all are ready and have been empty. A seek starts with a quiet
+   phase of ``DESKEW_WINDOW`` (30) core cycles in which no lane may show
+   ``dsk_mark``. A mark shown in it belongs to an ordered set that some
+   lanes may have passed already, so the controller flushes for one cycle,
+   which pops the marked heads, and starts the quiet phase again.
+3. After the quiet phase, when all eight ``dsk_mark`` flags are set, go to
+   RUN. The lanes take RUN at the same edge as the mode (``lane_run_q``).
+   If some but not all are set for more than ``DESKEW_WINDOW`` core cycles,
+   FLUSH with the drain of step 1 and SEEK again.
+4. RUN until a lane's ``stat_ready`` falls, or the eight lanes disagree on
    ``sof`` in a read. Then FLUSH, count a resync, and start again.
 
 All lanes take their ordered sets in the same block, so the eight marks are
 the same flit, and a lane that was late to the previous mark holds at the
-next one. A lane reports ``stat_aligned`` from the first flit word after its
-first ordered set, so the mark of that set is normally flushed and the first
-deskew after a reset takes place at the second ordered set, or at the third
-after a lane reset at full skew, because draining 24 words takes about
-200 ns.
+next one. A flush can still end between the marks of one ordered set, for
+example when the lane that held its mark through a timed-out window drains
+its backlog, because that lane shows an empty buffer only at its own next
+ordered set. The quiet phase drops the marks of that set, and the seek
+counts marks from the next one.
+
+A lane reports ``stat_aligned`` from the first flit word after its first
+ordered set, so the mark of that set is normally flushed, and the first
+deskew after a reset takes place at the second ordered set, with the
+ordered sets as far apart as section `Ordered-set interval`_ asks. After a
+lane reset, an overflow, a ``sof`` mismatch or a timeout, the seek's quiet
+phase can cost one ordered set more than the flush alone. A lane reset at
+full skew with ordered sets 32 flits apart deskews at the third ordered set
+after the release at the latest. The lane relocks at the first, the flush
+can end as the marks of the second arrive, because draining 24 words takes
+about 200 ns, and the quiet phase drops those marks. With ordered sets
+closer together the drain spans more of them, and the deskew can come
+later.
 
 With the lanes as fast as the core (the throughput measurement), the read
 side has no spare rate, so a backlog left by a held mark never drains. A
@@ -285,47 +304,43 @@ The read pointer reaches the write side's synchronizer within ``d_pointer``
 of the read and then takes two lane cycles through it. The first read must
 therefore come within ``EB_DEPTH - 2 - d_pointer / T_lane`` lane cycles of
 the leading lane's mark. From the last lane's mark to that read there are
-``d_mark`` and up to six core cycles:
+``d_mark`` and up to five core cycles:
 
 * the write pointer's crossing (``d_mark``), then up to one cycle until the
-  core edge that takes it into its synchronizer, and one more through the
-  synchronizer (a code that reaches an edge late, or resolves there to the
-  old value, is taken at the next edge, which this cycle covers),
+  core edge that takes it into its synchronizer (a code that reaches an
+  edge late, or resolves there to the old value, is taken at the next
+  edge, which this cycle covers),
+* the synchronizer's second stage,
 * the readable and mark registers (``dsk_mark``),
-* the mode register, which enters RUN,
-* the lanes' RUN register (``lane_run_q``), which raises ``dsk_read``,
+* the mode register, which enters RUN, together with the lanes' RUN
+  register (``lane_run_q``), which raises ``dsk_read``,
 * the read itself, which steps the read pointers.
 
 The usable skew in lane words at the worst clock phase is therefore
-``EB_DEPTH - 2 - (6 x T_core + d_mark + d_pointer) / T_lane``. It is least
+``EB_DEPTH - 2 - (5 x T_core + d_mark + d_pointer) / T_lane``. It is least
 with the lane clock at its nominal 1.0 ns, where the buffer fills fastest.
 At the chosen depth of 32, with 300 ps on each crossing:
 
 ============================== ============= =============
 Lane clock                     1.125 GHz     1.2 GHz
 ============================== ============= =============
-1.0 ns                         24.07 words   24.40 words
-1.005 ns (slow end of spread   24.10 words   24.43 words
+1.0 ns                         24.96 words   25.23 words
+1.005 ns (slow end of spread   24.98 words   25.26 words
 spectrum)
 ============================== ============= =============
 
-The deskew range is the whole words below that at both speed grades,
-``DESKEW_RANGE = EB_DEPTH - 8``, 24 words (768 symbols) at the chosen depth.
-With the 800 ps bound of the other crossings on these two, the same count
-gives 23.1 words at 1.125 GHz, which is why both pointer crossings have a
-bound of their own. Release 1.1 gave ``EB_DEPTH - 7`` from a count that
-missed the first cycle and the mark register, and it held only at some clock
-phases (see Bongo-TRG design review, row D1). Release 1.2 derived
-``EB_DEPTH - 8`` with crossings that take no time, as in RTL simulation
-(design review, row G4). Its layout had short enough crossings to keep 24
-words (Bongo-TRG verification, section Known gaps).
+The deskew range is the whole words below the least of these, at both speed
+grades, ``DESKEW_RANGE = EB_DEPTH - 8``, 24 words (768 symbols) at the
+chosen depth. With the 800 ps bound of the other crossings on these two,
+the same count gives 23.96 words at 1.125 GHz, so both pointer crossings
+keep a bound of their own.
 
-``DESKEW_WINDOW`` counts core cycles from the first mark that the top sees.
-One RTL serves both speed grades, so the window is sized for the faster
-one. The last mark can show later than the skew alone gives, for two
-reasons. Each lane's mark crosses on its own synchronizer, which can cost
-one core cycle, and the write pointer crossings of two lanes can differ by
-up to their 300 ps bound. The window is
+``DESKEW_WINDOW`` counts core cycles from the first mark that the top sees
+after the quiet phase. One RTL serves both speed grades, so the window is
+sized for the faster one. The last mark can show later than the skew alone
+gives, for two reasons. Each lane's mark crosses on its own synchronizer,
+which can cost one core cycle, and the write pointer crossings of two lanes
+can differ by up to their 300 ps bound. The window is
 ``ceil(1.2 x 1.005 x DESKEW_RANGE + 1)``: the range in core cycles at
 1.2 GHz with the lane clock at the slow end of spread spectrum, and one
 cycle more. In integer arithmetic this is
@@ -333,71 +348,120 @@ cycle more. In integer arithmetic this is
 which last 26.7 ns at 1.125 GHz and 25.0 ns at 1.2 GHz. At 24 words and
 1.005 ns the last mark shows at most ``(24.12 ns + 0.3 ns) / T_core + 1``
 core cycles after the first, 28.5 at 1.125 GHz and 30.3 at 1.2 GHz, so in
-the 28th and the 30th cycle of the window. Release 1.2's window of 28
-cycles lasts 23.3 ns at 1.2 GHz, less than 24 words of skew.
+the 28th and the 30th cycle of the window. The quiet phase lasts as long as
+the window.
 
 Beyond the range the outcome depends on the speed grade, the skew and the
 clock phases. The leading lane overflows in RUN when the skew exceeds the
-range at the phase of that deskew. A seek can time out only when the skew,
-plus up to 0.3 ns from the write pointer crossings, exceeds 30 core cycles.
-It always times out when the skew, less those 0.3 ns, exceeds 31 core
-cycles.
+usable skew at the phase of that deskew. A seek can time out only when the
+skew, plus up to 0.3 ns from the write pointer crossings, exceeds 30 core
+cycles. It always times out when the skew, less those 0.3 ns, exceeds 31
+core cycles.
 
 * At 1.125 GHz the window of 26.7 ns is longer than the skew at which the
-  leading lane overflows. Beyond the range each seek enters RUN, and at
-  some phases the leading lane overflows. No seek can time out below about
+  leading lane overflows. Beyond the range each seek enters RUN, and from
+  about 25 words the leading lane overflows at some phases (25.6 words
+  with crossings that take no time). No seek can time out below about
   26.2 words (26.5 with equal crossings), and every seek times out from
   about 27.9 words (27.6 with equal crossings).
 * At 1.2 GHz the window of 25.0 ns is about the range plus one core cycle.
   Beyond the range a seek enters RUN or, from about 24.6 words (24.9 with
-  equal crossings), times out. The reads start six core cycles sooner than
-  at 1.125 GHz, so the leading lane would overflow only beyond about 25
-  words, where timeouts have begun; the sweep saw no overflow at this
-  grade. Every seek times out from about 26.1 words (25.8 with equal
-  crossings).
+  equal crossings), times out. The five core cycles before the first read
+  are 0.28 ns shorter than at 1.125 GHz, so the leading lane would overflow
+  only beyond about 25.2 words (25.8 with crossings that take no time),
+  where timeouts have begun. Every seek times out from about 26.1 words
+  (25.8 with equal crossings).
 
 The deskew sweep measures the outcome at both speed grades on the RTL, in
 which the crossings take no time (Bongo-TRG verification, section Deskew
-sweep). Its thresholds lie up to 0.7 words from the counts above, which
-assume one lane period and crossings of equal delay; the sweep runs lanes at
-1.0 and 1.005 ns in one layout, and the difference was not traced further.
-The tables give what the sweep measured.
+sweep), with ordered sets 32 flits apart. Its thresholds lie up to 0.7 words
+from the counts above, which assume one lane period and crossings of equal
+delay; the sweep runs lanes at 1.0 and 1.005 ns in one layout, and the
+difference was not traced further. The tables give what the sweep measured.
 
 At 1.125 GHz:
 
 ============================== ==========================================
 Skew between first and last    Outcome of the deskews in the sweep
-lane (lane words)              (run 38, 1,500 runs at 15 phases)
+lane (lane words)              (run 48, 1,500 runs at 15 phases)
 ============================== ==========================================
-up to 24.25                    every deskew enters RUN and reads aligned
-24.5 to 26.25                  RUN, or RUN and an overflow of the leading
+up to 25.25                    every deskew enters RUN and reads aligned
+25.5 to 26.25                  RUN, or RUN and an overflow of the leading
                                lane, by phase
-26.5 to 27.5                   RUN, an overflow or a timeout, by phase
+26.5 to 27.5                   an overflow or a timeout, by phase
 from 27.75                     every seek times out
+no skew up to 28 words         no read from a misaligned buffer
 ============================== ==========================================
 
 At 1.2 GHz:
 
 ============================== ==========================================
 Skew between first and last    Outcome of the deskews in the sweep
-lane (lane words)              (run 38, 2,100 runs at 21 phases)
+lane (lane words)              (run 48, 2,100 runs at 21 phases)
 ============================== ==========================================
 up to 24.5                     every deskew enters RUN and reads aligned
-24.75 to 26.25                 RUN or a timeout, by phase and lane layout
+24.75 to 26.25                 RUN or a timeout, by phase
 from 26.5                      every seek times out
-no skew up to 28 words         the leading lane never overflowed
+no skew up to 28 words         no overflow and no read from a misaligned
+                               buffer
 ============================== ==========================================
 
 A lane that overflows drops the word, and its overflow flag holds its
 ``stat_ready`` low, so the controller leaves RUN for FLUSH, counts a resync
-and seeks again at the next ordered set. The flag reaches the controller
-before the read reaches the word after the drop, and a flush discards every
-flit whose eight partial sums have not all arrived, so no flit from a
-misaligned buffer is read or raises an event. Flits completed before the
-drop are read and are correct. A timed-out SEEK flushes and seeks again at
-the next ordered set without counting a resync, and RUN is never entered. The
-register view of both cases is given in the Bongo-TRG integration notes,
-section Deskew range.
+and seeks again. The flag reaches the controller before the read reaches
+the word after the drop, and a flush discards every flit whose eight
+partial sums have not all arrived, so no flit from a misaligned buffer is
+read or raises an event. Flits completed before the drop are read and are
+correct. A timed-out SEEK flushes and seeks again without counting a
+resync, and RUN is never entered. The register view of both cases is given
+in the Bongo-TRG integration notes, section Deskew range.
+
+Ordered-set interval
+--------------------
+
+The deskew marks are all alike, so the deskew needs its ordered sets far
+enough apart. The link must send them at least 14 flits apart (58 lane
+words from mark to mark in one lane) at both speed grades. The first
+deskew at the second ordered set, the deskew range and the table beyond the
+range assume it.
+
+A seek can start between the marks of one ordered set. Its last drop then
+comes a few core cycles after the last lane's mark is written (the crossing,
+the mark register and the one-cycle flush), and its quiet phase of 30 core
+cycles must end before the first mark of the next set shows. The quiet phase
+lasts 26.7 ns at 1.125 GHz and 25.0 ns at 1.2 GHz, about 26.7 and 25 lane
+words. With ``F`` flits between two ordered sets a lane's marks are
+``4F + 2`` lane words apart, and that interval must exceed the skew, the
+quiet phase and about three words for the drop and the crossings. At 24 words of
+skew ``4F + 2 > 24 + 26.7 + 3`` gives ``F >= 13`` at 1.125 GHz, and the
+shorter quiet phase gives the same at 1.2 GHz. The condition of 14 flits
+keeps one flit in hand.
+
+The interval sweep of run 48 ran the RTL with lane 0 late, at four lane
+phases, with the lanes at 1.0 and 1.005 ns and at both grades (Bongo-TRG
+verification, section Deskew sweep):
+
+================ ============= =============================================
+Skew (lane       Interval      Outcome
+words)           (flits)
+================ ============= =============================================
+up to 24         14 to 16      every run deskews at the second ordered set
+24               13            every run deskews at the second ordered set
+24               12            at some phases no deskew
+up to 24         9 to 13       the second ordered set, a later one or none;
+                               no flit read with the lanes apart and no
+                               failed flit in 320 runs
+26               14 to 16      1.125 GHz: the second ordered set, or RUN and
+                               an overflow, by phase; 1.2 GHz: no deskew
+28               14 to 16      no deskew at either grade
+26 (1.2 GHz),    9 to 12       most runs join the lanes one interval apart,
+28                             and every flit read fails
+================ ============= =============================================
+
+Below 14 flits, up to the deskew range, the deskew may not complete, and the
+block then reads no flit and raises no event. With a shorter interval a
+skew beyond the range can join the lanes one interval apart, and every flit
+then fails.
 
 Flit store and read
 ===================
@@ -583,17 +647,34 @@ When the destination loads:
 * a lane node: at once while the lane is not aligned, else with the next
   ordered set's first block.
 
-After a reset of the destination domain the destination loads once more
-from the staging registers, whatever the toggles' levels; the node holds
-staging writes for the few ring cycles this takes. A ring reset returns the
-staging registers to their reset values, and the destination loads those
-values by itself (node 8 at once, a lane node under the same rule as a
-commit). The node is not busy after a ring reset, so a frame in the first
-legal cycle is taken. After every reset the shadows so match the staging
-registers.
+A commit to an idle destination (node 8 reading no flit, a lane that is not
+aligned) stays busy at most three ring cycles. A commit to an aligned lane
+stays busy until the lane's next ordered set (about 130 ns at an interval of
+32 flits).
 
-A commit to an aligned lane stays busy until the lane's next ordered set
-(about 130 ns at an interval of 32 flits).
+A node is also busy while its destination domain is in reset. This hold
+lasts from at most four ring cycles after the destination's reset is
+asserted until the reload after its release is over, at most six ring
+cycles after the release. Meanwhile ``STATUS`` busy reads 1, and staging
+writes and commits are dropped and set ``write_dropped``. After the release
+the destination loads once more from the staging registers, whatever the
+toggles' levels, and a commit taken before the hold is answered by that
+reload.
+
+A ring reset returns the staging registers to their reset values, and the
+destination loads those values by itself. Each node orders the ring reset
+with three ring registers. From the first ring edge that sees the node's
+reset, the destination stops taking commits and reloads. Node 8's core sees
+this through its synchronizer. A lane takes its ring-reset branch, which
+loads constants only, under the same rule as a commit. The staging
+registers take their reset values two ring edges later, and node 8's core
+then loads them, so its shadows keep the old set for about three ring
+cycles after the reset. The loads end one ring edge after the release,
+before a frame can write. Every load therefore sees either the old or the
+new set.
+While its destination is out of reset, the node is not busy after a ring
+reset, so a frame in the first legal cycle is taken. After every reset the
+shadows so match the staging registers.
 
 Resets
 ======
@@ -608,22 +689,29 @@ Reset          Effect
                side restart; both buffer pointers clear; lane ``i`` is not
                ready until it has realigned, and the top flushes and
                deskews again; a flit whose share the lane lost is
-               discarded without an event; its lane shadows reload;
-               symbols during reset are ignored
+               discarded without an event; lane node ``i`` is busy from
+               the reset until the reload after it, and its lane shadows
+               reload; symbols during reset are ignored
 ``core``       all core logic of the lanes and the top restarts; buffer
                pointers clear; ``trig_strobe`` is low from the first
-               core edge after ``core_rst_n`` falls (an event launched
-               before that edge is still valid); node 8's
+               core edge after ``core_rst_n`` falls, and an event
+               launched before that edge is still valid and carries its
+               whole record (the record registers take no reset); node 8
+               is busy from the reset until the reload after it, and its
                shadows reload; the first event after it has ``resync``
 ``ring``       every node's staging registers take their reset values and
-               the shadows load them, so patterns are disabled and lane
+               the shadows load them, in the order of section
+               `Configuration ring`_, so patterns are disabled and lane
                options are at reset values; frames during reset are ignored
 ============== ==============================================================
 
 A lane reset in mid-traffic costs a realignment and a new deskew, never a
-wrong flit. The partitions and the top may leave the core reset one cycle
-apart. Every core-side interface between them is a flag or strobe that is
-idle in reset, so the order does not matter.
+wrong flit. The partition's ``synd_valid`` and its sums load from the same
+registers of the flit's last word, so a lane reset at any core edge lets a
+complete flit's sums out together with ``synd_valid``, or neither, never one
+without the other. The partitions and the top may leave the core reset one
+cycle apart. Every core-side interface between them is a flag or strobe
+that is idle in reset, so the order does not matter.
 
 Speed grades
 ============
@@ -657,10 +745,13 @@ Item                             1.125 GHz          1.2 GHz            Limit or 
 ================================ ================== ================== ===================
 Lane part of the latency, 10     11.31 core cycles  12.06 core cycles  lane clock at
 lane cycles                                                            1.005 ns
-Worst-case latency               32.31, 33 counted  33.06, 34 counted  34 core cycles
+Worst-case latency in steady     32.31, 33 counted  33.06, 34 counted  34 core cycles
+traffic
+Worst-case latency, first flit   32.91, 33 counted  33.44, 34 counted  34 core cycles
+of a deskew
 Straddling header counted from   33.83, 34 counted  34.88, 35 counted  none, comparison
 the flit where it starts                                               only
-Usable deskew skew               24.07 words        24.40 words        lane clock at
+Usable deskew skew               24.96 words        25.23 words        lane clock at
                                                                        1.0 ns, 300 ps
                                                                        crossings
 Deskew range                     24 words           24 words           ``EB_DEPTH - 8``
@@ -682,23 +773,28 @@ Core port registers from the     44.4 ps            41.7 ps            5% of the
 mean clock arrival
 ================================ ================== ================== ===================
 
-Latency. The lane part of the latency is 10 lane cycles (Clocking, latency
-and power, section Latency). With the lane clock at the slow end of spread
-spectrum (1.005 ns) they take 11.31 core cycles at 1.125 GHz and 12.06 at
-1.2 GHz. The worst case is a trigger in word 3 with the full wait for the
-first core edge and a lost synchronizer edge. It adds 21 core cycles to the
-lane part, which gives 32.31 cycles at 1.125 GHz and 33.06 at 1.2 GHz, 33
-and 34 as the testbench counts them (section `Latency`_). At 1.2 GHz the
-worst case is at the limit. No stage may be added anywhere from the pointer
-synchronizers to the event register, and none in the lane part either,
-where one stage costs 1.21 core cycles. The testbench never loses a
-synchronizer edge, so it would not show one stage too many: its worst
-simulated case at 1.2 GHz is 32.06 cycles, 33 as counted.
+Latency. The lane part of the latency is 10 lane cycles in steady traffic
+(Clocking, latency and power, section Latency). With the lane clock at the
+slow end of spread spectrum (1.005 ns) they take 11.31 core cycles at
+1.125 GHz and 12.06 at 1.2 GHz. A trigger in word 3 with the full wait for
+the first core edge and a lost synchronizer edge adds 21 core cycles, which
+gives 32.31 cycles at 1.125 GHz and 33.06 at 1.2 GHz. The first flit of a
+deskew is read one cycle later, because its word 0 waits for the mode
+register. Counted from the write of its word 0, 7 lane cycles (7.91 and
+8.44 core cycles), the same trigger takes 25 core cycles more, 32.91 at
+1.125 GHz and 33.44 at 1.2 GHz. This is the worst case, 33 and 34 as the
+testbench counts them (section `Latency`_). At 1.2 GHz the worst case is at
+the limit. No stage may be added anywhere from the pointer synchronizers to
+the event register, and none in the lane part either, where one stage costs
+1.21 core cycles. The testbench never loses a synchronizer edge, so it would
+not show one stage too many: its worst simulated case at 1.2 GHz is 32.44
+cycles, 33 as counted.
 
 Deskew. Section `Deskew range`_ derives the range at both grades with the
 pointer crossings at their 300 ps bounds. The range stays at 24 words, and
-the window of 30 core cycles is sized for 1.2 GHz. Beyond the range the
-outcome differs between the grades.
+the window of 30 core cycles is sized for 1.2 GHz. Ordered sets must be at
+least 14 flits apart at both grades (section `Ordered-set interval`_).
+Beyond the range the outcome differs between the grades.
 
 Throughput. Each read gives 64 flit bytes, so a flit takes four core cycles
 at both grades (section `Normal operation`_). That is 512 bits a core

@@ -42,9 +42,12 @@ The design files of both grades list the same twelve runs. At 1.2 GHz
 ``make vectors`` writes with ``model/gen_vectors.py --grade 1200``. The
 other seven read ``tests/cases`` at both grades, because their cases do not
 depend on the core period. ``pattern_rewrite``'s core leaves reset at
-360 ns at 1.125 GHz and at 404 ns at 1.2 GHz, so that at both grades the
-flush after a wrong first seek ends as the first ordered set arrives and
-the run then misses its first hits; its traffic keeps its times. A
+405 ns at 1.125 GHz and at 407 ns at 1.2 GHz, so that at both grades the
+quiet phase of a sound seek ends two core cycles (three at 1.2 GHz) before
+the first mark of the first ordered set shows. A stale mark after the
+release, as mutant 8 of the partition shows (section Known gaps), then
+costs that set, and the run misses its first hits; its traffic keeps its
+times. A
 case that changes the core clock ends at its grade's period, and the list of
 runs stops on a case whose last core period action gives another period
 than the design's.
@@ -62,17 +65,20 @@ back both (Bongo-TRG integration notes, section Views).
 of both 1.2 GHz configurations (``signoff run --only lock,design,bench``),
 then, at ``GRADE=1200``, the early checks of both levels (``signoff run
 --early`` on the placed partition and on the synthesized top), the testbench
-self-test and the partition testbench. Coverage, mutants and the other
-self-tests of CI run at 1.125 GHz only. The 1.2 GHz part (``make ci-1200``)
-took 8.5 minutes on four threads in the development build, with other runs
-sharing the machine.
+self-test, the partition testbench, and the deskew testbench runs with their
+self-test (section `Deskew testbench runs`_). Coverage, mutants and the
+other self-tests of CI run at 1.125 GHz only. Without the deskew testbench
+runs, which take about 45 s at this grade, the 1.2 GHz part (``make
+ci-1200``) took 8.5 minutes on four threads in the development build, with
+other runs sharing the machine.
 
 Vectors
 =======
 
 ``make vectors`` runs the model and writes one folder per run under
 ``tests/cases/``, and the 1.2 GHz cases of ``workload``, ``peak``,
-``reset_lane`` and ``recovery`` under ``tests/cases/grade_1200/`` (generated
+``reset_lane``, ``recovery`` and ``pattern_rewrite`` under
+``tests/cases/grade_1200/`` (generated
 files, committed with their generator). A second call writes the same
 bytes. Every file starts with a comment line that names
 the generator (``//`` in the hex files, ``#`` in the others), with
@@ -208,9 +214,9 @@ Unless a run says otherwise, the lanes run at 1 ns with an ordered set after
 every 32 flits. The background traffic is random TLPs of four DWs or more that
 hit no enabled pattern, so every trigger comes from a TLP or DLLP placed on
 purpose and no background word holds more than four headers. Every run ends
-within 2.3 us of simulated time, except ``sequence`` (3.7 us) and ``recovery``
-(9.9 us, 8.9 us at 1.2 GHz). The testbench samples ``ring_out`` at every ring
-edge after the power-on release. From the second ring edge of a later ring
+within 2.3 us of simulated time, except ``reset_core`` (3.1 us), ``sequence``
+(3.7 us) and ``recovery`` (7.9 us, 8.9 us at 1.2 GHz). The testbench samples
+``ring_out`` at every ring edge after the power-on release. From the second ring edge of a later ring
 reset on, ``ring_out_frame`` must be low, because every node enters reset when
 ``ring_rst_n`` falls (Bongo-TRG specification, section Resets). The testbench
 prints ``BENCH PASS`` or ``BENCH FAIL`` last, and has a watchdog.
@@ -252,9 +258,17 @@ prints ``BENCH PASS`` or ``BENCH FAIL`` last, and has a watchdog.
    therefore allows one restart more after each lane reset.
 ``reset_core``
    A failed flit and a second commit (request toggle back at its reset
-   level), then a 40 ns core reset in mid-traffic. The counters read 0 from
-   the first ring cycle after the release, the first event has ``resync``,
-   and both patterns of the staging registers match again.
+   level), then a 360 ns core reset in mid-traffic, and after a third
+   commit the same core reset again. Inside each reset ``STATUS`` of
+   node 8 reads 0x01 (busy), a write of 0x33 to ``0x05`` is
+   dropped and the register still reads 0x00, ``STATUS`` reads 0x03, and
+   after ``write_dropped`` is cleared a commit is dropped and sets it again.
+   After the release and the reload ``STATUS`` reads 0x02 (busy clear,
+   ``write_dropped`` still set) and 0x00 once it is cleared. The counters
+   read 0 from the first ring cycle after the release, the first event has
+   ``resync``, and both patterns of the staging registers match again.
+   Release 2.1's RTL fails the run after the even number of commits
+   (``STATUS`` reads 0x00 where 0x01 is expected).
 ``reset_ring``
    Second commits of node 8 and lane 2, then a 40 ns ring reset in
    mid-traffic, which falls while a read frame passes the last two ring
@@ -267,13 +281,16 @@ prints ``BENCH PASS`` or ``BENCH FAIL`` last, and has a watchdog.
    once and no flit fails. The first ordered set comes late (at 96 ns), so
    that lane 0 reads ``STATUS`` 0 (not aligned) and ``LANE_ID`` 0 before it.
 ``pattern_rewrite``
-   A commit of node 8 while the core is in reset, before the link is up,
-   with writes after it. A write to an unused address (``0x39``) while node 8
-   is busy is ignored and leaves ``write_dropped`` clear. Then two patterns
-   are rewritten byte by byte in mid-traffic and committed, and lane 2 is
-   committed while aligned. Checked are ``busy`` and ``write_dropped``, the
-   dropped writes, the old pattern set up to the load and the new one after
-   it, and lane 2 busy until its next ordered set.
+   A commit of node 8 just before a core reset that lasts until the lanes
+   are aligned, answered by the reload after it. Inside the reset a write
+   to an unused address (``0x39``) is ignored and leaves ``write_dropped``
+   clear, and pattern writes and a commit are dropped and set it. Then two
+   patterns are rewritten byte by byte in mid-traffic and committed, and
+   lane 2 is committed while aligned. Checked are ``busy`` and
+   ``write_dropped``, the dropped writes, the old pattern set up to the load
+   and the new one after it, and lane 2 busy until its next ordered set.
+   The first section has one commit before the reset, so release 2.1's RTL
+   passes it too; ``reset_core`` tells the two apart.
 ``headers``
    Five and six headers in one word (the first of six starting in the word or
    flit before, or six starts of which the sixth belongs to the next word),
@@ -322,33 +339,33 @@ prints ``BENCH PASS`` or ``BENCH FAIL`` last, and has a watchdog.
    from 60 ns before the slow spell to 150 ns after it fires, and every third
    flit from 100 ns before the timeout to 150 ns after it, so a flit that is
    read although the flush should have dropped it shows as an unexpected
-   event. Checked are the events, ``LANE_READY`` (0xFF), lane 4's ``STATUS``
-   and ``LANE_CTRL`` and the resync counter (3). Then lane 2 is reset and
+   event. Checked are the events, ``LANE_READY`` (0xFF), and lane 4's
+   ``STATUS`` and ``LANE_CTRL``. Then lane 2 is reset and
    takes 402 extra symbols while it hunts, so that it locks again 25 words
    behind lane 6, one word beyond the range, with the marks written 25.5 ns
    apart (25.625 ns with the lanes at 1.005 ns). Ordered sets come only where
-   placed, and the five seeks that follow land where the deskew sweep of the
-   grade gives a fixed outcome. One word beyond the range each grade gives
-   only one failing outcome:
+   placed, and the seeks that follow land where the deskew sweep of the
+   grade gives a fixed outcome:
 
-   ========= ========= ================================= ====================
-   Grade     Outcome   Last mark after a core edge       Resync counter
-   ========= ========= ================================= ====================
-   1.125 GHz overflow  394, 580, 321, 507 and 248 ps,    5, 6, 7, 8, 9
-                       each 236 ps or more inside the
-                       span of 2 to 816 ps that
-                       overflows
-   1.2 GHz   timeout   279 to 311 ps, each 277 ps or     4 at every set
-                       more inside the span of 2 to
-                       615 ps that times out
-   ========= ========= ================================= ====================
+   ========= ==== =========================== ============================= ===========
+   Grade     Sets Outcome                     Last mark after a core edge   Resync
+                                                                            counter
+   ========= ==== =========================== ============================= ===========
+   1.125 GHz 2    the first seek enters RUN   any, no phase gives another   4 at both
+                  and holds it, and the       outcome                       sets
+                  second set passes in RUN
+   1.2 GHz   5    every seek times out        279 to 311 ps, each 277 ps or 4 at every
+                                              more inside the span of 2 to  set
+                                              622 ps that times out
+   ========= ==== =========================== ============================= ===========
 
    100 ns after each set the ring reads the resync counter, ``STATUS`` of
-   node 8 (0x00) and ``LANE_READY`` (0xFF). At 1.2 GHz the counter stays at
-   4, the count of lane 2's reset, since no seek enters RUN. The only events
-   allowed are an optional resync event after each overflowing set, so a
-   flit read from a misaligned buffer fails the run. The run has no latency
-   references.
+   node 8 (0x04, ``running``, at 1.125 GHz, 0x00 at 1.2 GHz) and
+   ``LANE_READY`` (0xFF). The counter stays at 4, one for each of the three
+   disturbances and one for lane 2's reset, since no seek leaves RUN at
+   1.125 GHz and none enters it at 1.2 GHz. The only event allowed is the resync event of the deskew at
+   1.125 GHz, so a flit read from a misaligned buffer fails the run. The run
+   has no latency references.
 
 Latency figures
 ---------------
@@ -382,7 +399,9 @@ testbench (run 38). The largest ``latency_cycles`` is 31 at 1.125 GHz. At
 1.2 GHz ``workload`` prints 32, and ``reset_lane`` prints the largest, 33.
 ``peak`` gives 4.000 cycles a flit at both grades. The limits, 34 cycles and
 4.0 cycles a flit, are the same at both grades (Bongo-TRG specification,
-section Speed grades).
+section Speed grades). On the current RTL all twelve runs pass at both
+grades (``make bench`` and ``make bench GRADE=1200``); the release's
+figures are those of its sign-off run, run 49.
 
 The review cases of the descrambler plan (Design review) are covered as
 follows.
@@ -397,9 +416,11 @@ S2     ``reset_lane``,         lane 7 reset with lane 0 ten words ahead; every
 S3     ``fec_crc``,            replay after each failed flit; flits that
        ``reset_lane``          continue a TLP after the deskew of lane 5
 S4     ``headers``             several hits in one word, in and out of order
-S5     ``reset_core``,         core reset after two commits; ring reset after
-       ``reset_ring``          two commits of node 8 and lane 2
-S6     ``pattern_rewrite``     commit before link-up, writes and commits while
+S5     ``reset_core``,         core resets after two and after three commits,
+       ``reset_ring``          with ring accesses to node 8 inside them; ring
+                               reset after two commits of node 8 and lane 2
+S6     ``pattern_rewrite``     commit before a core reset, writes and commits
+                               dropped inside it, writes and commits while
                                busy, commit to an aligned lane
 ====== ======================= ==================================================
 
@@ -461,13 +482,15 @@ checks must fail. Sign-off does not count an extra bench at a release
 (``signoff help function``), so a release run judges the partition's
 mutants on the top-level runs alone (section Known gaps).
 
-At 1.2 GHz the testbench found a fault of the partition (Bongo-TRG design
-review, row G6). A lane reset that landed on the core edge at which the
-partition takes a flit's last word changed ``synd_s0``, ``synd_s1`` and
-``crc_rem`` without ``synd_valid``, against the ``hold`` rule above. At
-1.125 GHz the run's lane reset never met that edge. The update of the sums'
-registers in ``lane_accum`` now also needs ``rst_n``, and the testbench then
-passes at both grades.
+The ``hold`` rule covers a lane reset that lands on the core edge at which
+the partition takes a flit's last word (Bongo-TRG design review, row G6).
+``synd_valid`` and the sums' registers in ``lane_accum`` both load from the
+registers of the flit's last word and from nothing else, so at any edge the
+reset lets both through or neither. The run meets that edge at 1.2 GHz
+only; it passes at both grades on the current RTL. Zero-delay simulation
+cannot show a reset that reaches two registers at different edges, so
+``make check-reset-paths`` holds the structure instead (section `Reset and
+load paths`_).
 
 Testbench self-test
 ===================
@@ -512,8 +535,8 @@ The ``window`` fault changes only a seek whose last mark shows in the cycle
 after the window. At 1.2 GHz each seek of ``recovery`` one word beyond the
 range is such a seek, and with the fault every other run passes, so only
 that part of ``recovery`` catches it. At 1.125 GHz the marks of those seeks
-are 25.5 ns apart and the window of 30 cycles lasts 26.7 ns, so every such
-seek enters RUN and overflows with or without the fault. No run at
+are 25.5 ns apart and the window of 30 cycles lasts 26.7 ns, so the first
+of them enters RUN and holds it with or without the fault. No run at
 1.125 GHz has a seek that the fault changes, and the fault is planted at
 1.2 GHz only. To catch it at 1.125 GHz a seek would have to be 2.5 to 3
 words beyond the range (section Known gaps).
@@ -523,6 +546,69 @@ grade's cases, and the list must stop at a case whose last core period
 action gives another period than the design's. Both self-tests are part of
 ``make ci`` at 1.125 GHz, and the testbench self-test at 1.2 GHz too
 (section Speed grades).
+
+Deskew testbench runs
+=====================
+
+``make bench-deskew`` runs the top-level testbench outside sign-off on the
+cases that ``model/deskew_cases.py`` writes into
+``tests/cases/deskew_interval`` (``make deskew-vectors``; one set serves
+both grades), at the core period of the grade's design file (``GRADE``).
+Sign-off takes at most twelve bench runs, and the twelve above fill them, so
+these runs stand apart. ``make ci`` runs them and their self-test at both
+grades.
+
+========================= ===================================================
+Runs                      Stimulus and rule
+========================= ===================================================
+14 interval runs,         one lane late by 6 to 24 words and an ordered set
+``os<F>_lane<k>_<W>w``    after a fixed number of flits, 14 to 62, with two
+                          runs at 14 flits and 24 words; the first deskew
+                          must come at the second ordered set after the
+                          reset, and every flit from then on must raise its
+                          event
+``first_flit_latency``,   lanes at 1.005 ns, skews up to 20 words, an ordered
+at its own lane phase     set after 14 to 40 flits at random, every DLLP
+and at 500 ps             fires, and five lane resets in mid-traffic, each
+                          followed by a new deskew; every trigger, the first
+                          flit of each deskew included, must come within 33
+                          core cycles
+``short_os10_lane0_18w``, ordered sets after 10 and 8 flits, below the
+``short_os8_lane0_12w``   interval that the link must keep, with lane 0 18
+                          and 12 words late; every event of the model is
+                          optional, and any other event fails the run, a
+                          failed flit's among them, as does a ``CNT_FAIL``
+                          or ``CNT_RESYNC`` other than 0 at the end
+========================= ===================================================
+
+The bound of 33 cycles is the limit of 34 less the lost synchronizer edge,
+which the derivation counts and simulation never shows (Clocking, latency
+and power, section Latency). The testbench finds the first flit of each
+deskew by the ``resync`` flag of its word-0 event, prints one ``NOTE`` per
+deskew and the figures ``latency_cycles_deskew_word0``,
+``latency_cycles_deskew_first`` and ``latency_cycles_steady`` when the
+case's ``run.txt`` has a ``deskew_latency`` line. Every case but the short
+ones has it, and ``make bench-deskew`` fails a run of such a case that does
+not print them. Every run passes at both grades on the current RTL, and the
+short runs read no flit. The figures over ten lane phases are in Clocking,
+latency and power, section Measured figures. ``make bench-deskew`` took 17 s
+at 1.125 GHz and 22 s at 1.2 GHz in the development build.
+
+``make bench-deskew-selftest`` builds the RTL with ``flit_ctrl.sv`` of
+release 2.1 (commit 77ea1e6, taken from git) and the deskew monitor beside
+the testbench, which counts the seeks that time out, and each run of the
+grade's list must fail for its reason. Eight interval runs at each grade
+fail on their events, because that deskew comes late or never,
+``first_flit_latency`` fails at 1.2 GHz on a first flit at 34 cycles, and
+``short_os8_lane0_12w`` fails at both grades on a failed flit's event,
+because release 2.1 joins its lanes one interval apart. Release 2.1's first
+flits stay within 33 cycles at 1.125 GHz (up to 32.90), so
+``first_flit_latency`` is not listed there. A copy of ``first_flit_latency``
+without its ``latency_ref`` lines must fail for the missing reference, and
+one without its ``deskew_latency`` line for the missing figures. The
+self-test took 14 s at 1.125 GHz and 22 s at 1.2 GHz.
+
+What these runs do not show is listed in section `Known gaps`_.
 
 Elastic buffer unit test
 ========================
@@ -567,64 +653,82 @@ compiled only into the sweep) judges each deskew as deskewed, timed out or
 overflowed, counts reads from a misaligned buffer, and prints one line per
 deskew, which the driver (``scripts/deskew_sweep.py``) reads. A run whose
 lines cannot be read fails the target; a timeout or an overflow is a result.
-``make deskew-sweep-selftest`` makes the driver fail on a log with a
-condition's lines removed, with a garbled verdict, cut before its end and
-without vectors, on cases whose grade line gives another core period than
-the design's, on cases without a grade line and on a phase count that puts
-two offsets at one phase, and counts misaligned reads with lane 6's overflow
+The controller drops the marks that a seek sees in its quiet phase with a
+one-cycle flush, and the monitor ends such a seek as interrupted, with the
+exit ``other``. The driver skips it, as it skips a retry after a missed
+mark, and judges the next seek; a condition whose every seek ended there
+cannot be read. ``make deskew-sweep-selftest`` makes the driver fail on a
+log with a condition's lines removed, with a garbled verdict, cut before its
+end, with every seek of one condition ended in the quiet phase and without
+vectors, on cases whose grade line gives another core period than the
+design's, on cases without a grade line and on a phase count that puts two
+offsets at one phase, and counts misaligned reads with lane 6's overflow
 flag held low. ``make deskew-trace`` runs one case with a trace of every core
 and lane edge (``tb/deskew_trace.sv``) at the sweep's grade.
 
-Run 38 swept the sources of release 2.0, with the window of 30 core cycles,
-at both grades:
+Run 48 swept the current RTL, with the window and the quiet phase of 30 core
+cycles, at both grades:
 
-=========================== ========================= =========================
-Figure                      1.125 GHz                 1.2 GHz
-=========================== ========================= =========================
-Runs                        1,500 at 15 phases        2,100 at 21 phases
-Every case deskews up to    24.25 words               24.5 words (layout lead6
-                                                      25.25)
-First overflow              24.5 words                none up to 28 words
-First timeout               26.5 words                24.75 words
-Every seek times out from   27.75 words               26.5 words
-Misaligned reads            none                      none
-Time, six jobs              14 minutes                19 minutes
-=========================== ========================= =========================
+=========================== ======================== ========================
+Figure                      1.125 GHz                1.2 GHz
+=========================== ======================== ========================
+Runs                        1,500 at 15 phases       2,100 at 21 phases
+Every case deskews up to    25.25 words (layout      24.5 words (layout lead6
+                            lead1 25.5)              25.25)
+First overflow              25.5 words               none up to 28 words
+First timeout               26.5 words               24.75 words
+Every seek times out from   27.75 words              26.5 words
+Misaligned reads            none                     none
+=========================== ======================== ========================
 
 Every run was read. The outcomes by skew are tabled in the Bongo-TRG
-specification, section Deskew range. The range of 24 words holds at both
-grades at every phase that the sweep reaches.
+specification, section Deskew range. The range of 24 words holds at
+both grades at every phase that the sweep reaches.
 
 The runs at the edge of the range, ``workload`` and ``recovery``, take the
 layout lead6 with the latest lane exactly 24 words behind, and each grade's
 worst phase from its sweep:
 
-* 1.125 GHz, lanes at 1.0 ns: lead6 first overflows at 24.5 words, at three
-  of the 15 phases. Each run takes a phase at which the same run 24.5 words
-  wide overflows: ``workload`` 533.3 ps and ``recovery`` 118.5 ps, as in
-  release 1.2.
+* 1.125 GHz, lanes at 1.0 ns: lead6 deskews up to 25.25 words at all 15
+  phases and first overflows at 25.5 words, at three or four of them for
+  each kind of deskew. ``workload``'s 533.3 ps is among the phases of the
+  deskew after reset, and ``recovery``'s 118.5 ps among those after the lane
+  reset and after the slow spell, so each run takes a phase at which its
+  layout overflows first, 1.5 words beyond its own skew (section Known
+  gaps).
 * 1.2 GHz, lanes at 1.005 ns: no case overflows, and lead6 deskews up to
-  25.25 words at every phase, so a quarter word more does not tell one phase
-  from another. Each run takes the phase at which its deskews leave the least
-  time before the last mark would show in the cycle after the window, about
-  1.13 ns: ``workload`` 0.0 ps and ``recovery`` 714.3 ps (its deskew after
-  the lane reset).
+  25.25 words at all 21 phases, so a quarter word more does not tell one
+  phase from another. Each run takes the phase at which its deskews leave
+  the least time before the last mark would show in the cycle after the
+  window, about 1.13 ns: ``workload`` 0.0 ps and ``recovery`` 714.3 ps (its
+  deskew after the lane reset).
 
 One word beyond the range, with the latest lane's clock 0.5 ns behind the
-leading lane's as in layout lead1, the sweep gives one failing outcome at
-each grade, by where the last mark is written after a core edge. At
-1.125 GHz the window (26.7 ns) outlasts the 25.5 ns between the marks, every
-seek enters RUN, and the leading lane overflows where the last mark is
-written 2 to 816 ps after a core edge; from 871 to 875 ps RUN holds without
-overflow. At 1.2 GHz the window (25.0 ns) ends first: a seek times out
-where the last mark is written 2 to 615 ps after a core edge, and enters RUN
-without overflow from 634 to 832 ps. ``recovery`` places its five seeks
-beyond the range well inside these spans (section Runs).
+leading lane's as in layout lead1, each grade gives one outcome by where the
+last mark is written after a core edge. At 1.125 GHz the window (26.7 ns)
+outlasts the 25.5 ns between the marks, and the first read comes early
+enough that the leading lane does not overflow, so every seek enters RUN and
+holds it. At 1.2 GHz the window (25.0 ns) ends first, and a seek times out where
+the last mark is written 2 to 622 ps after a core edge, and enters RUN
+without overflow from 630 to 832 ps. These spans come from the sweep's case
+lead1 at 25 words at 45 lane phases at 1.125 GHz and 63 at 1.2 GHz (run 48),
+and ``recovery`` places its seeks beyond the range inside them (section
+Runs).
 
-Release 1.1's and release 1.2's sweeps, with windows of 29 and 28 cycles at
-1.125 GHz, are in run record 30. The sweep runs the RTL only, in which the
-pointer crossings take no time, with two lane layouts whose lanes keep fixed
-phases against each other.
+The sweep runs the RTL only, in which the pointer crossings take no time,
+with two lane layouts whose lanes keep fixed phases against each other and
+ordered sets 32 flits apart.
+
+Run 48 also swept the interval between ordered sets, which the
+specification's condition of 14 flits rests on (Bongo-TRG specification,
+section Ordered-set interval). Its 768 runs took the testbench and the
+deskew monitor on cases made with the deskew testbench's model, with lane 0 late
+by 6, 12, 18, 24, 26 and 28 words, 9 to 16 flits between ordered sets,
+lanes at 1.0 and 1.005 ns, lane phases of 0, 250, 500 and 750 ps, and both
+grades. Each run is judged by the ordered set of its first deskew (the
+second, a later one, or none within about 12 sets) and by its failed flits
+and misaligned reads. The cases and the script that drives them stay
+outside the project, so the sweep is not a make target.
 
 Four-state run after reset
 ==========================
@@ -675,6 +779,56 @@ are ignored. A lost reset of the sequencer state or the deskew mode would not
 show, since both recover from X by themselves. Gate-level four-state runs, X
 on lane inputs after the release and partitions leaving reset at different
 times were not run.
+
+Reset and load paths
+====================
+
+A reset falls asynchronously, so where several registers must agree at a
+reset, zero-delay simulation cannot show one of them seeing it an edge
+before the others. ``make check-reset-paths`` reads both synthesized
+netlists (``trg_lane`` and ``bongo_trg``) and holds 14 rules of
+``constraints/reset_paths.txt`` against them. Each rule names endpoint pins,
+traces their combinational fan-in through every cell but registers (with
+the pin directions of the cells' Liberty files), and lists the sources
+that must, or must not, be found, each with its reason from the
+specification:
+
+================= ========= ==================================================
+Group             Rules     What must hold
+================= ========= ==================================================
+partition sums    2         ``synd_valid`` and the output registers' clock
+                            gate load from ``term_valid_q`` and
+                            ``term_last_q`` alone, with no reset synchronizer
+                            or reset port in either cone
+event bus         2         no ``trig_event`` bit has the core reset in its
+                            cone, and ``trig_strobe`` has it
+node 8 ring reset 7         ``stop_q`` is fed by the node's reset
+                            synchronizer alone, ``clear_q`` by ``stop_q``,
+                            ``down_q`` by ``clear_q`` and the reset; the
+                            staging registers clear from ``clear_q`` and the
+                            reset reaches none of them directly; the stop and
+                            down bits of the crossing into the core come from
+                            ``stop_q`` and ``down_q``; every path from the
+                            reset to the shadows' load passes ``stop_q`` or
+                            ``down_q``
+lane node ring    3         the lane node's ``stop_q`` is fed by its reset
+reset                       synchronizer alone, the lane's ring-reset level
+                            comes from ``stop_q``, and every path from the
+                            reset to the lane's shadow passes the stop, clear
+                            or down register
+================= ========= ==================================================
+
+The check prints one line per rule, with the path found on a failure, and
+fails on a failed rule, on an endpoint that matches nothing, on a netlist
+line it cannot read and on a missing file. On the current netlists all 14
+rules pass. On release 2.1's netlists 8 rules fail and 5 find no endpoint.
+``make check-reset-paths-selftest`` reads hand-written
+netlists in ``tests/cases/reset_paths``, each with one planted fault (the
+core reset into the partition's gate enable, the ring reset into a lane's
+shadow, into node 8's staging gates, into the stop bit of node 8's
+crossing, and into an event bit), a truncated netlist and a missing file,
+and each must fail with the lines that ``cases.txt`` gives. Both targets are
+part of ``make ci`` and ``make signoff``.
 
 Power recovery
 ==============
@@ -728,16 +882,18 @@ coverage and mutants) at commit 95c6d28, with the same draw as in run 22
 does not count the partition testbench, and on the top-level runs alone the
 partition catches 27 of 30 and 18 of 20, as the same run reports: its
 ``stat_overflow``, the sums between strobes and the lock flag stuck at 1 are
-caught there alone. These survivors remain. By reasoning over the RTL, none
-of them changes an output for any input sequence, so no testbench can catch
-them, and sign-off's proof left each of them undecided:
+caught there alone. These survivors remain. By reasoning over release
+2.1's RTL, none of them changes an output for any input sequence, so no
+testbench can catch them, and sign-off's proof left each of them undecided:
 
 * Top control, ``sums_lost`` stuck at 0 where a waiting flit is dropped: the
-  restart mark of a flit that is dropped for lost sums is not passed on. A
-  lane's ``synd_valid`` and ``stat_ready`` are cleared by the same
-  synchronized reset at the same core edge, so the top starts its flush in
-  the cycle in which a lost share could first show, and the deskew after the
-  flush marks its own first flit again.
+  restart mark of a flit that is dropped for lost sums is not passed on. In
+  release 2.1's RTL a lane's ``synd_valid`` and ``stat_ready`` were cleared
+  by the same synchronized reset at the same core edge, so the top started
+  its flush in the cycle in which a lost share could first show, and the
+  deskew after the flush marked its own first flit again. In the current
+  RTL ``synd_valid`` takes no reset of its own, and whether a run catches
+  this mutant now is not known.
 * Partition, bit 0 of the aligner's offset reset value: the offset is loaded
   at every lock, and blocks are taken only once locked, so the reset value
   never reaches a written block.
@@ -749,38 +905,44 @@ them, and sign-off's proof left each of them undecided:
   across the release in ``sequence`` would show a node that parses from its
   release on (fault ``armed`` of the self-test).
 
-At 1.2 GHz one more partition mutant survived in release 2.0 (run 40,
-``trg_lane_1200``): mutant 8, the slot compare of ``mark_stay`` in
-``rtl/lane_eb.sv`` line 182 stuck at 1, which changes the mark that an
-unread slot shows. At 1.125 GHz ``pattern_rewrite`` catches it; at 1.2 GHz
-that run kept its 1.125 GHz cases and its reads fell at other core edges.
-Release 2.1 gives ``pattern_rewrite`` a grade case (section Speed grades),
-and the partition's mutant check at 1.2 GHz catches mutant 8 with it: 29 of
-30 and 19 of 20, as at 1.125 GHz (``signoff run --only mutants,coverage``
-on commit 91c2bce with the new case, and in run 45). Two weaknesses of
-that kill are known. It rests on sign-off's mutant runs starting every
-register at all ones, so that unwritten slots hold a mark after the
-release; from zero or random starts the mutant passes ``pattern_rewrite``
-at both grades, and no run makes a stale mark from data after the release.
-And the release time is narrow: releases from 402 to 405 ns caught it at
-every lane phase tried (0 to 800 ps), 400, 401 and 408 ns did not, so a
-change of the skews, the flush or the reset timing can lose the kill while
-every run still passes. A run that reads a slot's mark while the slot is
-held would be the better test; it is not written.
+The release's mutant figures on the current RTL are those of its sign-off
+run, run 49. In sign-off's mutant draw on the current RTL three mutants
+survived, and no own test of the project has been shown to catch them:
 
-Release 1.1's specification gave a deskew range of 25 words at every clock
-phase, and a trial of ``recovery`` 25 words wide overflowed. The deskew sweep
-then measured 24.25 words at every phase, and release 1.2 corrects the range
-to 24 words and the window to 28 core cycles (run record 30). The window is
-now 30 core cycles at both speed grades (Bongo-TRG specification, section
-Deskew range), and the figures of this paragraph are release 1.2's. ``recovery``
-and ``workload`` now run at the edge of the range at the sweep's worst
-phases, and ``recovery`` one word beyond it. The sweep covers two lane
-layouts only, and the beyond-range part of ``recovery`` rests on phases
-that everything earlier in the run fixes; an upstream change that moves them
-fails the resync reads rather than passing. On release 1.1's RTL the new
-``recovery`` fails at its beyond-range part (every seek enters RUN and
-overflows, the resync counter reads 5 where 4 is expected).
+* Partition, ``lane_cfg.sv``, the ``!ring_rst_n`` that feeds ``stop_q``
+  inverted. The partition testbench drives no ring frame, so no partition
+  run can see the ring node.
+* Top, ``flit_ctrl.sv``, ``dropping_q`` stuck at 0. The flush after a drop
+  in the quiet phase then waits for the drain, and no sign-off run has such
+  a drop whose drain matters.
+* Top, ``trig_seq.sv``, ``map_valid_q`` stuck at 1.
+
+Mutant 8 of the partition, the slot compare of ``mark_stay`` in
+``rtl/lane_eb.sv`` stuck at 1, changes the mark that an unread slot shows.
+Only ``pattern_rewrite`` catches it, at both grades, each on its own case
+(section Speed grades). With the mutant every lane shows the mark of an
+unwritten entry just after the core release, the seek drops it in its quiet
+phase, and the run loses the first ordered set and misses its first hits.
+Two weaknesses of that kill are known. It rests on the start values of the
+buffer entries. From sign-off's all-ones start and from a random start the
+mutant fails the run, from all zeros it passes, and no run makes a stale
+mark from data after the release. And the release time is narrow. A sound
+seek's quiet phase ends only two core cycles (three at 1.2 GHz) before the
+first mark of the first set shows. Releases from 402 to 409 ns at
+1.125 GHz and from 403 to 411 ns at 1.2 GHz keep the kill at every lane
+phase tried (0 to 800 ps), and the cases take 405 and 407 ns. A change of
+two cycles in the mark or flush path fails the run outright. A run that
+reads a slot's mark while the slot is held would be the better test; it is
+not written.
+
+The sweep covers two lane layouts only. At 1.2 GHz the beyond-range part of
+``recovery`` rests on phases that everything earlier in the run fixes; an
+upstream change that moves them fails the resync reads rather than passing.
+At 1.125 GHz lead6 first overflows at 25.5 words, so ``workload`` and
+``recovery``, 24 words wide at that layout's worst phases, stand 1.5 words
+inside the first overflow, and a fault that delays the first read of a
+deskew by one core cycle would not fail them. ``workload``'s cases are
+locked, and ``recovery`` keeps the same phase.
 
 Release 1.2 claimed its 24 words from RTL runs, in which a pointer crossing
 takes no time. On its layout each crossing's delay has now been counted
@@ -803,31 +965,70 @@ words (23.07 at 1.0 ns). Its 24 words therefore rested on the layout and
 not on a bound that sign-off judged. Both crossings now have a bound of
 300 ps (Clocking, latency and power, section Crossings).
 
-The derived worst-case latency, 33 core cycles at 1.125 GHz and 34 at
-1.2 GHz with the lanes at 1.005 ns, includes a lost synchronizer edge,
-which simulation never produces, so the runs measure at most 32 and 33. At
-1.2 GHz the derived case is at the limit, and one stage more would not
-show in the runs (Clocking, latency and power, section Latency). An ordered set between the two flits of a straddling header is
-covered by the model's unit test only, and moves only the
-``latency_cycles_header_start`` figure.
+The derived worst-case latency, a trigger in word 3 of a deskew's first
+flit with the lanes at 1.005 ns, is 33 core cycles at 1.125 GHz and 34 at
+1.2 GHz. It includes a lost synchronizer edge, which simulation never
+produces, so the runs measure at most 32 and 33, and the deskew testbench
+runs hold every trigger within 33 cycles. At 1.2 GHz the derived case is at
+the limit, and one stage more would not show in the runs (Clocking, latency
+and power, section Latency). An ordered set between the two flits of a
+straddling header is covered by the model's unit test only, and moves only
+the ``latency_cycles_header_start`` figure.
 
 The ``window`` fault of the testbench self-test is caught at 1.2 GHz only.
 At 1.125 GHz the marks of ``recovery``'s seeks one word beyond the range are
-25.5 ns apart, and the window of 30 cycles lasts 26.7 ns, so every such seek
-enters RUN with or without the fault. A window one cycle too long at
-1.125 GHz would change only seeks 2.5 to 3 words beyond the range, and no
-run has one.
+25.5 ns apart, and the window of 30 cycles lasts 26.7 ns, so the first such
+seek enters RUN and holds it with or without the fault. A window one cycle
+too long at 1.125 GHz would change only seeks 2.5 to 3 words beyond the
+range, and no run has one.
 
-One word beyond the range each grade gives one failing outcome, so the
-bench's seeks beyond the range all overflow at 1.125 GHz and all time out at
-1.2 GHz. A fault that acts only on the other outcome at a grade shows in the
-other grade's runs or in the deskew sweep, not in that grade's bench.
+One word beyond the range the bench's seeks all enter RUN and hold it at
+1.125 GHz, and all time out at 1.2 GHz. No bench run has a seek beyond the
+range that overflows, so a fault that acts only on such an overflow shows
+only in the deskew sweep, and one that acts only on a timeout at 1.125 GHz
+only in the 1.2 GHz runs or the sweep.
+
+The model allows a deskew after a flush in RUN (an overflow, a timeout, a
+slip) one ordered set later for the quiet phase, which makes about 19 more
+of ``recovery``'s events optional at 1.125 GHz. That is the rule's bound,
+not a measured need. It allows a lane reset's deskew at any of the first
+three ordered sets after the release at both grades.
 
 The partition testbench has one lane reset, and the core edge that it meets
 follows from the grade's period. The fault of design review row G6 showed at
 1.2 GHz only, because only there did the reset land on the edge at which the
 partition takes a flit's last word. The run does not sweep the reset
 against the core edges.
+
+The deskew testbench runs (section `Deskew testbench runs`_):
+
+* Each interval run has one late lane, one seed and one lane phase; only
+  ``first_flit_latency`` runs at two phases. In the
+  interval sweep of run 48 a run with no deskew means none within about 12
+  ordered sets.
+* The deskew monitor counts misaligned reads on the assumption of ordered
+  sets about 130 words apart, so lanes joined one short interval apart show
+  only as failed flits in these runs.
+* The short runs pass on a block that never reads, cover one phase and two
+  points of interval and skew, and their counter check was not seen to fail
+  on its own (their failed-flit check was).
+* Triggers on the idle flits at the end of a run are not measured, and the
+  model lets a lane reset's deskew in ``first_flit_latency`` come at any of
+  the first four ordered sets after the release.
+* Some of release 2.1's failures depend on the lane phase. At 1.2 GHz
+  ``os44_lane3_19w`` fails on release 2.1 only at lane phases of 20 to
+  160 ps and 860 to 980 ps, so that case fixes its phase at 100 ps.
+
+The reset-path check (section `Reset and load paths`_) reads the
+synthesized netlists, not the routed ones, so it does not see the layout's
+buffers, the hold repair, an ECO or the scan multiplexers, and it checks
+structure only, neither function nor timing. The ring-reset load rule of
+node 8 searches registers inside ``u_trig_cfg`` only. The rules name
+registers and the bit order of ``u_sync_request``, so a change there makes a
+rule fail rather than pass unseen. ``stat_ready`` still takes the core reset
+as data, by design. These rules have not been seen to fail on a fixture:
+partition-valid, strobe-reset, ring-stop-start, ring-clear-chain,
+ring-down-level, ring-down-crossing, lane-stop-start and lane-stop-crossing.
 
 Scan shift test
 ===============
