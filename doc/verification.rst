@@ -237,7 +237,14 @@ prints ``BENCH PASS`` or ``BENCH FAIL`` last, and has a watchdog.
 ``peak``
    Lanes at the core period (889 ps, 833 ps at 1.2 GHz) and a burst of 68
    payload flits without ordered sets, each firing on its DLLP in word 3. The
-   run prints ``FIGURE cycles_per_flit`` over 64 of them.
+   run prints ``FIGURE cycles_per_flit`` over 64 of them. After the burst a
+   40 ns core reset ends 20 ns before the next ordered set reaches the
+   earliest lane. With the lanes at the core rate a buffer shows empty only
+   across an ordered set, so the flush ends between that set's marks, the
+   seek's quiet phase drops them in one flush cycle and the deskew comes at
+   the following set, which the model expects. A controller that waits for a
+   full drain after a drop never deskews here (the mutant ``dropping_q`` stuck
+   at 0 fails the run at both grades).
 ``fec_crc``
    One byte error in each codeword (TLP, DLP, CRC and check bytes among
    them), an uncorrectable codeword, errors that leave every syndrome at zero
@@ -270,11 +277,17 @@ prints ``BENCH PASS`` or ``BENCH FAIL`` last, and has a watchdog.
    Release 2.1's RTL fails the run after the even number of commits
    (``STATUS`` reads 0x00 where 0x01 is expected).
 ``reset_ring``
-   Second commits of node 8 and lane 2, then a 40 ns ring reset in
-   mid-traffic, which falls while a read frame passes the last two ring
-   nodes. A pattern write in the first legal ring cycle after the
-   release is taken and read back, CplD no longer triggers, lane 2 reads its
-   reset value, and a new configuration then works.
+   Second commits of node 8 and lane 2 and a third of lane 2, so that its
+   request toggle is set when a 40 ns ring reset falls in mid-traffic, while a
+   read frame passes the last two ring nodes. The release is timed so that
+   lane 2's ordered set is decoded as the lane leaves its ring-reset branch
+   (a window of one ring cycle, found by simulation on this RTL). A pattern
+   write in the first legal ring cycle after the release is taken and read
+   back, CplD no longer triggers, lane 2 reads its reset value, its
+   ``LANE_CTRL`` write and commit in the next frames are taken with
+   ``write_dropped`` clear, and ``STATUS`` reads 0x04 (aligned only) 260 ns
+   after the release. A lane node whose down register takes the reset's
+   inverse fails the run at both grades.
 ``lane_loss``
    Lane 3 takes 11 extra symbols before an ordered set, relocks on it and
    recovers. The flits around the loss may be missing, the deskew restarts

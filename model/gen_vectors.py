@@ -137,6 +137,7 @@ class Run:
         self.core_holds = [(0, RESET_RELEASE_NS)]
         self.top_commits = []
         self.first_set_deskews = set()  # core resets whose deskew the run's phase puts at the first ordered set
+        self.second_set_deskews = set()  # core resets whose flush ends only across the first ordered set
         if lane_period_ps != LANE_PERIOD_PS:
             for lane in range(LANES):
                 self.actions.append((0, LANE_PERIOD, lane, lane_period_ps, 0))
@@ -414,6 +415,8 @@ class Run:
                 restarts = restarts_after(release + quiet_ns, range(LANES), count=1)
                 if request in self.first_set_deskews:
                     restarts = [next(index for index, arrival in ordered_sets if min(arrival) >= release)]
+                if request in self.second_set_deskews:
+                    restarts = [[index for index, arrival in ordered_sets if min(arrival) >= release][1]]
                 disruptions.append(timeline.Disruption("core", (at_risk_first, at_risk_end), restarts, config))
             elif request == self.beyond_request:
                 # Reading restarts at the seeks beyond the range that enter RUN, and never where every seek times out.
@@ -713,6 +716,17 @@ def workload(out):
     return run.finish(out)
 
 
+# CORE RESET AT THE FULL RATE
+# With the lanes as fast as the core a buffer shows empty only across an ordered set, so the flush after peak's core
+# reset ends as the first set after the release arrives, and the seek drops the marks of that set in one flush cycle.
+# The deskew comes at the second set (second_set_deskews). A flush that waited for a drain there would end across the
+# next set again, between its marks, and never deskew. The release comes PEAK_RESET_LEAD_NS before the set reaches the
+# earliest lane. Releases from 0 to 40 ns ahead deskew at the second set at both grades on this RTL.
+PEAK_RESET_AFTER_NS = 100
+PEAK_RESET_LEAD_NS = 20
+PEAK_RESET_NS = 40
+
+
 def peak(out):
     run = Run("peak", 12, [64, 200, 10, 330, 150, 90, 260, 30], seq_start=0, lane_period_ps=GRADE.core_period_ps,
               dllp=lambda seq: (0x80, 0x00, 0x40 | (seq >> 8) & 3, seq & 0xFF))
@@ -736,6 +750,21 @@ def peak(out):
     run.wire.drain()
     run.window = (burst[2].seq, burst[65].seq)
     run.read(RING_NODE_TOP, ring.SEQ_BASE + 1, 1)
+
+    # core reset after the burst
+    start = run.now() + PEAK_RESET_AFTER_NS
+
+    def earliest(item):
+        return min(run.os_time(item, lane) for lane in range(LANES))
+
+    while not any(earliest(item) >= start for item in run.os_items()):
+        traffic.background(1)
+    release = int(next(earliest(item) for item in run.os_items() if earliest(item) >= start)) - PEAK_RESET_LEAD_NS
+    if run.cursor + TOP_ACCESS_NS > release - PEAK_RESET_NS:
+        raise RuntimeError("peak: ring frames reach the core reset")
+    run.reset(DOMAIN_CORE, release - PEAK_RESET_NS, PEAK_RESET_NS)
+    run.second_set_deskews.add(len(run.disruption_requests) - 1)
+    quiet_through_os(run, traffic, release, count=3)
     run.read_counters_at_end("fail", "corr")
     return run.finish(out)
 
@@ -980,6 +1009,17 @@ def reset_core(out):
     return run.finish(out)
 
 
+# RING RESET AT A LOAD POINT
+# reset_ring sets lane 2's request toggle with a third commit and releases the ring reset so that lane 2 takes the first
+# block of an ordered set, a load point, in the lane cycles in which it leaves its ring-reset branch. A node that cleared
+# its request only after the release would take a commit load there and stay busy until the next set, dropping the
+# frames of the first legal ring cycles. The release lies on the ring's 4 ns grid, within 1 ns of RING_RELEASE_LEAD_NS
+# before the set reaches lane 2's pins, at the first of two sets that allows it. On this RTL lane 2 reaches that load
+# point from releases 21.5 to 25 ns ahead.
+RING_RELEASE_LEAD_NS = 23
+RING_RESET_NS = 40
+
+
 def reset_ring(out):
     run = Run("reset_ring", 16, [200, 0, 80, 310, 150, 40, 260, 120], seq_start=700)
     run.wire.idle(10)
@@ -999,18 +1039,37 @@ def reset_ring(out):
     quiet_until(run, traffic, commit + 280)
     hits_until(run, traffic, run.now() + 120, cpl_data)
 
+    # third commit of lane 2, answered at its next ordered set
+    commit = run.commit_lane(2, at=run.now())
+    hits_until(run, traffic, commit + 60, cpl_data)
+    while len(run.ordered_sets_after(commit + 300, 2)) < 2:
+        traffic.background(1)
+
     # ring reset, every pattern is disabled, so CplD no longer triggers. The reset falls while a read
-    # passes the last two nodes, its first byte 19 ring cycles after its action time. A write in the
-    # first legal ring cycle after the release is taken.
-    reset_at = -(-(max(run.now() + 20, run.cursor + 80)) // 4) * 4
+    # passes the last two nodes, its first byte 19 ring cycles after its action time. The writes in the
+    # first legal ring cycles after the release are taken.
+    release = None
+    for item in run.ordered_sets_after(commit + 300, 2):
+        target = run.os_time(item, 2) - RING_RELEASE_LEAD_NS
+        if abs(target - 4 * round(target / 4)) <= 1:
+            release = 4 * round(target / 4)
+            break
+    if release is None:
+        raise RuntimeError("reset_ring: no ordered set of lane 2 within 1 ns of the ring's grid")
+    reset_at = release - RING_RESET_NS
+    if run.cursor > reset_at - 19 * 4:
+        raise RuntimeError("reset_ring: ring still busy before the ring reset")
     run.read(RING_NODE_TOP, ring.LANE_READY, 0xFF, at=reset_at - 19 * 4)
-    run.reset(DOMAIN_RING, reset_at, 40)
-    release = reset_at + 40
+    run.reset(DOMAIN_RING, reset_at, RING_RESET_NS)
     run.write(RING_NODE_TOP, ring.pattern_address(1, 0), 0x0A, at=release)
+    run.write(2, ring.LANE_CTRL, ring.LANE_CTRL_RESET)
+    run.commit_lane(2)
+    run.read(2, ring.LANE_STATUS, 0, mask=ring.STATUS_DROPPED)
     run.read(RING_NODE_TOP, ring.pattern_address(1, 0), 0x0A)
     run.read(RING_NODE_TOP, ring.pattern_address(0, 24), 0)
     run.read(2, ring.LANE_CTRL, ring.LANE_CTRL_RESET)
     run.read(RING_NODE_TOP, ring.TOP_STATUS, 0, mask=ring.STATUS_BUSY | ring.STATUS_DROPPED)
+    run.read(2, ring.LANE_STATUS, ring.STATUS_ALIGNED, at=release + 260)
     quiet_until(run, traffic, release + 260)
     hits_until(run, traffic, run.now() + 120, lambda: cpl_data(0x71))
 
