@@ -918,17 +918,23 @@ testbench can catch them, and sign-off's proof left each of them undecided:
   across the release in ``sequence`` would show a node that parses from its
   release on (fault ``armed`` of the self-test).
 
-The release's mutant figures on the current RTL are those of its sign-off
-run, run 49. In sign-off's mutant draw on the current RTL three mutants
-survived, and no own test of the project has been shown to catch them:
+The partition's mutants are judged with the top testbench's runs (the partition's design file names them), with
+every lane copy mutated. On the current RTL sign-off's draw (``--only mutants`` at both grades, before run 49) gave
+29 of 30 and 19 of 20 for the partition and 30 of 30 and 18 of 20 for the top. Three survivors of an earlier draw
+got better tests: ``dropping_q`` stuck at 0 in ``flit_ctrl.sv`` is caught by ``peak`` and the lane node's down
+register taking the reset's inverse by ``reset_ring`` (section Runs); ``stop_q`` inverted was already caught by
+``reset_lane``, ``lane_loss``, ``pattern_rewrite``, ``recovery`` and ``precode``. The survivors are:
 
-* Partition, ``lane_cfg.sv``, the ``!ring_rst_n`` that feeds ``stop_q``
-  inverted. The partition testbench drives no ring frame, so no partition
-  run can see the ring node.
-* Top, ``flit_ctrl.sv``, ``dropping_q`` stuck at 0. The flush after a drop
-  in the quiet phase then waits for the drain, and no sign-off run has such
-  a drop whose drain matters.
-* Top, ``trig_seq.sv``, ``map_valid_q`` stuck at 1.
+* Top, ``trig_seq.sv``, ``map_valid_q`` stuck at 1. A cycle without a valid word reaches the sequencer as word 0
+  with no hits, because ``flit_ctrl`` wraps its read word to 0 and every hit is gated by valid, so the mutated
+  branch computes the same state and counter as the hold. Core resets of 1 to 3 ns that cut a flit leave a stale
+  word 3 that steps the counter, but the first flit after a core reset is a resync, which clears it. The only
+  difference is ``trig_event`` in cycles without the strobe, which the specification gives no meaning.
+* Top, ``flit_ctrl.sv``, ``sums_lost`` stuck at 0, as before.
+* Partition, ``lane_align.sv`` line 78, a reset constant, and ``ring_node.sv``, ``armed_q``, as before.
+
+The catch of the down-register mutant by ``reset_ring`` rests on a release window of one ring cycle found by
+simulation on this RTL; a change of the lane's decode latency or of the ring synchronizers moves it.
 
 Mutant 8 of the partition, the slot compare of ``mark_stay`` in
 ``rtl/lane_eb.sv`` stuck at 1, changes the mark that an unread slot shows.
