@@ -930,8 +930,8 @@ register taking the reset's inverse by ``reset_ring`` (section Runs); ``stop_q``
   branch computes the same state and counter as the hold. Core resets of 1 to 3 ns that cut a flit leave a stale
   word 3 that steps the counter, but the first flit after a core reset is a resync, which clears it. The only
   difference is ``trig_event`` in cycles without the strobe, which the specification gives no meaning.
-* Top, ``flit_ctrl.sv``, ``sums_lost`` stuck at 0, as before.
-* Partition, ``lane_align.sv`` line 78, a reset constant, and ``ring_node.sv``, ``armed_q``, as before.
+* Top, ``flit_ctrl.sv``, ``sums_lost`` stuck at 0.
+* Partition, ``lane_align.sv`` line 78, a reset constant, and ``ring_node.sv``, ``armed_q``.
 
 The catch of the down-register mutant by ``reset_ring`` rests on a release window of one ring cycle found by
 simulation on this RTL; a change of the lane's decode latency or of the ring synchronizers moves it.
