@@ -501,11 +501,12 @@ proc recover_power_by_threshold {margin} {
 # removed core_rst_n's and drove the reset synchronizer from the port, which sign-off fails (every digital port needs
 # a buffer). The buffers on the reset ports' nets are held while a repair runs and released after it.
 # Holding every port's buffer kept the repair from sizing them and made it buffer around them, 132 um2 more at the
-# top's placement (run 45).
+# top's placement (run 45). The output ports' buffers are held too: in run 49 a repair took scan_out[9]'s buffer out
+# and joined its net to a scan flop's input, which left the port with two drivers.
 proc hold_port_buffers {} {
     set held {}
     foreach bterm [[ord::get_db_block] getBTerms] {
-        if {![string match *rst_n [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        if {!([string match *rst_n [$bterm getName]] || [$bterm getIoType] eq "OUTPUT") || [$bterm getNet] eq "NULL"} continue
         foreach iterm [[$bterm getNet] getITerms] {
             set inst [$iterm getInst]
             if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
@@ -514,7 +515,7 @@ proc hold_port_buffers {} {
             }
         }
     }
-    puts "Port buffers held: [llength $held] on reset ports"
+    puts "Port buffers held: [llength $held] on reset and output ports"
     return $held
 }
 
