@@ -918,6 +918,10 @@ testbench can catch them, and sign-off's proof left each of them undecided:
   across the release in ``sequence`` would show a node that parses from its
   release on (fault ``armed`` of the self-test).
 
+The four-state run lists one miss: each lane's ``synd_valid`` has no reset of its own and follows ``term_valid_q``,
+so it is unknown in the first core edge of a power-up reset (run 49). The run prints a LISTED line for it there and
+judges the flag from the next edge on.
+
 The partition's mutants are judged with the top testbench's runs (the partition's design file names them), with
 every lane copy mutated. On the current RTL sign-off's draw (``--only mutants`` at both grades, before run 49) gave
 29 of 30 and 19 of 20 for the partition and 30 of 30 and 18 of 20 for the top. Three survivors of an earlier draw
