@@ -260,15 +260,40 @@ proc add_repeaters {} {
 # floor, two at most. The repair cannot mend such a miss where the path is wire from a partition: in run 47 the flit
 # controller's waiting registers missed by up to 15.6 ps at 1.2 GHz, on a leaf clocked 18 ps before the mean, and
 # their own paths kept over 400 ps. The hold repair after it pads what the later clock costs.
+# The delayed clock stays inside the clock's skew limit: its arrival at SS, with each delay buffer counted at the
+# upper delay unit, stays the skew margin under the clock's earliest register plus the limit. In run 50 two buffers
+# on registers clocked 44 ps after the mean took the core clock's spread at SS to 102.0 ps (spare flip-flops at
+# 300.2 ps, delayed registers at 402.2 ps), over the 100 ps of a register spread that Clocking, latency and power,
+# section Clock trees and skew schedule, allows.
+set skew_limit 100.0                    ;# ps
+set skew_margin 10.0                    ;# ps kept under the limit for the final extraction
+set delay_unit_upper 25.0               ;# ps, the most that one delay buffer and its wire were seen to add at SS
+proc earliest_arrival {clock} {
+  set earliest {}
+  foreach pin [top_registers $clock] {
+    set time [pin_arrival $pin $clock slow]
+    if {$earliest eq {} || $time < $earliest} { set earliest $time }
+  }
+  return $earliest
+}
 proc delay_late_captures {floor} {
   set added 0
+  set earliest {}
   foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $floor] {
     set cell [get_cells -of_objects [get_property $path endpoint]]
     set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
     set output [get_pins -of_objects $cell -filter "direction == output"]
     if {[llength $clock_pin] != 1 || [llength $output] != 1} continue
+    set clock [get_name [get_property $path endpoint_clock]]
+    if {![dict exists $earliest $clock]} { dict set earliest $clock [earliest_arrival $clock] }
+    set room [expr {[dict get $earliest $clock] + $::skew_limit - $::skew_margin - [pin_arrival $clock_pin $clock slow]}]
     set slack [get_property $path slack]
-    set count [expr {min(2, int(ceil(($floor - $slack) / $::delay_unit)))}]
+    set count [expr {min(2, int(ceil(($floor - $slack) / $::delay_unit)), int($room / $::delay_unit_upper))}]
+    if {$count < 1} {
+      puts [format "ECO: %s has %.1f ps, its clock %.1f ps under the skew limit: no delay buffer" \
+        [get_full_name $cell] $slack $room]
+      continue
+    }
     if {[get_property $output slack_max] < $count * $::delay_unit + $::env(ECO_SETUP_MARGIN)} continue
     set inst [[ord::get_db_block] findInst [get_full_name $cell]]
     lassign [$inst getLocation] x y
