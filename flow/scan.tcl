@@ -71,25 +71,32 @@ proc output_net {inst} {
     return $net
 }
 
-# Point a scan output at a new net. The tie cell that held it low in the RTL goes with its old net.
+# Point a scan output at a new net. What held it low in the RTL (a tie cell, or a buffer from a shared tie net) goes
+# with its old net once no load is left on it. The old net kept the port's name: in runs 49 and 51 the top's
+# scan_out[9] kept its buffer from the tie net, a later repair hung a register's tied input on that buffer, and
+# sign-off, whose netlist is written from the layout, where a net and a port of one name are one net, found two
+# drivers on the port. A driver of any other kind, or a load, keeps the old net, which is renamed.
 proc drive_port {bterm net} {
     set old [$bterm getNet]
     $bterm disconnect
     $bterm connect $net
     if {$old eq "NULL" || [llength [$old getBTerms]] > 0} return
-    set loads 0
-    set ties {}
+    set drivers {}
     foreach iterm [$old getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            lappend ties [$iterm getInst]
-        } else {
-            incr loads
+        if {![$iterm isOutputSignal]} {
+            $old rename "unported_[string map {\[ _ \] _} [$old getName]]"
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    foreach inst $drivers {
+        if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+            $old rename "unported_[string map {\[ _ \] _} [$old getName]]"
+            return
         }
     }
-    if {$loads == 0} {
-        foreach tie $ties { odb::dbInst_destroy $tie }
-        odb::dbNet_destroy $old
-    }
+    foreach inst $drivers { odb::dbInst_destroy $inst }
+    odb::dbNet_destroy $old
 }
 
 # Chains by clock: plan is a list of clock port and chain numbers. Each domain's flops are ordered on a serpentine of

@@ -47,7 +47,7 @@ $(TOP_OUT)/2_pdn.odb: $(TOP_OUT)/1_floorplan.odb flow/top/pdn.tcl
 	grep -h "^bumps" $(TOP_OUT)/2_pdn.log
 
 place-top: $(TOP_OUT)/3_place.odb
-$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_pdn.odb $(SYNTH_TOP)/$(TOP).v flow/top/place.tcl flow/top/budgets.tcl flow/spares.tcl
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_pdn.odb $(SYNTH_TOP)/$(TOP).v flow/top/place.tcl flow/top/budgets.tcl flow/spares.tcl flow/scan.tcl
 	$(call layout,flow/top/place.tcl,$(TOP_OUT)/3_place.log,$(top_env))
 	grep -h "^utilization\|^Spares" $(TOP_OUT)/3_place.log
 
