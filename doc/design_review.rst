@@ -136,7 +136,7 @@ P2      Holding the inputs of the correction and     medium   No data isolation 
 P3      Shortening the top's core subtrees alone     high     The top's tree is not shortened. The core's    ``make check-clock-tree-top``;
         makes the partitions the latest leaves, and           gates move to their registers and hang on the  sign-off hold at FF (record 38)
         the banks' early group shrinks                        trunk's first level; the partitions stay a
-                                                              scheduled row at -25 ps and the banks at -90
+                                                              scheduled row at -50 ps and the banks at -70
                                                               ps; the banks' input hold is read again at FF
 P4      A sizing stage that reads each level's own   high     The recovery step only changes the threshold,  ``make flat-timing`` at both
         slack downsizes port drivers, synchronizer            holds the clock network, port nets,            grades (record 38)

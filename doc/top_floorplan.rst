@@ -589,7 +589,7 @@ buffers on the global routes, 1,328 in all (1.7% of the cell area) at the
 final stage.
 
 The partitions' ``core_clk`` pins are a scheduled group on the trunk, the
-row ``partitions`` of the skew schedule with the branch ``trunk -25``.
+row ``partitions`` of the skew schedule with the branch ``trunk -50``.
 Balanced with the top's registers on placement estimates, the partitions'
 pins arrived about 28 ps after them at SS on extracted wires, because the
 wire from a pair buffer through the pin strip routes longer than
@@ -599,7 +599,7 @@ and ``s1_q``, ``flit_valid`` and ``flit_sof`` into ``u_flit_ctrl``, and
 ``stat_ready``. The balancing of the trunk's leaves (Clocking, latency and
 power, section Top trees as built) now aims each leaf of a "trunk N" group
 N ps from the target that the other leaves set, so the partition pins aim
-25 ps early at SS on placement estimates. Balancing only delays a leaf, so a
+50 ps early at SS on placement estimates. Balancing only delays a leaf, so a
 group that arrives later than its aim stays there. A partition leaf takes a
 buffer only while it is a whole delay unit (22 ps) ahead of its aim,
 because a buffer ahead of a partition pin drives the wire through the pin
@@ -607,9 +607,17 @@ strip and adds more than the unit. The paths the other way, ``dsk_read``
 from the RUN register and ``dsk_mode``, keep over 170 ps of margin, and the read
 strobe loop starts and ends in partitions, so the offset does not shorten
 it. On the trial layout at 1.2 GHz (run 37) the group arrived 20 ps before
-the balanced mean at SS and 2 ps after it at FF. The stage log prints each
-scheduled group's arrival against its aim. The ECO stage's rebalancing on
-extracted wires leaves the delay chains ahead of partition pins as they are.
+the balanced mean at SS and 2 ps after it at FF. Aimed 25 ps early, the
+group stood 27.0 ps early at the tree stage of the mended RTL's layout and
+1.1 ps late at SS on its final layout (run 50), where ``flit_sof`` from
+lane 3 into the flit controller's waiting registers missed sign-off's setup
+at 1.2 GHz by 18.6 ps; aimed 50 ps early it stood 35.9 ps early at the tree
+stage and 13.8 ps early at SS on the final layout (run 51), with no setup
+miss. Since the leaves arrive 23 to 53 ps early before any buffer, the aim
+of 50 ps leaves most partition pins without a delay buffer. The stage log
+prints each scheduled group's arrival against its aim. The ECO stage's
+rebalancing on extracted wires leaves the delay chains ahead of partition
+pins as they are.
 
 Detailed route
 ==============
