@@ -75,6 +75,20 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
 45   bongo_trg   005dee1      sign-off     +24.3/+78.2   0            +6.3       0     0            PASS, 124.51 / 120.22 mW;
                                                                                                      54.45% placed
 46   bongo_trg   (work tree)  CTS          --            --           --         --    --           54.58% placed, banks -93.6
+47   bongo_trg   (work tree)  sign-off     -9.6 / --     --           --         --    --           mended RTL, --only slack
+48   testbench   (work tree)  RTL          --            --           --         --    --           deskew sweep, both grades
+49   trg_lane    10e2aab      sign-off     +39.4 / --    0            +8.9       0     0            PASS, both grades
+49   bongo_trg   10e2aab      sign-off     +10.1/+64.0   0            +10.2      0     0            FAIL: scan_out[9] drivers
+50   bongo_trg   e4a7c72      sign-off     -18.6 / pass  --           --         0     0            --only, core skew 102.0
+51   bongo_trg   0839c34      sign-off     --            --           --         0     0            FAIL: scan_out[9] drivers
+52   bongo_trg   6792294      sign-off     +20.2/+74.1   0            +9.3       0     0            --only structure, equiv,
+                                                                                                     rtl, slack: PASS
+53   trg_lane    6792294      sign-off     +39.4 / +47.3 0            +8.9       0     0            PASS, both grades, 4.87 /
+                                                                                                     4.91 mW
+53   bongo_trg   6792294      sign-off     +20.2/+74.1   0            +9.3       0     0            PASS, both grades, 122.88
+                                                                                                     / 123.81 mW; 54.17% placed
+54   bongo_trg   (trial)      placement    --            --           --         --    --           reset ports' buffers only:
+                                                                                                     6,324 um2
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
@@ -124,6 +138,10 @@ Records:
 * ``37-power-attempts.rst``: the power recovery's three attempts (runs 42 to 44), and a trial against two own checks
   (run 46)
 * ``38-release-2.1.rst``: release 2.1's sign-off from a clean checkout (run 45), with ``signoff run --release``
+* ``39-defects.rst``: the five defects of release 2.1's RTL, their mends, tests and checks, the layout trials (run
+  47), the deskew sweep on the mended RTL (run 48) and the clean sign-off run 49
+* ``40-release-2.2.rst``: the layouts after run 49 (runs 50 to 52) and release 2.2's sign-off from a clean checkout
+  (run 53)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement, run 04)
