@@ -145,6 +145,5 @@ Records:
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement, run 04)
-and ``bongo_trg_final.png`` (routed top, release 2.0, run 39, whose final DEF has the bytes of run 40's; drawn by
-``make image-top``), with the partitions drawn
-as abstracts.
+and ``bongo_trg_final.png`` (routed top, release 2.2, run 53's build, drawn by ``make image-top``), with the
+partitions drawn as abstracts.
