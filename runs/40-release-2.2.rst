@@ -91,8 +91,29 @@ With the output ports' buffers no longer held (only the reset ports', as in run 
 6,324 um2 of cells in the flow's count against run 52's 6,326 um2 (53.9% either way), so the held buffers did not
 cost the area. The trial was not kept and went no further than placement.
 
+Run 55: the timing-driven placement's own repairs not kept (trial)
+==================================================================
+
+The top's timing-driven placement keeps the repairs it makes below an overflow of 0.2, 610 um2 in run 53's
+placement. Placed with none of them kept (``-keep_resize_below_overflow 0``) and the design repair after placement
+left to buffer what the wires need, the top placed 6,131 um2 of cells in the flow's count (52.7%, against 6,326 um2
+and 53.9%), with setup met at placement (+40.7 ps after the repair). Built on to the final stage in the working
+build, it routed with no overflow and no router marker, flow setup +30.2 ps and hold +10.4 ps after the ECO, final
+utilization 54.2% in the flow's count (55.2% in run 53), but two slew misses were left after the ECO's second round.
+It was not signed off, for want of time in the session, and is not committed; it is the next attempt at the top's
+placed utilization.
+
+``signoff run --release``
+=========================
+
+On run 53's build at commit 6792294, ``signoff run signoff/trg_lane.toml --release`` passed 27 checks and failed
+``record``: that commit's ``runs/signoff.csv`` held release 2.1's figures (run 45), and the wire length differed from
+them. The commit after the record (9761738) holds run 53's figures. No release run was made for the other three
+configurations.
+
 Open
 ====
 
-The top's placed utilization (54.17%) is the one own check that release 2.2 misses. The useful-skew bound of the ECO
-stage has not been exercised. No ``signoff run --release`` was made.
+The top's placed utilization (54.17%) is the one own check that release 2.2 misses; run 55 is the next attempt. The
+useful-skew bound of the ECO stage has not been exercised. ``signoff run --release`` was run for ``trg_lane`` only
+and failed its record check on the commit's stale figures.

@@ -89,6 +89,8 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
                                                                                                      / 123.81 mW; 54.17% placed
 54   bongo_trg   (trial)      placement    --            --           --         --    --           reset ports' buffers only:
                                                                                                      6,324 um2
+55   bongo_trg   (trial)      final        +30.2 (flow)  0            +10.4      0     0            repairs of placement not
+                                                                                                     kept: 52.7% placed (flow)
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
