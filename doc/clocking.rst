@@ -345,12 +345,12 @@ in the lower band and lets the tree builder clock only the flops below them.
   estimates that the balancing read, and in run 19 their scan registers stood 45.5 ps after the mean at TT, over the
   5% of the period that the registers of the port budgets may deviate (run records 19 and 20).
 * Each bank pair has a tap of its own in its channel, with no subtree below it. This gives the bank group its
-  offset. From release 2.1 each bank's ``wclk`` and ``rclk`` come from a clock gate of their own (Bongo-TRG
-  specification, section Power recovery): the gates stand at the bank's pins and hang on the trunk's first level,
-  and the balancing aims them 90 ps ahead of the other leaves at SS (skew schedule, row banks, branch ``trunk -90``).
-  Balancing only delays a leaf, and the gates arrive earlier than that on their own: on run 45's final layout the
-  banks stood 106.6 ps ahead at SS, over the 100 ps that ``make check-clock-tree-top`` allows (an open item of release
-  2.1; Bongo-TRG specification, section Open items).
+  offset. Each bank's ``wclk`` and ``rclk`` come from a clock gate of their own (Bongo-TRG specification, section
+  Power recovery): the gates stand at the bank's pins and hang on the trunk's first level, and the balancing aims them
+  70 ps ahead of the other leaves at SS (skew schedule, row banks, branch ``trunk -70``). Balancing only delays a
+  leaf, and the gates arrive about 95 ps ahead on their own, so the aim gives them one delay buffer. On release 2.2's
+  final layout (run 53) the banks stand 85.3 ps ahead at SS, within the 100 ps that ``make check-clock-tree-top``
+  allows.
 * Every core clock gate moves to the middle of the registers it clocks before the trunk is built, and hangs on the
   trunk's first level by where it then stands. The placer had left the gates of the power recovery up to 250 um from
   their registers, whose subtrees then ran over that distance (Bongo-TRG run record 37).

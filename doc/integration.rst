@@ -368,23 +368,24 @@ power is left out. These figures are at 1.125 GHz; section `Speed grades`_ gives
 Power recovery
 ==============
 
-Release 2.1 lowers the block's power on the workload (Bongo-TRG specification, section Power recovery). What changes
-for the chip:
+The power recovery, first built in release 2.1 and kept on release 2.2's layout, lowers the block's power on the
+workload (Bongo-TRG specification, section Power recovery). What changes for the chip:
 
-* Power at TT on the workload: 124.51 mW at 1.125 GHz and 120.22 mW at 1.2 GHz (run 45), against 137.42
-  and 139.95 mW of release 2.0 counted the same way (136.6 mW as recorded at 1.125 GHz, which counted the partitions
-  at their 1.2 GHz run). Each partition draws 4.988 and 4.868 mW. The target of the release, 122.9 mW at
-  1.125 GHz, is not met (open item); 125.9 mW at 1.2 GHz is.
-* Static IR drop, judged again on each grade's workload (run 45): at the top VDD 1.540% and VSS 1.652% at 1.125 GHz, 1.462% and 1.571% at 1.2 GHz; both levels together VSS 1.865% and 1.782% (``make metrics``).
-* Clock gates in the views. The top holds 24 more ``ICGx1`` clock gates than release 2.0 (129), each opened by
+* Power at TT on the workload: 122.88 mW at 1.125 GHz and 123.81 mW at 1.2 GHz (release 2.2, run 53), against
+  137.42 and 139.95 mW of release 2.0 counted the same way (136.6 mW as recorded at 1.125 GHz, which counted the
+  partitions at their 1.2 GHz run). Each partition draws 4.87 and 4.91 mW. Both targets of the power recovery are
+  met, 122.9 mW at 1.125 GHz (by 0.02 mW) and 125.9 mW at 1.2 GHz.
+* Static IR drop on each grade's workload (run 53): at the top VDD 1.542% and VSS 1.653% at 1.125 GHz, 1.540% and
+  1.652% at 1.2 GHz; both levels together 1.812% and 1.810% (``make metrics``).
+* Clock gates in the views. The top holds 129 ``ICGx1`` clock gates, 24 more than release 2.0, each opened by
   ``scan_en``: two in front of each bank's macro (write clock opened by the registered write enable, read clock by
   the read enable), and eight in the CRC check. Each partition holds one more (34), on its output registers
   (``crc_rem``, ``synd_s0``, ``synd_s1``). The partition's ports, pins and budgets are unchanged, so its LEF has the
   same pins and its Liberty the same arcs; the top's Liberty views are written from the new layout. The banks' clock
-  pins now arrive through their gates, 90 ps ahead of the core clock's other leaves at SS, as before through their
-  taps.
+  pins arrive through their gates, aimed 70 ps ahead of the core clock's other leaves at SS, and stand 85.3 ps
+  ahead on release 2.2's layout (run 53), within the 100 ps of a scheduled offset.
 * Scan: ``scan_en`` opens every gate, so the chains shift as before; the chains keep their domains and lengths, and
-  both scan shift tests pass on the routed netlists (run 45).
+  both scan shift tests pass on the routed netlists (run 53).
 * The SDC of both grades is unchanged; the clock gates' enable checks are timed by sign-off at both grades and in
   both modes.
 * A core reset opens every gate of the top, so a synchronous reset acts as before; a lane reset does not open the
@@ -449,15 +450,15 @@ are all free.
 Not signed off
 ==============
 
-Release 1.2 passed the sign-off command whole at both levels with nothing pending, and every own check passed
-(run 35). Release 2.0's sign-off of both levels at both grades, from a clean checkout in run 40: ``SIGNOFF PASS`` in all four
-configurations with nothing pending, and every own check passed (the README's targets table). Release 2.1's run 45
-(a clean checkout of commit 005dee1): ``SIGNOFF PASS`` in all four configurations, and two own checks failed on its
-layout, the top's placed utilization (54.45% against 50% to 54%) and the banks' scheduled offset (-106.6 ps at SS
-against 100 ps); its power at 1.125 GHz, 124.51 mW, misses the release's target of 122.9 mW (Bongo-TRG
-specification, section Open items). The tightest margins of run 45: the top's setup at 1.2 GHz +24.3 ps (flat
-timing +28.6 ps, ``synd_s1`` from partition 1 into ``u_fec_locate.s1_q``), the top's hold at FF +6.3 ps (flat
-+9.4 ps), the partition's setup at 1.2 GHz +38.5 ps and hold +9.6 ps.
+Release 2.2's sign-off of both levels at both grades, from a clean checkout of commit 6792294 in run 53:
+``SIGNOFF PASS`` in all four configurations with nothing pending. One own check fails on its layout, the top's placed
+utilization, 54.17% against 50% to 54% (Bongo-TRG specification, section Open items); every other own check passes
+(the README's section Release 2.2), the four-state run with one listed miss (``synd_valid`` in the first core edge
+of a power-up reset; Bongo-TRG verification notes, section Known gaps). The tightest margins of run 53: the top's
+setup at 1.2 GHz +20.2 ps (flat timing +24.1 ps), the top's hold at FF +9.3 ps (flat +8.9 ps), the partition's setup
+at 1.2 GHz +39.4 ps and hold +8.9 ps. Earlier releases' sign-offs are in the README's release table and the run
+records.
+
 What the figures rest on, and what no check covers:
 
 * The banks' typical-only model and missing layout (`Banks`_): their timing at SS and FF, their power beyond 3.5 mW,
@@ -467,8 +468,9 @@ What the figures rest on, and what no check covers:
   some windows heavily, and each draw of the top takes 50 minutes on five threads, so the windows listed there were
   not judged, most of the top's over the partitions. These draws judged release 1.1's layout. Release 2.0's layout
   is new: its release runs judged 96 of the top's 477 windows and 36 of the partition's 45 (the two grades' runs
-  drew the same windows), with no marker in a judged rule (``make drc-windows`` on run 40's sign-off folders). The router's own check covers every net of both
-  levels and ends with no marker.
+  drew the same windows), with no marker in a judged rule (``make drc-windows`` on run 40's sign-off folders).
+  Release 2.2's layout is new again; its sign-off (run 53) passed DRC on the windows it drew, and which windows those
+  were was not counted. The router's own check covers every net of both levels and ends with no marker.
 * The deskew range of 24 words rests on a sweep of the RTL at both grades over two lane layouts, two lane periods and
   15 phases of the lane clocks against the core clock at 1.125 GHz and 21 at 1.2 GHz (run 48), in which the pointer
   crossings take no time, and on the 300 ps bounds of those crossings, which sign-off times. The interval of 14 flits
@@ -484,13 +486,6 @@ What the figures rest on, and what no check covers:
 * The LEF abstracts are checked against the GDS (``make check-gds``: every pin shape and label, nothing beyond the
   outline), and the netlists, SPEF and SDC are read back against sign-off. No layout tool, LVS or simulation has read
   the abstracts or the netlists with supply pins back.
-* The tightest margins of release 2.0's layout (run 40): the top's setup at SS at 1.2 GHz, +88.0 ps (flat timing
-  +68.6 ps, on ``flit_sof`` from partition 2 into ``u_flit_ctrl.waiting_age_q``), the top's hold at FF, +10.5 ps (flat
-  timing +9.3 ps), and the partition's hold at FF, +9.2 ps; the partition's setup at 1.2 GHz is +41.0 ps. On release 1.2's layout, signed off at 1.125 GHz,
-  they were the top's setup at SS, +10.4 ps on the syndrome combine from partition 0's ``synd_s1`` pins into
-  ``u_fec_locate`` (flat timing +13.5 ps), and the partition's hold at FF, +8.9 ps on a scan path in its elastic
-  buffer. The first layout with the flow at 833.3 ps kept +29.3 ps of the top's setup at 1.2 GHz (run 36), and with
-  the two layout changes of the Bongo-TRG top floorplan, section Timing at 1.2 GHz, +103.0 ps (run 37).
 * The top carries 27 spare clusters, 0.58% of its cell area (25 clusters and 0.54% on release 1.1's
   layout), less than the usual 1 to 2%, because its placed utilization must stay under 54% (Bongo-TRG top floorplan,
   section Spare cells).

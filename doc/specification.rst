@@ -882,19 +882,20 @@ What does not move
 Power recovery
 ==============
 
-Release 2.1 lowers the block's power on the workload with every target of
-both grades still met, on a new set of base layers. The figure is
-sign-off's ``power_mw`` of the top at TT on the workload of each grade: the
-top's own cells, each bank's macro as its Liberty view gives it from the
+The power recovery lowers the block's power on the workload with every
+target of both grades still met. Its levers were first built in release 2.1
+on a new set of base layers, and release 2.2's layout keeps them. The figure
+is sign-off's ``power_mw`` of the top at TT on the workload of each grade:
+the top's own cells, each bank's macro as its Liberty view gives it from the
 workload's activity plus the fixed 3.5 mW a bank, and each partition at the
 figure of its own sign-off run of the same grade.
 
 ========== ===================== ===================== ===================
-Grade      Release 2.0           Target of 2.1         Release 2.1
+Grade      Release 2.0           Target                Release 2.2 (run 53)
 ========== ===================== ===================== ===================
-1.125 GHz  137.42 mW (136.6 mW   at most 122.9 mW      124.51 mW
+1.125 GHz  137.42 mW (136.6 mW   at most 122.9 mW      122.88 mW
            as recorded)
-1.2 GHz    139.95 mW             at most 125.9 mW      120.22 mW
+1.2 GHz    139.95 mW             at most 125.9 mW      123.81 mW
 ========== ===================== ===================== ===================
 
 The target is 10% below release 2.0's recorded figures. Release 2.0's
@@ -927,7 +928,7 @@ Lever                               Estimate    Estimate    Built
                                     1.125 GHz   1.2 GHz
 =================================== =========== =========== ===============================
 Banks' macro write and read clocks  11.40 mW    18.05 mW    yes: ``trg_bank``, one gate a
-gated by their enables                                      pin, aimed 90 ps early
+gated by their enables                                      pin, aimed 70 ps early
 Partition's output registers        0.98 mW     1.08 mW     yes: ``lane_accum``
 (``crc_rem``, ``synd_s0/1``)
 CRC check's hops, fold table, fold  0.73 mW     0.81 mW     yes: ``crc_check``, each half
@@ -943,7 +944,8 @@ Sum                                 14.83 mW    22.42 mW
 =================================== =========== =========== ===============================
 
 The estimates reach 14.5 mW at 1.125 GHz only with the levers that were
-left out. What was built and measured (records 37 and 38):
+left out. What was built and measured on release 2.1's layouts (records 37
+and 38):
 
 * The banks' clock gates saved 10.87 mW at 1.125 GHz and 17.48 mW at
   1.2 GHz on the macros (run 43), close to the estimate; the macros'
@@ -967,7 +969,8 @@ left out. What was built and measured (records 37 and 38):
   the breakdown shows no other cone whose inputs toggle while its result is
   unused and which an existing stage register could hold.
 
-Largest contributors that no lever touches: the banks' clock pins in the
+Largest contributors that no lever touches, in release 2.0's breakdown
+(run 41, record 36): the banks' clock pins in the
 cycles they write or read (37.0 mW at 1.125 GHz), the banks' fixed 28 mW,
 the partitions' lane domain (22.4 mW over eight: the elastic buffer's
 entries, whose inputs toggle with every lane word, the aligner, the decoder
@@ -975,20 +978,21 @@ and the descrambler), the top's core clock tree (4.2 mW), the 512-bit write
 and read buses' repeaters (1.4 mW) and the top's free-running registers on
 the write and read path.
 
-Result (run 45, ``make signoff`` from a clean checkout of commit 005dee1):
-sign-off's figure is 124.51 mW at 1.125 GHz and 120.22 mW at 1.2 GHz, each
-partition 4.988 and 4.868 mW. The 1.2 GHz target is met by 5.7 mW (14.1%
-below release 2.0). The 1.125 GHz target is missed by 1.6 mW: the figure is
-9.4% below 137.42 mW and 8.9% below the recorded 136.6 mW. Three
-attempts, each a different set of levers, missed it at 1.125 GHz (record
-37); it stands as an open item (section Open items). What limits it: the
-gates that the estimate's last 1.3 mW needs (the extraction's stages and
-the banks' mask, read and write data registers) cost hold buffers beyond
-the area target with the top's tree balanced at SS, and the largest
-contributors above no lever touches. The static drop falls with the power:
-the top's worst rail reads 1.652% (VSS) at 1.125 GHz and 1.571% at 1.2 GHz,
-and both levels 1.865% and 1.782% (1.909%, 1.986%, 2.075% and 2.146% in
-release 2.0).
+Result (run 53, ``make -k signoff`` from a clean checkout of commit 6792294,
+release 2.2's layout): sign-off's figure is 122.88 mW at 1.125 GHz and
+123.81 mW at 1.2 GHz, each partition 4.87 and 4.91 mW. Both targets are
+met: at 1.125 GHz by 0.02 mW (10.6% below 137.42 mW), at 1.2 GHz by 2.1 mW
+(11.5% below 139.95 mW). The margin at 1.125 GHz is small, and what limits
+it stays: the gates that the estimate's last 1.3 mW needs (the extraction's
+stages and the banks' mask, read and write data registers) cost hold
+buffers beyond the area target with the top's tree balanced at SS, and no
+lever touches the largest contributors above. The banks' clock gates are
+aimed 70 ps early and stand 85.3 ps ahead of the balanced arrival at SS,
+within the 100 ps that a scheduled offset may take (Clocking, latency and
+power, section Clock trees and skew schedule). The static drop on the
+top's worst rail is 1.653% (VSS) at 1.125 GHz and 1.652% at 1.2 GHz, and
+both levels together 1.812% and 1.810% (1.909%, 1.986%, 2.075% and 2.146%
+in release 2.0).
 
 The latency, throughput and every target of both grades are unchanged, and
 no stage was added (design review, rows P1 to P8).
@@ -1046,6 +1050,36 @@ registers and the CRC check's hops, fold table and fold, each with its
 reason from the power breakdown (record 36) and the design review (rows P1,
 P7 and P8). No stage was added; the outlines are unchanged.
 
+The RTL of release 2.2, the RTL of the current layout, is frozen at commit
+dddf704. It changed for five defects, each with a test or check that fails
+on the earlier RTL and passes on this one (record 39):
+
+* Node 8 took staging writes and commits during a core reset after an even
+  number of commits; it is now busy from its core reset until the reload
+  after it, as a lane node is during its lane reset (section `Resets`_;
+  case ``reset_core``).
+* A seek could start just before the late lane's next mark, after the
+  other lanes' marks of the same ordered set had been popped, and time out
+  at every ordered set; each seek now starts with a quiet phase of
+  ``DESKEW_WINDOW`` cycles in which a mark is popped (section
+  `Ordered-set interval`_; ``make bench-deskew``).
+* The first flit of a deskew was read two core cycles later than a flit in
+  steady traffic, over the latency table and, with the lost synchronizer
+  edge, over 34 cycles at 1.2 GHz; the first read of a deskew now comes one
+  cycle sooner (``make bench-deskew``).
+* A lane reset near a flit's last word could reach the enable of the
+  partition's output gate (the sums) and the reset of ``synd_valid`` at
+  different core edges, so the top could check a stale share; both now
+  follow ``term_valid_q && term_last_q`` alone, and the top's event record
+  has no reset, so no reset edge reaches one part of an output and not the
+  other (``make check-reset-paths``).
+* A ring reset reached a node's request toggle and its staging bits at
+  different ring edges, so the destination could load a mix; every node
+  now orders its ring reset by three ring registers (stop, clear, down)
+  (``make check-reset-paths`` on the synthesized top).
+
+No stage was added to the flit path; the outlines are unchanged.
+
 Placement
 ---------
 
@@ -1060,17 +1094,13 @@ die.
 Open items
 ==========
 
-* Power recovery at 1.125 GHz: 124.51 mW against the target of 122.9 mW
-  (section Power recovery, run 45). Release 2.1's layout of run 45 also
-  misses two of the project's own layout checks while sign-off passes:
-  placed utilization 54.45% against 52% (50% to 54%), because the held
-  port buffers made the setup repair add 132 um2 of buffers (attempt 2,
-  without the hold, placed 53.5%), and the banks' offset of -106.6 ps at SS
-  against 100 ps. A trial to the tree stage (run 46: the repair told to
-  take no buffer out instead of the hold, the banks aimed 70 ps early) cured
-  neither: ``core_rst_n``'s buffer was still taken out, 54.58% placed, and
-  the banks stood 93.6 ps ahead at the tree stage. Both stay open with
-  release 2.1.
+* The top's placed utilization on release 2.2's layout (run 53): 54.17%
+  against 52% (50% to 54%), an own layout check that the layout misses
+  while sign-off passes in all four configurations. The synthesized cells'
+  5,438 um2 grow to 6,326 um2 at placement in the flow's count, with the
+  banks' 2,247.2 um2 over 15,894 um2 outside the partitions. A trial that
+  kept none of the timing-driven placement's own repairs placed the top at
+  52.7% in the flow's count, but was not signed off (run 55, record 40).
 * The CRC polynomial and initial value, the FEC field polynomial and
   interleave, the DLP byte layout, the ordered-set words and the scrambler
   seeds are this design's choices and must be confirmed against the PCIe
