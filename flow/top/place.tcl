@@ -143,11 +143,10 @@ for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
 }
 
 # PLACEMENT
-# Timing-driven placement repairs the netlist twice on its way, at overflows of 0.3 and 0.18, and keeps what it adds.
-# In run 19 those passes left 700 um2 of rebuffer cells, 11% of the top's placed cell area, and the placed
-# utilization came to 54.02%, over the 54% that the specification's target allows. Only the later pass is kept; the
-# design repair after placement then buffers what the wires still need.
-global_placement -timing_driven -keep_resize_below_overflow 0.2 -density $density
+# Timing-driven placement repairs the netlist on its way and would keep what it adds below the overflow given here.
+# None of it is kept: those passes buffer for wires that are not yet placed, and the design repair after placement
+# buffers what the wires still need, so that the top's placed utilization stays within the specification's target.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 estimate_parasitics -placement
 buffer_ports
 set port_buffers [hold_port_buffers]
