@@ -145,9 +145,11 @@ puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d load 
 # REPEATERS
 # The slew misses on extracted wires lie at the far ends of long nets that already have the strongest buffer, so a
 # larger driver does not help. Each such net gets a chain of repeaters, one every 70 um on the straight line from its
-# driver to the loads that miss, and the chain drives those loads alone. The design repair, run here for 60 slew
-# misses, buffered 2,502 nets and overflowed the incremental global route, and at global route with a margin it
-# buffered 45,000 nets.
+# driver to the loads that miss, and the chain drives those loads alone. The loads that miss are taken in groups, each
+# load joining the first group whose centre lies within the repeater's reach of it, and each group gets a chain of its
+# own: one chain to the centre of loads on both sides of their driver would end beside the driver. The design repair,
+# run here for 60 slew misses, buffered 2,502 nets and overflowed the incremental global route, and at global route
+# with a margin it buffered 45,000 nets.
 set repeater_cell BUFx8_ASAP7_75t_R
 set repeater_reach 70.0
 proc pin_location {pin} {
@@ -226,28 +228,40 @@ proc add_repeaters {} {
     set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
     if {[llength $driver] != 1} continue
     lassign [pin_location $driver] driver_x driver_y
-    set sum_x 0.0
-    set sum_y 0.0
+    # Groups of loads as {sum_x sum_y pins}.
+    set groups {}
     foreach pin $pins {
       lassign [pin_location $pin] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+      set joined 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] sum_x sum_y members
+        set count [llength $members]
+        if {abs($sum_x / $count - $x) + abs($sum_y / $count - $y) <= $::repeater_reach} {
+          lset groups $index [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [concat $members [list $pin]]]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} { lappend groups [list $x $y [list $pin]] }
     }
-    set load_x [expr {$sum_x / [llength $pins]}]
-    set load_y [expr {$sum_y / [llength $pins]}]
-    set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
-    set count [expr {max(1, int(ceil($distance / $::repeater_reach)) - 1)}]
-    for {set step $count} {$step >= 1} {incr step -1} {
-      set share [expr {double($step) / ($count + 1)}]
-      set x [expr {$driver_x + $share * ($load_x - $driver_x)}]
-      set y [expr {$driver_y + $share * ($load_y - $driver_y)}]
-      lassign [row_point $x $y] x y
-      set repeater [insert_buffer -buffer_cell $::repeater_cell -load_pins $pins -location [list $x $y] \
-        -buffer_name repeater -net_name repeater_net]
-      place_at $repeater $x $y
-      lappend ::repeater_points [list [$repeater getName] $x $y]
-      set pins [get_pins [$repeater getName]/A]
-      incr added
+    foreach group $groups {
+      lassign $group sum_x sum_y members
+      set load_x [expr {$sum_x / [llength $members]}]
+      set load_y [expr {$sum_y / [llength $members]}]
+      set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+      set count [expr {max(1, int(ceil($distance / $::repeater_reach)) - 1)}]
+      for {set step $count} {$step >= 1} {incr step -1} {
+        set share [expr {double($step) / ($count + 1)}]
+        set x [expr {$driver_x + $share * ($load_x - $driver_x)}]
+        set y [expr {$driver_y + $share * ($load_y - $driver_y)}]
+        lassign [row_point $x $y] x y
+        set repeater [insert_buffer -buffer_cell $::repeater_cell -load_pins $members -location [list $x $y] \
+          -buffer_name repeater -net_name repeater_net]
+        place_at $repeater $x $y
+        lappend ::repeater_points [list [$repeater getName] $x $y]
+        set members [get_pins [$repeater getName]/A]
+        incr added
+      }
     }
   }
   foreach point $::repeater_points { set_dont_touch [get_cells [lindex $point 0]] }
