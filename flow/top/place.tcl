@@ -148,6 +148,11 @@ for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
 # buffers what the wires still need, so that the top's placed utilization stays within the specification's target.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 estimate_parasitics -placement
+# The repair after placement keeps the flip-flops at the drive strength that synthesis gave them and buffers their
+# loads instead: a larger scan flip-flop draws more power on every clock edge, through its own clock pin and the tree
+# that drives it, while a buffer draws power only when its data toggles. The later stages' repairs may still size
+# flip-flops up, which the top's timing needs.
+set_dont_use {SDFHx2_* SDFHx3_* SDFHx4_*}
 buffer_ports
 set port_buffers [hold_port_buffers]
 repair_design
