@@ -91,6 +91,14 @@ Run  Level       Commit       Stage        WNS core      TNS core     Hold      
                                                                                                      6,324 um2
 55   bongo_trg   (trial)      final        +30.2 (flow)  0            +10.4      0     0            repairs of placement not
                                                                                                      kept: 52.7% placed (flow)
+56   bongo_trg   ba9ade8      sign-off     +28.6/+82.5   0            +9.1       0     0            PASS, both grades, 52.94%
+                                                                                                     placed; 123.56 / 124.54 mW
+57   bongo_trg   (work tree)  final        +30.1 (flow)  0            +9.7       0     0            flip-flop sizes held in
+                                                                                                     placement: 123.33 mW
+58   bongo_trg   (trial)      final        -7.3 (flow)   --           --         --    --           sizes held in every stage:
+                                                                                                     stopped at the spares
+59   bongo_trg   bfeda10      sign-off     +31.6/+85.5   0            +9.8       0     0            PASS, both grades, 53.00%
+                                                                                                     placed; 123.33 / 124.29 mW
 ==== =========== ============ ============ ============= ============ ========== ===== ============ =============
 
 Records:
@@ -144,8 +152,12 @@ Records:
   47), the deskew sweep on the mended RTL (run 48) and the clean sign-off run 49
 * ``40-release-2.2.rst``: the layouts after run 49 (runs 50 to 52) and release 2.2's sign-off from a clean checkout
   (run 53)
+* ``41-release-2.3.rst``: the top's placement without the timing-driven placement's repairs, the ECO's repeaters
+  by load group and the flip-flops' sizes held at placement (runs 56 to 58), and release 2.3's sign-off from a clean
+  checkout (run 59)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by ``signoff run --record``.
 The pictures are ``trg_lane_final.png`` (routed partition, run 07), ``bongo_trg_place.png`` (top placement, run 04)
-and ``bongo_trg_final.png`` (routed top, release 2.2, run 53's build, drawn by ``make image-top``), with the
+and ``bongo_trg_final.png`` (routed top, release 2.3, drawn by ``make image-top`` from run 57's build,
+whose final DEF equals run 59's), with the
 partitions drawn as abstracts.
