@@ -348,8 +348,8 @@ in the lower band and lets the tree builder clock only the flops below them.
   offset. Each bank's ``wclk`` and ``rclk`` come from a clock gate of their own (Bongo-TRG specification, section
   Power recovery): the gates stand at the bank's pins and hang on the trunk's first level, and the balancing aims them
   70 ps ahead of the other leaves at SS (skew schedule, row banks, branch ``trunk -70``). Balancing only delays a
-  leaf, and the gates arrive about 95 ps ahead on their own, so the aim gives them one delay buffer. On release 2.2's
-  final layout (run 53) the banks stand 85.3 ps ahead at SS, within the 100 ps that ``make check-clock-tree-top``
+  leaf, and the gates arrive about 95 ps ahead on their own, so the aim gives them one delay buffer. On release 2.3's
+  final layout (run 59) the banks stand 84.0 ps ahead at SS, within the 100 ps that ``make check-clock-tree-top``
   allows.
 * Every core clock gate moves to the middle of the registers it clocks before the trunk is built, and hangs on the
   trunk's first level by where it then stands. The placer had left the gates of the power recovery up to 250 um from

@@ -368,24 +368,24 @@ power is left out. These figures are at 1.125 GHz; section `Speed grades`_ gives
 Power recovery
 ==============
 
-The power recovery, first built in release 2.1 and kept on release 2.2's layout, lowers the block's power on the
+The power recovery, first built in release 2.1 and kept on release 2.3's layout, lowers the block's power on the
 workload (Bongo-TRG specification, section Power recovery). What changes for the chip:
 
-* Power at TT on the workload: 122.88 mW at 1.125 GHz and 123.81 mW at 1.2 GHz (release 2.2, run 53), against
+* Power at TT on the workload: 123.33 mW at 1.125 GHz and 124.29 mW at 1.2 GHz (release 2.3, run 59), against
   137.42 and 139.95 mW of release 2.0 counted the same way (136.6 mW as recorded at 1.125 GHz, which counted the
-  partitions at their 1.2 GHz run). Each partition draws 4.87 and 4.91 mW. Both targets of the power recovery are
-  met, 122.9 mW at 1.125 GHz (by 0.02 mW) and 125.9 mW at 1.2 GHz.
-* Static IR drop on each grade's workload (run 53): at the top VDD 1.542% and VSS 1.653% at 1.125 GHz, 1.540% and
-  1.652% at 1.2 GHz; both levels together 1.812% and 1.810% (``make metrics``).
+  partitions at their 1.2 GHz run). Each partition draws 4.87 and 4.91 mW. The target at 1.2 GHz (125.9 mW) is
+  met; the target at 1.125 GHz (122.9 mW) is missed by 0.43 mW (Bongo-TRG specification, section Open items).
+* Static IR drop on each grade's workload (run 59): at the top VDD 1.538% and VSS 1.650% at 1.125 GHz, 1.537% and
+  1.648% at 1.2 GHz; both levels together 1.809% and 1.807% (``make metrics``).
 * Clock gates in the views. The top holds 129 ``ICGx1`` clock gates, 24 more than release 2.0, each opened by
   ``scan_en``: two in front of each bank's macro (write clock opened by the registered write enable, read clock by
   the read enable), and eight in the CRC check. Each partition holds one more (34), on its output registers
   (``crc_rem``, ``synd_s0``, ``synd_s1``). The partition's ports, pins and budgets are unchanged, so its LEF has the
   same pins and its Liberty the same arcs; the top's Liberty views are written from the new layout. The banks' clock
-  pins arrive through their gates, aimed 70 ps ahead of the core clock's other leaves at SS, and stand 85.3 ps
-  ahead on release 2.2's layout (run 53), within the 100 ps of a scheduled offset.
+  pins arrive through their gates, aimed 70 ps ahead of the core clock's other leaves at SS, and stand 84.0 ps
+  ahead on release 2.3's layout (run 59), within the 100 ps of a scheduled offset.
 * Scan: ``scan_en`` opens every gate, so the chains shift as before; the chains keep their domains and lengths, and
-  both scan shift tests pass on the routed netlists (run 53).
+  both scan shift tests pass on the routed netlists (run 59).
 * The SDC of both grades is unchanged; the clock gates' enable checks are timed by sign-off at both grades and in
   both modes.
 * A core reset opens every gate of the top, so a synchronous reset acts as before; a lane reset does not open the
@@ -450,14 +450,13 @@ are all free.
 Not signed off
 ==============
 
-Release 2.2's sign-off of both levels at both grades, from a clean checkout of commit 6792294 in run 53:
-``SIGNOFF PASS`` in all four configurations with nothing pending. One own check fails on its layout, the top's placed
-utilization, 54.17% against 50% to 54% (Bongo-TRG specification, section Open items); every other own check passes
-(the README's section Release 2.2), the four-state run with one listed miss (``synd_valid`` in the first core edge
-of a power-up reset; Bongo-TRG verification notes, section Known gaps). The tightest margins of run 53: the top's
-setup at 1.2 GHz +20.2 ps (flat timing +24.1 ps), the top's hold at FF +9.3 ps (flat +8.9 ps), the partition's setup
-at 1.2 GHz +39.4 ps and hold +8.9 ps. Earlier releases' sign-offs are in the README's release table and the run
-records.
+Release 2.3's sign-off of both levels at both grades, from a clean checkout of commit bfeda10 in run 59:
+``SIGNOFF PASS`` in all four configurations with nothing pending, and every own check passes (the README's section
+Release 2.3), the four-state run with one listed miss (``synd_valid`` in the first core edge of a power-up reset;
+Bongo-TRG verification notes, section Known gaps). The power recovery's target at 1.125 GHz is missed: 123.33 mW
+against 122.9 mW (Bongo-TRG specification, section Open items). The tightest margins of run 59: the top's setup at
+1.2 GHz +31.6 ps (flat timing +32.7 ps), the top's hold at FF +9.8 ps (flat +8.9 ps), the partition's setup at
+1.2 GHz +39.4 ps and hold +8.9 ps. Earlier releases' sign-offs are in the README's release table and the run records.
 
 What the figures rest on, and what no check covers:
 
@@ -469,8 +468,9 @@ What the figures rest on, and what no check covers:
   not judged, most of the top's over the partitions. These draws judged release 1.1's layout. Release 2.0's layout
   is new: its release runs judged 96 of the top's 477 windows and 36 of the partition's 45 (the two grades' runs
   drew the same windows), with no marker in a judged rule (``make drc-windows`` on run 40's sign-off folders).
-  Release 2.2's layout is new again; its sign-off (run 53) passed DRC on the windows it drew, and which windows those
-  were was not counted. The router's own check covers every net of both levels and ends with no marker.
+  Releases 2.2 and 2.3 have new top layouts; their sign-offs (runs 53 and 59) passed DRC on the windows they drew,
+  and which windows those were was not counted. The router's own check covers every net of both levels and ends
+  with no marker.
 * The deskew range of 24 words rests on a sweep of the RTL at both grades over two lane layouts, two lane periods and
   15 phases of the lane clocks against the core clock at 1.125 GHz and 21 at 1.2 GHz (run 48), in which the pointer
   crossings take no time, and on the 300 ps bounds of those crossings, which sign-off times. The interval of 14 flits

@@ -884,19 +884,19 @@ Power recovery
 
 The power recovery lowers the block's power on the workload with every
 target of both grades still met. Its levers were first built in release 2.1
-on a new set of base layers, and release 2.2's layout keeps them. The figure
+on a new set of base layers, and release 2.3's layout keeps them. The figure
 is sign-off's ``power_mw`` of the top at TT on the workload of each grade:
 the top's own cells, each bank's macro as its Liberty view gives it from the
 workload's activity plus the fixed 3.5 mW a bank, and each partition at the
 figure of its own sign-off run of the same grade.
 
-========== ===================== ===================== ===================
-Grade      Release 2.0           Target                Release 2.2 (run 53)
-========== ===================== ===================== ===================
-1.125 GHz  137.42 mW (136.6 mW   at most 122.9 mW      122.88 mW
+========== ===================== ===================== ==================== ====================
+Grade      Release 2.0           Target                Release 2.2 (run 53) Release 2.3 (run 59)
+========== ===================== ===================== ==================== ====================
+1.125 GHz  137.42 mW (136.6 mW   at most 122.9 mW      122.88 mW            123.33 mW, missed
            as recorded)
-1.2 GHz    139.95 mW             at most 125.9 mW      123.81 mW
-========== ===================== ===================== ===================
+1.2 GHz    139.95 mW             at most 125.9 mW      123.81 mW            124.29 mW
+========== ===================== ===================== ==================== ====================
 
 The target is 10% below release 2.0's recorded figures. Release 2.0's
 1.125 GHz figure of 136.6 mW (run 40) counted each partition with the
@@ -978,21 +978,29 @@ and the descrambler), the top's core clock tree (4.2 mW), the 512-bit write
 and read buses' repeaters (1.4 mW) and the top's free-running registers on
 the write and read path.
 
-Result (run 53, ``make -k signoff`` from a clean checkout of commit 6792294,
-release 2.2's layout): sign-off's figure is 122.88 mW at 1.125 GHz and
-123.81 mW at 1.2 GHz, each partition 4.87 and 4.91 mW. Both targets are
-met: at 1.125 GHz by 0.02 mW (10.6% below 137.42 mW), at 1.2 GHz by 2.1 mW
-(11.5% below 139.95 mW). The margin at 1.125 GHz is small, and what limits
-it stays: the gates that the estimate's last 1.3 mW needs (the extraction's
-stages and the banks' mask, read and write data registers) cost hold
-buffers beyond the area target with the top's tree balanced at SS, and no
-lever touches the largest contributors above. The banks' clock gates are
-aimed 70 ps early and stand 85.3 ps ahead of the balanced arrival at SS,
-within the 100 ps that a scheduled offset may take (Clocking, latency and
-power, section Clock trees and skew schedule). The static drop on the
-top's worst rail is 1.653% (VSS) at 1.125 GHz and 1.652% at 1.2 GHz, and
-both levels together 1.812% and 1.810% (1.909%, 1.986%, 2.075% and 2.146%
-in release 2.0).
+Result (run 59, ``make -k signoff`` from a clean checkout of commit
+bfeda10, release 2.3's layout): sign-off's figure is 123.33 mW at
+1.125 GHz and 124.29 mW at 1.2 GHz, each partition 4.87 and 4.91 mW. The
+1.2 GHz target is met by 1.6 mW (11.2% below 139.95 mW). The 1.125 GHz
+target is missed by 0.43 mW (10.3% below 137.42 mW, against the 10.6% it
+asks). Release 2.2's layout met it by 0.02 mW (122.88 mW, run 53) but
+placed the top at 54.17%, over its band (section `Open items`_). Release
+2.3's placement keeps none of the timing-driven placement's own buffers,
+which brings the placed utilization to 53.00%, and the repairs then size
+flip-flops up in their place, each of which draws more power on every
+clock edge. Holding the flip-flops' sizes in the repair after placement
+recovered 0.23 mW; holding them in every stage's repair lost setup. The
+three attempts are in run record 41. What limits the margin stays: the
+gates that the estimate's last 1.3 mW needs (the extraction's stages and
+the banks' mask, read and write data registers) cost hold buffers beyond
+the area target with the top's tree balanced at SS, and no lever touches
+the largest contributors above. The banks' clock gates are aimed 70 ps
+early and stand 84.0 ps ahead of the balanced arrival at SS, within the
+100 ps that a scheduled offset may take (Clocking, latency and power,
+section Clock trees and skew schedule). The static drop on the top's
+worst rail is 1.650% (VSS) at 1.125 GHz and 1.648% at 1.2 GHz, and both
+levels together 1.809% and 1.807% (1.909%, 1.986%, 2.075% and 2.146% in
+release 2.0).
 
 The latency, throughput and every target of both grades are unchanged, and
 no stage was added (design review, rows P1 to P8).
@@ -1050,9 +1058,9 @@ registers and the CRC check's hops, fold table and fold, each with its
 reason from the power breakdown (record 36) and the design review (rows P1,
 P7 and P8). No stage was added; the outlines are unchanged.
 
-The RTL of release 2.2, the RTL of the current layout, is frozen at commit
-dddf704. It changed for five defects, each with a test or check that fails
-on the earlier RTL and passes on this one (record 39):
+The RTL of releases 2.2 and 2.3, the RTL of the current layout, is frozen
+at commit dddf704. It changed for five defects, each with a test or check
+that fails on the earlier RTL and passes on this one (record 39):
 
 * Node 8 took staging writes and commits during a core reset after an even
   number of commits; it is now busy from its core reset until the reload
@@ -1094,13 +1102,12 @@ die.
 Open items
 ==========
 
-* The top's placed utilization on release 2.2's layout (run 53): 54.17%
-  against 52% (50% to 54%), an own layout check that the layout misses
-  while sign-off passes in all four configurations. The synthesized cells'
-  5,438 um2 grow to 6,326 um2 at placement in the flow's count, with the
-  banks' 2,247.2 um2 over 15,894 um2 outside the partitions. A trial that
-  kept none of the timing-driven placement's own repairs placed the top at
-  52.7% in the flow's count, but was not signed off (run 55, record 40).
+* The power recovery's target at 1.125 GHz on release 2.3's layout
+  (run 59): 123.33 mW against at most 122.9 mW, missed by 0.43 mW, while
+  sign-off passes in all four configurations and every own check passes.
+  The top's placed utilization is 53.00% (50% to 54%); release 2.2's layout
+  met the power target (122.88 mW) and missed the utilization (54.17%).
+  Three attempts and the cause are in run record 41.
 * The CRC polynomial and initial value, the FEC field polynomial and
   interleave, the DLP byte layout, the ordered-set words and the scrambler
   seeds are this design's choices and must be confirmed against the PCIe

@@ -222,6 +222,11 @@ Release 1.1, 25 clusters after      53.92%         35.0 of spares, 0.55% of the 
 repair                                             partition with its rows inset
 Release 2.0, 27 clusters after      53.20%         37.8 of spares, 0.58% of the cells;
 repair                                             flow at 833.3 ps (run 40)
+Release 2.2, 27 clusters after      54.17%         37.8 of spares; the timing-driven
+repair                                             placement's own repairs kept (run 53)
+Release 2.3, 27 clusters after      53.00%         37.8 of spares, 0.58% of the cells;
+repair                                             none of the timing-driven placement's
+                                                   repairs kept (run 59)
 =================================== ============== ======================================
 
 The partition's rebuilt timing views change the top's timing-driven placement and its repair, so the room left
@@ -682,7 +687,8 @@ write data stood under partition 0, 150 um from both its driver and the
 bank. Before each legalization such a cell now joins the region it stands
 in. On extracted wires the ECO stage then gives each net that still misses
 the slew limit a chain of repeaters, one every 70 um on the straight line
-from its driver to the loads that miss (79 misses to 6 in run 14). Three
+from its driver to the loads that miss (79 misses to 6 in run 14), one
+chain for each group of those loads within 70 um of the group's centre. Three
 earlier tries on the routed layout failed, since the repair buffers were
 legalized away again: the design repair buffered 2,502 nets for 60 misses
 and overflowed the incremental global route, larger drivers changed nothing,

@@ -413,8 +413,8 @@ testbench (run 38). The largest ``latency_cycles`` is 31 at 1.125 GHz. At
 ``peak`` gives 4.000 cycles a flit at both grades. The limits, 34 cycles and
 4.0 cycles a flit, are the same at both grades (Bongo-TRG specification,
 section Speed grades). On the current RTL all twelve runs pass at both
-grades (``make bench`` and ``make bench GRADE=1200``); release 2.2's
-figures are those of its sign-off run, run 53: a latency of 31 cycles
+grades (``make bench`` and ``make bench GRADE=1200``); release 2.3's
+figures are those of its sign-off run, run 59: a latency of 31 cycles
 at 1.125 GHz and 32 at 1.2 GHz (33 and 34 counted from a straddling
 header's start), and 4.000 cycles a flit.
 
